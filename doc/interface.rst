@@ -131,12 +131,15 @@ A SEND with pin cycle s returns the read at the head of the release queue.
 Word 0 of its burst is at the tx pins from edge s+6 to s+7 and word 1 from
 s+7 to s+8, with tx_valid high on all eight lanes. The host sends at most
 one SEND every two cycles. The read's tracker entry is then free, and its
-ID may be used again by an XREAD with pin cycle s+1 or later.
+ID may be used again by an XREAD with pin cycle s+1 or later. The host
+never reuses an ID that is outstanding, and never sends two XWRITEs or
+two SENDs less than two cycles apart; the outcome of breaking these host
+rules is not defined.
 
 1.4 Write credits and write bursts
 ----------------------------------
 
-After core reset the block grants WPQ_DEPTH credits (24), one rsp_wcredit
+After core reset the block grants WPQ_DEPTH credits (26), one rsp_wcredit
 pulse a cycle, starting within 16 cycles of the reset release. The
 register ID gives WPQ_DEPTH as well. Each XWRITE spends one credit. When
 a WPQ entry is freed (drained, or dropped and past its burst on every
@@ -275,7 +278,8 @@ drain and read on one bank                a drain reserves its two bank
                                           the result is as above in any case
 drain of a line while a read waits        a write younger than a waiting
                                           read's order point is not drained
-                                          until that read's data is staged
+                                          until that read's data is in its
+                                          RR entry
 drain in flight and read of its line      the entry stays visible to the
                                           lookup until its second bank
                                           write; the read takes it
@@ -304,23 +308,23 @@ so apb_pready rises a few apb_clk cycles after the setup phase. An access
 to an unlisted address, or one during core reset, ends with pslverr and
 reads zero.
 
-=========== ============ ==== ======================================== =========
-Address     Name         Type Fields                                   Reset
-=========== ============ ==== ======================================== =========
-0x000       ID           RO   [31:8] 0x504D52, [7:0] WPQ_DEPTH          0x504D5218
-0x004       CTRL         RW   [5:0] WL (4 to 47), [8] MEASURE           0x00000010
-0x008       TRAIN        RW   write [0] START (self-clearing);          0
+=========== ============ ==== ============================================ ==========
+Address     Name         Type Fields                                       Reset
+=========== ============ ==== ============================================ ==========
+0x000       ID           RO   [31:8] 0x504D52, [7:0] WPQ_DEPTH             0x504D521A
+0x004       CTRL         RW   [5:0] WL (4 to 47), [8] MEASURE              0x00000010
+0x008       TRAIN        RW   write [0] START (self-clearing);             0
                               read [7:0] LOCKED, [15:8] TRAINED
-0x00C       LANE_SLIP    RO   [2i+1:2i] slip of lane i, in UI           0
-0x010       LANE_DELAY0  RO   [8i+5:8i] delay beyond WL, lanes 0 to 3   0
-0x014       LANE_DELAY1  RO   the same for lanes 4 to 7                 0
-0x018       ALERT        W1C  [0] CRC, [1] MISSING, [2] EXTRA, [3] LANE, 0
+0x00C       LANE_SLIP    RO   [2i+1:2i] slip of lane i, in UI              0
+0x010       LANE_DELAY0  RO   [8i+5:8i] delay beyond WL, lanes 0 to 3      0
+0x014       LANE_DELAY1  RO   the same for lanes 4 to 7                    0
+0x018       ALERT        W1C  [0] CRC, [1] MISSING, [2] EXTRA, [3] LANE,     0
                               [4] CREDIT, [5] TRACKER, [6] SEND
-0x01C       STATUS       RO   [4:0] WPQ entries valid, [10:5] reads     0
+0x01C       STATUS       RO   [4:0] WPQ entries valid, [10:5] reads        0
                               outstanding, [16] FLUSH_DONE
-0x400-0x7FC LAT_TABLE    RW   word cmd_addr[8:1] = paddr[9:2];          none
+0x400-0x7FC LAT_TABLE    RW   word cmd_addr[8:1] = paddr[9:2];             none
                               [7:0] L in cycles, [31:8] kept
-=========== ============ ==== ======================================== =========
+=========== ============ ==== ============================================ ==========
 
 3 Lane partition ports
 ======================

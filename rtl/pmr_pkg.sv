@@ -5,7 +5,7 @@
 package pmr_pkg;
 
   // Queue and tracker sizes
-  localparam int WPQ_DEPTH     = 24;
+  localparam int WPQ_DEPTH     = 26;
   localparam int WPQ_IDX_W     = 5;
   localparam int RR_DEPTH      = 16;
   localparam int RR_IDX_W      = 4;
