@@ -357,6 +357,8 @@ wr_wlat       in    6     CTRL.WL, static during traffic
 wr_rpt_valid  out   1     one report for each push, in push order
 wr_rpt_entry  out   5     entry of the report
 wr_rpt_ok     out   1     burst landed in the entry with good CRC
+wr_rpt_crc    out   1     word 0 was due and came, but the CRC failed
+wr_rpt_lane   out   1     the lane was untrained or in rx reset when due
 wr_extra      out   1     a word 0 arrived with no burst expected
 dr_valid      in    1     drain read of one beat, lane cycle q
 dr_entry      in    5     WPQ entry
@@ -391,9 +393,11 @@ The lane keeps its pushes in an entry-index queue. A push in lane cycle p
 is due in lane cycle p + WL + D, where D is tr_delay. In the due cycle the
 lane looks at the word leaving its FIFO: if it is a word 0, it and the next
 word are written into the entry, and the report follows with wr_rpt_ok set
-when the CRC matched. Otherwise the report has wr_rpt_ok low. Reports come
-in push order, a fixed number of cycles after the due cycle. While the lane
-is untrained every report has wr_rpt_ok low. A word 0 that is not due
+when the CRC matched, or with wr_rpt_crc set when it did not. Otherwise the
+report has wr_rpt_ok low (a missing burst). Reports come in push order, one
+for every push in every state of the lane, from the lane register in lane
+cycle d+2 for a push due in cycle d. While the lane is untrained every
+report has wr_rpt_lane set. The three outcomes are exclusive. A word 0 that is not due
 raises wr_extra for one cycle and is discarded.
 
 While tr_measure is high and the lane is locked but not trained, the first
