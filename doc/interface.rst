@@ -201,8 +201,10 @@ its latency. Training runs in two steps.
    for at least 8 cycles, then one ordinary XWRITE, the training write,
    with its burst WL cycles later. Each locked lane pairs the first word 0
    after that XWRITE with it, records the delay beyond WL (LANE_DELAY),
-   and sets TRAIN.TRAINED(i). The training write lands as an ordinary
-   write. Software then clears CTRL.MEASURE.
+   and sets TRAIN.TRAINED(i). The lanes are not trained when the training
+   write is sampled, so it is dropped with one rsp_alert pulse and
+   ALERT.LANE, and its credit comes back. Software then clears
+   CTRL.MEASURE and ALERT.
 
 A lane that is not trained discards its rx words. A lane loses training at
 its rx reset, at core reset and at TRAIN.START.
