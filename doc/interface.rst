@@ -214,9 +214,11 @@ its rx reset, at core reset and at TRAIN.START.
 
 pwr_fail is asynchronous and is sampled by a two-flop synchronizer. From
 the cycle in which the synchronized level is high, the block takes no
-command, starts no media read, lets at most one read already at a bank
-finish, drops every WPQ entry that waits for its burst, and drains every
-landed entry to the media, back to back. pwr_flush_done rises after the
+command, starts no media read, stages no read, lets at most one read
+already at a bank finish, drops every WPQ entry that waits for its burst,
+and drains every landed entry to the media, back to back. Waiting reads
+are abandoned, so the drain hold of section 1.9 no longer applies; writes
+to one line still drain oldest first. pwr_flush_done rises after the
 last media write and stays high until core reset. The flush of N landed
 entries ends at most 4 + 2 + 5 + 2N cycles after the first edge at which
 pwr_fail is high, so a full queue of 24 is flushed within 59 cycles.
