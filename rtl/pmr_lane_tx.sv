@@ -1,0 +1,130 @@
+// ===========================================================================
+// pmr_lane_tx.sv : send path, DBI encode and tx launch
+// ===========================================================================
+
+module pmr_lane_tx
+  import pmr_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  input  logic                sd_valid,
+  input  logic [RR_IDX_W-1:0] sd_entry,
+  output logic [RR_IDX_W-1:0] read_entry,
+  input  logic [63:0]         read_data,
+
+  output logic                tx_clk,
+  output logic [31:0]         tx_dq,
+  output logic [3:0]          tx_dbi_n,
+  output logic                tx_valid
+);
+
+  // -------------------------------------------------------------------------
+  // Lane input register (edge 4)
+  // -------------------------------------------------------------------------
+
+  logic send_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_q <= 1'b0;
+    end else begin
+      send_q <= sd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_entry <= sd_entry;
+  end
+
+  // -------------------------------------------------------------------------
+  // RR read register (edge 5)
+  // -------------------------------------------------------------------------
+
+  logic [63:0] burst;
+  logic        first_due;
+  logic        second_due;
+
+  always_ff @(posedge clk) begin
+    if (send_q) begin
+      burst <= read_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_due  <= 1'b0;
+      second_due <= 1'b0;
+    end else begin
+      first_due  <= send_q;
+      second_due <= first_due;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // DBI encode and launch register (edge 6)
+  // -------------------------------------------------------------------------
+
+  function automatic logic [8:0] dbi_encode(input logic [7:0] data_byte);
+    logic [3:0] ones;
+    ones = 4'd0;
+    for (int i = 0; i < 8; i++) begin
+      ones = ones + {3'b000, data_byte[i]};
+    end
+    if (ones < 4'd4) begin
+      return {1'b0, ~data_byte};
+    end
+    return {1'b1, data_byte};
+  endfunction
+
+  logic [31:0] launch_word;
+  logic [31:0] encoded_dq;
+  logic [3:0]  encoded_dbi_n;
+
+  assign launch_word = first_due ? burst[31:0] : burst[63:32];
+
+  always_comb begin
+    for (int ui = 0; ui < 4; ui++) begin
+      {encoded_dbi_n[ui], encoded_dq[8*ui +: 8]} = dbi_encode(launch_word[8*ui +: 8]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_valid <= 1'b0;
+      tx_dq    <= 32'd0;
+      tx_dbi_n <= 4'hF;
+    end else if (first_due || second_due) begin
+      tx_valid <= 1'b1;
+      tx_dq    <= encoded_dq;
+      tx_dbi_n <= encoded_dbi_n;
+    end else begin
+      tx_valid <= 1'b0;
+      tx_dq    <= 32'd0;
+      tx_dbi_n <= 4'hF;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Tx clock driver
+  // -------------------------------------------------------------------------
+
+  logic clock_enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clock_enable <= 1'b0;
+    end else begin
+      clock_enable <= 1'b1;
+    end
+  end
+
+  pmr_clock_gate u_tx_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (tx_clk)
+  );
+
+endmodule

@@ -1,0 +1,444 @@
+// ===========================================================================
+// pmr_wpq_tags.sv : WPQ line tags, age order and lane status
+// ===========================================================================
+
+module pmr_wpq_tags
+  import pmr_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                flush,
+
+  input  logic                                alloc,
+  input  logic [LINE_W-1:0]                   alloc_line,
+  input  logic                                all_trained,
+  input  logic [TRACKER_DEPTH-1:0]            alloc_hold,
+  output logic                                free_any,
+  output logic [4:0]                          valid_count,
+
+  output logic                                push_valid,
+  output logic [WPQ_IDX_W-1:0]                push_entry,
+
+  input  logic [LANES-1:0]                    rpt_valid,
+  input  logic [WPQ_IDX_W-1:0]                rpt_entry [LANES],
+  input  logic [LANES-1:0]                    rpt_ok,
+  input  logic [LANES-1:0]                    rpt_crc,
+  input  logic [LANES-1:0]                    rpt_lane,
+
+  input  logic [TRACKER_DEPTH-1:0]            hold_clear,
+
+  input  logic [WPQ_DEPTH-1:0]                select,
+  input  logic                                drained_valid,
+  input  logic [WPQ_IDX_W-1:0]                drained_entry,
+
+  output logic [WPQ_DEPTH-1:0]                valid,
+  output logic [WPQ_DEPTH-1:0]                dropped,
+  output logic [WPQ_DEPTH-1:0]                landed,
+  output logic [WPQ_DEPTH-1:0]                held,
+  output logic [WPQ_DEPTH-1:0]                selected,
+  output logic [WPQ_DEPTH-1:0]                drained,
+  output logic [LINE_W-1:0]                   line [WPQ_DEPTH],
+  output logic [WPQ_DEPTH-1:0][WPQ_DEPTH-1:0] older,
+  output logic [WPQ_DEPTH-1:0][WPQ_DEPTH-1:0] same_line,
+  output logic [WPQ_DEPTH-1:0]                freed,
+
+  output logic                                credit_free,
+  output logic                                drop_alert,
+  output logic [2:0]                          alert_set
+);
+
+  localparam int PAIRS = WPQ_DEPTH * (WPQ_DEPTH - 1) / 2;
+
+  // Upper-triangle position of pair (i, j), i < j
+  function automatic int pair(input int i, input int j);
+    return i * WPQ_DEPTH - (i * (i + 1)) / 2 + (j - i - 1);
+  endfunction
+
+  logic [WPQ_DEPTH-1:0]     valid_q;
+  logic [WPQ_DEPTH-1:0]     dropped_q;
+  logic [WPQ_DEPTH-1:0]     selected_q;
+  logic [WPQ_DEPTH-1:0]     drained_q;
+  logic [WPQ_DEPTH-1:0]     owed_q;
+  logic [LANES-1:0]         landed_q   [WPQ_DEPTH];
+  logic [LANES-1:0]         reported_q [WPQ_DEPTH];
+  logic [TRACKER_DEPTH-1:0] hold_q     [WPQ_DEPTH];
+  logic [LINE_W-1:0]        line_q     [WPQ_DEPTH];
+  logic [PAIRS-1:0]         age_q;
+  logic [PAIRS-1:0]         same_q;
+  logic [WPQ_DEPTH-1:0]     alloc_late_q;
+  logic [WPQ_DEPTH-1:0]     match_late_q;
+  logic [TRACKER_DEPTH-1:0] hold_late_q;
+
+  // -------------------------------------------------------------------------
+  // Allocation
+  // -------------------------------------------------------------------------
+
+  logic [WPQ_DEPTH-1:0] alloc_vec;
+  logic [WPQ_IDX_W-1:0] alloc_index;
+  logic [WPQ_DEPTH-1:0] line_match;
+  logic [WPQ_DEPTH-1:0] next_free;
+  logic [WPQ_DEPTH-1:0] next_free_q;
+  logic [WPQ_IDX_W-1:0] next_index;
+  logic [WPQ_IDX_W-1:0] next_index_q;
+
+  // The next free entry is chosen one edge ahead, without the entry taken at
+  // that edge; an entry freed at that edge waits one more cycle
+  logic [WPQ_DEPTH-1:0] keep_free;
+  logic [WPQ_DEPTH-1:0] skip_free;
+  logic [WPQ_IDX_W-1:0] keep_index;
+  logic [WPQ_IDX_W-1:0] skip_index;
+
+  always_comb begin
+    keep_free  = '0;
+    keep_index = '0;
+    skip_free  = '0;
+    skip_index = '0;
+    for (int e = WPQ_DEPTH - 1; e >= 0; e--) begin
+      if (!valid_q[e]) begin
+        keep_free    = '0;
+        keep_free[e] = 1'b1;
+        keep_index   = WPQ_IDX_W'(e);
+      end
+      if (!valid_q[e] && !next_free_q[e]) begin
+        skip_free    = '0;
+        skip_free[e] = 1'b1;
+        skip_index   = WPQ_IDX_W'(e);
+      end
+    end
+  end
+
+  assign next_free  = alloc ? skip_free : keep_free;
+  assign next_index = alloc ? skip_index : keep_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_free_q <= '0;
+    end else begin
+      next_free_q <= next_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    next_index_q <= next_index;
+  end
+
+  assign alloc_vec   = alloc ? next_free_q : '0;
+  assign alloc_index = next_index_q;
+
+  always_comb begin
+    for (int e = 0; e < WPQ_DEPTH; e++) begin
+      line_match[e] = valid_q[e] && (line_q[e] == alloc_line);
+    end
+  end
+
+  assign free_any = |next_free_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_valid <= 1'b0;
+    end else begin
+      push_valid <= alloc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_entry <= alloc_index;
+  end
+
+  // -------------------------------------------------------------------------
+  // Lane reports
+  // -------------------------------------------------------------------------
+
+  logic [LANES-1:0] report_hit [WPQ_DEPTH];
+  logic [WPQ_DEPTH-1:0] report_bad;
+  logic [WPQ_DEPTH-1:0] report_crc;
+  logic [WPQ_DEPTH-1:0] report_lane;
+  logic [WPQ_DEPTH-1:0] new_drop;
+  logic [WPQ_DEPTH-1:0] flush_drop;
+  logic [WPQ_DEPTH-1:0] landed_all;
+
+  always_comb begin
+    for (int e = 0; e < WPQ_DEPTH; e++) begin
+      for (int l = 0; l < LANES; l++) begin
+        report_hit[e][l] = rpt_valid[l] && (rpt_entry[l] == WPQ_IDX_W'(e));
+      end
+      report_bad[e]  = |(report_hit[e] & ~rpt_ok);
+      report_crc[e]  = |(report_hit[e] & ~rpt_ok & rpt_crc);
+      report_lane[e] = |(report_hit[e] & ~rpt_ok & rpt_lane);
+      landed_all[e]  = &landed_q[e];
+      new_drop[e]    = valid_q[e] && !dropped_q[e] && report_bad[e];
+      flush_drop[e]  = flush && valid_q[e] && !dropped_q[e] && !landed_all[e];
+    end
+  end
+
+  // A drop reason per entry, CRC first, then an untrained lane, else missing
+  logic [WPQ_DEPTH-1:0] drop_q;
+  logic [WPQ_DEPTH-1:0] drop_crc_q;
+  logic [WPQ_DEPTH-1:0] drop_lane_q;
+  logic                 alloc_drop_q;
+  logic [2:0]           reason;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_q       <= '0;
+      alloc_drop_q <= 1'b0;
+    end else begin
+      drop_q       <= new_drop;
+      alloc_drop_q <= alloc && !all_trained;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drop_crc_q  <= report_crc;
+    drop_lane_q <= report_lane;
+  end
+
+  always_comb begin
+    reason    = '0;
+    reason[0] = |(drop_q & drop_crc_q);
+    reason[2] = |(drop_q & ~drop_crc_q & drop_lane_q) || alloc_drop_q;
+    reason[1] = |(drop_q & ~drop_crc_q & ~drop_lane_q);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alert_set <= '0;
+    end else begin
+      alert_set <= reason;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Freeing: every lane reported, and drained or dropped
+  // -------------------------------------------------------------------------
+
+  logic [WPQ_DEPTH-1:0] free_ready;
+
+  always_comb begin
+    for (int e = 0; e < WPQ_DEPTH; e++) begin
+      free_ready[e] = valid_q[e] && (&reported_q[e]) && (drained_q[e] || dropped_q[e]);
+    end
+  end
+
+  // One entry a cycle, picked one edge ahead of the free itself, so that one
+  // credit pulse covers it and the free reaches the order masks from a register
+  logic [WPQ_DEPTH-1:0] free_pick;
+
+  always_comb begin
+    free_pick = '0;
+    for (int e = WPQ_DEPTH - 1; e >= 0; e--) begin
+      if (free_ready[e] && !freed[e]) begin
+        free_pick    = '0;
+        free_pick[e] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      freed <= '0;
+    end else begin
+      freed <= free_pick;
+    end
+  end
+
+  assign credit_free = |freed;
+
+  // -------------------------------------------------------------------------
+  // Entry state
+  // -------------------------------------------------------------------------
+
+  logic [WPQ_DEPTH-1:0] drained_vec;
+
+  always_comb begin
+    for (int e = 0; e < WPQ_DEPTH; e++) begin
+      drained_vec[e] = drained_valid && (drained_entry == WPQ_IDX_W'(e));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q    <= '0;
+      dropped_q  <= '0;
+      selected_q <= '0;
+      drained_q  <= '0;
+      for (int e = 0; e < WPQ_DEPTH; e++) begin
+        landed_q[e]   <= '0;
+        reported_q[e] <= '0;
+        hold_q[e]     <= '0;
+      end
+    end else begin
+      for (int e = 0; e < WPQ_DEPTH; e++) begin
+        if (alloc_vec[e]) begin
+          valid_q[e]    <= 1'b1;
+          dropped_q[e]  <= !all_trained;
+          selected_q[e] <= 1'b0;
+          drained_q[e]  <= 1'b0;
+          landed_q[e]   <= '0;
+          reported_q[e] <= '0;
+          hold_q[e]     <= '0;
+        end else if (alloc_late_q[e]) begin
+          hold_q[e] <= hold_late_q & ~hold_clear;
+          if (new_drop[e] || flush_drop[e]) begin
+            dropped_q[e] <= 1'b1;
+          end
+          reported_q[e] <= reported_q[e] | report_hit[e];
+          if (!dropped_q[e]) begin
+            landed_q[e] <= landed_q[e] | (report_hit[e] & rpt_ok);
+          end
+        end else begin
+          if (freed[e]) begin
+            valid_q[e] <= 1'b0;
+          end
+          if (new_drop[e] || flush_drop[e]) begin
+            dropped_q[e] <= 1'b1;
+          end
+          if (select[e]) begin
+            selected_q[e] <= 1'b1;
+          end
+          if (drained_vec[e]) begin
+            drained_q[e] <= 1'b1;
+          end
+          reported_q[e] <= reported_q[e] | report_hit[e];
+          if (!dropped_q[e]) begin
+            landed_q[e] <= landed_q[e] | (report_hit[e] & rpt_ok);
+          end
+          hold_q[e] <= hold_q[e] & ~hold_clear;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < WPQ_DEPTH; e++) begin
+      if (alloc_vec[e]) begin
+        line_q[e] <= alloc_line;
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Age and same-line triangles, rewritten for the new entry's row and column
+  // -------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WPQ_DEPTH; i++) begin
+      for (int j = i + 1; j < WPQ_DEPTH; j++) begin
+        if (alloc_vec[j]) begin
+          age_q[pair(i, j)] <= 1'b1;
+        end else if (alloc_vec[i]) begin
+          age_q[pair(i, j)] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // The line compare and the read holds of a new entry are written one edge
+  // late. Only the entry's own drain reads them, and it cannot have landed.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_late_q <= '0;
+    end else begin
+      alloc_late_q <= alloc_vec;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    match_late_q <= line_match;
+    hold_late_q  <= alloc_hold & ~hold_clear;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WPQ_DEPTH; i++) begin
+      for (int j = i + 1; j < WPQ_DEPTH; j++) begin
+        if (alloc_late_q[j]) begin
+          same_q[pair(i, j)] <= match_late_q[i];
+        end else if (alloc_late_q[i]) begin
+          same_q[pair(i, j)] <= match_late_q[j];
+        end
+      end
+    end
+  end
+
+  // older[i][j]: entry i was allocated before entry j
+  always_comb begin
+    for (int i = 0; i < WPQ_DEPTH; i++) begin
+      for (int j = 0; j < WPQ_DEPTH; j++) begin
+        if (i < j) begin
+          older[i][j]     = age_q[pair(i, j)];
+          same_line[i][j] = same_q[pair(i, j)];
+        end else if (i > j) begin
+          older[i][j]     = !age_q[pair(j, i)];
+          same_line[i][j] = same_q[pair(j, i)];
+        end else begin
+          older[i][j]     = 1'b0;
+          same_line[i][j] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Alerts owed for dropped writes, one pulse a cycle
+  // -------------------------------------------------------------------------
+
+  logic [WPQ_DEPTH-1:0] owed_pick;
+
+  always_comb begin
+    owed_pick = '0;
+    for (int e = WPQ_DEPTH - 1; e >= 0; e--) begin
+      if (owed_q[e]) begin
+        owed_pick    = '0;
+        owed_pick[e] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed_q     <= '0;
+      drop_alert <= 1'b0;
+    end else begin
+      for (int e = 0; e < WPQ_DEPTH; e++) begin
+        if (alloc_vec[e]) begin
+          owed_q[e] <= !all_trained || (owed_q[e] && !owed_pick[e]);
+        end else if (new_drop[e]) begin
+          owed_q[e] <= 1'b1;
+        end else if (owed_pick[e]) begin
+          owed_q[e] <= 1'b0;
+        end
+      end
+      drop_alert <= |owed_q;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Outputs
+  // -------------------------------------------------------------------------
+
+  always_comb begin
+    for (int e = 0; e < WPQ_DEPTH; e++) begin
+      landed[e] = landed_all[e];
+      held[e]   = |hold_q[e];
+      line[e]   = line_q[e];
+    end
+  end
+
+  assign valid    = valid_q;
+  assign dropped  = dropped_q;
+  assign selected = selected_q;
+  assign drained  = drained_q;
+
+  logic [4:0] count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      count <= count + 5'(alloc) - 5'(credit_free);
+    end
+  end
+
+  assign valid_count = count;
+
+endmodule
