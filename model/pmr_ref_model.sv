@@ -1,0 +1,321 @@
+// ===========================================================================
+// pmr_ref_model.sv : ordering and data reference model, bench scoreboard
+// ===========================================================================
+
+module pmr_ref_model;
+
+  import pmr_tb_pkg::*;
+
+  localparam int LINES   = 512;
+  localparam int IDS     = 256;
+  localparam int TRACKER = 32;
+
+  // ---------------------------------------------------------------------------
+  // Writes, by pin cycle
+  // ---------------------------------------------------------------------------
+
+  typedef struct {
+    int           pin;
+    int           line;
+    logic [511:0] data;
+    int           status;
+  } write_t;
+
+  write_t writes[$];
+  int     line_writes[LINES][$];
+  bit           media_known[LINES];
+  logic [511:0] media_data[LINES];
+
+  // Entries whose drain is not yet proved start at this write
+  int unsettled_from;
+
+  // ---------------------------------------------------------------------------
+  // Latency table
+  // ---------------------------------------------------------------------------
+
+  bit         table_known[256];
+  logic [7:0] table_value[256];
+  bit         table_busy[256];
+  logic [7:0] table_next[256];
+
+  // ---------------------------------------------------------------------------
+  // Reads and release queue
+  // ---------------------------------------------------------------------------
+
+  typedef struct {
+    bit   valid;
+    int   pin;
+    int   line;
+    int   order_min;
+    int   order_max;
+    bit   order_known;
+    bit   ready;
+    int   ready_edge;
+  } read_t;
+
+  read_t reads[IDS];
+  int    outstanding;
+  int    release_ids[$];
+  int    release_edges[$];
+
+  // ---------------------------------------------------------------------------
+  // Alerts
+  // ---------------------------------------------------------------------------
+
+  int         alert_min;
+  int         alert_max;
+  logic [6:0] alert_bits_sure;
+  logic [6:0] alert_bits_maybe;
+
+  int errors;
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 20) $display("BENCH ERROR model: %s", text);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Power-on
+  // ---------------------------------------------------------------------------
+
+  function automatic void power_on();
+    writes.delete();
+    for (int l = 0; l < LINES; l++) begin
+      line_writes[l].delete();
+      media_known[l] = 1'b0;
+    end
+    for (int w = 0; w < 256; w++) begin
+      table_known[w] = 1'b0;
+      table_busy[w] = 1'b0;
+    end
+    unsettled_from = 0;
+    errors = 0;
+    clear_reads();
+    clear_alerts();
+  endfunction
+
+  function automatic void clear_reads();
+    for (int i = 0; i < IDS; i++) reads[i].valid = 1'b0;
+    outstanding = 0;
+    release_ids.delete();
+    release_edges.delete();
+  endfunction
+
+  function automatic void clear_alerts();
+    alert_min = 0;
+    alert_max = 0;
+    alert_bits_sure = '0;
+    alert_bits_maybe = '0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Alert expectations
+  // ---------------------------------------------------------------------------
+
+  function automatic void expect_alert(input int bit_index, input bit sure);
+    alert_max++;
+    alert_bits_maybe[bit_index] = 1'b1;
+    if (sure) begin
+      alert_min++;
+      alert_bits_sure[bit_index] = 1'b1;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Writes
+  // ---------------------------------------------------------------------------
+
+  function automatic int write(input int pin, input int line, input logic [511:0] data,
+                               input int status);
+    write_t entry;
+    entry.pin = pin;
+    entry.line = line;
+    entry.data = data;
+    entry.status = status;
+    writes.push_back(entry);
+    line_writes[line].push_back(writes.size() - 1);
+    return writes.size() - 1;
+  endfunction
+
+  function automatic void set_status(input int index, input int status);
+    writes[index].status = status;
+  endfunction
+
+  function automatic int write_status(input int index);
+    return writes[index].status;
+  endfunction
+
+  // Every issued write has drained or been dropped (all credits are home)
+  function automatic void queue_empty();
+    unsettled_from = writes.size();
+  endfunction
+
+  // Core reset clears the queue: good writes that may not have drained are
+  // kept as possible media contents, not as certain ones.
+  function automatic void queue_lost();
+    for (int w = unsettled_from; w < writes.size(); w++) begin
+      if (writes[w].status == WRITE_GOOD) writes[w].status = WRITE_MAYBE;
+    end
+    unsettled_from = writes.size();
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Latency table
+  // ---------------------------------------------------------------------------
+
+  function automatic void table_begin(input int word, input logic [7:0] value);
+    table_busy[word] = 1'b1;
+    table_next[word] = value;
+  endfunction
+
+  function automatic void table_end(input int word);
+    table_busy[word] = 1'b0;
+    table_known[word] = 1'b1;
+    table_value[word] = table_next[word];
+  endfunction
+
+  function automatic int clamp_latency(input logic [7:0] value);
+    return (value < 4) ? 4 : int'(value);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Reads
+  // ---------------------------------------------------------------------------
+
+  function automatic void xread(input int pin, input int id, input int line);
+    int word;
+    int latency_a;
+    int latency_b;
+    if (reads[id].valid) fail($sformatf("XREAD at %0d reuses ID %0d while outstanding", pin, id));
+    word = line >> 1;
+    reads[id].valid = 1'b1;
+    reads[id].pin = pin;
+    reads[id].line = line;
+    reads[id].ready = 1'b0;
+    reads[id].order_known = table_known[word] && !table_busy[word];
+    if (table_busy[word] && table_known[word]) begin
+      latency_a = clamp_latency(table_value[word]);
+      latency_b = clamp_latency(table_next[word]);
+      reads[id].order_known = 1'b1;
+    end else if (table_busy[word]) begin
+      latency_a = clamp_latency(table_next[word]);
+      latency_b = latency_a;
+    end else begin
+      latency_a = clamp_latency(table_value[word]);
+      latency_b = latency_a;
+    end
+    reads[id].order_min = pin + ((latency_a < latency_b) ? latency_a : latency_b);
+    reads[id].order_max = pin + ((latency_a < latency_b) ? latency_b : latency_a);
+    outstanding++;
+  endfunction
+
+  function automatic bit read_valid(input int id);
+    return reads[id].valid;
+  endfunction
+
+  function automatic int read_order_max(input int id);
+    return reads[id].order_max;
+  endfunction
+
+  function automatic void ready(input int id, input int edge_index);
+    if (!reads[id].valid) begin
+      fail($sformatf("READY at edge %0d for ID %0d, which is not outstanding", edge_index, id));
+      return;
+    end
+    if (reads[id].ready) begin
+      fail($sformatf("second READY at edge %0d for ID %0d (first at %0d)", edge_index, id,
+                     reads[id].ready_edge));
+      return;
+    end
+    if (reads[id].order_known && edge_index <= reads[id].order_min) begin
+      fail($sformatf("READY at edge %0d for ID %0d before its order point %0d", edge_index, id,
+                     reads[id].order_min));
+    end
+    reads[id].ready = 1'b1;
+    reads[id].ready_edge = edge_index;
+    release_ids.push_back(id);
+    release_edges.push_back(edge_index);
+  endfunction
+
+  // Oldest READY seen before the SEND's pin cycle, or -1 when none
+  function automatic int send(input int pin);
+    int id;
+    if (release_ids.size() == 0 || release_edges[0] >= pin) return -1;
+    id = release_ids.pop_front();
+    void'(release_edges.pop_front());
+    reads[id].valid = 1'b0;
+    outstanding--;
+    return id;
+  endfunction
+
+  // READYs the host may send against without meeting a READY in the same cycle
+  function automatic int sendable(input int pin);
+    int count;
+    count = 0;
+    foreach (release_edges[k]) begin
+      if (release_edges[k] < pin - 1) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int unsent_ready();
+    return release_ids.size();
+  endfunction
+
+  function automatic int waiting_reads();
+    return outstanding - release_ids.size();
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Expected data: the newest good write before the order point
+  // ---------------------------------------------------------------------------
+
+  // Fills choices with every line the read may return; any is set when the
+  // media contents are not known to the bench.
+  function automatic void candidates(input int line, input int order_min, input int order_max,
+                                     ref logic [511:0] choices[$], ref bit any);
+    choices.delete();
+    any = 1'b0;
+    add_candidates(line, order_min, choices, any);
+    if (order_max != order_min) add_candidates(line, order_max, choices, any);
+  endfunction
+
+  function automatic void add_candidates(input int line, input int order_point,
+                                         ref logic [511:0] choices[$], ref bit any);
+    int index;
+    for (int k = line_writes[line].size() - 1; k >= 0; k--) begin
+      index = line_writes[line][k];
+      if (writes[index].pin >= order_point) continue;
+      if (writes[index].status == WRITE_DROPPED) continue;
+      choices.push_back(writes[index].data);
+      if (writes[index].status == WRITE_GOOD) return;
+    end
+    if (media_known[line]) choices.push_back(media_data[line]);
+    else any = 1'b1;
+  endfunction
+
+  function automatic bit read_candidates(input int id, ref logic [511:0] choices[$], ref bit any);
+    if (!reads[id].order_known) begin
+      choices.delete();
+      any = 1'b1;
+      return 1'b0;
+    end
+    candidates(reads[id].line, reads[id].order_min, reads[id].order_max, choices, any);
+    return 1'b1;
+  endfunction
+
+  // Newest write the media may hold, for read-back after a flush
+  function automatic bit line_written(input int line);
+    return line_writes[line].size() > 0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Core reset
+  // ---------------------------------------------------------------------------
+
+  function automatic void core_reset();
+    queue_lost();
+    clear_reads();
+  endfunction
+
+endmodule
