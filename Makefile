@@ -1,0 +1,209 @@
+# ===========================================================================
+# Makefile : synthesis, layout and checks of Ariege-PMR
+# ===========================================================================
+
+BUILD        ?= build
+THREADS      ?= 6
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_HOME ?= /opt/signoff
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# ---------------------------------------------------------------------------
+# Kit views, referenced in place
+# ---------------------------------------------------------------------------
+
+VT_LIST  ?= RVT LVT
+VT_TAGS   = $(patsubst %VT,%,$(VT_LIST))
+LIB_DIR   = $(PLATFORM_DIR)/lib/NLDM
+
+corner_libs = $(foreach vt,$(VT_LIST), \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+# The memories have a typical view only, read at both corners
+MACROS        = fakeram_256x128 fakeram7_256x32
+MACRO_LIBS    = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+LIB_FILES_ss  = $(call corner_libs,SS) $(MACRO_LIBS)
+LIB_FILES_ff  = $(call corner_libs,FF) $(MACRO_LIBS)
+LIB_FILES_tt  = $(call corner_libs,TT) $(MACRO_LIBS)
+SYNTH_LIBS    = $(call corner_libs,SS)
+LEF_FILES     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+                $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# The flops with no scan twin are kept out, and so are the weak sizes
+DONT_USE = DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *xp*_ASAP7_75t_* ICGx*DC_ASAP7_75t_*
+
+export PLATFORM_DIR
+
+include tools/tools.mk
+
+# ---------------------------------------------------------------------------
+# Sources and constraints
+# ---------------------------------------------------------------------------
+
+WRAPPERS  = rtl/pmr_pkg.sv rtl/pmr_clock_gate.sv rtl/pmr_clock_mux.sv rtl/pmr_sync.sv rtl/pmr_reset_sync.sv
+LANE_RTL ?= $(WRAPPERS) $(filter-out rtl/pmr_lane.sv,$(wildcard rtl/pmr_lane_*.sv)) rtl/pmr_lane.sv
+TOP_RTL  ?= $(WRAPPERS) $(filter-out $(WRAPPERS),$(wildcard rtl/*.sv))
+
+lane_SDC ?= constraints/pmr_lane.func.sdc
+top_SDC  ?= constraints/pmr_top.func.sdc
+
+# The top is built on the lane's placed views. Sign-off reads the typical
+# view too, for power.
+LANE_VIEW_SS = $(BUILD)/lane/pmr_lane_ss.lib
+LANE_VIEW_FF = $(BUILD)/lane/pmr_lane_ff.lib
+LANE_VIEW_TT = $(BUILD)/lane/pmr_lane_tt.lib
+LANE_LEF     = $(BUILD)/lane/pmr_lane.lef
+top_EXTRA_LIBS_ss = $(LANE_VIEW_SS)
+top_EXTRA_LIBS_ff = $(LANE_VIEW_FF)
+top_EXTRA_LIBS_tt = $(LANE_VIEW_TT)
+top_EXTRA_LEFS    = $(LANE_LEF)
+
+# image_run,LEVEL,STAGE: a picture from the DEF, since the layout database
+# is not readable by the open tools
+define image_run
+	@echo "picture of $(1) after $(2)"
+	@LEVEL=$(1) OUT=$(BUILD)/$(1) STAGE=$(2) QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=$($(1)_IMAGE_RESOLUTION) \
+	LEF_FILES='$(LEF_FILES) $($(1)_EXTRA_LEFS)' \
+	openroad -threads $(THREADS) -exit flow/image.tcl > $(BUILD)/$(1)/logs/image_$(2).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/image_$(2).log; exit 1; }
+endef
+lane_IMAGE_RESOLUTION = 0.08
+top_IMAGE_RESOLUTION  = 0.25
+
+# Layout repeats exactly only at a fixed thread count, so the count is part
+# of every layout stage's inputs
+LAYOUT_SETTINGS = $(VT_LIST) $(DONT_USE) threads=$(THREADS)
+FLOW_COMMON = flow/load.tcl flow/checks.tcl flow/reports.tcl tools/tools.mk Makefile
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# A stage runs again when the content of its inputs changes, not their dates:
+# each stamp is rewritten only when the hash of its inputs differs.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ echo '$(2)'; cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
+endef
+
+.PHONY: all FORCE
+all: place-lane abstract-lane place-top
+
+FORCE:
+
+# ---------------------------------------------------------------------------
+# Lane
+# ---------------------------------------------------------------------------
+
+.PHONY: synth-lane floorplan-lane gplace-lane place-lane equiv-lane abstract-lane image-lane
+
+synth-lane:     $(BUILD)/lane/synth.v
+floorplan-lane: $(BUILD)/lane/floorplan.odb
+gplace-lane:    $(BUILD)/lane/gplace.odb
+place-lane:     $(BUILD)/lane/place.odb
+abstract-lane:  $(LANE_VIEW_SS) $(LANE_VIEW_FF) $(LANE_VIEW_TT) $(LANE_LEF)
+image-lane:     $(BUILD)/lane/place.png
+
+$(BUILD)/lane/synth.stamp: FORCE
+	$(call stamp,$(LANE_RTL) $(lane_SDC) tools/synth.tcl tools/tools.mk,$(VT_LIST) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
+
+$(BUILD)/lane/synth.v: $(BUILD)/lane/synth.stamp
+	$(call synth_run,lane,pmr_lane,$(LANE_RTL),$(lane_SDC),)
+
+$(BUILD)/lane/floorplan.stamp: FORCE
+	$(call stamp,$(BUILD)/lane/synth.v $(lane_SDC) flow/floorplan_lane.tcl flow/pdn_lane.tcl flow/scan_swap.tcl flow/settings/lane.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS))
+
+$(BUILD)/lane/floorplan.odb: $(BUILD)/lane/floorplan.stamp $(BUILD)/lane/synth.v
+	$(call pnr_run,lane,floorplan_lane)
+
+$(BUILD)/lane/gplace.stamp: FORCE
+	$(call stamp,$(BUILD)/lane/floorplan.odb flow/gplace.tcl flow/scan_stitch.tcl flow/settings/lane.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS))
+
+$(BUILD)/lane/gplace.odb: $(BUILD)/lane/gplace.stamp $(BUILD)/lane/floorplan.odb
+	$(call pnr_run,lane,gplace)
+
+$(BUILD)/lane/place.stamp: FORCE
+	$(call stamp,$(BUILD)/lane/gplace.odb flow/place.tcl flow/settings/lane.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS))
+
+$(BUILD)/lane/place.odb: $(BUILD)/lane/place.stamp $(BUILD)/lane/gplace.odb
+	$(call pnr_run,lane,place)
+
+equiv-lane: $(BUILD)/lane/gplace.odb
+	$(equiv_lane)
+
+$(LANE_VIEW_SS) $(LANE_VIEW_FF) $(LANE_VIEW_TT) $(LANE_LEF) &: $(BUILD)/lane/place.odb flow/abstract.tcl
+	$(call pnr_run,lane,abstract,ss)
+	$(call pnr_run,lane,abstract,ff)
+	$(call pnr_run,lane,abstract,tt)
+
+$(BUILD)/lane/place.png: $(BUILD)/lane/place.odb flow/image.tcl
+	$(call image_run,lane,place)
+
+# ---------------------------------------------------------------------------
+# Top
+# ---------------------------------------------------------------------------
+
+.PHONY: synth-top floorplan-top gplace-top place-top image-top
+
+synth-top:     $(BUILD)/top/synth.v
+floorplan-top: $(BUILD)/top/floorplan.odb
+gplace-top:    $(BUILD)/top/gplace.odb
+place-top:     $(BUILD)/top/place.odb
+image-top:     $(BUILD)/top/place.png
+
+$(BUILD)/top/synth.stamp: FORCE
+	$(call stamp,$(TOP_RTL) $(top_SDC) $(top_EXTRA_LIBS_ss) tools/synth.tcl tools/tools.mk,$(VT_LIST) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
+
+$(BUILD)/top/synth.stamp: $(LANE_VIEW_SS)
+
+$(BUILD)/top/synth.v: $(BUILD)/top/synth.stamp
+	$(call synth_run,top,pmr_top,$(TOP_RTL),$(top_SDC),pmr_lane,$(top_EXTRA_LIBS_ss))
+
+$(BUILD)/top/floorplan.stamp: FORCE
+	$(call stamp,$(BUILD)/top/synth.v $(top_SDC) $(top_EXTRA_LEFS) flow/floorplan_top.tcl flow/pdn_top.tcl flow/scan_swap.tcl flow/settings/top.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS))
+
+$(BUILD)/top/floorplan.stamp: $(LANE_LEF)
+
+$(BUILD)/top/floorplan.odb: $(BUILD)/top/floorplan.stamp $(BUILD)/top/synth.v
+	$(call pnr_run,top,floorplan_top)
+
+$(BUILD)/top/gplace.stamp: FORCE
+	$(call stamp,$(BUILD)/top/floorplan.odb flow/gplace.tcl flow/scan_stitch.tcl flow/settings/top.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS))
+
+$(BUILD)/top/gplace.odb: $(BUILD)/top/gplace.stamp $(BUILD)/top/floorplan.odb
+	$(call pnr_run,top,gplace)
+
+$(BUILD)/top/place.stamp: FORCE
+	$(call stamp,$(BUILD)/top/gplace.odb flow/place.tcl flow/settings/top.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS))
+
+$(BUILD)/top/place.odb: $(BUILD)/top/place.stamp $(BUILD)/top/gplace.odb
+	$(call pnr_run,top,place)
+
+$(BUILD)/top/place.png: $(BUILD)/top/place.odb flow/image.tcl
+	$(call image_run,top,place)
+
+# ---------------------------------------------------------------------------
+# Protocol models and sign-off
+# ---------------------------------------------------------------------------
+
+.PHONY: model clean-lane clean-top
+
+model:
+	$(MAKE) -C model/murphi
+
+clean-lane:
+	rm -rf $(BUILD)/lane
+
+clean-top:
+	rm -rf $(BUILD)/top
+
+include signoff.mk

@@ -1,0 +1,18 @@
+# ===========================================================================
+# load.tcl : technology, cells and timing views of one corner
+# ===========================================================================
+
+set_thread_count $::env(THREADS)
+
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+
+set_dont_use $::env(DONT_USE)
+
+source $::env(FLOW_DIR)/settings/$::env(LEVEL).tcl
+source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/reports.tcl

@@ -1,0 +1,64 @@
+# ===========================================================================
+# lane.tcl : layout settings of the byte lane
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+set design_top          pmr_lane
+set core_utilization    0.555
+set core_aspect         0.5
+set core_margin         1.08
+set min_routing_layer   M2
+set max_routing_layer   M6
+set tap_distance        25
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+set pin_layer_vertical  M5
+set pin_layer_horizontal M4
+set pin_distance        0.432
+
+# South edge: rx group in the west half, tx group in the east half
+set rx_pins  {rx_clk rx_rst_n rx_dq* rx_dbi_n* rx_crc* rx_frame*}
+set tx_pins  {tx_clk tx_dq* tx_dbi_n* tx_valid}
+set rx_span  {0.08 0.46}
+set tx_span  {0.54 0.92}
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+set rail_width          0.018
+set rail_pitch          0.54
+set m5_strap_width      0.12
+set m5_strap_spacing    0.072
+set m5_strap_pitch      5.4
+set m5_strap_offset     0.30
+set m6_strap_width      0.288
+set m6_strap_spacing    0.096
+set m6_strap_pitch      5.4
+set m6_strap_offset     0.513
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+set scan_chains         4
+set scan_chain_offset   0
+set scan_buffer         BUFx4_ASAP7_75t_R
+set scan_en_tile        11.0
+set scan_en_buffer      BUFx6f_ASAP7_75t_R
+set scan_en_fanout      40
+set lockup_latch        DLLx1_ASAP7_75t_R
+set scan_band           4.32
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set place_density       0.68
+set setup_margin        0.0

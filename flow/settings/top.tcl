@@ -1,0 +1,91 @@
+# ===========================================================================
+# top.tcl : layout settings of the top
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+set design_top          pmr_top
+set die_height          190.08
+set edge_margin         12.96
+set core_margin         1.08
+set port_strip          3.24
+set lane_channel        10.8
+set lane_halo           1.08
+set min_routing_layer   M2
+set max_routing_layer   M7
+set tap_distance        25
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+# Media clusters: height of the macro row above the lane row, the channel
+# that two facing pin edges share, and the gap between two macro backs
+set macro_row_gap       19.44
+set macro_pin_channel   12.0
+set macro_back_gap      4.0
+set macro_halo          2.0
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+set pin_layer_vertical   M5
+set pin_layer_horizontal M4
+set pin_distance       0.432
+set south_pin_length     0.384
+set west_pins  {cmd_* rsp_* pwr_*}
+set north_pins {apb_* core_rst_n apb_clk apb_rst_n scan_clk scan_mode scan_en}
+set scan_pin_span {0.35 0.65}
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+set rail_width          0.018
+set rail_pitch          0.54
+set m5_strap_width      0.12
+set m5_strap_spacing    0.072
+set m5_strap_pitch      5.4
+set m5_strap_offset     0.30
+set m6_strap_width      0.288
+set m6_strap_spacing    0.096
+set m6_strap_pitch      5.4
+set m6_strap_offset     0.513
+set m7_strap_width      0.544
+set m7_strap_spacing    0.192
+set m7_strap_pitch      10.8
+set m7_strap_offset     2.0
+set m8_strap_width      1.6
+set m8_strap_spacing    1.0
+set m8_strap_pitch      21.6
+set m8_strap_offset     4.0
+set m9_strap_width      1.6
+set m9_strap_spacing    1.0
+set m9_strap_pitch      21.6
+set m9_strap_offset     4.0
+set m6_m7_cut_pitch     0.078
+set m8_m9_cut_pitch     0.114
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+set scan_chains         8
+set scan_chain_offset   32
+set lane_chains         4
+set scan_buffer         BUFx4_ASAP7_75t_R
+set scan_en_tile        15.0
+set scan_en_buffer      BUFx6f_ASAP7_75t_R
+set scan_en_fanout      40
+set lockup_latch        DLLx1_ASAP7_75t_R
+set scan_band           4.32
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set place_density       0.60
+set setup_margin        0.0

@@ -1,0 +1,10 @@
+run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+lane-synth-01,2026-12-22,aa267b1,lane,synth,,,,,,1787.5,9581
+lane-place-01,2026-12-22,aa267b1,lane,place,-75.8,-2766.7,-10.0,0.099,,2168.1,10490
+lane-place-02,2026-12-22,aa267b1,lane,place,-74.8,-2738.2,-10.0,0.099,,2168.4,10444
+top-place-01,2026-12-22,aa267b1,top,place,12.9,0.0,-378.1,0.098,,3962.0,26691
+top-place-02,2026-12-22,aa267b1,top,place,-30.3,-122.5,18.4,0.099,,4235.3,28431
+lane-place-03,2026-12-22,aa267b1,lane,place,31.3,0.0,-4.4,0.099,,2244.1,10764
+top-place-03,2026-12-22,aa267b1,top,place,-2.1,-2.1,18.7,0.098,,4243.5,28119
+top-place-04,2026-12-22,aa267b1,top,place,11.6,0.0,14.4,0.098,,4245.4,28091
+top-place-05,2026-12-22,aa267b1,top,place,15.4,0.0,10.6,0.099,,,28105
