@@ -1,0 +1,147 @@
+.. ==========================================================================
+.. design_review.rst : findings of the plan reviews
+.. ==========================================================================
+
+========================
+Ariege-PMR design review
+========================
+
+The plan was reviewed before any design work by engineers who had no part
+in it and had only the requirements and the plan. They worked concrete
+cases through the design, recomputed its budgets, and reported only faults
+that they could show with a failing case. The plan was then fixed. Every
+fix is part of the Ariege-PMR specification.
+
+1 First review
+==============
+
+The findings of the first review are listed below. A run named in the last
+column is a testbench run (section 10.1 of the specification) or a flow or
+sign-off run.
+
+==== ======== ================================== ================================== ====================
+No.  Severity Failing case                       Fix                                Covered by
+==== ======== ================================== ================================== ====================
+R1   serious  rx_rst_n of one lane pulses in     A path that spans two domains is   reset_alone,
+              mid-traffic. The FIFO write        reset as a whole by either reset,  reset_min
+              pointer jumps asynchronously, and  synchronized into the running
+              the core side pops stale words as  domain and released when both are
+              bursts that land without a CRC     out. A lane in reset discards its
+              error. A core reset alone lets     words and drops the writes that
+              later XWRITEs take bursts sent     wait on it. No command is taken
+              before it.                         during core reset.
+R2   serious  One rx_frame UI flips on one lane. Bursts are paired by arrival       errors, training
+              With pairing by order, that lane   cycle. The FIFO latency is
+              puts the next write's bytes into   constant and measured in training,
+              the wrong entry, and every later   so each burst is due in one cycle.
+              write shifts by one without an     A missing, extra or misplaced
+              alert.                             burst drops the entry with an
+                                                 alert and returns its credit.
+R3   serious  A full queue of 28 entries, all    On the synchronized pwr_fail no    powerfail
+              in bank 0, with reads to bank 0    command is taken and no media      (flush figure)
+              during the flush, takes about 96   read starts. At most one read at a
+              cycles against the limit of 64.    bank finishes. The flush is
+                                                 budgeted as 4 + 2 + 5 + 2N cycles,
+                                                 so WPQ_DEPTH is at most 26.
+R4   serious  A drain selected at t writes its   A drain reserves its two bank      random seed 1 and 2,
+              bank at t+5 and t+6, the cycles    cycles at selection. A media read  ordering
+              that a read with a fixed landing   takes the next two free cycles,
+              time needs. Either the flush       and release waits for the RR
+              slips or READY comes before the    entry's landed bit.
+              data is there.
+R5   moderate W1 to line A has landed and W2 to  A single rule selects the newest    ordering
+              A has not when a read of A         matching entry before the order
+              stages. One rule returned W1,      point, landed or not, and the read
+              another made the read wait for W2. waits for it.
+R6   moderate W1, W2, R, W3 to one line. R waits Lookups see only the writes before ordering,
+              for W2, W2 is dropped, and the     the read's order point, and a      random seed 1 and 2
+              repeated lookup returns W3, which  waiting read holds younger writes
+              the host issued after R.           to its line from draining.
+R7   moderate With all 16 RR entries held, a     The order point is the expiry, L   ordering
+              read stages 40 cycles after its    cycles after the XREAD's pin
+              expiry and returns a write that    cycle. Staging may come later but
+              arrived in between.                keeps to it.
+R8   moderate A write gets its tag two edges     Every command passes the same      ordering
+              after its pin cycle, so a read     fixed pipeline, and order is
+              that expires one cycle later       defined on pin cycles.
+              misses it.
+R9   serious  With 190 ps unshared paths on the  The 37 launch registers and the tx lane placement timing,
+              tx data and clock, the 5% derates  clock driver share one leaf net,   sign-off timing of
+              leave 1 ps of the 20 ps margin,    grouped with their pins. Unshared  the tx ports
+              and launch flops spread along the  paths stay under about 110 ps and
+              edge add 14 ps of skew.            data is centred 10 ps ahead.
+R10  moderate 3,200 scan flops and 19,800 other  The lane is sized from its first   floorplan check,
+              cells fill 65% of a 100 x 50 um    synthesis, about 106 x 53 um, and  lane placement
+              lane, over the 58% target.         the top widens to about 945 um.
+R11  moderate core_clk from the north-edge pin   The 595 ps limit is shared, 330 ps flat timing
+              to the far side of lane 0 takes    to each lane's clock pin and
+              about 650 ps with derates against  265 ps inside the lane, with a
+              the 595 ps limit.                  balanced trunk on M6 and M7 in
+                                                 LVT or SLVT buffers.
+R12  moderate Sign-off needs a buffer at each of A strip of rows about 3 um tall    top placement,
+              the 672 south ports, and with the  between the die edge and the lane  sign-off electrical
+              lanes flush to the edge there is   row holds each buffer under its
+              no room under the pins.            pin.
+==== ======== ================================== ================================== ====================
+
+2 Second review
+===============
+
+The plan after these fixes was reviewed again, since the fixes changed the
+architecture. The cases below were found.
+
+==== ======== ================================== ================================== ====================
+No.  Severity Failing case                       Fix                                Covered by
+==== ======== ================================== ================================== ====================
+S1   serious  A write is dropped on one lane's   The entry and its credit are held  errors
+              CRC error while its burst is still until its expected burst cycle has
+              on the way on another lane. The    passed on every lane. Reports for
+              entry is reused and the late burst it are ignored meanwhile.
+              lands in the new write.
+S2   serious  A media read of a line overtakes   The entry stays visible to the     ordering
+              the drain of the same line between lookup and to forward copy until
+              its two bank writes and returns a  its second bank write, and is
+              line that is half old and half     freed only then.
+              new.
+S3   serious  A read waits while the host        At expiry the read takes a mask of ordering
+              withholds SEND, and the WPQ        the valid WPQ entries. A bit is
+              sequence number wraps. Writes      cleared when its entry is freed.
+              issued after the read then look    The mask bounds the lookup and the
+              older than its order point.        drain hold.
+S4   serious  A lane reset clears core_clk flops The foreign reset's assertion is   reset_alone,
+              asynchronously while the logic     synchronized into the running      reset_min
+              that they feed keeps running, and  domain and applied as a
+              a half-updated state is taken.     synchronous clear. The
+                                                 synchronizer is counted in the
+                                                 minimum reset length.
+S5   serious  A core reset during an APB access  The access ends with apb_pready    reset_alone
+              leaves apb_pready low for good,    and apb_pslverr from logic that
+              and the bus hangs.                 only apb_rst_n resets. An access
+                                                 started during core reset ends the
+                                                 same way.
+==== ======== ================================== ================================== ====================
+
+3 Model checking
+================
+
+The models of the ordering rules found two more cases after the second
+review. Both changed the drain rules, and they are listed below in the same
+form.
+
+==== ======== ================================== ================================== ====================
+No.  Severity Failing case                       Fix                                Covered by
+==== ======== ================================== ================================== ====================
+F1   serious  With every RR entry held, a read   From the synchronized pwr_fail no  powerfail, ordering,
+              of line A waits, and a younger     read is staged and the drain hold  make model
+              write to A lands. On pwr_fail no   is ignored. Writes to one line
+              read is staged any more, so the    still drain oldest first.
+              hold is never cleared, the flush
+              never ends and the write is lost.
+F2   serious  Writes to one line are drained     An entry may be selected once      powerfail, ordering,
+              only after the older entry of the  every older entry of its line has  make model
+              line is freed, at its second bank  been selected. The drain pipeline
+              write. Two drains of a line are    writes in selection order.
+              then 7 cycles apart, and a flush
+              of N writes to one line takes
+              about 7N cycles.
+==== ======== ================================== ================================== ====================
