@@ -126,7 +126,7 @@ at some cycle after its order point, when its line is held in all eight
 lanes' read-return (RR) entry. READYs may come in any order and at most one
 a cycle. When an RR entry is free, no other read is expired and
 waiting, and the read's newest write has landed (or there is none and no
-drain holds its bank), its READY is raised within 16 cycles of its order
+drain holds its bank), its READY is raised within 20 cycles of its order
 point. Among expired reads that wait for an RR entry, none waits for more
 than 32 others to be staged before it. The reads whose READY has been raised form the release queue, in
 READY order.
