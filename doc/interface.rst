@@ -35,7 +35,7 @@ cmd_op         in    2        core_clk     0 NOP, 1 XREAD, 2 XWRITE, 3 SEND
 cmd_addr       in    9        core_clk     line address (XREAD, XWRITE)
 cmd_id         in    8        core_clk     read ID (XREAD)
 rsp_ready      out   1        core_clk     READY pulse for one read
-rsp_id         out   8        core_clk     ID of the read that is ready
+rsp_id         out   8        core_clk     ID of the ready read, zero when idle
 rsp_wcredit    out   1        core_clk     one write credit returned
 rsp_alert      out   1        core_clk     one error event
 pwr_fail       in    1        async        power-fail request, level
@@ -166,7 +166,10 @@ on any lane:
 
 A word 0 in a cycle in which no burst is expected is discarded with one
 rsp_alert pulse (ALERT.EXTRA). A misplaced burst therefore gives a
-MISSING drop and an EXTRA alert.
+MISSING drop and an EXTRA alert, unless its word 0 falls exactly in the
+cycle in which another write's burst is due on that lane. It is then
+paired with that write without an alert, because the CRC covers the data
+and not the entry. The host must not send such a burst.
 
 A dropped entry stays allocated, and its credit is held, until its
 expected burst cycle has passed on every lane. Landed and error reports
@@ -211,7 +214,8 @@ its latency. Training runs in two steps.
    CTRL.MEASURE and ALERT.
 
 A lane that is not trained discards its rx words. A lane loses training at
-its rx reset, at core reset and at TRAIN.START.
+its rx reset, at core reset, at TRAIN.START, and when its FIFO loses its
+fill level (an rx clock that stops, for example).
 
 1.7 Power fail
 --------------
@@ -225,9 +229,11 @@ are abandoned, so the drain hold of section 1.9 no longer applies; writes
 to one line still drain oldest first. pwr_flush_done rises after the
 last media write and stays high until core reset. The flush of N landed
 entries ends at most 4 + 2 + 5 + 2N cycles after the first edge at which
-pwr_fail is high, so a full queue of 24 is flushed within 59 cycles.
-After the flush no READY or credit is given; core reset returns the
-block to normal with the media contents kept.
+pwr_fail is high, so a full queue of 26 is flushed within 63 cycles.
+From the synchronized pwr_fail on, no READY, credit or alert is given,
+and the entries dropped by the flush raise no alert. The flush is final:
+pwr_fail falling again changes nothing, and only core reset returns the
+block to normal, with the media contents kept.
 
 1.8 Resets
 ----------
@@ -295,8 +301,10 @@ APB table write and XREAD of that word    an XREAD sampled after the write's
                                           pready uses the new L; one sampled
                                           during the access uses either
 two READYs in one cycle                   never; the arbiter takes one
-SEND and a READY in one cycle             the SEND takes the queue as it
-                                          stood before that cycle's READY
+SEND and a READY in one cycle             a SEND takes a read only when its
+                                          pin cycle is at least two cycles
+                                          after the first edge that samples
+                                          that read's rsp_ready high
 credit return and XWRITE in one cycle     independent; the credit counts
                                           from the next cycle
 core reset during an APB access           the access ends with pslverr
@@ -313,8 +321,8 @@ pwr_fail during a SEND                    the SEND in progress completes
 The APB3 slave answers 32-bit accesses at the byte addresses below.
 Every access, table and registers alike, crosses to core_clk and back,
 so apb_pready rises a few apb_clk cycles after the setup phase. An access
-to an unlisted address, or one during core reset, ends with pslverr and
-reads zero.
+to an unlisted address (an unaligned one included), or one during core
+reset, ends with pslverr and reads zero.
 
 =========== ============ ==== ============================================ ==========
 Address     Name         Type Fields                                       Reset
