@@ -8,7 +8,6 @@ module pmr_ref_model;
 
   localparam int LINES   = 512;
   localparam int IDS     = 256;
-  localparam int TRACKER = 32;
 
   // ---------------------------------------------------------------------------
   // Writes, by pin cycle
@@ -23,8 +22,6 @@ module pmr_ref_model;
 
   write_t writes[$];
   int     line_writes[LINES][$];
-  bit           media_known[LINES];
-  logic [511:0] media_data[LINES];
 
   // Entries whose drain is not yet proved start at this write
   int unsettled_from;
@@ -82,7 +79,6 @@ module pmr_ref_model;
     writes.delete();
     for (int l = 0; l < LINES; l++) begin
       line_writes[l].delete();
-      media_known[l] = 1'b0;
     end
     for (int w = 0; w < 256; w++) begin
       table_known[w] = 1'b0;
@@ -139,10 +135,6 @@ module pmr_ref_model;
 
   function automatic void set_status(input int index, input int status);
     writes[index].status = status;
-  endfunction
-
-  function automatic int write_status(input int index);
-    return writes[index].status;
   endfunction
 
   // Every issued write has drained or been dropped (all credits are home)
@@ -209,14 +201,6 @@ module pmr_ref_model;
     outstanding++;
   endfunction
 
-  function automatic bit read_valid(input int id);
-    return reads[id].valid;
-  endfunction
-
-  function automatic int read_order_max(input int id);
-    return reads[id].order_max;
-  endfunction
-
   function automatic void ready(input int id, input int edge_index);
     if (!reads[id].valid) begin
       fail($sformatf("READY at edge %0d for ID %0d, which is not outstanding", edge_index, id));
@@ -262,16 +246,12 @@ module pmr_ref_model;
     return release_ids.size();
   endfunction
 
-  function automatic int waiting_reads();
-    return outstanding - release_ids.size();
-  endfunction
-
   // ---------------------------------------------------------------------------
   // Expected data: the newest good write before the order point
   // ---------------------------------------------------------------------------
 
-  // Fills choices with every line the read may return; any is set when the
-  // media contents are not known to the bench.
+  // Every line the read may return; any is set where the media contents were
+  // never written since power-on
   function automatic void candidates(input int line, input int order_min, input int order_max,
                                      ref logic [511:0] choices[$], ref bit any);
     choices.delete();
@@ -290,8 +270,7 @@ module pmr_ref_model;
       choices.push_back(writes[index].data);
       if (writes[index].status == WRITE_GOOD) return;
     end
-    if (media_known[line]) choices.push_back(media_data[line]);
-    else any = 1'b1;
+    any = 1'b1;
   endfunction
 
   function automatic bit read_candidates(input int id, ref logic [511:0] choices[$], ref bit any);
@@ -302,11 +281,6 @@ module pmr_ref_model;
     end
     candidates(reads[id].line, reads[id].order_min, reads[id].order_max, choices, any);
     return 1'b1;
-  endfunction
-
-  // Newest write the media may hold, for read-back after a flush
-  function automatic bit line_written(input int line);
-    return line_writes[line].size() > 0;
   endfunction
 
   // ---------------------------------------------------------------------------

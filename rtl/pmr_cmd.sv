@@ -119,7 +119,7 @@ module pmr_cmd
     end else begin
       credit_count <= credit_count + 6'(credit_free) - 6'(credit_pulse);
       credit_out   <= credit_pulse;
-      rsp_wcredit  <= credit_out;
+      rsp_wcredit  <= credit_out && !flush;
     end
   end
 
@@ -135,7 +135,7 @@ module pmr_cmd
 
   assign command_error = |error_q;
   assign alert_new     = 2'(command_error) + 2'(drop_alert) + 2'(extra_alert);
-  assign alert_pulse   = (alert_count != '0);
+  assign alert_pulse   = (alert_count != '0) && !flush;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -143,9 +143,13 @@ module pmr_cmd
       alert_out   <= 1'b0;
       rsp_alert   <= 1'b0;
     end else begin
-      alert_count <= alert_count + 6'(alert_new) - 6'(alert_pulse);
+      if (flush) begin
+        alert_count <= '0;
+      end else begin
+        alert_count <= alert_count + 6'(alert_new) - 6'(alert_pulse);
+      end
       alert_out   <= alert_pulse;
-      rsp_alert   <= alert_out;
+      rsp_alert   <= alert_out && !flush;
     end
   end
 

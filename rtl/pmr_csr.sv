@@ -188,15 +188,19 @@ module pmr_csr
   logic        start_access;
 
   assign word_addr    = {hold_addr[11:2], 2'b00};
-  assign is_table     = (hold_addr[11:10] == 2'b01);
+  assign is_table     = (hold_addr[11:10] == 2'b01) && (hold_addr[1:0] == 2'b00);
   assign start_access = (core_state == CORE_IDLE) && apb_up && request_seen && !answer_valid;
 
+  // A byte address that is not word aligned is not listed
   always_comb begin
     case (word_addr)
       ADDR_ID, ADDR_CTRL, ADDR_TRAIN, ADDR_SLIP,
       ADDR_DELAY0, ADDR_DELAY1, ADDR_ALERT, ADDR_STATUS: is_listed = 1'b1;
       default: is_listed = is_table;
     endcase
+    if (hold_addr[1:0] != 2'b00) begin
+      is_listed = 1'b0;
+    end
   end
 
   // -------------------------------------------------------------------------
@@ -208,7 +212,7 @@ module pmr_csr
   logic [31:0] reg_rdata;
   logic [31:0] lane_delay_word [2];
 
-  assign reg_write = start_access && hold_write && !is_table;
+  assign reg_write = start_access && hold_write && is_listed && !is_table;
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin

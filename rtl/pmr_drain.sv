@@ -19,6 +19,9 @@ module pmr_drain
   input  logic [WPQ_DEPTH-1:0][WPQ_DEPTH-1:0] tag_older,
   input  logic [WPQ_DEPTH-1:0][WPQ_DEPTH-1:0] tag_same,
 
+  input  logic                                claim_valid,
+  input  logic [1:0]                          claim_bank,
+
   output logic [WPQ_DEPTH-1:0]                select,
 
   output logic                                dr_valid,
@@ -26,7 +29,7 @@ module pmr_drain
   output logic                                dr_beat,
 
   output logic [2:0]                          drain_busy,
-  output logic [1:0]                          drain_bank [2],
+  output logic [1:0]                          drain_bank [3],
 
   output logic                                write_valid,
   output logic [1:0]                          write_bank,
@@ -67,9 +70,19 @@ module pmr_drain
     blocked_q <= blocked;
   end
 
+  // Entries of the bank that a sent-back read has claimed
+  logic [WPQ_DEPTH-1:0] claimed_q;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < WPQ_DEPTH; e++) begin
+      claimed_q[e] <= claim_valid && (tag_line[e][1:0] == claim_bank);
+    end
+  end
+
   always_comb begin
     for (int e = 0; e < WPQ_DEPTH; e++) begin
-      eligible[e] = pending[e] && tag_landed[e] && !blocked_q[e] && (flush || !tag_held[e]);
+      eligible[e] = pending[e] && tag_landed[e] && !blocked_q[e]
+                 && (flush || (!tag_held[e] && !claimed_q[e]));
     end
     for (int e = 0; e < WPQ_DEPTH; e++) begin
       oldest[e] = 1'b0;
@@ -102,11 +115,11 @@ module pmr_drain
   logic                 sel_q;
   logic                 sel_beat_q;
   logic [WPQ_IDX_W-1:0] sel_entry_q;
+  logic [WPQ_DEPTH-1:0] sel_onehot_q;
   logic [1:0]           sel_bank;
   logic [6:0]           sel_word;
   logic                 slot_open;
   logic                 select_valid;
-  logic [LINE_W-1:0]    sel_line;
 
   assign slot_open    = !(sel_q && !sel_beat_q);
   assign select_valid = slot_open && (|eligible);
@@ -126,14 +139,24 @@ module pmr_drain
 
   always_ff @(posedge clk) begin
     if (select_valid) begin
-      sel_entry_q <= oldest_index;
+      sel_entry_q  <= oldest_index;
+      sel_onehot_q <= oldest;
     end
   end
 
   // The tag of a selected entry holds until it is freed, after its writes
-  assign sel_line = tag_line[sel_entry_q];
-  assign sel_bank = sel_line[1:0];
-  assign sel_word = sel_line[8:2];
+  assign sel_word = tag_line[sel_entry_q][LINE_W-1:2];
+
+  // The bank of the selection also reaches the staging pipeline in the
+  // cycle after selection, so it is taken from the one-hot choice
+  always_comb begin
+    sel_bank = '0;
+    for (int e = 0; e < WPQ_DEPTH; e++) begin
+      if (sel_onehot_q[e]) begin
+        sel_bank = sel_bank | tag_line[e][1:0];
+      end
+    end
+  end
 
   // -------------------------------------------------------------------------
   // Drain pipeline: select, lane select, lane data, top data, bank write
@@ -178,14 +201,13 @@ module pmr_drain
   assign dr_beat  = sel_beat_q;
 
   // Bank cycles held by drains, seen from the stage's action edge r:
-  // stage 1 writes at r+2, stage 0 at r+3, the selection at r+4. The
-  // selection is taken as holding every bank, which keeps its line mux off
-  // the stage's action path.
+  // stage 1 writes at r+2, stage 0 at r+3, the selection at r+4
   assign drain_busy[0] = pipe_valid[1];
   assign drain_bank[0] = pipe_bank[1];
   assign drain_busy[1] = pipe_valid[0];
   assign drain_bank[1] = pipe_bank[0];
   assign drain_busy[2] = sel_q;
+  assign drain_bank[2] = sel_bank;
 
   // Stage 2 loads the macro inputs, so the bank writes at the next edge
   assign write_valid = pipe_valid[2];
@@ -197,17 +219,23 @@ module pmr_drain
   assign drained_entry = pipe_entry[3];
 
   // -------------------------------------------------------------------------
-  // Flush done: no landed entry left and the pipeline empty
+  // Flush done, set at the edge of the last bank write
   // -------------------------------------------------------------------------
 
-  logic work_left;
+  logic [WPQ_DEPTH-1:0] drained_now;
+  logic                 work_left;
 
-  assign work_left = (|(tag_valid & ~tag_dropped & ~tag_drained))
+  always_comb begin
+    for (int e = 0; e < WPQ_DEPTH; e++) begin
+      drained_now[e] = drained_valid && (drained_entry == WPQ_IDX_W'(e));
+    end
+  end
+
+  assign work_left = (|(tag_valid & ~tag_dropped & ~tag_drained & ~drained_now))
                   || sel_q
                   || pipe_valid[0]
                   || pipe_valid[1]
-                  || pipe_valid[2]
-                  || pipe_valid[3];
+                  || pipe_valid[2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -72,10 +72,7 @@ module pmr_lane_tx
     for (int i = 0; i < 8; i++) begin
       ones = ones + {3'b000, data_byte[i]};
     end
-    if (ones < 4'd4) begin
-      return {1'b0, ~data_byte};
-    end
-    return {1'b1, data_byte};
+    return (ones < 4'd4) ? {1'b0, ~data_byte} : {1'b1, data_byte};
   endfunction
 
   logic [31:0] launch_word;
@@ -90,21 +87,32 @@ module pmr_lane_tx
     end
   end
 
+  // The launch registers hold the complement of the pins, so that each flop's
+  // inverted output drives its pin with no gate between them. The tx window
+  // has no room for an inverter's delay and its derate.
+  logic        launch_valid_n;
+  logic [31:0] launch_dq_n;
+  logic [3:0]  launch_dbi;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tx_valid <= 1'b0;
-      tx_dq    <= 32'd0;
-      tx_dbi_n <= 4'hF;
+      launch_valid_n <= 1'b1;
+      launch_dq_n    <= 32'hFFFF_FFFF;
+      launch_dbi     <= 4'h0;
     end else if (first_due || second_due) begin
-      tx_valid <= 1'b1;
-      tx_dq    <= encoded_dq;
-      tx_dbi_n <= encoded_dbi_n;
+      launch_valid_n <= 1'b0;
+      launch_dq_n    <= ~encoded_dq;
+      launch_dbi     <= ~encoded_dbi_n;
     end else begin
-      tx_valid <= 1'b0;
-      tx_dq    <= 32'd0;
-      tx_dbi_n <= 4'hF;
+      launch_valid_n <= 1'b1;
+      launch_dq_n    <= 32'hFFFF_FFFF;
+      launch_dbi     <= 4'h0;
     end
   end
+
+  assign tx_valid = ~launch_valid_n;
+  assign tx_dq    = ~launch_dq_n;
+  assign tx_dbi_n = ~launch_dbi;
 
   // -------------------------------------------------------------------------
   // Tx clock driver

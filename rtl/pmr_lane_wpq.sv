@@ -134,7 +134,7 @@ module pmr_lane_wpq
   end
 
   always_ff @(posedge clk) begin
-    if (!link_rst_n || start_q || !tr_locked || rx_lost) begin
+    if (!link_rst_n || start_q || rx_lost) begin
       tr_trained <= 1'b0;
     end else if (measure_pair) begin
       tr_trained <= 1'b1;

@@ -103,11 +103,13 @@ module pmr_release
       arb_q     <= 1'b0;
       ready_q   <= 1'b0;
       rsp_ready <= 1'b0;
+      rsp_id    <= '0;
       push_q    <= '0;
     end else begin
       arb_q     <= release_valid;
       ready_q   <= arb_q;
-      rsp_ready <= ready_q;
+      rsp_ready <= ready_q && !flush;
+      rsp_id    <= ready_q ? ready_id_q : '0;
       push_q    <= {push_q[1:0], ready_q};
     end
   end
@@ -117,7 +119,6 @@ module pmr_release
     ready_id_q      <= entry_id[arb_index_q];
     ready_index_q   <= arb_index_q;
     ready_rr_q      <= entry_rr[arb_index_q];
-    rsp_id          <= ready_id_q;
     push_index_q[0] <= ready_index_q;
     push_rr_q[0]    <= ready_rr_q;
     push_index_q[1] <= push_index_q[0];

@@ -31,7 +31,7 @@ module pmr_stage
 
   input  logic [1:0]                          bus_busy,
   input  logic [2:0]                          drain_busy,
-  input  logic [1:0]                          drain_bank [2],
+  input  logic [1:0]                          drain_bank [3],
 
   output logic                                md_valid,
   output logic                                md_late,
@@ -39,6 +39,9 @@ module pmr_stage
   output logic [6:0]                          md_word,
   output logic [RR_IDX_W-1:0]                 md_rr,
   output logic [TRACKER_IDX_W-1:0]            md_index,
+
+  output logic                                claim_valid,
+  output logic [1:0]                          claim_bank,
 
   output logic                                fw_valid,
   output logic [WPQ_IDX_W-1:0]                fw_src,
@@ -67,6 +70,8 @@ module pmr_stage
   // Pick: round robin over expired reads, one a cycle
   // -------------------------------------------------------------------------
 
+  logic                     stall;
+  logic                     bank_retry;
   logic [TRACKER_IDX_W-1:0] last_pick;
   logic [TRACKER_DEPTH-1:0] upper;
   logic [TRACKER_DEPTH-1:0] upper_first;
@@ -96,7 +101,7 @@ module pmr_stage
     end
   end
 
-  assign pick_valid = (|expired) && (|rr_free) && !flush;
+  assign pick_valid = (|expired) && (|rr_free) && !flush && !stall;
   assign pick_vec   = (|upper) ? upper_first : lower_first;
   assign pick       = pick_valid ? pick_vec : '0;
 
@@ -109,9 +114,13 @@ module pmr_stage
     end
   end
 
+  // A read sent back for want of bank cycles is the next one picked, so
+  // that reads picked after it cannot keep overtaking it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_pick <= '0;
+    end else if (bank_retry) begin
+      last_pick <= look_index_q - 1'b1;
     end else if (pick_valid) begin
       last_pick <= pick_index;
     end
@@ -144,7 +153,7 @@ module pmr_stage
       pick_q  <= 1'b0;
       fetch_q <= 1'b0;
       look_q  <= 1'b0;
-    end else begin
+    end else if (!stall) begin
       pick_q  <= pick_valid;
       fetch_q <= pick_q;
       look_q  <= fetch_q;
@@ -152,15 +161,26 @@ module pmr_stage
   end
 
   always_ff @(posedge clk) begin
-    pick_index_q  <= pick_index;
-    pick_rr_q     <= rr_next;
-    fetch_index_q <= pick_index_q;
-    fetch_rr_q    <= pick_rr_q;
-    fetch_line_q  <= entry_line[pick_index_q];
-    fetch_mask_q  <= entry_mask[pick_index_q] & ~tag_freed;
-    look_index_q  <= fetch_index_q;
-    look_rr_q     <= fetch_rr_q;
-    look_line_q   <= fetch_line_q;
+    if (!stall) begin
+      pick_index_q  <= pick_index;
+      pick_rr_q     <= rr_next;
+      fetch_index_q <= pick_index_q;
+      fetch_rr_q    <= pick_rr_q;
+      fetch_line_q  <= entry_line[pick_index_q];
+      look_index_q  <= fetch_index_q;
+      look_rr_q     <= fetch_rr_q;
+      look_line_q   <= fetch_line_q;
+    end
+  end
+
+  // A held mask still loses the entries freed meanwhile, since a freed entry
+  // may be taken by a younger write
+  always_ff @(posedge clk) begin
+    if (stall) begin
+      fetch_mask_q <= fetch_mask_q & ~tag_freed;
+    end else begin
+      fetch_mask_q <= entry_mask[pick_index_q] & ~tag_freed;
+    end
   end
 
   // -------------------------------------------------------------------------
@@ -180,9 +200,11 @@ module pmr_stage
     end
   end
 
+  // A read waits in the act stage only when it matched nothing, so holding
+  // its result is the same as clearing it
   always_ff @(posedge clk) begin
-    look_hit_q    <= |match;
-    look_newest_q <= newest;
+    look_hit_q    <= (|match) && !stall;
+    look_newest_q <= stall ? '0 : newest;
   end
 
   // A landed entry cannot be dropped, so landing is read one edge later
@@ -209,22 +231,59 @@ module pmr_stage
   end
 
   // Media read slots: beats at r+2 and r+3, or at r+3 and r+4, where r is
-  // the action edge; drains hold their bank cycles from selection
+  // the action edge. Drains hold their bank cycles from selection.
+  logic early_bank;
+  logic early_bus;
+  logic late_bank;
+  logic late_bus;
+
   assign look_bank  = look_line_q[1:0];
-  assign early_free = !bus_busy[0] && !bus_busy[1]
-                   && !(drain_busy[0] && (drain_bank[0] == look_bank))
+  assign early_bank = !(drain_busy[0] && (drain_bank[0] == look_bank))
                    && !(drain_busy[1] && (drain_bank[1] == look_bank));
-  assign late_free  = !bus_busy[1]
-                   && !(drain_busy[1] && (drain_bank[1] == look_bank))
-                   && !drain_busy[2];
+  assign early_bus  = !bus_busy[0] && !bus_busy[1];
+  assign late_bank  = !(drain_busy[1] && (drain_bank[1] == look_bank))
+                   && !(drain_busy[2] && (drain_bank[2] == look_bank));
+  assign late_bus   = !bus_busy[1];
+  assign early_free = early_bank && early_bus;
+  assign late_free  = late_bank && late_bus;
+
+  // A media read that finds its bank free but the read bus taken waits in
+  // the act stage, because the bus frees within three cycles; going back to
+  // the expired state would let later reads overtake it. A read whose bank
+  // is held by drains goes back instead.
+  assign stall = look_q && !flush && !look_hit_q && !early_free && !late_free
+              && (early_bank || late_bank);
 
   assign do_forward = look_q && !flush && look_hit_q && look_landed;
   assign do_media   = look_q && !flush && !look_hit_q && (early_free || late_free);
 
-  assign act_valid = look_q;
+  assign bank_retry = look_q && !flush && !look_hit_q && !stall && !do_media;
+
+  assign act_valid = look_q && !stall;
   assign act_index = look_index_q;
   assign act_go    = do_forward || do_media;
   assign act_rr    = look_rr_q;
+
+  // Bank claim: after a read is sent back for its bank, drains leave that
+  // bank alone until the read acts again, so its next try finds the cycles
+  logic [TRACKER_IDX_W-1:0] claim_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      claim_valid <= 1'b0;
+    end else if (bank_retry) begin
+      claim_valid <= 1'b1;
+    end else if (act_valid && (act_index == claim_index)) begin
+      claim_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bank_retry) begin
+      claim_index <= look_index_q;
+      claim_bank  <= look_bank;
+    end
+  end
 
   assign md_valid = do_media;
   assign md_late  = !early_free;
@@ -272,7 +331,7 @@ module pmr_stage
       for (int r = 0; r < RR_DEPTH; r++) begin
         if (pick_valid && (rr_next == RR_IDX_W'(r))) begin
           rr_free[r] <= 1'b0;
-        end else if (look_q && !act_go && (look_rr_q == RR_IDX_W'(r))) begin
+        end else if (act_valid && !act_go && (look_rr_q == RR_IDX_W'(r))) begin
           rr_free[r] <= 1'b1;
         end else if (rr_return_valid && (rr_return_entry == RR_IDX_W'(r))) begin
           rr_free[r] <= 1'b1;

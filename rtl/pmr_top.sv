@@ -85,7 +85,9 @@ module pmr_top
     .rst_n_out (apb_reset_n)
   );
 
-  // Power fail
+  // Power fail: the flush holds until core reset, whatever pwr_fail does
+  logic pwr_fail_seen;
+  logic flush_held;
   logic flush;
   logic flush_done;
 
@@ -93,8 +95,18 @@ module pmr_top
     .clk      (clk),
     .rst_n    (rst_n),
     .async_in (pwr_fail),
-    .sync_out (flush)
+    .sync_out (pwr_fail_seen)
   );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_held <= 1'b0;
+    end else if (pwr_fail_seen) begin
+      flush_held <= 1'b1;
+    end
+  end
+
+  assign flush = pwr_fail_seen || flush_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -211,6 +223,8 @@ module pmr_top
   logic [6:0]                          md_word;
   logic [RR_IDX_W-1:0]                 md_rr;
   logic [TRACKER_IDX_W-1:0]            md_index;
+  logic                                claim_valid;
+  logic [1:0]                          claim_bank;
   logic                                fw_valid;
   logic [WPQ_IDX_W-1:0]                fw_src;
   logic [RR_IDX_W-1:0]                 fw_dst;
@@ -234,7 +248,7 @@ module pmr_top
   logic [WPQ_IDX_W-1:0]                dr_entry;
   logic                                dr_beat;
   logic [2:0]                          drain_busy;
-  logic [1:0]                          drain_bank [2];
+  logic [1:0]                          drain_bank [3];
   logic                                write_valid;
   logic [1:0]                          write_bank;
   logic [7:0]                          write_addr;
@@ -318,6 +332,7 @@ module pmr_top
   pmr_wpq_tags u_wpq_tags (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .flush         (flush),
     .alloc         (dec_write),
     .alloc_line    (dec_line),
@@ -380,6 +395,8 @@ module pmr_top
     .md_word         (md_word),
     .md_rr           (md_rr),
     .md_index        (md_index),
+    .claim_valid     (claim_valid),
+    .claim_bank      (claim_bank),
     .fw_valid        (fw_valid),
     .fw_src          (fw_src),
     .fw_dst          (fw_dst),
@@ -420,6 +437,8 @@ module pmr_top
     .tag_line      (tag_line),
     .tag_older     (tag_older),
     .tag_same      (tag_same),
+    .claim_valid   (claim_valid),
+    .claim_bank    (claim_bank),
     .select        (drain_select),
     .dr_valid      (dr_valid),
     .dr_entry      (dr_entry),
@@ -478,7 +497,7 @@ module pmr_top
     .ctrl_wl      (ctrl_wl),
     .ctrl_measure (ctrl_measure),
     .train_start  (train_start),
-    .alert_set    ({cmd_error, drop_reason[2], |extra_q, drop_reason[1:0]}),
+    .alert_set    ({cmd_error, drop_reason[2], (|extra_q) && !flush, drop_reason[1:0]}),
     .wpq_count    (tag_count),
     .read_count   (trk_outstanding),
     .flush_done   (flush_done),

@@ -71,24 +71,46 @@ module pmr_tracker
 
   logic [TRACKER_DEPTH-1:0] free_vec;
   logic [TRACKER_DEPTH-1:0] alloc_vec;
+  logic [TRACKER_DEPTH-1:0] sent_vec;
+  logic [TRACKER_DEPTH-1:0] keep_free;
+  logic [TRACKER_DEPTH-1:0] skip_free;
+  logic [TRACKER_DEPTH-1:0] next_free_q;
 
   always_comb begin
     for (int t = 0; t < TRACKER_DEPTH; t++) begin
       free_vec[t] = (state[t] == ST_FREE);
+      sent_vec[t] = free_valid && (free_index == TRACKER_IDX_W'(t));
     end
   end
 
+  // The entry for the next XREAD is chosen one edge ahead. An entry freed
+  // by a SEND at that edge counts, so that an XREAD with the next pin cycle
+  // finds it.
   always_comb begin
-    alloc_vec = '0;
+    keep_free = '0;
+    skip_free = '0;
     for (int t = TRACKER_DEPTH - 1; t >= 0; t--) begin
-      if (free_vec[t]) begin
-        alloc_vec    = '0;
-        alloc_vec[t] = alloc;
+      if (free_vec[t] || sent_vec[t]) begin
+        keep_free    = '0;
+        keep_free[t] = 1'b1;
+      end
+      if ((free_vec[t] && !next_free_q[t]) || sent_vec[t]) begin
+        skip_free    = '0;
+        skip_free[t] = 1'b1;
       end
     end
   end
 
-  assign free_any = |free_vec;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_free_q <= '0;
+    end else begin
+      next_free_q <= alloc ? skip_free : keep_free;
+    end
+  end
+
+  assign alloc_vec = alloc ? next_free_q : '0;
+  assign free_any  = |next_free_q;
 
   // Latency, taken as 4 when smaller, loaded as L - 2 so that expiry falls
   // on edge c + L + 2, the decode edge of a command with pin cycle c + L
@@ -190,7 +212,7 @@ module pmr_tracker
   always_comb begin
     for (int t = 0; t < TRACKER_DEPTH; t++) begin
       entry_enable[t] = alloc_vec[t]
-                     || (act_vec[t] && act_go)
+                     || act_vec[t]
                      || (state[t] == ST_LOAD)
                      || ((state[t] == ST_TIMING) && (timer[t] != 8'd0))
                      || snapshot[t]

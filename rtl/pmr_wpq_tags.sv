@@ -7,6 +7,7 @@ module pmr_wpq_tags
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
   input  logic                                flush,
 
   input  logic                                alloc,
@@ -151,8 +152,6 @@ module pmr_wpq_tags
 
   logic [LANES-1:0] report_hit [WPQ_DEPTH];
   logic [WPQ_DEPTH-1:0] report_bad;
-  logic [WPQ_DEPTH-1:0] report_crc;
-  logic [WPQ_DEPTH-1:0] report_lane;
   logic [WPQ_DEPTH-1:0] new_drop;
   logic [WPQ_DEPTH-1:0] flush_drop;
   logic [WPQ_DEPTH-1:0] landed_all;
@@ -163,41 +162,33 @@ module pmr_wpq_tags
         report_hit[e][l] = rpt_valid[l] && (rpt_entry[l] == WPQ_IDX_W'(e));
       end
       report_bad[e]  = |(report_hit[e] & ~rpt_ok);
-      report_crc[e]  = |(report_hit[e] & ~rpt_ok & rpt_crc);
-      report_lane[e] = |(report_hit[e] & ~rpt_ok & rpt_lane);
       landed_all[e]  = &landed_q[e];
       new_drop[e]    = valid_q[e] && !dropped_q[e] && report_bad[e];
       flush_drop[e]  = flush && valid_q[e] && !dropped_q[e] && !landed_all[e];
     end
   end
 
-  // A drop reason per entry, CRC first, then an untrained lane, else missing
-  logic [WPQ_DEPTH-1:0] drop_q;
-  logic [WPQ_DEPTH-1:0] drop_crc_q;
-  logic [WPQ_DEPTH-1:0] drop_lane_q;
-  logic                 alloc_drop_q;
-  logic [2:0]           reason;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      drop_q       <= '0;
-      alloc_drop_q <= 1'b0;
-    end else begin
-      drop_q       <= new_drop;
-      alloc_drop_q <= alloc && !all_trained;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    drop_crc_q  <= report_crc;
-    drop_lane_q <= report_lane;
-  end
+  // ALERT takes the cause of every bad report, also for an entry that an
+  // earlier report dropped, so that its bits do not depend on which lane
+  // reports first. A report always names a valid entry.
+  logic [2:0] reason;
 
   always_comb begin
-    reason    = '0;
-    reason[0] = |(drop_q & drop_crc_q);
-    reason[2] = |(drop_q & ~drop_crc_q & drop_lane_q) || alloc_drop_q;
-    reason[1] = |(drop_q & ~drop_crc_q & ~drop_lane_q);
+    reason = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (rpt_valid[l] && !rpt_ok[l] && !flush) begin
+        if (rpt_crc[l]) begin
+          reason[0] = 1'b1;
+        end else if (rpt_lane[l]) begin
+          reason[2] = 1'b1;
+        end else begin
+          reason[1] = 1'b1;
+        end
+      end
+    end
+    if (alloc && !all_trained) begin
+      reason[2] = 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -262,11 +253,6 @@ module pmr_wpq_tags
       dropped_q  <= '0;
       selected_q <= '0;
       drained_q  <= '0;
-      for (int e = 0; e < WPQ_DEPTH; e++) begin
-        landed_q[e]   <= '0;
-        reported_q[e] <= '0;
-        hold_q[e]     <= '0;
-      end
     end else begin
       for (int e = 0; e < WPQ_DEPTH; e++) begin
         if (alloc_vec[e]) begin
@@ -274,18 +260,6 @@ module pmr_wpq_tags
           dropped_q[e]  <= !all_trained;
           selected_q[e] <= 1'b0;
           drained_q[e]  <= 1'b0;
-          landed_q[e]   <= '0;
-          reported_q[e] <= '0;
-          hold_q[e]     <= '0;
-        end else if (alloc_late_q[e]) begin
-          hold_q[e] <= hold_late_q & ~hold_clear;
-          if (new_drop[e] || flush_drop[e]) begin
-            dropped_q[e] <= 1'b1;
-          end
-          reported_q[e] <= reported_q[e] | report_hit[e];
-          if (!dropped_q[e]) begin
-            landed_q[e] <= landed_q[e] | (report_hit[e] & rpt_ok);
-          end
         end else begin
           if (freed[e]) begin
             valid_q[e] <= 1'b0;
@@ -299,22 +273,68 @@ module pmr_wpq_tags
           if (drained_vec[e]) begin
             drained_q[e] <= 1'b1;
           end
-          reported_q[e] <= reported_q[e] | report_hit[e];
-          if (!dropped_q[e]) begin
-            landed_q[e] <= landed_q[e] | (report_hit[e] & rpt_ok);
-          end
-          hold_q[e] <= hold_q[e] & ~hold_clear;
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Lane status, read holds and tag, each entry on its own gated clock
+  logic [WPQ_DEPTH-1:0] entry_enable;
+
+  always_comb begin
     for (int e = 0; e < WPQ_DEPTH; e++) begin
-      if (alloc_vec[e]) begin
-        line_q[e] <= alloc_line;
+      entry_enable[e] = !rst_n
+                     || alloc_vec[e]
+                     || alloc_late_q[e]
+                     || (|report_hit[e])
+                     || (|(hold_q[e] & hold_clear));
+    end
+  end
+
+  for (genvar e = 0; e < WPQ_DEPTH; e++) begin : g_entry
+
+    logic                     entry_clk;
+    logic [LANES-1:0]         entry_landed;
+    logic [LANES-1:0]         entry_reported;
+    logic [TRACKER_DEPTH-1:0] entry_hold;
+    logic [LINE_W-1:0]        entry_line;
+
+    pmr_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (entry_enable[e]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n || alloc_vec[e]) begin
+        entry_landed   <= '0;
+        entry_reported <= '0;
+        entry_hold     <= '0;
+      end else begin
+        entry_reported <= entry_reported | report_hit[e];
+        if (!dropped_q[e]) begin
+          entry_landed <= entry_landed | (report_hit[e] & rpt_ok);
+        end
+        if (alloc_late_q[e]) begin
+          entry_hold <= hold_late_q & ~hold_clear;
+        end else begin
+          entry_hold <= entry_hold & ~hold_clear;
+        end
       end
     end
+
+    always_ff @(posedge entry_clk) begin
+      if (alloc_vec[e]) begin
+        entry_line <= alloc_line;
+      end
+    end
+
+    assign landed_q[e]   = entry_landed;
+    assign reported_q[e] = entry_reported;
+    assign hold_q[e]     = entry_hold;
+    assign line_q[e]     = entry_line;
+
   end
 
   // -------------------------------------------------------------------------
@@ -419,8 +439,15 @@ module pmr_wpq_tags
   always_comb begin
     for (int e = 0; e < WPQ_DEPTH; e++) begin
       landed[e] = landed_all[e];
-      held[e]   = |hold_q[e];
       line[e]   = line_q[e];
+    end
+  end
+
+  // A hold only clears while the entry waits, or is set before its burst
+  // can land, so the drain may see it one edge late
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < WPQ_DEPTH; e++) begin
+      held[e] <= |hold_q[e];
     end
   end
 

@@ -222,8 +222,6 @@ module pmr_tb;
     int           id;
     int           at_pin;
     bit           force_issue;
-    bit           training;
-    bit           data_set;
     logic [511:0] data;
     int           fault[8];
     int           fault_arg[8];
@@ -241,19 +239,13 @@ module pmr_tb;
   int           lane_slip[8];
   bit           pattern_on[8] = '{default: 1'b1};
   bit           lane_trained[8] = '{default: 1'b0};
-  int           last_write_pin = 0;
   int           last_write_index = 0;
   int           last_read_id = 0;
   int           last_freed_id = 0;
-  int           issued_writes = 0;
-  int           issued_reads = 0;
-  int           issued_sends = 0;
   bit           junk_on_idle = 0;
 
   // Responses
   int           alert_count = 0;
-  int           ready_count = 0;
-  int           credit_pulses = 0;
   bit           core_in_reset = 0;
   int           core_reset_edge = 0;
   int           core_release_edge = 0;
@@ -261,11 +253,10 @@ module pmr_tb;
   int           first_credit_edge = 0;
   bit           flush_seen = 0;
   int           flush_edge = 0;
-  int           pwr_fail_edge = 0;
   bit           power_failed = 0;
 
-  // Sends waiting for their burst
-  // The read is copied at the SEND, because its ID may be reused from the next cycle
+  // Sends waiting for their burst. The read is copied at the SEND, because its ID
+  // may be reused from the next cycle.
   typedef struct {
     int           pin;
     int           id;
@@ -346,7 +337,8 @@ module pmr_tb;
 
   function automatic void issue(input request_t request, input int pin);
     if (request.op == OP_XREAD && request.id < 0) request.id = free_id();
-    if (request.op == OP_XWRITE && !request.data_set) request.data = random_line();
+    if (request.op == OP_XWRITE) request.data = random_line();
+    if (trace) $display("pin %0d: op %0d line %0d id %0d", pin, request.op, request.line, request.id);
     cmd_valid = 1'b1;
     cmd_op = 2'(request.op);
     cmd_addr = 9'(request.line);
@@ -360,21 +352,26 @@ module pmr_tb;
   endfunction
 
   function automatic void issue_read(input request_t request, input int pin);
-    issued_reads++;
     if (model.outstanding >= TRACKER_DEPTH) begin
       model.expect_alert(ALERT_TRACKER, 1'b1);
       return;
     end
     id_busy[request.id] = 1'b1;
     last_read_id = request.id;
+    ready_deadline[request.id] = -1;
+    ready_passed[request.id] = 0;
     model.xread(pin, request.id, request.line);
+    for (int id = 0; id < 256; id++) begin
+      if (ready_deadline[id] >= 0 && model.reads[request.id].order_min <= ready_deadline[id]) begin
+        ready_deadline[id] = -1;
+      end
+    end
   endfunction
 
   function automatic void issue_send(input int pin);
     send_t        entry;
     logic [511:0] choices[$];
     bit           any;
-    issued_sends++;
     last_send_pin = pin;
     entry.pin = pin;
     entry.id = model.send(pin);
@@ -398,7 +395,6 @@ module pmr_tb;
     bit  faulty = 0;
     bit  untrained = 0;
     int  fault_kind = 0;
-    issued_writes++;
     last_xwrite_pin = pin;
     if (credits == 0) begin
       model.expect_alert(ALERT_CREDIT, 1'b1);
@@ -418,9 +414,9 @@ module pmr_tb;
       if (!lane_trained[lane]) untrained = 1'b1;
     end
     status = WRITE_GOOD;
-    if (request.training || (untrained && !faulty)) begin
-      status = request.training ? WRITE_MAYBE : WRITE_DROPPED;
-      model.expect_alert(ALERT_LANE, !request.training);
+    if (untrained && !faulty) begin
+      status = WRITE_DROPPED;
+      model.expect_alert(ALERT_LANE, 1'b1);
     end else if (faulty) begin
       status = WRITE_DROPPED;
       case (fault_kind)
@@ -429,7 +425,6 @@ module pmr_tb;
         default:       model.expect_alert(ALERT_CRC, 1'b1);
       endcase
     end
-    last_write_pin = pin;
     last_write_index = model.write(pin, request.line, request.data, status);
   endfunction
 
@@ -664,6 +659,89 @@ module pmr_tb;
     end
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // READY latency bounds
+  // ---------------------------------------------------------------------------
+
+  // A write has surely landed, or drained, this many cycles after its burst is due
+  localparam int LAND_MARGIN = 40;
+  localparam int READY_BOUND = 20;
+
+  int ready_deadline[256] = '{default: -1};
+  int ready_passed[256] = '{default: 0};
+  int bounded_reads = 0;
+  bit trace = 0;
+  int most_passed = 0;
+
+  function automatic bit bank_quiet(input int bank, input int edge_index);
+    for (int w = model.writes.size() - 1; w >= 0; w--) begin
+      if (model.writes[w].pin + wlat + LAND_MARGIN <= edge_index) break;
+      if (model.writes[w].line % 4 == bank) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit newest_settled(input int id, input int edge_index);
+    int line;
+    int index;
+    line = model.reads[id].line;
+    for (int k = model.line_writes[line].size() - 1; k >= 0; k--) begin
+      index = model.line_writes[line][k];
+      if (model.writes[index].pin >= model.reads[id].order_min) continue;
+      return model.writes[index].pin + wlat + LAND_MARGIN <= edge_index;
+    end
+    return 1'b1;
+  endfunction
+
+  // Another read whose order point comes before the deadline takes the bound away
+  function automatic bit expiring_before(input int self_id, input int deadline);
+    for (int id = 0; id < 256; id++) begin
+      if (id == self_id || !model.reads[id].valid || model.reads[id].ready) continue;
+      if (model.reads[id].order_min <= deadline) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // A read alone at its order point, with an RR entry free and its bank quiet,
+  // must be READY within READY_BOUND cycles
+  function automatic void start_ready_bounds(input int edge_index);
+    int waiting;
+    waiting = 0;
+    for (int id = 0; id < 256; id++) begin
+      if (model.reads[id].valid && !model.reads[id].ready && model.reads[id].order_min < edge_index) waiting++;
+    end
+    for (int id = 0; id < 256; id++) begin
+      if (!model.reads[id].valid || model.reads[id].ready) continue;
+      if (ready_deadline[id] >= 0 && edge_index > ready_deadline[id] && !power_failed) begin
+        fail($sformatf("ID %0d (XREAD pin %0d, line %0d) not READY within %0d cycles of its order point %0d",
+                       id, model.reads[id].pin, model.reads[id].line, READY_BOUND, model.reads[id].order_min));
+        ready_deadline[id] = -1;
+      end
+      if (model.reads[id].order_min != edge_index || model.reads[id].order_max != edge_index) continue;
+      if (!model.reads[id].order_known || waiting > 0 || power_failed) continue;
+      if (expiring_before(id, edge_index + READY_BOUND)) continue;
+      if (model.unsent_ready() >= RR_DEPTH - 1) continue;
+      if (!bank_quiet(model.reads[id].line % 4, edge_index)) continue;
+      ready_deadline[id] = edge_index + READY_BOUND;
+    end
+  endfunction
+
+  // Reads waiting only for an RR entry may see at most 32 others staged first
+  function automatic void count_passed(input int ready_id, input int edge_index);
+    ready_deadline[ready_id] = -1;
+    for (int id = 0; id < 256; id++) begin
+      if (id == ready_id || !model.reads[id].valid || model.reads[id].ready) continue;
+      if (model.reads[id].order_min >= edge_index || !newest_settled(id, edge_index)) continue;
+      ready_passed[id]++;
+      if (ready_passed[id] > most_passed) most_passed = ready_passed[id];
+      if (ready_passed[id] == TRACKER_DEPTH + RR_DEPTH + 1) begin
+        fail($sformatf("ID %0d (XREAD pin %0d, line %0d) passed by %0d READYs after its order point %0d",
+                       id, model.reads[id].pin, model.reads[id].line, ready_passed[id],
+                       model.reads[id].order_min));
+      end
+    end
+  endfunction
+
   bit judging = 0;
 
   always @(negedge core_clk) begin
@@ -680,12 +758,20 @@ module pmr_tb;
       end
     end else if (judging) begin
       if (rsp_ready) begin
-        ready_count++;
         if (flush_seen) fail($sformatf("READY for ID %0d after the flush", rsp_id));
+        if (ready_deadline[rsp_id] >= 0 && edge_index > ready_deadline[rsp_id]) begin
+          fail($sformatf("ID %0d READY at edge %0d, more than %0d cycles after its order point", rsp_id,
+                         edge_index, READY_BOUND));
+        end else if (ready_deadline[rsp_id] >= 0) begin
+          bounded_reads++;
+        end
+        if (trace) $display("edge %0d: READY ID %0d (XREAD pin %0d, order point %0d)", edge_index, rsp_id,
+                            model.reads[rsp_id].pin, model.reads[rsp_id].order_min);
+        count_passed(int'(rsp_id), edge_index);
         model.ready(int'(rsp_id), edge_index);
       end
+      start_ready_bounds(edge_index);
       if (rsp_wcredit) begin
-        credit_pulses++;
         if (flush_seen) fail("credit after the flush");
         if (!first_credit_seen) begin
           first_credit_seen = 1'b1;
@@ -822,8 +908,6 @@ module pmr_tb;
     request.id = 0;
     request.at_pin = -1;
     request.force_issue = 1'b0;
-    request.training = 1'b0;
-    request.data_set = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
       request.fault[lane] = FAULT_NONE;
       request.fault_arg[lane] = 0;
@@ -976,7 +1060,6 @@ module pmr_tb;
     for (int lane = 0; lane < LANES; lane++) if (mask[lane]) pattern_on[lane] = 1'b0;
     idle_cycles = random_range(8, 12);
     request = make_request(OP_XWRITE, random_range(0, 15));
-    request.training = 1'b1;
     request.force_issue = 1'b1;
     request.at_pin = cycle + idle_cycles + 2;
     cmd_queue.push_front(request);
@@ -1090,7 +1173,7 @@ module pmr_tb;
           if (random_range(0, 99) < fault_percent) begin
             int lane = 0;
             lane = random_range(0, 7);
-            request.fault[lane] = random_range(FAULT_CRC, FAULT_DBI);
+            request.fault[lane] = random_range(FAULT_CRC, FAULT_MISSING);
             request.fault_arg[lane] = random_range(0, 31);
           end
           cmd_queue.push_back(request);
@@ -1105,47 +1188,39 @@ module pmr_tb;
   // Runs
   // ===========================================================================
 
-  task automatic setup(input int table_words);
+  task automatic setup(input int table_words, input int low = 4, input int high = 20);
     power_on();
 
     // The table is written while the lanes search their slip
     fork
-      program_table(0, table_words, 4, 20);
+      program_table(0, table_words, low, high);
       train('1, 1'b0);
     join
     checkpoint("training");
   endtask
 
-  bit table_done = 0;
-
+  // Two bursts per line on 32 lines keep the busy phases close together. Latencies
+  // of 6 to 10 let the read phase end without a tail of late READYs.
   task automatic run_workload();
-    setup(4);
+    setup(16, 6, 10);
     traffic_line_base = 0;
 
-    // Write phase at bus rate, table programmed alongside
-    table_done = 1'b0;
-    fork
-      begin
-        program_table(4, 28, 6, 10);
-        table_done = 1'b1;
-      end
-    join_none
+    // Write phase at bus rate
     measure_rx = 1'b1;
-    for (int line = 0; line < 64; line++) queue_write(line);
+    for (int k = 0; k < 64; k++) queue_write(k % 32);
     wait_queue(1000);
     measure_rx = 1'b0;
-    wait (table_done);
     checkpoint("write phase");
 
     // Read phase, SEND every two cycles
     measure_tx = 1'b1;
-    for (int line = 0; line < 64; line++) queue_read(line);
+    for (int k = 0; k < 64; k++) queue_read(k % 32);
     wait_queue(1000);
     checkpoint("read phase");
     measure_tx = 1'b0;
 
     // Mixed traffic
-    traffic_lines = 64;
+    traffic_lines = 32;
     write_percent = 40;
     read_percent = 40;
     fault_percent = 0;
@@ -1159,8 +1234,35 @@ module pmr_tb;
              real'(tx_burst_last - tx_burst_first + 2) / real'(tx_burst_count));
   endtask
 
+  // Register reads during traffic, across the APB to core handshake
+  task automatic check_registers(input int count);
+    logic [31:0] value;
+    for (int k = 0; k < count; k++) begin
+      step(random_range(10, 60));
+      case (random_range(0, 2))
+        0: begin
+          apb_read(ID_REG, value);
+          if (value != {24'h504D52, 8'(WPQ_DEPTH)}) fail($sformatf("ID reads %h during traffic", value));
+        end
+        1: begin
+          apb_read(CTRL_REG, value);
+          if (value != 32'(wlat)) fail($sformatf("CTRL reads %h during traffic, WL is %0d", value, wlat));
+        end
+        default: begin
+          apb_read(TRAIN_REG, value);
+          if (value[15:0] != 16'hFFFF) fail($sformatf("TRAIN reads %h during traffic", value));
+        end
+      endcase
+    end
+  endtask
+
   task automatic run_random();
     setup(8);
+
+    // Latencies below 4 are taken as 4; the write latency spans its range
+    program_table(0, 8, 0, 30);
+    wlat = (seed % 2 == 0) ? random_range(4, 47) : 16;
+    apb_write(CTRL_REG, 32'(wlat));
     traffic_line_base = 0;
     traffic_lines = 16;
     traffic_on = 1'b1;
@@ -1176,6 +1278,7 @@ module pmr_tb;
           step(random_range(50, 200));
           auto_send = 1'b1;
         end
+        check_registers(3);
       join
       checkpoint($sformatf("random round %0d", round));
     end
@@ -1184,6 +1287,12 @@ module pmr_tb;
   // ---------------------------------------------------------------------------
   // Helpers of the directed runs
   // ---------------------------------------------------------------------------
+
+  // The media keep their contents over a core reset
+  task automatic read_lines(input int count);
+    for (int line = 0; line < count; line++) queue_read(line);
+    wait_queue(200);
+  endtask
 
   task automatic wait_ready(input int count, input string label);
     int waited = 0;
@@ -1324,6 +1433,11 @@ module pmr_tb;
     // Other write latencies, no retraining
     wlat = 31;
     apb_write(CTRL_REG, 32'(wlat));
+    begin
+      logic [31:0] value;
+      apb_read(CTRL_REG, value);
+      if (value != 32'(wlat)) fail($sformatf("CTRL reads %h after writing %h", value, wlat));
+    end
     traffic(200);
     checkpoint("write latency 31");
     wlat = 4;
@@ -1340,7 +1454,6 @@ module pmr_tb;
 
   task automatic run_errors();
     int line = 0;
-    int gap_cycle = 0;
     setup(8);
     table_write(0, 8'd4);
     table_write(1, 8'd4);
@@ -1418,6 +1531,19 @@ module pmr_tb;
       end
     end
 
+    // Drops of one kind back to back, with a long write latency so that most entries are used
+    wlat = 31;
+    apb_write(CTRL_REG, 32'(wlat));
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int k = 0; k < WPQ_DEPTH; k++) begin
+        queue_faulty_write(8 + k % 8, k % 8, (kind == 0) ? FAULT_MISSING : FAULT_CRC, k);
+      end
+      wait_queue(200);
+      checkpoint((kind == 0) ? "missing bursts in most entries" : "CRC errors in most entries");
+    end
+    wlat = 16;
+    apb_write(CTRL_REG, 32'(wlat));
+
     // Command errors: SEND with nothing released
     auto_send = 1'b0;
     step(10);
@@ -1441,6 +1567,13 @@ module pmr_tb;
     for (int k = RR_DEPTH + 1; k < TRACKER_DEPTH; k++) queue_read(1);
     wait_queue(100);
     begin
+      logic [31:0] value;
+      apb_read(STATUS_REG, value);
+      if (value[4:0] != 5'(WPQ_DEPTH) || value[10:5] != 6'(TRACKER_DEPTH)) begin
+        fail($sformatf("STATUS reads %h with the queue and the tracker full", value));
+      end
+    end
+    begin
       request_t request;
       request = make_request(OP_XREAD, 2);
       request.id = -1;
@@ -1458,9 +1591,46 @@ module pmr_tb;
   // powerfail
   // ---------------------------------------------------------------------------
 
-  task automatic run_powerfail();
+  // Power-fail, flush of at most entries landed writes, core reset and training
+  task automatic power_fail_flush(input bit print_figure, input int entries);
     int fail_edge = 0;
     int flush_cycles = 0;
+    power_failed = 1'b1;
+    pwr_fail = 1'b1;
+    fail_edge = cycle + 1;
+    commands_allowed = 1'b0;
+    for (int k = 0; k < 200 && !flush_seen; k++) step(1);
+    if (!flush_seen) begin
+      fail("pwr_flush_done never rose");
+    end else begin
+      flush_cycles = flush_edge - fail_edge;
+      if (print_figure) begin
+        $display("FIGURE flush_cycles %0d", flush_cycles);
+        $display("flush measured from the first edge with pwr_fail high to pwr_flush_done rising");
+      end
+      if (flush_cycles > 4 + 2 + 5 + 2 * entries) begin
+        fail($sformatf("flush of %0d entries took %0d cycles", entries, flush_cycles));
+      end
+    end
+    step(40);
+    begin
+      logic [31:0] value;
+      apb_read(STATUS_REG, value);
+      if (!value[16]) fail($sformatf("STATUS reads %h after the flush", value));
+    end
+    model.queue_empty();
+
+    // Core reset, with the media kept
+    pwr_fail = 1'b0;
+    core_reset(60);
+    power_failed = 1'b0;
+    flush_seen = 1'b0;
+    while (!first_credit_seen) step(1);
+    step(WPQ_DEPTH + 4);
+    train('1, 1'b0);
+  endtask
+
+  task automatic run_powerfail();
     setup(8);
     for (int line = 0; line < 16; line++) queue_write(line);
     wait_queue(200);
@@ -1484,37 +1654,7 @@ module pmr_tb;
       cmd_queue.push_back(request);
     end
     step(2);
-    power_failed = 1'b1;
-    pwr_fail = 1'b1;
-    fail_edge = cycle + 1;
-    commands_allowed = 1'b0;
-    for (int k = 0; k < 200 && !flush_seen; k++) step(1);
-    if (!flush_seen) begin
-      fail("pwr_flush_done never rose");
-    end else begin
-      flush_cycles = flush_edge - fail_edge;
-      $display("FIGURE flush_cycles %0d", flush_cycles);
-      $display("flush measured from the first edge with pwr_fail high to pwr_flush_done rising");
-      if (flush_cycles > 4 + 2 + 5 + 2 * WPQ_DEPTH) begin
-        fail($sformatf("flush of %0d entries took %0d cycles", WPQ_DEPTH, flush_cycles));
-      end
-    end
-    step(40);
-    begin
-      logic [31:0] value;
-      apb_read(STATUS_REG, value);
-      if (!value[16]) fail($sformatf("STATUS reads %h after the flush", value));
-    end
-    model.queue_empty();
-
-    // Core reset, then every landed line read back
-    pwr_fail = 1'b0;
-    core_reset(60);
-    power_failed = 1'b0;
-    flush_seen = 1'b0;
-    while (!first_credit_seen) step(1);
-    step(WPQ_DEPTH + 4);
-    train('1, 1'b0);
+    power_fail_flush(1'b1, WPQ_DEPTH);
     for (int line = 0; line < 16; line++) queue_read(line);
     checkpoint("read-back after the flush");
   endtask
@@ -1566,6 +1706,7 @@ module pmr_tb;
       fail($sformatf("first XREAD after core reset at pin %0d, first credit at edge %0d",
                      model.reads[last_read_id].pin, first_credit_edge));
     end
+    read_lines(16);
     // An XWRITE to untrained lanes is dropped
     step(WPQ_DEPTH);
     queue_write(3);
@@ -1635,6 +1776,7 @@ module pmr_tb;
     traffic_on = 1'b0;
     core_reset(48);
     while (!first_credit_seen) step(1);
+    read_lines(16);
     step(WPQ_DEPTH + 4);
     train('1, 1'b0);
     traffic_on = 1'b1;
@@ -1772,6 +1914,7 @@ module pmr_tb;
       core_reset(48);
     join
     while (!first_credit_seen) step(1);
+    read_lines(16);
     step(WPQ_DEPTH + 4);
     train('1, 1'b0);
     traffic_on = 1'b1;
@@ -1897,6 +2040,36 @@ module pmr_tb;
     wait_queue(40);
     step(wlat + 10);
     checkpoint("order point held with the RR entries full");
+
+    // Staging order with every RR entry held and new reads arriving as SENDs free entries
+    fill_release(0);
+    for (int k = RR_DEPTH; k < TRACKER_DEPTH; k++) queue_read(16 + k % 8);
+    wait_queue(100);
+    step(20);
+    auto_send = 1'b1;
+    for (int k = 0; k < 160; k++) queue_read(16 + k % 8);
+    wait_queue(1000);
+    checkpoint("staging order under a full tracker");
+
+    // Reads alone at their order point, each READY within the bound
+    for (int line = 0; line < 16; line++) begin
+      queue_read(line);
+      wait_queue(20);
+      step(40);
+    end
+    checkpoint("READY latency of lone reads");
+
+    // Model-checking F1: a held write must still drain in the power-fail flush
+    write_line(23);
+    fill_release(0);
+    pin = cycle + 3;
+    queue_read_at(23, pin);
+    queue_write_at(23, pin + 16);
+    wait_queue(40);
+    step(wlat + 20);
+    power_fail_flush(1'b0, 2);
+    queue_read(23);
+    checkpoint("held write drained by the flush");
   endtask
 
   // Fault on the newest queued write request
@@ -1911,6 +2084,7 @@ module pmr_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.937;
     random_state = 64'h9E3779B97F4A7C15 ^ (longint'(seed) * 64'hD1B54A32D192ED03);
     void'(random32());
@@ -1973,6 +2147,8 @@ module pmr_tb;
 
   function automatic void finish_run();
     if (max_send_cycles > 0) $display("FIGURE send_cycles %0d", max_send_cycles);
+    $display("READY within %0d cycles checked for %0d reads; at most %0d READYs passed a waiting read",
+             READY_BOUND, bounded_reads, most_passed);
     errors += model.errors;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
