@@ -16,8 +16,8 @@ fix is part of the Ariege-PMR specification.
 ==============
 
 The findings of the first review are listed below. A run named in the last
-column is a testbench run (section 10.1 of the specification) or a flow or
-sign-off run.
+column is a testbench run (Ariege-PMR specification, section 10.1) or a
+flow or sign-off run.
 
 ==== ======== ================================== ================================== ====================
 No.  Severity Failing case                       Fix                                Covered by
@@ -71,8 +71,9 @@ R9   serious  With 190 ps unshared paths on the  The 37 launch registers and the
               and launch flops spread along the  paths stay under about 110 ps and
               edge add 14 ps of skew.            data is centred 10 ps ahead.
 R10  moderate 3,200 scan flops and 19,800 other  The lane is sized from its first   floorplan check,
-              cells fill 65% of a 100 x 50 um    synthesis, about 106 x 53 um, and  lane placement
-              lane, over the 58% target.         the top widens to about 945 um.
+              cells fill 65% of a 100 x 50 um    synthesis, not from the estimate.  lane placement
+              lane, over the 58% target.         It is 90.4 x 46.4 um, and the top
+                                                 follows the lane row.
 R11  moderate core_clk from the north-edge pin   The 595 ps limit is shared, 330 ps flat timing
               to the far side of lane 0 takes    to each lane's clock pin and
               about 650 ps with derates against  265 ps inside the lane, with a
@@ -95,8 +96,8 @@ No.  Severity Failing case                       Fix                            
 ==== ======== ================================== ================================== ====================
 S1   serious  A write is dropped on one lane's   The entry and its credit are held  errors
               CRC error while its burst is still until its expected burst cycle has
-              on the way on another lane. The    passed on every lane. Reports for
-              entry is reused and the late burst it are ignored meanwhile.
+              on the way on another lane. The    passed on every lane. A late
+              entry is reused and the late burst landed report for it is ignored.
               lands in the new write.
 S2   serious  A media read of a line overtakes   The entry stays visible to the     ordering
               the drain of the same line between lookup and to forward copy until
@@ -144,4 +145,28 @@ F2   serious  Writes to one line are drained     An entry may be selected once  
               then 7 cycles apart, and a flush
               of N writes to one line takes
               about 7N cycles.
+==== ======== ================================== ================================== ====================
+
+4 Later findings
+================
+
+The cases below were found later, one by reasoning over the pairing rule
+and one by measuring the routed lane.
+
+==== ======== ================================== ================================== ====================
+No.  Severity Failing case                       Fix or reason for none             Covered by
+==== ======== ================================== ================================== ====================
+W1   moderate A burst on one lane is displaced   None. The CRC covers the data and  not covered
+              by exactly the distance to another not the entry, so the pairing
+              write's due cycle. It pairs with   cannot tell. A displacement onto a
+              that write with a good CRC, and    cycle with no burst due is still
+              that write takes the wrong bytes   detected as a missing and an extra
+              on that lane without an alert.     burst.
+W2   serious  On the routed lane the tx setup    The tx launch registers hold the   lane sign-off timing
+              and hold slacks add up to about    complement of their outputs, so    of the tx ports
+              0 ps. Sign-off misses the tx       that the scan flop's QN drives the
+              window by 3.3 ps at SS, which is   port buffer with no inverter, and
+              the risk of R9, measured.          the tx clock branch is balanced on
+                                                 the routed lane. The window then
+                                                 passes with +1.4 ps at SS.
 ==== ======== ================================== ================================== ====================
