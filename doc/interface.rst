@@ -202,7 +202,9 @@ its latency. Training runs in two steps.
    (k = 0 to 7) is 0xA0 + k, with rx_frame high in UI 0 to 3 and low in
    UI 4 to 7, dbi_n high and rx_crc low. The lane tries each slip in turn
    and locks on the first at which eight bursts in a row match on frame
-   and DQ. TRAIN.LOCKED(i) is then set. A slip is tried for at most 32
+   and DQ. TRAIN.LOCKED(i) is then set. The slip k (LANE_SLIP) is the UI
+   of a raw rx word in which a burst's UI 0 arrives, so a stream that is
+   late by k UI against the rx clock locks at slip k. A slip is tried for at most 32
    cycles, so every lane locks within 256 cycles of pattern.
 2. Latency. Software sets CTRL.MEASURE. The host sends idle (frame low)
    for at least 8 cycles, then one ordinary XWRITE, the training write,
