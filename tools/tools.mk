@@ -36,14 +36,15 @@ endef
 # Layout
 # ---------------------------------------------------------------------------
 
-# pnr_run,LEVEL,STAGE[,CORNER]
+# pnr_run,LEVEL,STAGE[,CORNER[,CORNERS]]
 define pnr_run
 	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
 	@echo "layout stage $(2) of $(1)"
 	@LEVEL=$(1) OUT=$(BUILD)/$(1) FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) \
 	LEF_FILES='$(LEF_FILES) $($(1)_EXTRA_LEFS)' CORNER=$(or $(3),ss) \
-	LIB_FILES='$(LIB_FILES_$(or $(3),ss)) $($(1)_EXTRA_LIBS_$(or $(3),ss))' SDC_FILE='$($(1)_SDC)' \
-	PLATFORM_DIR='$(PLATFORM_DIR)' DONT_USE='$(DONT_USE)' \
+	LIB_FILES='$(LIB_FILES_$(or $(3),ss)) $($(1)_EXTRA_LIBS_$(or $(3),ss))' SDC_FILE='$($(1)_SDC)' SHIFT_SDC_FILE='$($(1)_SHIFT_SDC)' \
+	LIB_FILES_ss='$(LIB_FILES_ss) $($(1)_EXTRA_LIBS_ss)' LIB_FILES_ff='$(LIB_FILES_ff) $($(1)_EXTRA_LIBS_ff)' \
+	CORNERS='$(4)' PLATFORM_DIR='$(PLATFORM_DIR)' DONT_USE='$(DONT_USE)' \
 	$(PNR_CMD) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2)$(3).log 2>&1 \
 	  || { tail -40 $(BUILD)/$(1)/logs/$(2)$(3).log; exit 1; }
 endef
