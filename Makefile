@@ -52,8 +52,10 @@ WRAPPERS  = rtl/pmr_pkg.sv rtl/pmr_clock_gate.sv rtl/pmr_clock_mux.sv rtl/pmr_sy
 LANE_RTL ?= $(WRAPPERS) $(filter-out rtl/pmr_lane.sv,$(wildcard rtl/pmr_lane_*.sv)) rtl/pmr_lane.sv
 TOP_RTL  ?= $(WRAPPERS) $(filter-out $(WRAPPERS),$(wildcard rtl/*.sv))
 
-lane_SDC ?= constraints/pmr_lane.func.sdc
-top_SDC  ?= constraints/pmr_top.func.sdc
+lane_SDC       ?= constraints/pmr_lane.func.sdc
+lane_SHIFT_SDC ?= constraints/pmr_lane.shift.sdc
+top_SDC        ?= constraints/pmr_top.func.sdc
+top_SHIFT_SDC  ?= constraints/pmr_top.shift.sdc
 
 # The top is built on the lane's placed views. Sign-off reads the typical
 # view too, for power.
@@ -75,6 +77,24 @@ define image_run
 	openroad -threads $(THREADS) -exit flow/image.tcl > $(BUILD)/$(1)/logs/image_$(2).log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/image_$(2).log; exit 1; }
 endef
+# gds_merge,LEVEL,TOP: the layout's DEF and the kit's cell GDS streamed into
+# one file by KLayout, with a run-time technology file in the build folder
+GDS_FILES = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+define gds_merge
+	@echo "GDS of $(1)"
+	@mkdir -p $(BUILD)/$(1)/klayout
+	@cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(BUILD)/$(1)/klayout/klayout_tech.lef
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/$(1)/klayout/klayout.lyt --reference-dir $(BUILD)/$(1) \
+	  --lef-files $(BUILD)/$(1)/klayout/klayout_tech.lef $(filter-out %tech_1x_201209.lef,$(LEF_FILES)) $($(1)_EXTRA_LEFS) \
+	  > $(BUILD)/$(1)/logs/gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(2) -rd in_def=$(BUILD)/$(1)/final.def \
+	  -rd in_files="$(GDS_FILES) $($(1)_EXTRA_GDS)" -rd seal_file="" -rd out_file=$(BUILD)/$(1)/final.gds \
+	  -rd tech_file=$(BUILD)/$(1)/klayout/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+endef
+
 lane_IMAGE_RESOLUTION = 0.08
 top_IMAGE_RESOLUTION  = 0.25
 
@@ -96,7 +116,7 @@ define stamp
 endef
 
 .PHONY: all FORCE
-all: place-lane abstract-lane place-top
+all: place-lane abstract-lane place-top route-lane gds-lane
 
 FORCE:
 
@@ -104,14 +124,18 @@ FORCE:
 # Lane
 # ---------------------------------------------------------------------------
 
-.PHONY: synth-lane floorplan-lane gplace-lane place-lane equiv-lane abstract-lane image-lane
+.PHONY: synth-lane floorplan-lane gplace-lane place-lane cts-lane route-lane gds-lane equiv-lane abstract-lane image-lane image-lane-final
 
 synth-lane:     $(BUILD)/lane/synth.v
 floorplan-lane: $(BUILD)/lane/floorplan.odb
 gplace-lane:    $(BUILD)/lane/gplace.odb
 place-lane:     $(BUILD)/lane/place.odb
+cts-lane:       $(BUILD)/lane/cts.odb
+route-lane:     $(BUILD)/lane/final.odb
+gds-lane:       $(BUILD)/lane/final.gds
 abstract-lane:  $(LANE_VIEW_SS) $(LANE_VIEW_FF) $(LANE_VIEW_TT) $(LANE_LEF)
 image-lane:     $(BUILD)/lane/place.png
+image-lane-final: $(BUILD)/lane/final.png
 
 $(BUILD)/lane/synth.stamp: FORCE
 	$(call stamp,$(LANE_RTL) $(lane_SDC) tools/synth.tcl tools/tools.mk,$(VT_LIST) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
@@ -137,6 +161,25 @@ $(BUILD)/lane/place.stamp: FORCE
 $(BUILD)/lane/place.odb: $(BUILD)/lane/place.stamp $(BUILD)/lane/gplace.odb
 	$(call pnr_run,lane,place)
 
+$(BUILD)/lane/cts.stamp: FORCE
+	$(call stamp,$(BUILD)/lane/place.odb $(lane_SHIFT_SDC) flow/cts.tcl flow/tx_leaf.tcl flow/cts_repair.tcl flow/cts_shift.tcl flow/settings/lane.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS))
+
+# The tree is built at the slow corner and repaired at both, in functional
+# mode and then for hold in shift
+$(BUILD)/lane/cts.odb: $(BUILD)/lane/cts.stamp $(BUILD)/lane/place.odb
+	$(call pnr_run,lane,cts)
+	$(call pnr_run,lane,cts_repair,,ss ff)
+	$(call pnr_run,lane,cts_shift,,ss ff)
+
+$(BUILD)/lane/route.stamp: FORCE
+	$(call stamp,$(BUILD)/lane/cts.odb flow/route.tcl flow/settings/lane.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS))
+
+$(BUILD)/lane/final.odb: $(BUILD)/lane/route.stamp $(BUILD)/lane/cts.odb
+	$(call pnr_run,lane,route,,ss ff)
+
+$(BUILD)/lane/final.gds: $(BUILD)/lane/final.odb
+	$(call gds_merge,lane,pmr_lane)
+
 equiv-lane: $(BUILD)/lane/gplace.odb
 	$(equiv_lane)
 
@@ -147,6 +190,9 @@ $(LANE_VIEW_SS) $(LANE_VIEW_FF) $(LANE_VIEW_TT) $(LANE_LEF) &: $(BUILD)/lane/pla
 
 $(BUILD)/lane/place.png: $(BUILD)/lane/place.odb flow/image.tcl
 	$(call image_run,lane,place)
+
+$(BUILD)/lane/final.png: $(BUILD)/lane/final.odb flow/image.tcl
+	$(call image_run,lane,final)
 
 # ---------------------------------------------------------------------------
 # Top

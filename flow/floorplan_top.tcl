@@ -158,9 +158,12 @@ foreach bterm [$block getBTerms] {
 }
 puts "south pins placed under their lanes: $south_pins"
 
-# core_clk enters at the centre of the north edge
+# core_clk enters at the centre of the north edge, and scan_en, which also
+# reaches every lane, beside it
 place_pin -pin_name core_clk -layer $pin_layer_vertical \
   -location [list [expr {$die_width / 2.0}] $die_height] -pin_size {0.024 0.384} -force_to_die_boundary
+place_pin -pin_name scan_en -layer $pin_layer_vertical \
+  -location [list [expr {$die_width / 2.0 + $pin_distance * 4}] $die_height] -pin_size {0.024 0.384} -force_to_die_boundary
 
 # Scan pins: each lane's chains above the lane, the top's own chains in
 # order over the middle of the north edge, where the control core lies

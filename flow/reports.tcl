@@ -12,7 +12,7 @@ proc cell_summary {} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
-    if {[$master isBlock] || [string match TAPCELL* $name] || [string match FILLER* $name]} {
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
       continue
     }
     incr cells

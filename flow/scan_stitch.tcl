@@ -243,11 +243,71 @@ foreach inst [$block getInsts] {
   dict lappend tiles "[expr {$x / $tile}]_[expr {$y / $tile}]" $sink
 }
 
-# A hardened block has its own tree behind its pin, so it hangs on the
-# port's net, which repair buffers
-foreach sink $block_sinks {
-  $sink connect $enable_net
+# A hardened block has its own tree behind its pin. It gets a chain of
+# strong buffers of its own from the port, spaced along an L-shaped way, and
+# kept from repair, which was seen to build long chains of small inverters
+# across the die here.
+set spine_buffers 0
+set tile_net $enable_net
+if {[llength $block_sinks] > 0} {
+  set port_box [[$block findBTerm scan_en] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set spine_master [$db findMaster $scan_en_spine_buffer]
+  set spacing [expr {int($scan_en_spine_spacing * $dbu)}]
+
+  # The port drives two roots only: one for the chains to the blocks and
+  # one for the tile buffers, so that neither waits behind the other's load
+  set spine_root [odb::dbInst_create $block [$db findMaster $scan_en_root_buffer] scan_en_spine_root]
+  set spine_root_net [odb::dbNet_create $block scan_en_spine_root]
+  [$spine_root findITerm A] connect $enable_net
+  [$spine_root findITerm Y] connect $spine_root_net
+  $spine_root setLocation $port_x [expr {[$port_box yMin] - $spacing / 10}]
+  $spine_root setPlacementStatus PLACED
+  $spine_root setDoNotTouch 1
+  set tile_root [odb::dbInst_create $block [$db findMaster $scan_en_root_buffer] scan_en_tile_root]
+  set tile_net [odb::dbNet_create $block scan_en_tile_root]
+  [$tile_root findITerm A] connect $enable_net
+  [$tile_root findITerm Y] connect $tile_net
+  $tile_root setLocation $port_x [expr {[$port_box yMin] - $spacing / 5}]
+  $tile_root setPlacementStatus PLACED
+  set spine_nets [list $spine_root_net]
+  foreach sink $block_sinks {
+    set sink_box [$sink getBBox]
+    set sink_x [expr {([$sink_box xMin] + [$sink_box xMax]) / 2}]
+    set sink_y [expr {([$sink_box yMin] + [$sink_box yMax]) / 2}]
+    set across [expr {abs($sink_x - $port_x)}]
+    set length [expr {$across + abs($sink_y - $port_y)}]
+    set stages [expr {max(1, int(ceil(double($length) / $spacing)))}]
+    set name [[$sink getInst] getName]
+    set net $spine_root_net
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set way [expr {$length * $stage / ($stages + 1)}]
+      if {$way <= $across} {
+        set x [expr {$port_x + ($sink_x > $port_x ? $way : -$way)}]
+        set y $port_y
+      } else {
+        set x $sink_x
+        set y [expr {$port_y + ($sink_y > $port_y ? 1 : -1) * ($way - $across)}]
+      }
+      set buffer [odb::dbInst_create $block $spine_master "scan_en_spine_${name}_$stage"]
+      set next_net [odb::dbNet_create $block "scan_en_spine_${name}_$stage"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $next_net
+      $buffer setLocation $x [expr {min($y, [$port_box yMin] - $spacing / 10)}]
+      $buffer setPlacementStatus PLACED
+      $buffer setDoNotTouch 1
+      lappend spine_nets $next_net
+      set net $next_net
+      incr spine_buffers
+    }
+    $sink connect $net
+  }
+  foreach net $spine_nets {
+    $net setDoNotTouch 1
+  }
 }
+puts "scan: $spine_buffers scan enable buffers towards [llength $block_sinks] blocks"
 
 # Buffers left with no load go, back to the port
 set removed 0
@@ -298,7 +358,7 @@ dict for {key sinks} $tiles {
       incr sum_x $x
       incr sum_y $y
     }
-    [$buffer findITerm A] connect $enable_net
+    [$buffer findITerm A] connect $tile_net
     [$buffer findITerm Y] connect $net
     $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
     $buffer setPlacementStatus PLACED

@@ -8,3 +8,7 @@ lane-place-03,2026-12-22,aa267b1,lane,place,31.3,0.0,-4.4,0.099,,2244.1,10764
 top-place-03,2026-12-22,aa267b1,top,place,-2.1,-2.1,18.7,0.098,,4243.5,28119
 top-place-04,2026-12-22,aa267b1,top,place,11.6,0.0,14.4,0.098,,4245.4,28091
 top-place-05,2026-12-22,aa267b1,top,place,15.4,0.0,10.6,0.099,,,28105
+lane-route-01,2026-12-23,aa267b1,lane,route,-3.3,-24.1,-22.5,,0,2364.8,11828
+lane-route-02,2026-12-23,aa267b1,lane,route,1.4,0.0,2.5,,0,2395.9,12080
+top-place-06,2026-12-23,aa267b1,top,place,-5.7,-5.7,12.2,0.099,,4431.0,29441
+top-place-07,2026-12-23,aa267b1,top,place,14.3,0.0,7.3,0.100,,4119.7,27297

@@ -52,4 +52,3 @@ half-0 media cluster.
 Hold is not judged before the tree, and the tx window rests on the 110 ps
 estimate of tx_clk's branch until the tree is built.
 
-.. image:: top-place-04.png

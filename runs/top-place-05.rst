@@ -32,7 +32,7 @@ tightest spot       108%             138%
 global overflow     0.098            0.099
 =================== ================ ================
 
-The picture shows why. The flat netlist names only registers by their
+The layout picture showed why. The flat netlist names only registers by their
 unit, so the region took the registers alone, and the logic between them,
 which carries no unit name, was placed around the region on both sides.
 Wire demand grew by a quarter, and the tightest spot moved to the lane row
@@ -45,4 +45,3 @@ The region is not kept. The control core stays where timing-driven
 placement puts it, above lane 3 beside the latency table, which meets
 timing with 77 ps to spare on core_clk.
 
-.. image:: top-place-05.png

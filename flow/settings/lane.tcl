@@ -62,3 +62,41 @@ set scan_band           4.32
 
 set place_density       0.68
 set setup_margin        0.0
+
+# ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+
+set clock_wire_layer    M5
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer   BUFx12f_ASAP7_75t_L
+set clock_cluster_size  24
+set tx_data_ports       {^(tx_dq|tx_dbi_n|tx_valid)}
+set tx_clock_port       tx_clk
+set tx_path_group       tx_clk
+set tx_leaf_buffer      BUFx6f_ASAP7_75t_L
+set tx_delay_buffer     BUFx2_ASAP7_75t_R
+set tx_delay_choices    {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
+set tx_balance_step     15.0
+set tx_route_shift      5.0
+set tx_port_choices     {BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
+set tx_max_delays       8
+
+# ---------------------------------------------------------------------------
+# Repair after the tree
+# ---------------------------------------------------------------------------
+
+set hold_margin         5.0
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+set min_clock_layer     M4
+set routing_adjustment  0.25
+set fill_cells          {}
+foreach vt {R L} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

@@ -80,6 +80,9 @@ set scan_buffer         BUFx4_ASAP7_75t_R
 set scan_en_tile        15.0
 set scan_en_buffer      BUFx6f_ASAP7_75t_R
 set scan_en_fanout      40
+set scan_en_spine_buffer BUFx12f_ASAP7_75t_L
+set scan_en_root_buffer BUFx16f_ASAP7_75t_L
+set scan_en_spine_spacing 80.0
 set lockup_latch        DLLx1_ASAP7_75t_R
 set scan_band           4.32
 

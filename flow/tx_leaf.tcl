@@ -1,0 +1,141 @@
+# ===========================================================================
+# tx_leaf.tcl : one clock leaf for the tx launch flops and gate
+# ===========================================================================
+
+# The 37 tx launch flops and the tx clock gate go on one new leaf buffer, fed
+# from the level of the tree that fed the launch flops, so that tx data and
+# tx_clk leave the same net. Delay buffers ahead of the gate then put the
+# data about 10 ps ahead of tx_clk at the pins.
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Walk back from a port through buffers and inverters to the first other
+# cell; every cell on the way is kept from repair, which would upset the
+# balance of data and clock at the pins
+proc port_source {port_name} {
+  set inst [driver_inst [[[ord::get_db_block] findBTerm $port_name] getNet]]
+  while {$inst ne "" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    lappend ::tx_frozen $inst
+    set inst [driver_inst [[$inst findITerm A] getNet]]
+  }
+  lappend ::tx_frozen $inst
+  return $inst
+}
+
+set tx_frozen {}
+
+set launch_flops {}
+foreach bterm [$block getBTerms] {
+  if {[regexp $tx_data_ports [$bterm getName]]} {
+    lappend launch_flops [port_source [$bterm getName]]
+  }
+}
+set tx_gate [port_source $tx_clock_port]
+puts "tx leaf: [llength $launch_flops] launch flops, gate [$tx_gate getName]"
+
+# New leaf buffer at the centre of its loads, fed by the net that fed the
+# leaf buffer of the first launch flop
+set old_leaf [driver_inst [[[lindex $launch_flops 0] findITerm CLK] getNet]]
+set feed_net [[$old_leaf findITerm A] getNet]
+set leaf [odb::dbInst_create $block [$db findMaster $tx_leaf_buffer] tx_clock_leaf]
+set leaf_net [odb::dbNet_create $block tx_clock_leaf_net]
+$leaf_net setSigType CLOCK
+[$leaf findITerm A] connect $feed_net
+[$leaf findITerm Y] connect $leaf_net
+
+set sum_x 0
+set sum_y 0
+foreach flop $launch_flops {
+  set clock_pin [$flop findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $leaf_net
+  set box [$flop getBBox]
+  incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set leaf_x [expr {$sum_x / [llength $launch_flops]}]
+set leaf_y [expr {$sum_y / [llength $launch_flops]}]
+$leaf setLocation $leaf_x $leaf_y
+$leaf setPlacementStatus PLACED
+
+# The gate starts on the leaf net itself; delay buffers are put in front of
+# it one at a time while the data still lag the centre of the window
+set gate_pin [$tx_gate findITerm CLK]
+$gate_pin disconnect
+$gate_pin connect $leaf_net
+set delay_master [$db findMaster $tx_delay_buffer]
+set delays 0
+
+proc tx_slack {min_max} {
+  set worst 1e30
+  foreach path_end [find_timing_paths -path_group $::tx_path_group -path_delay $min_max -group_path_count 1] {
+    set worst [expr {min($worst, [$path_end slack])}]
+  }
+  return [expr {$worst * 1e12}]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set setup_slack [tx_slack max]
+set hold_slack [tx_slack min]
+puts [format "tx leaf: setup %.1f ps, hold %.1f ps with no delay" $setup_slack $hold_slack]
+while {$setup_slack < $hold_slack - $tx_balance_step && $delays < $tx_max_delays} {
+  set delay [odb::dbInst_create $block $delay_master tx_clock_delay_$delays]
+  set delay_net [odb::dbNet_create $block tx_clock_delay_net_$delays]
+  $delay_net setSigType CLOCK
+  set upstream [$gate_pin getNet]
+  $gate_pin disconnect
+  [$delay findITerm A] connect $upstream
+  [$delay findITerm Y] connect $delay_net
+  $gate_pin connect $delay_net
+  $delay setLocation $leaf_x $leaf_y
+  $delay setPlacementStatus PLACED
+  lappend tx_frozen $delay
+  incr delays
+  estimate_parasitics -placement
+  set setup_slack [tx_slack max]
+  set hold_slack [tx_slack min]
+  puts [format "tx leaf: setup %.1f ps, hold %.1f ps with %d delay buffers" $setup_slack $hold_slack $delays]
+}
+
+# The last delay buffer and the tx_clk port buffer take the sizes that
+# leave the larger of the two smaller slacks. Routing was seen to move the
+# balance by about tx_route_shift towards hold, so it is judged shifted.
+set port_buffer [driver_inst [[$block findBTerm $tx_clock_port] getNet]]
+if {$delays > 0} {
+  set best [expr {min($setup_slack - $tx_route_shift, $hold_slack + $tx_route_shift)}]
+  set best_delay [$delay getMaster]
+  set best_port [$port_buffer getMaster]
+  foreach port_name $tx_port_choices {
+    $port_buffer swapMaster [$db findMaster $port_name]
+    foreach delay_name $tx_delay_choices {
+      $delay swapMaster [$db findMaster $delay_name]
+      estimate_parasitics -placement
+      set setup_slack [tx_slack max]
+      set hold_slack [tx_slack min]
+      puts [format "tx leaf: setup %.1f ps, hold %.1f ps with %s and port buffer %s" \
+        $setup_slack $hold_slack $delay_name $port_name]
+      if {min($setup_slack - $tx_route_shift, $hold_slack + $tx_route_shift) > $best} {
+        set best [expr {min($setup_slack - $tx_route_shift, $hold_slack + $tx_route_shift)}]
+        set best_delay [$delay getMaster]
+        set best_port [$port_buffer getMaster]
+      }
+    }
+  }
+  $delay swapMaster $best_delay
+  $port_buffer swapMaster $best_port
+  puts "tx leaf: last delay [$best_delay getName], port buffer [$best_port getName]"
+}
+$leaf setDoNotTouch 1
+foreach inst $tx_frozen {
+  $inst setDoNotTouch 1
+}
