@@ -221,10 +221,10 @@ module pmr_ref_model;
     release_edges.push_back(edge_index);
   endfunction
 
-  // Oldest READY seen before the SEND's pin cycle, or -1 when none
+  // Oldest READY raised at least two edges before the SEND's pin cycle, or -1
   function automatic int send(input int pin);
     int id;
-    if (release_ids.size() == 0 || release_edges[0] >= pin) return -1;
+    if (release_ids.size() == 0 || release_edges[0] > pin - 2) return -1;
     id = release_ids.pop_front();
     void'(release_edges.pop_front());
     reads[id].valid = 1'b0;

@@ -50,18 +50,20 @@ module pmr_cmd
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid  <= 1'b0;
+      in_op     <= OP_NOP;
       mid_valid <= 1'b0;
+      mid_op    <= OP_NOP;
     end else begin
       in_valid  <= cmd_valid && (cmd_op != OP_NOP);
+      in_op     <= cmd_op;
       mid_valid <= in_valid;
+      mid_op    <= in_op;
     end
   end
 
   always_ff @(posedge clk) begin
-    in_op    <= cmd_op;
     in_line  <= cmd_addr;
     in_id    <= cmd_id;
-    mid_op   <= in_op;
     mid_line <= in_line;
     mid_id   <= in_id;
   end
@@ -109,8 +111,9 @@ module pmr_cmd
   logic       credit_pulse;
   logic       credit_out;
 
-  assign credit_pulse = (credit_count != '0) && !flush;
+  assign credit_pulse = (credit_count != '0);
 
+  // From the flush on no credit reaches the pins
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_count <= 6'(WPQ_DEPTH);
@@ -135,19 +138,16 @@ module pmr_cmd
 
   assign command_error = |error_q;
   assign alert_new     = 2'(command_error) + 2'(drop_alert) + 2'(extra_alert);
-  assign alert_pulse   = (alert_count != '0) && !flush;
+  assign alert_pulse   = (alert_count != '0);
 
+  // From the flush on no alert reaches the pins
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alert_count <= '0;
       alert_out   <= 1'b0;
       rsp_alert   <= 1'b0;
     end else begin
-      if (flush) begin
-        alert_count <= '0;
-      end else begin
-        alert_count <= alert_count + 6'(alert_new) - 6'(alert_pulse);
-      end
+      alert_count <= alert_count + 6'(alert_new) - 6'(alert_pulse);
       alert_out   <= alert_pulse;
       rsp_alert   <= alert_out && !flush;
     end

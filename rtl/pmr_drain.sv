@@ -17,7 +17,6 @@ module pmr_drain
   input  logic [WPQ_DEPTH-1:0]                tag_drained,
   input  logic [LINE_W-1:0]                   tag_line [WPQ_DEPTH],
   input  logic [WPQ_DEPTH-1:0][WPQ_DEPTH-1:0] tag_older,
-  input  logic [WPQ_DEPTH-1:0][WPQ_DEPTH-1:0] tag_same,
 
   input  logic                                claim_valid,
   input  logic [1:0]                          claim_bank,
@@ -45,34 +44,15 @@ module pmr_drain
   // Candidates
   // -------------------------------------------------------------------------
 
-  // An entry waits while an older entry of its line may still reach the
-  // media. That set only shrinks while the entry is valid, and a new entry
-  // has not landed, so the check is taken from a register.
-  logic [WPQ_DEPTH-1:0] pending;
-  logic [WPQ_DEPTH-1:0] blocked;
-  logic [WPQ_DEPTH-1:0] blocked_q;
+  // Same-line writes drain oldest first without a check of their own. Each
+  // lane reports in push order, so an older write has landed or been dropped
+  // by the time a younger one lands, and every read that holds the older
+  // write also holds the younger one, so the older is always eligible first.
+  logic [WPQ_DEPTH-1:0] claimed_q;
   logic [WPQ_DEPTH-1:0] eligible;
   logic [WPQ_DEPTH-1:0] oldest;
 
-  always_comb begin
-    for (int e = 0; e < WPQ_DEPTH; e++) begin
-      pending[e] = tag_valid[e] && !tag_dropped[e] && !tag_selected[e];
-    end
-    for (int e = 0; e < WPQ_DEPTH; e++) begin
-      blocked[e] = 1'b0;
-      for (int j = 0; j < WPQ_DEPTH; j++) begin
-        blocked[e] = blocked[e] || (tag_older[j][e] && tag_same[e][j] && pending[j]);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    blocked_q <= blocked;
-  end
-
   // Entries of the bank that a sent-back read has claimed
-  logic [WPQ_DEPTH-1:0] claimed_q;
-
   always_ff @(posedge clk) begin
     for (int e = 0; e < WPQ_DEPTH; e++) begin
       claimed_q[e] <= claim_valid && (tag_line[e][1:0] == claim_bank);
@@ -81,7 +61,7 @@ module pmr_drain
 
   always_comb begin
     for (int e = 0; e < WPQ_DEPTH; e++) begin
-      eligible[e] = pending[e] && tag_landed[e] && !blocked_q[e]
+      eligible[e] = tag_valid[e] && !tag_dropped[e] && !tag_selected[e] && tag_landed[e]
                  && (flush || (!tag_held[e] && !claimed_q[e]));
     end
     for (int e = 0; e < WPQ_DEPTH; e++) begin
@@ -144,16 +124,16 @@ module pmr_drain
     end
   end
 
-  // The tag of a selected entry holds until it is freed, after its writes
-  assign sel_word = tag_line[sel_entry_q][LINE_W-1:2];
-
-  // The bank of the selection also reaches the staging pipeline in the
-  // cycle after selection, so it is taken from the one-hot choice
+  // The tag of a selected entry holds until it is freed, after its writes.
+  // Its bank reaches the staging pipeline in the cycle after selection, so
+  // the line is taken from the one-hot choice.
   always_comb begin
     sel_bank = '0;
+    sel_word = '0;
     for (int e = 0; e < WPQ_DEPTH; e++) begin
       if (sel_onehot_q[e]) begin
         sel_bank = sel_bank | tag_line[e][1:0];
+        sel_word = sel_word | tag_line[e][LINE_W-1:2];
       end
     end
   end

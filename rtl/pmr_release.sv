@@ -61,7 +61,7 @@ module pmr_release
     end
   end
 
-  assign release_valid = (|landed) && !flush;
+  assign release_valid = |landed;
   assign release_vec   = (|upper) ? upper_first : lower_first;
   assign release_pick  = release_valid ? release_vec : '0;
 
@@ -109,7 +109,7 @@ module pmr_release
       arb_q     <= release_valid;
       ready_q   <= arb_q;
       rsp_ready <= ready_q && !flush;
-      rsp_id    <= ready_q ? ready_id_q : '0;
+      rsp_id    <= (ready_q && !flush) ? ready_id_q : '0;
       push_q    <= {push_q[1:0], ready_q};
     end
   end

@@ -114,18 +114,6 @@ module pmr_stage
     end
   end
 
-  // A read sent back for want of bank cycles is the next one picked, so
-  // that reads picked after it cannot keep overtaking it
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_pick <= '0;
-    end else if (bank_retry) begin
-      last_pick <= look_index_q - 1'b1;
-    end else if (pick_valid) begin
-      last_pick <= pick_index;
-    end
-  end
-
   // -------------------------------------------------------------------------
   // Pipeline: pick, fetch, lookup, action
   // -------------------------------------------------------------------------
@@ -263,6 +251,18 @@ module pmr_stage
   assign act_index = look_index_q;
   assign act_go    = do_forward || do_media;
   assign act_rr    = look_rr_q;
+
+  // A read sent back for want of bank cycles is the next one picked, so
+  // that reads picked after it cannot keep overtaking it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_pick <= '0;
+    end else if (bank_retry) begin
+      last_pick <= look_index_q - 1'b1;
+    end else if (pick_valid) begin
+      last_pick <= pick_index;
+    end
+  end
 
   // Bank claim: after a read is sent back for its bank, drains leave that
   // bank alone until the read acts again, so its next try finds the cycles

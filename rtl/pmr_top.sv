@@ -206,7 +206,6 @@ module pmr_top
   logic [WPQ_DEPTH-1:0]                tag_drained;
   logic [LINE_W-1:0]                   tag_line [WPQ_DEPTH];
   logic [WPQ_DEPTH-1:0][WPQ_DEPTH-1:0] tag_older;
-  logic [WPQ_DEPTH-1:0][WPQ_DEPTH-1:0] tag_same;
   logic [WPQ_DEPTH-1:0]                tag_freed;
   logic                                credit_free;
   logic                                drop_alert;
@@ -359,7 +358,6 @@ module pmr_top
     .drained       (tag_drained),
     .line          (tag_line),
     .older         (tag_older),
-    .same_line     (tag_same),
     .freed         (tag_freed),
     .credit_free   (credit_free),
     .drop_alert    (drop_alert),
@@ -436,7 +434,6 @@ module pmr_top
     .tag_drained   (tag_drained),
     .tag_line      (tag_line),
     .tag_older     (tag_older),
-    .tag_same      (tag_same),
     .claim_valid   (claim_valid),
     .claim_bank    (claim_bank),
     .select        (drain_select),

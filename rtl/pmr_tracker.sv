@@ -136,10 +136,11 @@ module pmr_tracker
       md_land_vec[t] = md_land_valid && (md_land_index == TRACKER_IDX_W'(t));
       send_vec[t]    = free_valid && (free_index == TRACKER_IDX_W'(t));
       snapshot[t]    = (state[t] == ST_TIMING) && (timer[t] == 8'd0);
+      // A read already in flight holds no new write: that write cannot land
+      // before the read's bank access, at most four cycles after its action
       past_order[t]  = snapshot[t]
                     || (state[t] == ST_EXPIRED)
-                    || (state[t] == ST_STAGING)
-                    || (state[t] == ST_INFLIGHT);
+                    || (state[t] == ST_STAGING);
     end
   end
 

@@ -40,7 +40,6 @@ module pmr_wpq_tags
   output logic [WPQ_DEPTH-1:0]                drained,
   output logic [LINE_W-1:0]                   line [WPQ_DEPTH],
   output logic [WPQ_DEPTH-1:0][WPQ_DEPTH-1:0] older,
-  output logic [WPQ_DEPTH-1:0][WPQ_DEPTH-1:0] same_line,
   output logic [WPQ_DEPTH-1:0]                freed,
 
   output logic                                credit_free,
@@ -65,9 +64,7 @@ module pmr_wpq_tags
   logic [TRACKER_DEPTH-1:0] hold_q     [WPQ_DEPTH];
   logic [LINE_W-1:0]        line_q     [WPQ_DEPTH];
   logic [PAIRS-1:0]         age_q;
-  logic [PAIRS-1:0]         same_q;
   logic [WPQ_DEPTH-1:0]     alloc_late_q;
-  logic [WPQ_DEPTH-1:0]     match_late_q;
   logic [TRACKER_DEPTH-1:0] hold_late_q;
 
   // -------------------------------------------------------------------------
@@ -76,7 +73,6 @@ module pmr_wpq_tags
 
   logic [WPQ_DEPTH-1:0] alloc_vec;
   logic [WPQ_IDX_W-1:0] alloc_index;
-  logic [WPQ_DEPTH-1:0] line_match;
   logic [WPQ_DEPTH-1:0] next_free;
   logic [WPQ_DEPTH-1:0] next_free_q;
   logic [WPQ_IDX_W-1:0] next_index;
@@ -125,12 +121,6 @@ module pmr_wpq_tags
 
   assign alloc_vec   = alloc ? next_free_q : '0;
   assign alloc_index = next_index_q;
-
-  always_comb begin
-    for (int e = 0; e < WPQ_DEPTH; e++) begin
-      line_match[e] = valid_q[e] && (line_q[e] == alloc_line);
-    end
-  end
 
   assign free_any = |next_free_q;
 
@@ -338,7 +328,7 @@ module pmr_wpq_tags
   end
 
   // -------------------------------------------------------------------------
-  // Age and same-line triangles, rewritten for the new entry's row and column
+  // Age triangle, rewritten for the new entry's row and column
   // -------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
@@ -353,8 +343,8 @@ module pmr_wpq_tags
     end
   end
 
-  // The line compare and the read holds of a new entry are written one edge
-  // late. Only the entry's own drain reads them, and it cannot have landed.
+  // The read holds of a new entry are written one edge late. Only the
+  // entry's own drain reads them, and it cannot have landed by then.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_late_q <= '0;
@@ -364,20 +354,7 @@ module pmr_wpq_tags
   end
 
   always_ff @(posedge clk) begin
-    match_late_q <= line_match;
-    hold_late_q  <= alloc_hold & ~hold_clear;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < WPQ_DEPTH; i++) begin
-      for (int j = i + 1; j < WPQ_DEPTH; j++) begin
-        if (alloc_late_q[j]) begin
-          same_q[pair(i, j)] <= match_late_q[i];
-        end else if (alloc_late_q[i]) begin
-          same_q[pair(i, j)] <= match_late_q[j];
-        end
-      end
-    end
+    hold_late_q <= alloc_hold & ~hold_clear;
   end
 
   // older[i][j]: entry i was allocated before entry j
@@ -385,14 +362,11 @@ module pmr_wpq_tags
     for (int i = 0; i < WPQ_DEPTH; i++) begin
       for (int j = 0; j < WPQ_DEPTH; j++) begin
         if (i < j) begin
-          older[i][j]     = age_q[pair(i, j)];
-          same_line[i][j] = same_q[pair(i, j)];
+          older[i][j] = age_q[pair(i, j)];
         end else if (i > j) begin
-          older[i][j]     = !age_q[pair(j, i)];
-          same_line[i][j] = same_q[pair(j, i)];
+          older[i][j] = !age_q[pair(j, i)];
         end else begin
-          older[i][j]     = 1'b0;
-          same_line[i][j] = 1'b0;
+          older[i][j] = 1'b0;
         end
       end
     end
