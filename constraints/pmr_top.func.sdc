@@ -126,6 +126,8 @@ foreach lane $lanes {
 
 # Data and each tx_clk leave on the same core_clk edge and the PHY compares
 # them there, so setup and hold are both checked on the launching edge.
+# The testbench's tx edge check asserts that tx data change only with a
+# rising edge of their own tx_clk.
 set tx_all [get_ports {tx_dq* tx_dbi_n* tx_valid*}]
 set_multicycle_path  0 -setup -to $tx_all
 set_multicycle_path -1 -hold  -to $tx_all

@@ -80,6 +80,13 @@ reason = "lockup latches join chain segments of different clocks"
 # ===========================================================================
 
 [[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["scan_out*"]
+modes  = ["func"]
+reason = "scan_out carries chain data only in shift, and in functional mode the last flop of a chain, of whichever clock, reaches it"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["pwr_fail"]
 reason = "power-fail is an outside level, taken through a two-flop synchronizer"
@@ -100,9 +107,24 @@ from   = ["u_core_reset_sync.stage2*", "u_apb_reset_sync.stage2*"]
 reason = "each domain's synchronized reset tells the other side of the handshake that it is up"
 
 [[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "rx_rst_n*"]
+to     = ["u_lane*.core_rst_n", "u_lane*.rx_rst_n"]
+reason = "each lane takes its raw resets into reset synchronizers of its own, which the lane's sign-off checks"
+
+[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "apb_rst_n"]
 reason = "raw resets reach only their reset synchronizers"
+
+# ===========================================================================
+# Project faults
+# ===========================================================================
+
+# The tx multicycle of the constraints rests on the testbench's tx edge check
+[[fault]]
+patch = "tests/faults/tx_clock_stopped.patch"
+fails = "bench"
 
 # ===========================================================================
 # Files

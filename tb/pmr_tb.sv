@@ -197,14 +197,19 @@ module pmr_tb;
     end
   end
 
+  // A stopped rx clock stays low; rx_falls still counts its cycles for the driver
+  bit rx_stopped[8] = '{default: 1'b0};
+  int rx_falls[8] = '{default: 0};
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_rx_clock
     initial begin
       wait (clocks_on);
       #(core_high + rx_phase[lane]);
       forever begin
-        rx_clk[lane] = 1'b1;
+        rx_clk[lane] = !rx_stopped[lane];
         #(core_high);
         rx_clk[lane] = 1'b0;
+        rx_falls[lane]++;
         #(core_low);
       end
     end
@@ -254,6 +259,7 @@ module pmr_tb;
   bit           flush_seen = 0;
   int           flush_edge = 0;
   bit           power_failed = 0;
+  int           pwr_fail_edge = 0;
 
   // Sends waiting for their burst. The read is copied at the SEND, because its ID
   // may be reused from the next cycle.
@@ -537,7 +543,7 @@ module pmr_tb;
           rx_burst_count++;
         end
         if (rx_schedule.exists(rx_key(lane, rx_cycle - 2))) rx_schedule.delete(rx_key(lane, rx_cycle - 2));
-        @(negedge rx_clk[lane]);
+        @(rx_falls[lane]);
         rx_cycle++;
       end
     end
@@ -744,6 +750,27 @@ module pmr_tb;
 
   bit judging = 0;
 
+  // tx edge check: the constraints time each lane's tx data against its own
+  // tx_clk on the launching edge, which holds only if the data change with a
+  // rising edge of that tx_clk and never without one
+  logic [7:0]  tx_clk_rose = '0;
+  logic [36:0] tx_last [8];
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_tx_edge
+    always @(posedge tx_clk[lane]) tx_clk_rose[lane] = 1'b1;
+
+    always @(negedge core_clk) begin
+      logic [36:0] tx_now;
+      tx_now = {tx_valid[lane], tx_dbi_n[4*lane +: 4], tx_dq[32*lane +: 32]};
+      if (judging && !core_in_reset && cycle > core_release_edge + 4 && tx_now !== tx_last[lane] &&
+          !tx_clk_rose[lane]) begin
+        fail($sformatf("lane %0d tx data changed without a tx_clk edge", lane));
+      end
+      tx_last[lane] = tx_now;
+      tx_clk_rose[lane] = 1'b0;
+    end
+  end
+
   always @(negedge core_clk) begin
     int edge_index = 0;
     edge_index = cycle;
@@ -783,6 +810,11 @@ module pmr_tb;
         end
         credits++;
         if (credits > WPQ_DEPTH) fail($sformatf("host holds %0d credits, more than %0d", credits, WPQ_DEPTH));
+      end
+      if (!rsp_ready && rsp_id != '0) fail($sformatf("rsp_id %0d while rsp_ready is low", rsp_id));
+      if (power_failed && edge_index >= pwr_fail_edge + 4 && (rsp_ready || rsp_wcredit || rsp_alert)) begin
+        fail($sformatf("response after the synchronized pwr_fail: ready %b credit %b alert %b", rsp_ready,
+                       rsp_wcredit, rsp_alert));
       end
       if (rsp_alert) alert_count++;
       monitor_tx(edge_index);
@@ -1070,8 +1102,7 @@ module pmr_tb;
     if (check_slip) begin
       apb_read(SLIP_REG, value);
       for (int lane = 0; lane < LANES; lane++) begin
-        if (mask[lane] && value[2*lane +: 2] != 2'(lane_slip[lane])
-            && value[2*lane +: 2] != 2'(4 - lane_slip[lane])) begin
+        if (mask[lane] && value[2*lane +: 2] != 2'(lane_slip[lane])) begin
           fail($sformatf("lane %0d reports slip %0d for a shift of %0d UI", lane, value[2*lane +: 2],
                          lane_slip[lane]));
         end
@@ -1446,6 +1477,35 @@ module pmr_tb;
     checkpoint("write latency 4");
     wlat = 16;
     apb_write(CTRL_REG, 32'(wlat));
+
+    // A stopped rx clock empties the lane's FIFO, and the lane loses training. A write
+    // whose burst is due while the clock is stopped must be dropped, never landed
+    // with an old word. The datasheet sets no alert count for the stop itself.
+    begin
+      logic [31:0] value;
+      int          lane = 0;
+      int          pin = 0;
+      lane = seed % LANES;
+      write_line(2);
+      pin = cycle + 3;
+      queue_write_at(2, pin);
+      wait_queue(20);
+      model.set_status(last_write_index, WRITE_DROPPED);
+      model.alert_max = model.alert_max + 40;
+      model.alert_bits_maybe = model.alert_bits_maybe | 7'b0001110;
+      while (cycle < pin + wlat + lane_skew[lane] - 4) step(1);
+      rx_stopped[lane] = 1'b1;
+      step(12);
+      rx_stopped[lane] = 1'b0;
+      step(20);
+      apb_read(TRAIN_REG, value);
+      if (value[8 + lane]) fail($sformatf("lane %0d still trained after its rx clock stopped", lane));
+      train('1, 1'b1);
+      queue_read(2);
+      checkpoint("rx clock stop");
+      traffic(200);
+      checkpoint("retraining after an rx clock stop");
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1544,6 +1604,21 @@ module pmr_tb;
     wlat = 16;
     apb_write(CTRL_REG, 32'(wlat));
 
+    // Unaligned addresses are unlisted, and a write to one changes nothing
+    begin
+      logic [31:0] value;
+      bit          slverr = 0;
+      bit          done = 0;
+      apb_access(1'b0, 12'h002, '0, value, slverr, done);
+      if (!done || !slverr || value != '0) begin
+        fail($sformatf("read of an unaligned address: done %b pslverr %b data %h", done, slverr, value));
+      end
+      apb_access(1'b1, CTRL_REG + 1, 32'h2F, value, slverr, done);
+      if (!done || !slverr) fail($sformatf("write to an unaligned address: done %b pslverr %b", done, slverr));
+      apb_read(CTRL_REG, value);
+      if (value != 32'(wlat)) fail($sformatf("CTRL reads %h after an unaligned write", value));
+    end
+
     // Command errors: SEND with nothing released
     auto_send = 1'b0;
     step(10);
@@ -1591,15 +1666,20 @@ module pmr_tb;
   // powerfail
   // ---------------------------------------------------------------------------
 
-  // Power-fail, flush of at most entries landed writes, core reset and training
-  task automatic power_fail_flush(input bit print_figure, input int entries);
+  // Power-fail, flush of at most entries landed writes, core reset and training.
+  // A short pwr_fail pulse must start the same flush, since the flush is final.
+  task automatic power_fail_flush(input bit print_figure, input int entries, input int pulse = 0);
     int fail_edge = 0;
     int flush_cycles = 0;
     power_failed = 1'b1;
     pwr_fail = 1'b1;
     fail_edge = cycle + 1;
+    pwr_fail_edge = fail_edge;
     commands_allowed = 1'b0;
-    for (int k = 0; k < 200 && !flush_seen; k++) step(1);
+    for (int k = 0; k < 200 && !flush_seen; k++) begin
+      step(1);
+      if (pulse > 0 && cycle >= fail_edge + pulse) pwr_fail = 1'b0;
+    end
     if (!flush_seen) begin
       fail("pwr_flush_done never rose");
     end else begin
@@ -1612,7 +1692,7 @@ module pmr_tb;
         fail($sformatf("flush of %0d entries took %0d cycles", entries, flush_cycles));
       end
     end
-    step(40);
+    step(20);
     begin
       logic [31:0] value;
       apb_read(STATUS_REG, value);
@@ -1620,8 +1700,12 @@ module pmr_tb;
     end
     model.queue_empty();
 
-    // Core reset, with the media kept
+    // pwr_fail falling again changes nothing
     pwr_fail = 1'b0;
+    step(20);
+    if (!pwr_flush_done) fail("pwr_flush_done fell with pwr_fail, before core reset");
+
+    // Core reset, with the media kept
     core_reset(60);
     power_failed = 1'b0;
     flush_seen = 1'b0;
@@ -1657,6 +1741,13 @@ module pmr_tb;
     power_fail_flush(1'b1, WPQ_DEPTH);
     for (int line = 0; line < 16; line++) queue_read(line);
     checkpoint("read-back after the flush");
+
+    // Power-fail while the credits of a core reset are being granted: they stop
+    core_reset(48);
+    while (!first_credit_seen) step(1);
+    step(3);
+    power_fail_flush(1'b0, 0);
+    checkpoint("power-fail during the credit grant");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2067,7 +2158,7 @@ module pmr_tb;
     queue_write_at(23, pin + 16);
     wait_queue(40);
     step(wlat + 20);
-    power_fail_flush(1'b0, 2);
+    power_fail_flush(1'b0, 2, 3);
     queue_read(23);
     checkpoint("held write drained by the flush");
   endtask
