@@ -102,6 +102,8 @@ top_IMAGE_RESOLUTION  = 0.25
 # of every layout stage's inputs
 LAYOUT_SETTINGS = $(VT_LIST) $(DONT_USE) threads=$(THREADS)
 FLOW_COMMON = flow/load.tcl flow/checks.tcl flow/reports.tcl tools/tools.mk Makefile
+lane_FLOW_INPUTS = $(lane_SDC) flow/settings/lane.tcl $(FLOW_COMMON)
+top_FLOW_INPUTS  = $(top_SDC) flow/settings/top.tcl $(FLOW_COMMON)
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -144,25 +146,25 @@ $(BUILD)/lane/synth.v: $(BUILD)/lane/synth.stamp
 	$(call synth_run,lane,pmr_lane,$(LANE_RTL),$(lane_SDC),)
 
 $(BUILD)/lane/floorplan.stamp: FORCE
-	$(call stamp,$(BUILD)/lane/synth.v $(lane_SDC) flow/floorplan_lane.tcl flow/pdn_lane.tcl flow/scan_swap.tcl flow/settings/lane.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS))
+	$(call stamp,$(BUILD)/lane/synth.v flow/floorplan_lane.tcl flow/pdn_lane.tcl flow/scan_swap.tcl $(lane_FLOW_INPUTS),$(LAYOUT_SETTINGS))
 
 $(BUILD)/lane/floorplan.odb: $(BUILD)/lane/floorplan.stamp $(BUILD)/lane/synth.v
 	$(call pnr_run,lane,floorplan_lane)
 
 $(BUILD)/lane/gplace.stamp: FORCE
-	$(call stamp,$(BUILD)/lane/floorplan.odb flow/gplace.tcl flow/scan_stitch.tcl flow/settings/lane.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS))
+	$(call stamp,$(BUILD)/lane/floorplan.odb flow/gplace.tcl flow/scan_stitch.tcl $(lane_FLOW_INPUTS),$(LAYOUT_SETTINGS))
 
 $(BUILD)/lane/gplace.odb: $(BUILD)/lane/gplace.stamp $(BUILD)/lane/floorplan.odb
 	$(call pnr_run,lane,gplace)
 
 $(BUILD)/lane/place.stamp: FORCE
-	$(call stamp,$(BUILD)/lane/gplace.odb flow/place.tcl flow/settings/lane.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS))
+	$(call stamp,$(BUILD)/lane/gplace.odb flow/place.tcl $(lane_FLOW_INPUTS),$(LAYOUT_SETTINGS))
 
 $(BUILD)/lane/place.odb: $(BUILD)/lane/place.stamp $(BUILD)/lane/gplace.odb
 	$(call pnr_run,lane,place)
 
 $(BUILD)/lane/cts.stamp: FORCE
-	$(call stamp,$(BUILD)/lane/place.odb $(lane_SHIFT_SDC) flow/cts.tcl flow/tx_leaf.tcl flow/cts_repair.tcl flow/cts_shift.tcl flow/settings/lane.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS))
+	$(call stamp,$(BUILD)/lane/place.odb $(lane_SHIFT_SDC) flow/cts.tcl flow/tx_leaf.tcl flow/cts_repair.tcl flow/cts_shift.tcl $(lane_FLOW_INPUTS),$(LAYOUT_SETTINGS))
 
 # The tree is built at the slow corner and repaired at both, in functional
 # mode and then for hold in shift
@@ -172,7 +174,7 @@ $(BUILD)/lane/cts.odb: $(BUILD)/lane/cts.stamp $(BUILD)/lane/place.odb
 	$(call pnr_run,lane,cts_shift,,ss ff)
 
 $(BUILD)/lane/route.stamp: FORCE
-	$(call stamp,$(BUILD)/lane/cts.odb flow/route.tcl flow/settings/lane.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS))
+	$(call stamp,$(BUILD)/lane/cts.odb flow/route.tcl $(lane_FLOW_INPUTS),$(LAYOUT_SETTINGS))
 
 $(BUILD)/lane/final.odb: $(BUILD)/lane/route.stamp $(BUILD)/lane/cts.odb
 	$(call pnr_run,lane,route,,ss ff)
@@ -215,7 +217,7 @@ $(BUILD)/top/synth.v: $(BUILD)/top/synth.stamp
 	$(call synth_run,top,pmr_top,$(TOP_RTL),$(top_SDC),pmr_lane,$(top_EXTRA_LIBS_ss))
 
 $(BUILD)/top/floorplan.stamp: FORCE
-	$(call stamp,$(BUILD)/top/synth.v $(top_SDC) $(top_EXTRA_LEFS) flow/floorplan_top.tcl flow/pdn_top.tcl flow/scan_swap.tcl flow/settings/top.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS))
+	$(call stamp,$(BUILD)/top/synth.v $(top_EXTRA_LEFS) flow/floorplan_top.tcl flow/pdn_top.tcl flow/scan_swap.tcl $(top_FLOW_INPUTS),$(LAYOUT_SETTINGS))
 
 $(BUILD)/top/floorplan.stamp: $(LANE_LEF)
 
@@ -223,13 +225,13 @@ $(BUILD)/top/floorplan.odb: $(BUILD)/top/floorplan.stamp $(BUILD)/top/synth.v
 	$(call pnr_run,top,floorplan_top)
 
 $(BUILD)/top/gplace.stamp: FORCE
-	$(call stamp,$(BUILD)/top/floorplan.odb flow/gplace.tcl flow/scan_stitch.tcl flow/settings/top.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS))
+	$(call stamp,$(BUILD)/top/floorplan.odb flow/gplace.tcl flow/scan_stitch.tcl $(top_FLOW_INPUTS),$(LAYOUT_SETTINGS))
 
 $(BUILD)/top/gplace.odb: $(BUILD)/top/gplace.stamp $(BUILD)/top/floorplan.odb
 	$(call pnr_run,top,gplace)
 
 $(BUILD)/top/place.stamp: FORCE
-	$(call stamp,$(BUILD)/top/gplace.odb flow/place.tcl flow/settings/top.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS))
+	$(call stamp,$(BUILD)/top/gplace.odb flow/place.tcl $(top_FLOW_INPUTS),$(LAYOUT_SETTINGS))
 
 $(BUILD)/top/place.odb: $(BUILD)/top/place.stamp $(BUILD)/top/gplace.odb
 	$(call pnr_run,top,place)

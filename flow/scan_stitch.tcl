@@ -259,14 +259,14 @@ if {[llength $block_sinks] > 0} {
   # The port drives two roots only: one for the chains to the blocks and
   # one for the tile buffers, so that neither waits behind the other's load
   set spine_root [odb::dbInst_create $block [$db findMaster $scan_en_root_buffer] scan_en_spine_root]
-  set spine_root_net [odb::dbNet_create $block scan_en_spine_root]
+  set spine_root_net [odb::dbNet_create $block scan_en_spine_root_net]
   [$spine_root findITerm A] connect $enable_net
   [$spine_root findITerm Y] connect $spine_root_net
   $spine_root setLocation $port_x [expr {[$port_box yMin] - $spacing / 10}]
   $spine_root setPlacementStatus PLACED
   $spine_root setDoNotTouch 1
   set tile_root [odb::dbInst_create $block [$db findMaster $scan_en_root_buffer] scan_en_tile_root]
-  set tile_net [odb::dbNet_create $block scan_en_tile_root]
+  set tile_net [odb::dbNet_create $block scan_en_tile_root_net]
   [$tile_root findITerm A] connect $enable_net
   [$tile_root findITerm Y] connect $tile_net
   $tile_root setLocation $port_x [expr {[$port_box yMin] - $spacing / 5}]
@@ -291,7 +291,7 @@ if {[llength $block_sinks] > 0} {
         set y [expr {$port_y + ($sink_y > $port_y ? 1 : -1) * ($way - $across)}]
       }
       set buffer [odb::dbInst_create $block $spine_master "scan_en_spine_${name}_$stage"]
-      set next_net [odb::dbNet_create $block "scan_en_spine_${name}_$stage"]
+      set next_net [odb::dbNet_create $block "scan_en_spine_${name}_${stage}_net"]
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $next_net
       $buffer setLocation $x [expr {min($y, [$port_box yMin] - $spacing / 10)}]

@@ -12,3 +12,4 @@ lane-route-01,2026-12-23,aa267b1,lane,route,-3.3,-24.1,-22.5,,0,2364.8,11828
 lane-route-02,2026-12-23,aa267b1,lane,route,1.4,0.0,2.5,,0,2395.9,12080
 top-place-06,2026-12-23,aa267b1,top,place,-5.7,-5.7,12.2,0.099,,4431.0,29441
 top-place-07,2026-12-23,aa267b1,top,place,14.3,0.0,7.3,0.100,,4119.7,27297
+lane-route-03,2026-12-23,aa267b1,lane,route,3.0,0.0,1.5,,0,2387.5,12042
