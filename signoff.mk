@@ -9,7 +9,7 @@ SIGNOFF_OUT   ?= $(BUILD)/signoff
 OPENROAD      ?= openroad
 FLOORPLAN_CPU ?= 4
 
-# The top is judged early on its netlist until it has a placed DEF
+# CI judges the top early on its netlist, which needs no top placement
 EARLY_LANE ?= $(BUILD)/lane/gplace.def
 EARLY_TOP  ?= $(BUILD)/top/synth.v
 
@@ -50,7 +50,7 @@ define floorplan_check
 	  $(OPENROAD) -no_init -threads $(FLOORPLAN_CPU) -exit scripts/check_floorplan.tcl
 endef
 
-check-floorplan: check-floorplan-lane
+check-floorplan: check-floorplan-lane check-floorplan-top
 
 check-floorplan-lane: gplace-lane
 	$(call floorplan_check,lane,$(BUILD)/lane/gplace.def,flow/settings/lane.tcl)

@@ -65,6 +65,8 @@ set_output_delay -clock tx_clk -min  40 $tx_outputs
 
 # Data and tx_clk leave on the same core_clk edge and the PHY compares them
 # there, so setup and hold are both checked on the launching edge.
+# The testbench's tx edge check asserts that tx data change only with a
+# rising edge of their own tx_clk.
 set_multicycle_path  0 -setup -to $tx_outputs
 set_multicycle_path -1 -hold  -to $tx_outputs
 
@@ -108,11 +110,11 @@ set_false_path -hold -from $raw_resets
 # ===========================================================================
 
 # scan_en is low in functional operation, but it stays timed here so that
-# the chain paths get hold repair. The tester keeps 10% of the period,
-# which leaves room for scan_en to cross the die.
-set tester [expr {round(0.10 * $period)}]
-set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay  {*}[at_mean_arrival core_clk] -max $tester $scan_inputs
+# the chain paths get hold repair. Half the period lies outside the lane,
+# the tester's 10% and the top's route across the die.
+set scan_outside [expr {round(0.50 * $period)}]
+set scan_inputs  [get_ports {scan_en scan_in*}]
+set_input_delay  {*}[at_mean_arrival core_clk] -max $scan_outside $scan_inputs
 set_input_delay  {*}[at_mean_arrival core_clk] -min 0 $scan_inputs
-set_output_delay {*}[at_mean_arrival core_clk] -max $tester [get_ports scan_out*]
+set_output_delay {*}[at_mean_arrival core_clk] -max $scan_outside [get_ports scan_out*]
 set_output_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_out*]

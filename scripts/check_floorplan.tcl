@@ -2,9 +2,7 @@
 # check_floorplan.tcl : placed design against floorplan and scan targets
 # ===========================================================================
 
-# Run in openroad with LEVEL (lane or top), DEF, SETTINGS and LEFS set in
-# the environment. The targets below are the floorplan's, and the settings
-# file is judged against them as well as the placed design.
+# LEVEL (lane or top), DEF, SETTINGS and LEFS come from the environment
 
 set level    $::env(LEVEL)
 set settings $::env(SETTINGS)

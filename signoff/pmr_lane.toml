@@ -28,12 +28,12 @@ modes     = ["func"]
 input_ns  = [0.0, 0.562]
 output_ns = [0.0, 0.562]
 
-# Scan ports in functional mode give the tester 10% of the period
+# Scan ports in functional mode leave half the period to the tester and the top
 [[timing.port]]
 name      = ["scan_en", "scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.094]
-output_ns = [0.0, 0.094]
+input_ns  = [0.0, 0.468]
+output_ns = [0.0, 0.468]
 
 # In shift the tester takes 40% of the scan_clk period on every port
 [[timing.port]]
@@ -60,6 +60,13 @@ reason = "lockup latches join chain segments of different clocks"
 # ===========================================================================
 # Crossings
 # ===========================================================================
+
+[[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["scan_out*"]
+modes  = ["func"]
+reason = "scan_out carries chain data only in shift, and in functional mode the last flop of a chain, of whichever clock, reaches it"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -97,5 +104,5 @@ reason = "raw resets reach only their reset synchronizers"
 
 [files]
 synth = "build/lane/synth.v"
-def   = "build/lane/place.def"
+def   = "build/lane/final.def"
 gds   = "build/lane/final.gds"
