@@ -14,7 +14,8 @@ module pmr_tb;
   // Run settings
   // ===========================================================================
 
-  localparam real APB_PERIOD = 10.0;
+  localparam real APB_PERIOD  = 10.0;
+  localparam real SCAN_PERIOD = 10.0;
   localparam int  TRAIN_REG  = 12'h008;
   localparam int  CTRL_REG   = 12'h004;
   localparam int  ALERT_REG  = 12'h018;
@@ -24,6 +25,9 @@ module pmr_tb;
   localparam int  DELAY0_REG = 12'h010;
   localparam int  DELAY1_REG = 12'h014;
   localparam int  TABLE_BASE = 12'h400;
+
+  // Cycles from the pready of TRAIN.START until every lane has restarted
+  localparam int  START_CYCLES = 8;
 
   // Alert bits
   localparam int ALERT_CRC     = 0;
@@ -169,6 +173,7 @@ module pmr_tb;
   real core_low = 0;
   real rx_phase[8];
   bit  clocks_on = 0;
+  bit  core_held = 0;
   int  cycle = 0;
 
   initial begin
@@ -179,7 +184,7 @@ module pmr_tb;
     wait (clocks_on);
     #(core_high);
     forever begin
-      core_clk = 1'b1;
+      core_clk = !core_held;
       #(core_high);
       core_clk = 1'b0;
       #(core_low);
@@ -197,7 +202,8 @@ module pmr_tb;
     end
   end
 
-  // A stopped rx clock stays low; rx_falls still counts its cycles for the driver
+  // A stopped rx clock stays low; rx_falls still counts its cycles for the driver.
+  // While core_clk is held the rx clocks stop as well and are not counted.
   bit rx_stopped[8] = '{default: 1'b0};
   int rx_falls[8] = '{default: 0};
 
@@ -206,10 +212,10 @@ module pmr_tb;
       wait (clocks_on);
       #(core_high + rx_phase[lane]);
       forever begin
-        rx_clk[lane] = !rx_stopped[lane];
+        rx_clk[lane] = !rx_stopped[lane] && !core_held;
         #(core_high);
         rx_clk[lane] = 1'b0;
-        rx_falls[lane]++;
+        if (!core_held) rx_falls[lane]++;
         #(core_low);
       end
     end
@@ -243,6 +249,7 @@ module pmr_tb;
   int           lane_skew[8];
   int           lane_slip[8];
   bit           pattern_on[8] = '{default: 1'b1};
+  bit           pattern_broken = 0;
   bit           lane_trained[8] = '{default: 1'b0};
   int           last_write_index = 0;
   int           last_read_id = 0;
@@ -490,6 +497,16 @@ module pmr_tb;
     key = rx_key(lane, rx_cycle);
     if (rx_schedule.exists(key)) return rx_schedule[key];
     if (pattern_on[lane]) begin
+      // Every seventh burst of a broken pattern has a wrong byte in UI 0, or
+      // frame high in UI 4 to 7, so at most six bursts in a row match
+      if (pattern_broken && (rx_cycle / 2) % 7 == 6) begin
+        if ((rx_cycle / 14) % 2 == 0) begin
+          if (rx_cycle % 2 == 0) return {4'hF, 4'h0, 4'hF, 32'hA3A2A1B0};
+          return {4'h0, 4'h0, 4'hF, 32'hA7A6A5A4};
+        end
+        if (rx_cycle % 2 == 0) return {4'hF, 4'h0, 4'hF, 32'hA3A2A1A0};
+        return {4'hF, 4'h0, 4'hF, 32'hA7A6A5A4};
+      end
       if (rx_cycle % 2 == 0) return {4'hF, 4'h0, 4'hF, 32'hA3A2A1A0};
       return {4'h0, 4'h0, 4'hF, 32'hA7A6A5A4};
     end
@@ -1059,32 +1076,48 @@ module pmr_tb;
   bit         train_restart = 0;
   bit         train_request = 0;
 
-  task automatic train(input logic [7:0] mask, input bit restart);
+  int         broken_cycles = 0;
+
+  task automatic train(input logic [7:0] mask, input bit restart, input int broken = 0);
     train_mask = mask;
     train_restart = restart;
+    broken_cycles = broken;
     train_request = 1'b1;
     wait (!train_request);
   endtask
 
   initial forever begin
     wait (train_request);
-    train_body(train_mask, train_restart);
+    train_body(train_mask, train_restart, broken_cycles);
     train_request = 1'b0;
   end
 
-  task automatic train_body(input logic [7:0] mask, input bit restart);
+  // A restart writes TRAIN.START before the pattern starts, because a pattern
+  // word 0 on a lane that is still trained is an EXTRA event
+  task automatic train_body(input logic [7:0] mask, input bit restart, input int broken);
     request_t    request;
     logic [31:0] value;
     int          idle_cycles = 0;
     int          start = 0;
     while (credits == 0) step(1);
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (mask[lane]) begin
-        pattern_on[lane] = 1'b1;
-        lane_trained[lane] = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) if (mask[lane]) lane_trained[lane] = 1'b0;
+    if (restart) begin
+      apb_write(TRAIN_REG, 32'h1);
+      step(START_CYCLES);
+    end
+    for (int lane = 0; lane < LANES; lane++) if (mask[lane]) pattern_on[lane] = 1'b1;
+
+    // A pattern broken after every six good bursts must never lock
+    if (broken > 0) begin
+      pattern_broken = 1'b1;
+      step(broken);
+      apb_read(TRAIN_REG, value);
+      pattern_broken = 1'b0;
+      if ((value[7:0] & mask) != '0) begin
+        fail($sformatf("TRAIN reads %h after %0d cycles of a broken pattern", value, broken));
       end
     end
-    if (restart) apb_write(TRAIN_REG, 32'h1);
+
     start = (cycle > core_release_edge) ? cycle : core_release_edge;
     poll_train(0, mask, start + 140, start + 256, "slip search");
     apb_write(CTRL_REG, 32'(wlat) | 32'h100);
@@ -1138,6 +1171,36 @@ module pmr_tb;
     step(30);
     if (credits != WPQ_DEPTH) fail($sformatf("%0d credits after reset, expected %0d", credits, WPQ_DEPTH));
     wlat = 16;
+  endtask
+
+  // Scan mode with core_clk held low: every tx_clk must follow scan_clk through
+  // its open clock gate. The hold lasts whole core periods, so the host's rx
+  // cycles stay in step with the core cycles.
+  task automatic scan_segment();
+    realtime hold_start;
+    realtime held;
+    @(negedge core_clk);
+    hold_start = $realtime;
+    core_held = 1'b1;
+    #(SCAN_PERIOD / 2.0);
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    #(SCAN_PERIOD / 2.0);
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      if (tx_clk !== '0) fail($sformatf("tx_clk reads %b in scan mode with scan_clk low", tx_clk));
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD / 2.0);
+      if (tx_clk !== '1) fail($sformatf("tx_clk reads %b in scan mode with scan_clk high", tx_clk));
+      scan_clk = 1'b0;
+      #(SCAN_PERIOD / 2.0);
+    end
+    if (tx_clk !== '0) fail($sformatf("tx_clk reads %b in scan mode with scan_clk low", tx_clk));
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    #(SCAN_PERIOD / 2.0);
+    held = $realtime - hold_start;
+    #(core_period * $ceil(held / core_period) - held);
+    core_held = 1'b0;
   endtask
 
   task automatic release_core();
@@ -1451,12 +1514,12 @@ module pmr_tb;
     apb_read(DELAY1_REG, delay1);
     $display("LANE_SLIP %h LANE_DELAY %h %h", slips, delay1, delay0);
 
-    // New slips and skews, retrained by TRAIN.START
+    // New slips and skews, retrained by TRAIN.START after a broken pattern
     for (int lane = 0; lane < LANES; lane++) begin
       lane_slip[lane] = (lane + seed + 1 + lane / 4) % 4;
       lane_skew[lane] = (lane + 1) % 3;
     end
-    train('1, 1'b1);
+    train('1, 1'b1, 300);
     checkpoint("retraining");
     traffic(300);
     checkpoint("traffic after retraining");
@@ -1478,28 +1541,35 @@ module pmr_tb;
     wlat = 16;
     apb_write(CTRL_REG, 32'(wlat));
 
-    // A stopped rx clock empties the lane's FIFO, and the lane loses training. A write
-    // whose burst is due while the clock is stopped must be dropped, never landed
-    // with an old word. The datasheet sets no alert count for the stop itself.
+    // Stopped rx clocks on lane 0 and one other empty their FIFOs, and both lanes
+    // lose training. A write whose burst is due while the clocks are stopped must be
+    // dropped with one alert, never landed with an old word.
     begin
       logic [31:0] value;
+      logic [7:0]  stopped;
       int          lane = 0;
       int          pin = 0;
       lane = seed % LANES;
+      stopped = 8'(1 << lane) | 8'h01;
       write_line(2);
       pin = cycle + 3;
       queue_write_at(2, pin);
       wait_queue(20);
       model.set_status(last_write_index, WRITE_DROPPED);
-      model.alert_max = model.alert_max + 40;
-      model.alert_bits_maybe = model.alert_bits_maybe | 7'b0001110;
-      while (cycle < pin + wlat + lane_skew[lane] - 4) step(1);
-      rx_stopped[lane] = 1'b1;
+      model.alert_min = model.alert_min + 1;
+      model.alert_max = model.alert_max + 1;
+      model.alert_bits_maybe = model.alert_bits_maybe | 7'b0001010;
+      while (cycle < pin + wlat + (lane_skew[lane] < lane_skew[0] ? lane_skew[lane] : lane_skew[0]) - 4) begin
+        step(1);
+      end
+      for (int stop = 0; stop < LANES; stop++) rx_stopped[stop] = stopped[stop];
       step(12);
-      rx_stopped[lane] = 1'b0;
+      for (int stop = 0; stop < LANES; stop++) rx_stopped[stop] = 1'b0;
       step(20);
       apb_read(TRAIN_REG, value);
-      if (value[8 + lane]) fail($sformatf("lane %0d still trained after its rx clock stopped", lane));
+      if ((value[15:8] & stopped) != '0) begin
+        fail($sformatf("TRAIN reads %h after the rx clocks of lanes %b stopped", value, stopped));
+      end
       train('1, 1'b1);
       queue_read(2);
       checkpoint("rx clock stop");
@@ -2057,6 +2127,29 @@ module pmr_tb;
                                                         table_shadow[word]));
       end
       checkpoint($sformatf("table word %0d changed during reads", word));
+    end
+
+    // Scan mode, then every reset and the credit grant
+    begin
+      logic [31:0] value;
+      assert_core_reset();
+      apb_rst_n = 1'b0;
+      rx_rst_n = '0;
+      step(4);
+      scan_segment();
+      step(50);
+      rx_rst_n = '1;
+      apb_rst_n = 1'b1;
+      step(2);
+      release_core();
+      while (!first_credit_seen) step(1);
+      apb_read(ID_REG, value);
+      if (value != {24'h504D52, 8'(WPQ_DEPTH)}) fail($sformatf("ID reads %h after scan mode", value));
+      step(30);
+      if (credits != WPQ_DEPTH) fail($sformatf("%0d credits after scan mode and reset", credits));
+      train('1, 1'b0);
+      traffic(200);
+      checkpoint("traffic after scan mode");
     end
   endtask
 
