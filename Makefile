@@ -3,7 +3,7 @@
 # ===========================================================================
 
 BUILD        ?= build
-THREADS      ?= 6
+THREADS      ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_HOME ?= /opt/signoff
 
@@ -57,7 +57,7 @@ lane_SHIFT_SDC ?= constraints/pmr_lane.shift.sdc
 top_SDC        ?= constraints/pmr_top.func.sdc
 top_SHIFT_SDC  ?= constraints/pmr_top.shift.sdc
 
-# The top is built on the lane's placed views. Sign-off reads the typical
+# The top is built on the routed lane's views. Sign-off reads the typical
 # view too, for power.
 LANE_VIEW_SS = $(BUILD)/lane/pmr_lane_ss.lib
 LANE_VIEW_FF = $(BUILD)/lane/pmr_lane_ff.lib
@@ -67,6 +67,7 @@ top_EXTRA_LIBS_ss = $(LANE_VIEW_SS)
 top_EXTRA_LIBS_ff = $(LANE_VIEW_FF)
 top_EXTRA_LIBS_tt = $(LANE_VIEW_TT)
 top_EXTRA_LEFS    = $(LANE_LEF)
+top_EXTRA_GDS     = $(BUILD)/lane/final.gds
 
 # image_run,LEVEL,STAGE: a picture from the DEF, since the layout database
 # is not readable by the open tools
@@ -118,7 +119,7 @@ define stamp
 endef
 
 .PHONY: all FORCE
-all: place-lane abstract-lane place-top route-lane gds-lane
+all: gds-lane abstract-lane gds-top
 
 FORCE:
 
@@ -185,7 +186,9 @@ $(BUILD)/lane/final.gds: $(BUILD)/lane/final.odb
 equiv-lane: $(BUILD)/lane/gplace.odb
 	$(equiv_lane)
 
-$(LANE_VIEW_SS) $(LANE_VIEW_FF) $(LANE_VIEW_TT) $(LANE_LEF) &: $(BUILD)/lane/place.odb flow/abstract.tcl
+# Each corner's view is written in a session of its own, from the routed
+# lane and its extraction
+$(LANE_VIEW_SS) $(LANE_VIEW_FF) $(LANE_VIEW_TT) $(LANE_LEF) &: $(BUILD)/lane/final.odb flow/abstract.tcl $(lane_SDC)
 	$(call pnr_run,lane,abstract,ss)
 	$(call pnr_run,lane,abstract,ff)
 	$(call pnr_run,lane,abstract,tt)
@@ -200,13 +203,17 @@ $(BUILD)/lane/final.png: $(BUILD)/lane/final.odb flow/image.tcl
 # Top
 # ---------------------------------------------------------------------------
 
-.PHONY: synth-top floorplan-top gplace-top place-top image-top
+.PHONY: synth-top floorplan-top gplace-top place-top cts-top route-top gds-top image-top image-top-final
 
 synth-top:     $(BUILD)/top/synth.v
 floorplan-top: $(BUILD)/top/floorplan.odb
 gplace-top:    $(BUILD)/top/gplace.odb
 place-top:     $(BUILD)/top/place.odb
+cts-top:       $(BUILD)/top/cts.odb
+route-top:     $(BUILD)/top/final.odb
+gds-top:       $(BUILD)/top/final.gds
 image-top:     $(BUILD)/top/place.png
+image-top-final: $(BUILD)/top/final.png
 
 $(BUILD)/top/synth.stamp: FORCE
 	$(call stamp,$(TOP_RTL) $(top_SDC) $(top_EXTRA_LIBS_ss) tools/synth.tcl tools/tools.mk,$(VT_LIST) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
@@ -236,8 +243,28 @@ $(BUILD)/top/place.stamp: FORCE
 $(BUILD)/top/place.odb: $(BUILD)/top/place.stamp $(BUILD)/top/gplace.odb
 	$(call pnr_run,top,place)
 
+$(BUILD)/top/cts.stamp: FORCE
+	$(call stamp,$(BUILD)/top/place.odb $(top_SHIFT_SDC) flow/cts_top.tcl flow/cts_repair.tcl flow/cts_shift.tcl $(top_FLOW_INPUTS),$(LAYOUT_SETTINGS))
+
+$(BUILD)/top/cts.odb: $(BUILD)/top/cts.stamp $(BUILD)/top/place.odb
+	$(call pnr_run,top,cts_top)
+	$(call pnr_run,top,cts_repair,,ss ff)
+	$(call pnr_run,top,cts_shift,,ss ff)
+
+$(BUILD)/top/route.stamp: FORCE
+	$(call stamp,$(BUILD)/top/cts.odb flow/route.tcl $(top_FLOW_INPUTS),$(LAYOUT_SETTINGS))
+
+$(BUILD)/top/final.odb: $(BUILD)/top/route.stamp $(BUILD)/top/cts.odb
+	$(call pnr_run,top,route,,ss ff)
+
+$(BUILD)/top/final.gds: $(BUILD)/top/final.odb $(BUILD)/lane/final.gds
+	$(call gds_merge,top,pmr_top)
+
 $(BUILD)/top/place.png: $(BUILD)/top/place.odb flow/image.tcl
 	$(call image_run,top,place)
+
+$(BUILD)/top/final.png: $(BUILD)/top/final.odb flow/image.tcl
+	$(call image_run,top,final)
 
 # ---------------------------------------------------------------------------
 # Protocol models and sign-off
@@ -255,3 +282,4 @@ clean-top:
 	rm -rf $(BUILD)/top
 
 include signoff.mk
+include sim.mk

@@ -7,23 +7,33 @@ source $::env(FLOW_DIR)/load.tcl
 set corner $::env(CORNER)
 set view_dir $::env(OUT)
 
-read_db $::env(OUT)/place.odb
+read_db $::env(OUT)/final.odb
 
-# The views are written from the constraints without their driving cells,
-# which would otherwise be counted into every arc of the model.
+# One view serves both modes of the top. It is written from the functional
+# constraints with scan_clk added and scan_mode left free, so that the shift
+# paths keep their arcs to the scan_clk pin. The driving cells are left out,
+# since they would otherwise be counted into every arc of the model.
+set ::clock_tree_built 1
 set source_sdc [open $::env(SDC_FILE) r]
 set view_sdc [open $view_dir/reports/pmr_lane_view.sdc w]
 while {[gets $source_sdc line] >= 0} {
-  if {![regexp {^\s*set_driving_cell} $line]} {
-    puts $view_sdc $line
+  if {[regexp {^\s*set_driving_cell} $line]} {
+    continue
   }
+  if {[regexp {^\s*set_case_analysis\s+\S+\s+\[get_ports scan_mode\]} $line]} {
+    continue
+  }
+  puts $view_sdc $line
 }
+puts $view_sdc "create_clock -name scan_clk -period 10000 \[get_ports scan_clk\]"
 close $source_sdc
 close $view_sdc
 read_constraints $view_dir/reports/pmr_lane_view.sdc
+set_propagated_clock [all_clocks]
 
+# The routed lane's own extraction
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+read_spef $::env(OUT)/final.spef
 
 write_timing_model -library_name pmr_lane_$corner $view_dir/pmr_lane_$corner.lib
 

@@ -14,6 +14,19 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # ---------------------------------------------------------------------------
 
 buffer_ports
+
+# At the top, each tx port keeps its one buffer and is left out of repair,
+# so that data and the forwarded clock stay as balanced as the lane left them.
+# Hold repair with both corners loaded reads the forwarded clock's latency
+# of the wrong corner and would pad the data.
+if {[info exists tx_port_patterns]} {
+  set tx_nets [get_nets -of_objects [get_ports $tx_port_patterns]]
+  set tx_buffers [get_cells -of_objects [get_pins -of_objects $tx_nets -filter "direction==output"]]
+  set_dont_touch $tx_nets
+  set_dont_touch $tx_buffers
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $tx_buffers -filter "direction==input"]]
+  puts "tx ports: [llength $tx_buffers] buffers held"
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

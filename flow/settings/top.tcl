@@ -91,4 +91,35 @@ set scan_band           4.32
 # ---------------------------------------------------------------------------
 
 set place_density       0.60
+set tx_port_patterns    {tx_dq* tx_dbi_n* tx_valid* tx_clk*}
 set setup_margin        0.0
+
+# ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+
+set clock_wire_layer    M5
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer   BUFx16f_ASAP7_75t_L
+set clock_cluster_size  24
+set clock_max_skew      40
+set trunk_layers        M6-M7
+
+# ---------------------------------------------------------------------------
+# Repair after the tree
+# ---------------------------------------------------------------------------
+
+set hold_margin         5.0
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+set min_clock_layer     M4
+set routing_adjustment  0.25
+set fill_cells          {}
+foreach vt {R L} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

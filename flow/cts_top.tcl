@@ -1,0 +1,68 @@
+# ===========================================================================
+# cts_top.tcl : clock trees of the top
+# ===========================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+
+read_db $::env(OUT)/place.odb
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_wire_rc -clock -layer $clock_wire_layer
+
+# ---------------------------------------------------------------------------
+# Trees
+# ---------------------------------------------------------------------------
+
+# The lanes' clock pins are balanced by the insertion delay that their views
+# give, and the memories take leaf buffers of their own on the register tree
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+
+# ---------------------------------------------------------------------------
+# Trunk layers
+# ---------------------------------------------------------------------------
+
+# Clock nets that drive no register, memory or lane pin of their own are the
+# trunk, routed on the upper layers
+set block [ord::get_db_block]
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks 0
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^BUF} [$master getName]] && [string match clkbuf* [[$iterm getInst] getName]]} {
+      incr buffers
+    } else {
+      incr sinks
+    }
+  }
+  if {$sinks == 0 && $buffers > 0} {
+    lappend trunk_nets [$net getName]
+  }
+}
+set_net_routing -layers $trunk_layers [get_nets $trunk_nets]
+puts "trunk: [llength $trunk_nets] clock nets on $trunk_layers"
+
+# ---------------------------------------------------------------------------
+# Legal placement and database
+# ---------------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency > $::env(OUT)/reports/cts_tree_latency.txt
+write_db $::env(OUT)/cts_tree.odb
