@@ -94,6 +94,8 @@ define gds_merge
 	  -rd tech_file=$(BUILD)/$(1)/klayout/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/$(1)/logs/gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+	@klayout -zz -rd gds=$(BUILD)/$(1)/final.gds -r scripts/gds_stable.py >> $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
 endef
 
 lane_IMAGE_RESOLUTION = 0.08
