@@ -19,7 +19,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 # ---------------------------------------------------------------------------
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_size $clock_cluster_size
+  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
 
 # ---------------------------------------------------------------------------
 # tx clock leaf

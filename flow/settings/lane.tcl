@@ -71,6 +71,7 @@ set clock_wire_layer    M5
 set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer   BUFx12f_ASAP7_75t_L
 set clock_cluster_size  24
+set clock_max_skew      40
 set tx_data_ports       {^(tx_dq|tx_dbi_n|tx_valid)}
 set tx_clock_port       tx_clk
 set tx_path_group       tx_clk
