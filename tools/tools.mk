@@ -74,3 +74,17 @@ define equiv_lane
 	cd $$eq_dir; status=0; $(EQCHECK_CMD) --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
 	grep -E 'Verdict' eqcheck.log || tail -5 eqcheck.log; exit $$status
 endef
+
+# ---------------------------------------------------------------------------
+# Simulation
+# ---------------------------------------------------------------------------
+
+SIM_CMD = poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps
+
+# Netlists run at zero delay, with the cells' specify blocks off
+SIM_NETLIST_OPTIONS = -nospecify
+
+# sim_run,FILE_LIST,TOP,LOG,OPTIONS: one shell command, with the run's status
+define sim_run
+$(SIM_CMD) $(4) -f $(1) --top $(2) > $(3) 2>&1
+endef
