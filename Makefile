@@ -285,3 +285,4 @@ clean-top:
 
 include signoff.mk
 include sim.mk
+include checks.mk

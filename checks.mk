@@ -1,0 +1,144 @@
+# ===========================================================================
+# checks.mk : flat timing, clock report and targets outside sign-off
+# ===========================================================================
+
+CHECKS        ?= $(BUILD)/checks
+CHECK_LIMITS  ?= scripts/timing/limits.toml
+CHECK_CORNERS ?= ss ff
+CHECK_MODES    = func shift
+PYTHON        ?= python3 -B
+
+LANE_NETLIST ?= $(BUILD)/lane/final.v
+LANE_SPEF    ?= $(BUILD)/lane/final.spef
+TOP_NETLIST  ?= $(BUILD)/top/final.v
+TOP_SPEF     ?= $(BUILD)/top/final.spef
+
+LANE_REPORT ?= $(SIGNOFF_OUT)/pmr_lane/report.json
+TOP_REPORT  ?= $(SIGNOFF_OUT)/pmr_top/report.json
+
+.PHONY: checks flat-timing clock-report lane-timing lane-clock-report targets checks-selftest clean-checks
+
+# ---------------------------------------------------------------------------
+# Timing sessions, one for each level, corner and mode
+# ---------------------------------------------------------------------------
+
+session_names = $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(corner)_$(mode)))
+top_sessions  = $(foreach name,$(session_names),$(CHECKS)/top/$(name)/session.done)
+lane_sessions = $(foreach name,$(session_names),$(CHECKS)/lane/$(name)/session.done)
+
+session_level  = $(patsubst %/,%,$(dir $(1)))
+session_corner = $(word 1,$(subst _, ,$(notdir $(1))))
+session_mode   = $(word 2,$(subst _, ,$(notdir $(1))))
+session_inputs = $(LANE_NETLIST) $(LANE_SPEF) $(if $(filter top,$(1)),$(TOP_NETLIST) $(TOP_SPEF)) \
+                 constraints/pmr_$(if $(filter top,$(1)),top_flat,lane).$(3).sdc $(if $(filter top,$(1)),constraints/pmr_top.$(3).sdc) $(LIB_FILES_$(2)) \
+                 scripts/timing/measure.tcl $(SIGNOFF_HOME)/sdc.tcl
+
+# A session runs again when the content of its inputs changes. A missing
+# input is named in the stamp, so that the session reports it.
+session_hash = for file in $(call session_inputs,$(call session_level,$(1)),$(call session_corner,$(1)),$(call session_mode,$(1))); do \
+  if [ -f $$file ]; then sha256sum $$file; else echo "missing $$file"; fi; \
+  done | sha256sum
+
+$(CHECKS)/%.stamp: FORCE
+	@mkdir -p $(dir $@)
+	@$(call session_hash,$*) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+.PRECIOUS: $(CHECKS)/%.stamp
+
+# The session's verdict goes to its status file, and the tables turn a
+# failed session into a failed row.
+$(CHECKS)/%/session.done: $(CHECKS)/%.stamp
+	@echo "timing session $*"
+	@rm -rf $(CHECKS)/$* && mkdir -p $(CHECKS)/$*
+	@LEVEL=$(call session_level,$*) CORNER=$(call session_corner,$*) MODE=$(call session_mode,$*) \
+	SDC_FILE=constraints/pmr_$(if $(filter top,$(call session_level,$*)),top_flat,lane).$(call session_mode,$*).sdc \
+	LIB_FILES='$(LIB_FILES_$(call session_corner,$*))' \
+	LANE_NETLIST=$(LANE_NETLIST) LANE_SPEF=$(LANE_SPEF) TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) \
+	OUT=$(CHECKS)/$* $(PNR_CMD) scripts/timing/measure.tcl > $(CHECKS)/$*/session.log 2>&1; \
+	grep -E '^(FAIL  |MEASURE )' $(CHECKS)/$*/session.log > $(CHECKS)/$*/status; \
+	$(call session_hash,$*) | cmp -s - $< || echo "FAIL  input: a netlist or extraction changed during the session" >> $(CHECKS)/$*/status; \
+	grep -E '^FAIL  ' $(CHECKS)/$*/status || true
+	@touch $@
+
+# ---------------------------------------------------------------------------
+# Tables
+# ---------------------------------------------------------------------------
+
+flat_timing_table = $(PYTHON) scripts/timing/flat_timing.py --level top --runs $(CHECKS)/top \
+  --corners $(CHECK_CORNERS) --limits $(CHECK_LIMITS) --slack-out $(CHECKS)/flat_timing --window-out $(CHECKS)/lane_windows
+
+clock_report_table = $(PYTHON) scripts/timing/clock_report.py --level top --runs $(CHECKS)/top \
+  --corners $(CHECK_CORNERS) --limits $(CHECK_LIMITS) --out $(CHECKS)/clock_report
+
+lane_timing_table = $(PYTHON) scripts/timing/flat_timing.py --level lane --runs $(CHECKS)/lane \
+  --corners $(CHECK_CORNERS) --limits $(CHECK_LIMITS) --slack-out $(CHECKS)/lane_timing --window-out $(CHECKS)/lane_windows_alone
+
+lane_clock_report_table = $(PYTHON) scripts/timing/clock_report.py --level lane --runs $(CHECKS)/lane \
+  --corners $(CHECK_CORNERS) --limits $(CHECK_LIMITS) --out $(CHECKS)/lane_clock_report
+
+targets_table = $(PYTHON) scripts/timing/targets.py --lane-netlist $(LANE_NETLIST) --top-netlist $(TOP_NETLIST) \
+  --lane-placed-def $(BUILD)/lane/place.def --lane-def $(BUILD)/lane/final.def --top-def $(BUILD)/top/final.def \
+  --lefs $(LEF_FILES) --lane-report $(LANE_REPORT) --top-report $(TOP_REPORT) --record runs/signoff.csv \
+  --limits $(CHECK_LIMITS) --out $(CHECKS)/targets
+
+flat-timing: $(top_sessions)
+	$(flat_timing_table)
+
+clock-report: $(top_sessions)
+	$(clock_report_table)
+
+lane-timing: $(lane_sessions)
+	$(lane_timing_table)
+
+lane-clock-report: $(lane_sessions)
+	$(lane_clock_report_table)
+
+targets:
+	$(targets_table)
+
+# Every table is written even when an earlier one fails
+checks: $(lane_sessions) $(top_sessions)
+	@status=0; \
+	$(lane_timing_table) || status=1; \
+	$(lane_clock_report_table) || status=1; \
+	$(flat_timing_table) || status=1; \
+	$(clock_report_table) || status=1; \
+	$(targets_table) || status=1; \
+	exit $$status
+
+clean-checks:
+	rm -rf $(CHECKS)
+
+# ---------------------------------------------------------------------------
+# Self-test
+# ---------------------------------------------------------------------------
+
+# Each case in tests/cases names a command, the row that it must fail on
+# and a text of that row. A control case expects none and must pass.
+checks-selftest:
+	@mkdir -p $(CHECKS)/selftest
+	@export PNR_CMD='$(PNR_CMD)' PYTHON='$(PYTHON)' LIB_FILES='$(LIB_FILES_ss)' LEF_FILES='$(LEF_FILES)' \
+	  LIMITS=$(CHECK_LIMITS); \
+	for case in tests/cases/timing_*.expect; do \
+	  name=$$(basename $${case%.expect}); \
+	  command=$$(sed -n 's/^# command: //p' $$case); \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  text=$$(sed -n 's/^# text: //p' $$case); \
+	  log=$(CHECKS)/selftest/$$name.log; \
+	  export OUT=$(CHECKS)/selftest/$$name; \
+	  rm -rf $$OUT; \
+	  if (eval "$$command") > $$log 2>&1; then accepted=1; else accepted=0; fi; \
+	  if [ "$$expected" = none ]; then \
+	    if [ $$accepted = 0 ]; then echo "$$case: rejected, but it must pass"; grep '^FAIL' $$log | head -5; exit 1; fi; \
+	    echo "$$case: accepted"; \
+	    continue; \
+	  fi; \
+	  if [ $$accepted = 1 ]; then \
+	    echo "$$case: accepted, but it must be rejected"; exit 1; \
+	  fi; \
+	  if ! grep "^FAIL  $$expected:" $$log | grep -qF "$$text"; then \
+	    echo "$$case: rejected, but not on $$expected ($$text)"; tail -5 $$log; exit 1; \
+	  fi; \
+	  echo "$$case: rejected on $$expected ($$text)"; \
+	done

@@ -1,0 +1,395 @@
+# ===========================================================================
+# measure.tcl : slack, clock arrivals and lane windows, one corner
+# ===========================================================================
+
+# LEVEL (lane or top), CORNER, MODE, OUT and the input paths come from the
+# environment
+
+set failures 0
+
+proc fail {name text} {
+  puts "FAIL  $name: $text"
+  incr ::failures
+}
+
+proc finish {} {
+  if {$::failures} {
+    puts "MEASURE FAIL $::level $::corner $::mode: $::failures problems"
+    exit 1
+  }
+  puts "MEASURE DONE $::level $::corner $::mode"
+  exit 0
+}
+
+# ===========================================================================
+# Inputs
+# ===========================================================================
+
+set level  $::env(LEVEL)
+set corner $::env(CORNER)
+set mode   $::env(MODE)
+set out    $::env(OUT)
+
+set inputs [list SDC_FILE $::env(SDC_FILE) LANE_NETLIST $::env(LANE_NETLIST) LANE_SPEF $::env(LANE_SPEF)]
+if {$level eq "top"} {
+  lappend inputs TOP_NETLIST $::env(TOP_NETLIST)
+  if {$::env(TOP_SPEF) ne "none"} {
+    lappend inputs TOP_SPEF $::env(TOP_SPEF)
+  }
+}
+foreach lib $::env(LIB_FILES) {
+  lappend inputs LIB_FILES $lib
+}
+if {![llength $::env(LIB_FILES)]} {
+  fail input/LIB_FILES "no Liberty given for corner $corner"
+}
+foreach {name path} $inputs {
+  if {$path eq "" || ![file readable $path]} {
+    fail input/$name "'$path' is missing"
+  }
+}
+if {$failures} {
+  finish
+}
+file mkdir $out
+
+# ===========================================================================
+# Design and parasitics
+# ===========================================================================
+
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+
+if {$level eq "top"} {
+  read_verilog $::env(LANE_NETLIST)
+  read_verilog $::env(TOP_NETLIST)
+  if {[catch {link_design pmr_top} message]} {
+    fail link "pmr_top: $message"
+    finish
+  }
+  set lanes {}
+  foreach cell [get_cells u_lane*] {
+    if {[regexp {^u_lane(\d+)$} [get_full_name $cell] -> lane]} {
+      lappend lanes $lane
+    }
+  }
+  set lanes [lsort -integer $lanes]
+  if {$lanes ne {0 1 2 3 4 5 6 7}} {
+    fail link "lane copies found: '$lanes', expected u_lane0 to u_lane7"
+    finish
+  }
+  # TOP_SPEF=none previews a placed top, and still fails
+  if {$::env(TOP_SPEF) eq "none"} {
+    fail parasitics/top "no extraction of the top, whose nets are timed without wires"
+  } elseif {[catch {read_spef $::env(TOP_SPEF)} message]} {
+    fail parasitics/top $message
+  }
+  # One extraction of the lane serves every copy
+  foreach lane $lanes {
+    if {[catch {read_spef -path u_lane$lane $::env(LANE_SPEF)} message]} {
+      fail parasitics/u_lane$lane $message
+    }
+  }
+} else {
+  read_verilog $::env(LANE_NETLIST)
+  if {[catch {link_design pmr_lane} message]} {
+    fail link "pmr_lane: $message"
+    finish
+  }
+  set lanes {lane}
+  if {[catch {read_spef $::env(LANE_SPEF)} message]} {
+    fail parasitics/lane $message
+  }
+}
+
+# The routed tree replaces the SDC's estimates, and port budgets count from
+# the registers' mean arrival
+set ::clock_tree_built 1
+if {[catch {read_sdc $::env(SDC_FILE)} message]} {
+  fail sdc $message
+  finish
+}
+set_propagated_clock [all_clocks]
+
+with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  fail parasitics "report_parasitic_annotation could not be read"
+  set unannotated -1
+}
+
+# ===========================================================================
+# Worst slack and paths
+# ===========================================================================
+
+set figures [open $out/figures.tsv w]
+puts $figures "level\t$level"
+puts $figures "corner\t$corner"
+puts $figures "mode\t$mode"
+puts $figures "unannotated_drivers\t$unannotated"
+
+set violations [open $out/violations.tsv w]
+puts $violations "check\tlaunch_clock\tlaunch_level\tcapture_clock\tcapture_level\tendpoints\tworst_ps\tstartpoint\tendpoint"
+
+foreach {side check} {max setup min hold} {
+  with_output_to_variable text { report_worst_slack -$side -digits 3 }
+  if {[regexp "worst slack $side (\\S+)" $text -> slack]} {
+    puts $figures "${check}_wns_ps\t$slack"
+  } else {
+    fail slack/$check "report_worst_slack -$side could not be read"
+  }
+  with_output_to_variable text { report_tns -$side -digits 3 }
+  if {[regexp "tns $side (\\S+)" $text -> tns]} {
+    puts $figures "${check}_tns_ps\t$tns"
+  } else {
+    fail slack/$check "report_tns -$side could not be read"
+  }
+  set violating [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+  puts $figures "${check}_violating_endpoints\t[llength $violating]"
+
+  # Violations by launch and capture clock and by level, lane copies as one
+  set counts {}
+  set worst {}
+  foreach path $violating {
+    set key {}
+    foreach end {startpoint endpoint} {
+      set clock [get_property $path ${end}_clock]
+      set name [expr {$clock eq "" ? "none" : [get_full_name $clock]}]
+      regsub {_\d+$} $name {_N} name
+      set place [expr {[regexp {^u_lane\d+/} [get_full_name [get_property $path $end]]] ? "lane" : $level}]
+      lappend key $name $place
+    }
+    dict incr counts $key
+    set slack [get_property $path slack]
+    if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
+      dict set worst $key [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  dict for {key count} $counts {
+    puts $violations [format "%s\t%s\t%d\t%.3f\t%s\t%s" $check [join $key "\t"] $count {*}[dict get $worst $key]]
+  }
+  report_checks -path_delay $side -fields {slew cap fanout} -digits 1 > $out/${check}_paths.txt
+  report_checks -path_delay $side -slack_max 0 -group_path_count 50 -endpoint_path_count 1 -format end -digits 1 >> $out/${check}_paths.txt
+  report_checks -path_delay $side -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $out/${check}_paths.txt
+}
+close $violations
+
+# ===========================================================================
+# Clock arrivals
+# ===========================================================================
+
+# {early late} of a clock edge at a pin, from report_arrival. The edge is
+# the source edge, ^ or v, and the pin may see it either way up.
+proc edge_arrival {pin clock edge} {
+  with_output_to_variable text { report_arrival -digits 3 $pin }
+  set number {(-?[0-9.]+|---):(-?[0-9.]+|---)}
+  foreach line [split $text "\n"] {
+    if {[regexp "^\\(([string map {. \\.} $clock]) (\[\\^v\])\\) r $number f $number" $line -> name mark rise_early rise_late fall_early fall_late]} {
+      if {$mark ne $edge} {
+        continue
+      }
+      if {$rise_early ne "---"} {
+        return [list $rise_early $rise_late]
+      }
+      if {$fall_early ne "---"} {
+        return [list $fall_early $fall_late]
+      }
+    }
+  }
+  return {}
+}
+
+proc scope_of {name} {
+  if {$::level ne "top"} {
+    return lane
+  }
+  if {[regexp {^u_lane(\d+)/} $name -> lane]} {
+    return lane$lane
+  }
+  return top
+}
+
+if {$mode eq "func"} {
+  set sink_clocks {}
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} {
+      lappend sink_clocks [get_full_name $clock]
+    }
+  }
+} else {
+  set sink_clocks {scan_clk}
+}
+
+# SRAM clock pins are sinks too
+set macro_clock_pins {}
+foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input" *] {
+  if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} {
+    lappend macro_clock_pins $pin
+  }
+}
+
+set sinks [open $out/sinks.tsv w]
+puts $sinks "clock\tscope\tedge\tearly_ps\tlate_ps\tpin"
+foreach clock $sink_clocks {
+  set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
+  set fall_pins {}
+  foreach pin [all_registers -fall_clock $clock -clock_pins] {
+    dict set fall_pins [get_full_name $pin] 1
+  }
+  set count 0
+  set seen {}
+  foreach pin [concat [all_registers -clock $clock -clock_pins] $macro_clock_pins] {
+    set name [get_full_name $pin]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    if {[dict exists $fall_pins $name]} {
+      set edge v
+      set offset $half
+    } else {
+      set edge ^
+      set offset 0.0
+    }
+    set times [edge_arrival $pin $clock $edge]
+    if {![llength $times]} {
+      # A macro on another clock is no sink of this one
+      if {[lsearch -exact $macro_clock_pins $pin] >= 0} {
+        continue
+      }
+      fail arrival/$clock "no arrival of $clock at $name"
+      continue
+    }
+    lassign $times early late
+    puts $sinks [format "%s\t%s\t%s\t%.3f\t%.3f\t%s" $clock [scope_of $name] \
+      [expr {$edge eq "^" ? "rise" : "fall"}] [expr {$early - $offset}] [expr {$late - $offset}] $name]
+    incr count
+  }
+  if {!$count} {
+    fail arrival/$clock "$clock reaches no sink"
+  }
+}
+close $sinks
+
+# ===========================================================================
+# Lane clock pins
+# ===========================================================================
+
+set pins [open $out/pins.tsv w]
+puts $pins "scope\trole\tclock\tearly_ps\tlate_ps\tpin"
+
+proc pin_arrival {channel scope role pin clocks} {
+  foreach clock $clocks {
+    set times [edge_arrival $pin $clock ^]
+    if {[llength $times]} {
+      puts $channel [format "%s\t%s\t%s\t%.3f\t%.3f\t%s" $scope $role $clock {*}$times [get_full_name $pin]]
+      return
+    }
+  }
+  fail arrival/$role "no arrival of [join $clocks { or }] at [get_full_name $pin]"
+}
+
+if {$mode eq "func"} {
+  foreach lane $lanes {
+    if {$level eq "top"} {
+      set scope lane$lane
+      set rx_clock rx_clk_$lane
+      set tx_clock tx_clk_$lane
+      pin_arrival $pins $scope core_clk_pin [get_pins u_lane$lane/core_clk] core_clk
+      pin_arrival $pins $scope rx_clk_pin   [get_pins u_lane$lane/rx_clk] $rx_clock
+      pin_arrival $pins $scope tx_clk_pin   [get_pins u_lane$lane/tx_clk] [list core_clk $tx_clock]
+      pin_arrival $pins $scope tx_clk_port  [get_ports "tx_clk\[$lane\]"] $tx_clock
+    } else {
+      pin_arrival $pins lane core_clk_pin [get_ports core_clk] core_clk
+      pin_arrival $pins lane rx_clk_pin   [get_ports rx_clk] rx_clk
+      pin_arrival $pins lane tx_clk_pin   [get_ports tx_clk] tx_clk
+      pin_arrival $pins lane tx_clk_port  [get_ports tx_clk] tx_clk
+    }
+  }
+}
+close $pins
+
+# ===========================================================================
+# Lane rx capture and tx launch
+# ===========================================================================
+
+# Port names of one lane's slice of a lane bus
+proc lane_ports {name lane width} {
+  if {$lane eq "lane"} {
+    set first 0
+  } else {
+    set first [expr {$lane * $width}]
+  }
+  set ports {}
+  for {set bit $first} {$bit < $first + $width} {incr bit} {
+    lappend ports [get_ports "$name\[$bit\]"]
+  }
+  return $ports
+}
+
+if {$mode eq "func"} {
+  set rx [open $out/rx.tsv w]
+  puts $rx "scope\tcheck\tslack_ps\tclock\tstartpoint\tendpoint"
+  set tx [open $out/tx.tsv w]
+  puts $tx "scope\tport\tclock\tclock_early_ps\tclock_late_ps\trise_early_ps\trise_late_ps\tfall_early_ps\tfall_late_ps\tsetup_slack_ps\thold_slack_ps"
+
+  foreach lane $lanes {
+    if {$lane eq "lane"} {
+      set scope lane
+      set rx_clock rx_clk
+      set tx_clock tx_clk
+      set tx_clock_port [get_ports tx_clk]
+      set valid [get_ports tx_valid]
+    } else {
+      set scope lane$lane
+      set rx_clock rx_clk_$lane
+      set tx_clock tx_clk_$lane
+      set tx_clock_port [get_ports "tx_clk\[$lane\]"]
+      set valid [get_ports "tx_valid\[$lane\]"]
+    }
+
+    # rx: worst path from the lane's data pins into its capture flops
+    set rx_ports [concat [lane_ports rx_dq $lane 32] [lane_ports rx_dbi_n $lane 4] \
+      [lane_ports rx_crc $lane 4] [lane_ports rx_frame $lane 4]]
+    foreach {side check} {max setup min hold} {
+      set worst_path {}
+      foreach path [find_timing_paths -from $rx_ports -path_delay $side -group_path_count 10 -endpoint_path_count 1] {
+        if {$worst_path eq "" || [get_property $path slack] < [get_property $worst_path slack]} {
+          set worst_path $path
+        }
+      }
+      if {$worst_path eq ""} {
+        fail rx/$scope/$check "no timed path from the rx pins"
+        continue
+      }
+      set capture [get_full_name [get_property $worst_path endpoint_clock]]
+      if {$capture ne $rx_clock} {
+        fail rx/$scope/$check "the worst path from the rx pins is captured by $capture, not $rx_clock"
+      }
+      puts $rx [format "%s\t%s\t%.3f\t%s\t%s\t%s" $scope $check [get_property $worst_path slack] $capture \
+        [get_full_name [get_property $worst_path startpoint]] [get_full_name [get_property $worst_path endpoint]]]
+    }
+
+    # tx: every data pin's arrival against the forwarded clock at its pin
+    set clock_times [edge_arrival $tx_clock_port $tx_clock ^]
+    if {![llength $clock_times]} {
+      fail tx/$scope "no arrival of $tx_clock at its pin"
+      continue
+    }
+    foreach port [concat [lane_ports tx_dq $lane 32] [lane_ports tx_dbi_n $lane 4] $valid] {
+      with_output_to_variable text { report_arrival -digits 3 $port }
+      if {![regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+) f (-?[0-9.]+):(-?[0-9.]+)} $text -> rise_early rise_late fall_early fall_late]} {
+        fail tx/$scope "no rise and fall from core_clk at [get_full_name $port]"
+        continue
+      }
+      puts $tx [format "%s\t%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f" $scope [get_full_name $port] $tx_clock \
+        {*}$clock_times $rise_early $rise_late $fall_early $fall_late \
+        [get_property $port slack_max] [get_property $port slack_min]]
+    }
+  }
+  close $rx
+  close $tx
+}
+
+close $figures
+finish
