@@ -22,6 +22,17 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
 
 # ---------------------------------------------------------------------------
+# scan_clk
+# ---------------------------------------------------------------------------
+
+# scan_clk reaches the lanes' scan_clk pins and the clock muxes. Its tree is
+# built after the functional trees, with both clocks passing the muxes, so
+# that the lanes' branches are balanced against the top's trees behind the
+# muxes while the functional trees stay as built. The buffers that placement
+# repair put on the net are taken out first.
+source $::env(FLOW_DIR)/scan_clock.tcl
+
+# ---------------------------------------------------------------------------
 # Trunk layers
 # ---------------------------------------------------------------------------
 

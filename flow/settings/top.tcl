@@ -103,6 +103,7 @@ set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 set clock_root_buffer   BUFx16f_ASAP7_75t_L
 set clock_cluster_size  24
 set clock_max_skew      40
+set scan_clock_period   10000
 set trunk_layers        M6-M7
 
 # ---------------------------------------------------------------------------
