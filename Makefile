@@ -254,10 +254,14 @@ $(BUILD)/top/cts.odb: $(BUILD)/top/cts.stamp $(BUILD)/top/place.odb
 	$(call pnr_run,top,cts_shift,,ss ff)
 
 $(BUILD)/top/route.stamp: FORCE
-	$(call stamp,$(BUILD)/top/cts.odb flow/route.tcl $(top_FLOW_INPUTS),$(LAYOUT_SETTINGS))
+	$(call stamp,$(BUILD)/top/cts.odb flow/route.tcl flow/eco_shift.tcl flow/eco.tcl $(top_SHIFT_SDC) $(top_FLOW_INPUTS),$(LAYOUT_SETTINGS))
 
+# The routed top is repaired once more on its extraction, in shift and then
+# in functional mode, and the final views come from that round
 $(BUILD)/top/final.odb: $(BUILD)/top/route.stamp $(BUILD)/top/cts.odb
 	$(call pnr_run,top,route,,ss ff)
+	$(call pnr_run,top,eco_shift,,ss ff)
+	$(call pnr_run,top,eco,,ss ff)
 
 $(BUILD)/top/final.gds: $(BUILD)/top/final.odb $(BUILD)/lane/final.gds
 	$(call gds_merge,top,pmr_top)

@@ -1,0 +1,21 @@
+# ===========================================================================
+# eco_shift.tcl : hold repair of the routed database in shift
+# ===========================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+
+read_db $::env(OUT)/final.odb
+write_db $::env(OUT)/route.odb
+
+set ::clock_tree_built 1
+read_constraints $::env(SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# Setup in shift has microseconds to spare, so this round is for hold
+remove_fillers
+repair_routed_timing -rounds $eco_rounds -hold_margin $eco_hold_margin \
+  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+
+write_db $::env(OUT)/eco_shift.odb
