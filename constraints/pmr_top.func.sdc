@@ -164,3 +164,10 @@ set_input_delay  {*}[at_mean_arrival core_clk] -max $tester $scan_inputs
 set_input_delay  {*}[at_mean_arrival core_clk] -min 0 $scan_inputs
 set_output_delay {*}[at_mean_arrival core_clk] -max $tester [get_ports scan_out*]
 set_output_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_out*]
+
+# scan_en changes only while scan_mode puts every flop on scan_clk, so its
+# path into a lane's rx_clk flops is never taken on rx_clk. Shift mode
+# times it against scan_clk.
+foreach lane $lanes {
+  set_false_path -from [get_ports scan_en] -to [get_clocks rx_clk_$lane]
+}

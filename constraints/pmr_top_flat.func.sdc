@@ -21,13 +21,13 @@ foreach lane $lanes {
 }
 
 # ===========================================================================
-# Scan ports against the rx clocks
+# Scan outputs against the rx clocks
 # ===========================================================================
 
-# scan_en changes, and scan_out is read, only while scan_mode puts every
-# flop on scan_clk, so no path from scan_en into an rx_clk flop or from an
-# rx_clk flop to scan_out is taken on rx_clk. Shift mode times them.
+# scan_out is read only while scan_mode puts every flop on scan_clk, so no
+# path from an rx_clk flop to scan_out is taken on rx_clk. Shift mode times
+# it. The lane views carry no such path that misses, so the top's own
+# constraints do without this exception.
 foreach lane $lanes {
-  set_false_path -from [get_ports scan_en] -to [get_clocks rx_clk_$lane]
   set_false_path -from [get_clocks rx_clk_$lane] -to [get_ports scan_out*]
 }
