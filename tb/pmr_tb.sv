@@ -1077,24 +1077,27 @@ module pmr_tb;
   bit         train_request = 0;
 
   int         broken_cycles = 0;
+  int         cut_cycles = 0;
 
-  task automatic train(input logic [7:0] mask, input bit restart, input int broken = 0);
+  task automatic train(input logic [7:0] mask, input bit restart, input int broken = 0, input int cut = 0);
     train_mask = mask;
     train_restart = restart;
     broken_cycles = broken;
+    cut_cycles = cut;
     train_request = 1'b1;
     wait (!train_request);
   endtask
 
   initial forever begin
     wait (train_request);
-    train_body(train_mask, train_restart, broken_cycles);
+    train_body(train_mask, train_restart, broken_cycles, cut_cycles);
     train_request = 1'b0;
   end
 
   // A restart writes TRAIN.START before the pattern starts, because a pattern
-  // word 0 on a lane that is still trained is an EXTRA event
-  task automatic train_body(input logic [7:0] mask, input bit restart, input int broken);
+  // word 0 on a lane that is still trained is an EXTRA event. A cut ends the
+  // training with a core reset that many cycles after the training write.
+  task automatic train_body(input logic [7:0] mask, input bit restart, input int broken, input int cut);
     request_t    request;
     logic [31:0] value;
     int          idle_cycles = 0;
@@ -1129,6 +1132,11 @@ module pmr_tb;
     request.at_pin = cycle + idle_cycles + 2;
     cmd_queue.push_front(request);
     wait_queue(100);
+    if (cut > 0) begin
+      step(cut);
+      core_reset(48);
+      return;
+    end
     poll_train(1, mask, cycle + wlat + 30, cycle + wlat + 100, "latency measure");
     apb_write(CTRL_REG, 32'(wlat));
     for (int lane = 0; lane < LANES; lane++) if (mask[lane]) lane_trained[lane] = 1'b1;
@@ -1576,6 +1584,20 @@ module pmr_tb;
       traffic(200);
       checkpoint("retraining after an rx clock stop");
     end
+
+    // Core reset while the training write waits for its burst. The lanes must
+    // come out untrained, with no report of that write, and train again.
+    begin
+      logic [31:0] value;
+      train('1, 1'b1, 0, random_range(6, wlat + 4));
+      while (!first_credit_seen) step(1);
+      step(WPQ_DEPTH + 4);
+      apb_read(TRAIN_REG, value);
+      if (value[15:8] != '0) fail($sformatf("TRAIN reads %h after a core reset in the latency step", value));
+      train('1, 1'b0);
+      traffic(200);
+      checkpoint("core reset during the latency step");
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1818,6 +1840,18 @@ module pmr_tb;
     step(3);
     power_fail_flush(1'b0, 0);
     checkpoint("power-fail during the credit grant");
+
+    // Power-fail while media reads run back to back at bus rate. Two starts one
+    // cycle apart meet a read at its bank on either of its two beats.
+    program_table(0, 8, 4, 4);
+    for (int offset = 0; offset < 2; offset++) begin
+      auto_send = 1'b1;
+      for (int k = 0; k < TRACKER_DEPTH; k++) queue_read(k % 16);
+      step(20 + offset);
+      power_fail_flush(1'b0, 0);
+      read_lines(16);
+      checkpoint($sformatf("power-fail during media reads, offset %0d", offset));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
