@@ -81,7 +81,18 @@ check-floorplan-selftest:
 # Whole sign-off, lane first
 # ---------------------------------------------------------------------------
 
-signoff: signoff-lane signoff-top
+# Every level is built to GDS first. Each run and each of the project's own
+# checks is made even when one before it fails, and the target fails if any
+# of them did.
+signoff: gds-lane abstract-lane gds-top
+	@status=0; \
+	$(SIGNOFF) run signoff/pmr_lane.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/pmr_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k scan-shift-lane scan-shift-top four-state checks || status=1; \
+	exit $$status
 
-signoff-lane signoff-top: signoff-%:
-	$(SIGNOFF) run signoff/pmr_$*.toml -j $(SIGNOFF_JOBS)
+signoff-lane: gds-lane
+	$(SIGNOFF) run signoff/pmr_lane.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: gds-lane abstract-lane gds-top
+	$(SIGNOFF) run signoff/pmr_top.toml -j $(SIGNOFF_JOBS)

@@ -163,10 +163,3 @@ $(addprefix sim-selftest-,$(XPROP_CASES)): sim-selftest-%:
 	  fi; \
 	done; \
 	echo "$*: failed on $(call case_field,expect,$*), as it must"
-
-# ---------------------------------------------------------------------------
-# Sign-off
-# ---------------------------------------------------------------------------
-
-# make signoff runs the simulations after the sign-off command
-signoff: scan-shift-lane scan-shift-top four-state

@@ -67,7 +67,9 @@ scan_out       out   40       scan_clk     chain outputs
 
 Chains 4i to 4i+3 of scan_in and scan_out belong to lane i, and chains
 32 to 39 to the top's own logic. In the RTL the scan outputs are tied low;
-the chains are stitched after placement.
+the chains are stitched after placement. In the layout each scan_out shows
+the last flop of its chain, which may hold no reset value, so scan_out is
+defined only while scan_mode is high.
 
 1.2 Word format at the lane pins
 --------------------------------
@@ -373,7 +375,7 @@ wr_push       in    1     an XWRITE's entry for pairing, lane cycle p
 wr_entry      in    5     WPQ entry of that XWRITE
 wr_wlat       in    6     CTRL.WL, static during traffic
 wr_rpt_valid  out   1     one report for each push, in push order
-wr_rpt_entry  out   5     entry of the report
+wr_rpt_entry  out   5     entry of the report, defined only with wr_rpt_valid
 wr_rpt_ok     out   1     burst landed in the entry with good CRC
 wr_rpt_crc    out   1     word 0 was due and came, but the CRC failed
 wr_rpt_lane   out   1     the lane was untrained or in rx reset when due
