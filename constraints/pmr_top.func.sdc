@@ -53,6 +53,10 @@ set_clock_uncertainty -hold  10 [all_clocks]
 # Functional clocks through every clock mux
 set_case_analysis 0 [get_ports scan_mode]
 
+# The tester holds scan_clk low outside test. The lane views take it as a
+# clock pin, since the views serve shift mode too.
+set_case_analysis 0 [get_ports scan_clk]
+
 # ===========================================================================
 # Environment
 # ===========================================================================

@@ -24,6 +24,7 @@ if {[llength $repair_buffers] > 0} {
 }
 
 unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports scan_clk]
 create_clock -name scan_clk -period $scan_clock_period [get_ports scan_clk]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -clk_nets scan_clk
