@@ -167,7 +167,7 @@ $(BUILD)/lane/place.odb: $(BUILD)/lane/place.stamp $(BUILD)/lane/gplace.odb
 	$(call pnr_run,lane,place)
 
 $(BUILD)/lane/cts.stamp: FORCE
-	$(call stamp,$(BUILD)/lane/place.odb $(lane_SHIFT_SDC) flow/cts.tcl flow/tx_leaf.tcl flow/cts_repair.tcl flow/cts_shift.tcl $(lane_FLOW_INPUTS),$(LAYOUT_SETTINGS))
+	$(call stamp,$(BUILD)/lane/place.odb $(lane_SHIFT_SDC) flow/cts.tcl flow/tx_leaf.tcl flow/scan_clock.tcl flow/cts_repair.tcl flow/cts_shift.tcl $(lane_FLOW_INPUTS),$(LAYOUT_SETTINGS))
 
 # The tree is built at the slow corner and repaired at both, in functional
 # mode and then for hold in shift

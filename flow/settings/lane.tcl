@@ -72,10 +72,11 @@ set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 set clock_root_buffer   BUFx12f_ASAP7_75t_L
 set clock_cluster_size  24
 set clock_max_skew      40
+set scan_clock_period   10000
 set tx_data_ports       {^(tx_dq|tx_dbi_n|tx_valid)}
 set tx_clock_port       tx_clk
 set tx_path_group       tx_clk
-set tx_leaf_buffer      BUFx6f_ASAP7_75t_L
+set tx_leaf_buffer      BUFx12f_ASAP7_75t_L
 set tx_delay_buffer     BUFx2_ASAP7_75t_R
 set tx_delay_choices    {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
 set tx_balance_step     15.0
