@@ -170,8 +170,10 @@ set_output_delay {*}[at_mean_arrival core_clk] -max $tester [get_ports scan_out*
 set_output_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_out*]
 
 # scan_en changes only while scan_mode puts every flop on scan_clk, so its
-# path into a lane's rx_clk flops is never taken on rx_clk. Shift mode
-# times it against scan_clk.
+# path into a lane's rx_clk flops is never taken on rx_clk. It is bounded by
+# one scan_clk period, the time that the tester gives it to settle, and
+# shift mode times it against scan_clk.
+set scan_period 10000
 foreach lane $lanes {
-  set_false_path -from [get_ports scan_en] -to [get_clocks rx_clk_$lane]
+  set_max_delay -ignore_clock_latency $scan_period -from [get_ports scan_en] -to [get_clocks rx_clk_$lane]
 }
