@@ -254,14 +254,30 @@ $(BUILD)/top/cts.odb: $(BUILD)/top/cts.stamp $(BUILD)/top/place.odb
 	$(call pnr_run,top,cts_shift,,ss ff)
 
 $(BUILD)/top/route.stamp: FORCE
-	$(call stamp,$(BUILD)/top/cts.odb flow/route.tcl flow/eco_shift.tcl flow/eco.tcl $(top_SHIFT_SDC) $(top_FLOW_INPUTS),$(LAYOUT_SETTINGS))
+	$(call stamp,$(BUILD)/top/cts.odb flow/route.tcl flow/eco_shift.tcl flow/eco.tcl flow/tx_deskew.tcl $(top_SHIFT_SDC) constraints/pmr_top_flat.func.sdc scripts/timing/measure.tcl $(BUILD)/lane/final.v $(BUILD)/lane/final.spef $(top_FLOW_INPUTS),$(LAYOUT_SETTINGS))
 
 # The routed top is repaired once more on its extraction, in shift and then
-# in functional mode, and the final views come from that round
+# in functional mode. Flat timing of that layout at SS then judges each tx
+# bit for the deskew stage, which writes the final views.
+export TX_FLAT_TABLE = $(BUILD)/top/deskew/tx.tsv
+
+define tx_flat_table
+	@echo "flat timing of the repaired top for the tx deskew"
+	@rm -rf $(BUILD)/top/deskew && mkdir -p $(BUILD)/top/deskew
+	@LEVEL=top CORNER=ss MODE=func SDC_FILE=constraints/pmr_top_flat.func.sdc \
+	LIB_FILES='$(LIB_FILES_ss)' LANE_NETLIST=$(BUILD)/lane/final.v LANE_SPEF=$(BUILD)/lane/final.spef \
+	TOP_NETLIST=$(BUILD)/top/eco.v TOP_SPEF=$(BUILD)/top/eco.spef OUT=$(BUILD)/top/deskew \
+	$(PNR_CMD) scripts/timing/measure.tcl > $(BUILD)/top/logs/deskew_flat.log 2>&1 \
+	  || { tail -20 $(BUILD)/top/logs/deskew_flat.log; exit 1; }
+	@test -s $(TX_FLAT_TABLE) || { echo "no tx table in $(BUILD)/top/deskew"; exit 1; }
+endef
+
 $(BUILD)/top/final.odb: $(BUILD)/top/route.stamp $(BUILD)/top/cts.odb
 	$(call pnr_run,top,route,,ss ff)
 	$(call pnr_run,top,eco_shift,,ss ff)
 	$(call pnr_run,top,eco,,ss ff)
+	$(call tx_flat_table)
+	$(call pnr_run,top,tx_deskew,,ss ff)
 
 $(BUILD)/top/final.gds: $(BUILD)/top/final.odb $(BUILD)/lane/final.gds
 	$(call gds_merge,top,pmr_top)

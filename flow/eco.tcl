@@ -1,5 +1,5 @@
 # ===========================================================================
-# eco.tcl : functional repair of the routed database, final views
+# eco.tcl : functional repair of the routed database
 # ===========================================================================
 
 source $::env(FLOW_DIR)/load.tcl
@@ -20,7 +20,7 @@ set extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 repair_routed_timing -rounds $eco_rounds -hold_margin $eco_hold_margin -extract_args $extract_args
 
 # ---------------------------------------------------------------------------
-# Fill and final views
+# Fill and database
 # ---------------------------------------------------------------------------
 
 filler_placement $fill_cells
@@ -28,13 +28,13 @@ global_connect
 check_placement -verbose
 check_supplies
 
-write_db $::env(OUT)/final.odb
-write_def $::env(OUT)/final.def
-write_verilog $::env(OUT)/final.v
+# The tx deskew stage follows and writes the final views
+write_db $::env(OUT)/eco.odb
+write_verilog $::env(OUT)/eco.v
 
 extract_parasitics {*}$extract_args
-write_spef $::env(OUT)/final.spef
+write_spef $::env(OUT)/eco.spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OUT)/final.spef
+  read_spef -corner $corner $::env(OUT)/eco.spef
 }
 report_stage eco

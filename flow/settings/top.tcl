@@ -131,3 +131,13 @@ foreach vt {R L} {
 
 set eco_rounds          3
 set eco_hold_margin     3.0
+
+# ---------------------------------------------------------------------------
+# tx deskew
+# ---------------------------------------------------------------------------
+
+# BUFx5 in place of BUFx3 at a tx port costs a bit 3.3 ps of setup slack
+# and gives it 1.2 ps of hold slack at SS, measured by flat timing of the
+# routed top
+set tx_deskew_buffer    BUFx5_ASAP7_75t_L
+set tx_deskew_setup_cost 3.3
