@@ -150,8 +150,8 @@ F2   serious  Writes to one line are drained     An entry may be selected once  
 4 Later findings
 ================
 
-The cases below were found later, one by reasoning over the pairing rule
-and one by measuring the routed lane.
+The cases below were found later, by reasoning over the pairing rule, by
+measuring the routed levels and by the four-state simulation.
 
 ==== ======== ================================== ================================== ====================
 No.  Severity Failing case                       Fix or reason for none             Covered by
@@ -169,4 +169,17 @@ W2   serious  On the routed lane the tx setup    The tx launch registers hold th
               the risk of R9, measured.          the tx clock branch is balanced on
                                                  the routed lane. The window then
                                                  passes with +1.4 ps at SS.
+W3   serious  At the top the tx window adds the  Each bit is deskewed at its port   flat timing of the
+              top's port buffers to the lane's.  buffer, judged by flat timing at   top. The top's
+              Flat timing missed its hold by     SS. Flat timing then meets it with sign-off slack
+              up to 1.0 ps at SS in every lane   +0.1 ps both ways. Through the     stays open (tool
+              (setup +1.0 ps), FF passed.        views it still misses by 28 ps,    row in
+                                                 since a Liberty view cannot credit signoff/pending)
+                                                 the clock path that data and
+                                                 tx_clk share in the lane.
+W4   minor    In the layout each scan_out shows  None needed. The interface         four-state
+              its chain's last flop, which may   datasheet defines scan_out only    simulation
+              hold no reset value, so scan_out   while scan_mode is high, and       (scan_out left out
+              is unknown in functional mode      wr_rpt_entry only with             with its reason)
+              while the RTL ties it low.         wr_rpt_valid.
 ==== ======== ================================== ================================== ====================

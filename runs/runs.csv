@@ -13,3 +13,8 @@ lane-route-02,2026-12-23,aa267b1,lane,route,1.4,0.0,2.5,,0,2395.9,12080
 top-place-06,2026-12-23,aa267b1,top,place,-5.7,-5.7,12.2,0.099,,4431.0,29441
 top-place-07,2026-12-23,aa267b1,top,place,14.3,0.0,7.3,0.100,,4119.7,27297
 lane-route-03,2026-12-23,aa267b1,lane,route,3.0,0.0,1.5,,0,2387.5,12042
+lane-route-04,2026-12-23,dd52368,lane,signoff,3.0,0.0,1.5,,0,2387.5,12042
+top-route-01,2026-12-23,dd52368,top,signoff,-30.4,,-340.0,,0,4762.4,34333
+top-route-02,2026-12-23,437b782,top,signoff,-30.6,,-31.1,,0,4429.7,29912
+lane-route-05,2026-12-23,db01e55,lane,signoff,4.1,0.0,3.1,,0,2368.7,11677
+top-route-03,2026-12-23,87fbe89,top,signoff,-27.6,,-29.5,,0,4574.4,31433
