@@ -88,7 +88,9 @@ signoff: gds-lane abstract-lane gds-top
 	@status=0; \
 	$(SIGNOFF) run signoff/pmr_lane.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run signoff/pmr_top.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k scan-shift-lane scan-shift-top four-state checks || status=1; \
+	for target in scan-shift-lane scan-shift-top four-state checks; do \
+	  make --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) $$target || status=1; \
+	done; \
 	exit $$status
 
 signoff-lane: gds-lane
