@@ -18,3 +18,4 @@ top-route-01,2026-12-23,dd52368,top,signoff,-30.4,,-340.0,,0,4762.4,34333
 top-route-02,2026-12-23,437b782,top,signoff,-30.6,,-31.1,,0,4429.7,29912
 lane-route-05,2026-12-23,db01e55,lane,signoff,4.1,0.0,3.1,,0,2368.7,11677
 top-route-03,2026-12-23,87fbe89,top,signoff,-27.6,,-29.5,,0,4574.4,31433
+top-route-04,2026-12-23,67e38e8,top,signoff,-28.5,,-28.6,,0,4577.6,31433
