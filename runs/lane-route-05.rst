@@ -2,9 +2,9 @@
 .. lane-route-05.rst : lane with a scan_clk tree and a stronger tx leaf
 .. ==========================================================================
 
-==========================================================
+===========================================================
 lane-route-05: lane SIGNOFF PASS with its scan_clk balanced
-==========================================================
+===========================================================
 
 1 Run
 =====
