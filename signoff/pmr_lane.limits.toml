@@ -57,3 +57,8 @@ against   = "pin"
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# Outline frozen with the RTL: the 2:1 lane at 58% utilization, 90.342 x 46.440 um
+[[goal]]
+figure = "die_area_um2"
+max    = 4195.5

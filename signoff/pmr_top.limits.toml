@@ -100,3 +100,8 @@ max    = 8
 [[goal]]
 figure = "bench_max_flush_cycles"
 max    = 64
+
+# Outline frozen with the RTL: eight lanes in a row with 10.8 um channels, 824.256 x 190.080 um
+[[goal]]
+figure = "die_area_um2"
+max    = 156675
