@@ -16,7 +16,7 @@ TOP_SPEF     ?= $(BUILD)/top/final.spef
 LANE_REPORT ?= $(SIGNOFF_OUT)/pmr_lane/report.json
 TOP_REPORT  ?= $(SIGNOFF_OUT)/pmr_top/report.json
 
-.PHONY: checks flat-timing clock-report lane-timing lane-clock-report targets checks-selftest clean-checks
+.PHONY: checks flat-timing clock-report lane-timing lane-clock-report targets crpr-report checks-selftest clean-checks
 
 # ---------------------------------------------------------------------------
 # Timing sessions, one for each level, corner and mode
@@ -29,9 +29,13 @@ lane_sessions = $(foreach name,$(session_names),$(CHECKS)/lane/$(name)/session.d
 session_level  = $(patsubst %/,%,$(dir $(1)))
 session_corner = $(word 1,$(subst _, ,$(notdir $(1))))
 session_mode   = $(word 2,$(subst _, ,$(notdir $(1))))
-session_inputs = $(LANE_NETLIST) $(LANE_SPEF) $(if $(filter top,$(1)),$(TOP_NETLIST) $(TOP_SPEF)) \
+session_inputs = $(LANE_NETLIST) $(LANE_SPEF) $(if $(filter top,$(1)),$(TOP_NETLIST) $(TOP_SPEF),$(CHECK_LIMITS)) \
                  constraints/pmr_$(if $(filter top,$(1)),top_flat,lane).$(3).sdc $(if $(filter top,$(1)),constraints/pmr_top.$(3).sdc) $(LIB_FILES_$(2)) \
                  scripts/timing/measure.tcl $(SIGNOFF_HOME)/sdc.tcl
+
+# The lane alone is timed under the clock conditions that the top gives it
+limit_value = $(shell sed -n 's/^$(1) *= *\([0-9.]*\).*/\1/p' $(CHECK_LIMITS))
+LANE_CLOCK_CONDITION = $(call limit_value,lane_core_clk_transition_ps) $(call limit_value,lane_tx_clk_load_ff)
 
 # A session runs again when the content of its inputs changes. A missing
 # input is named in the stamp, so that the session reports it.
@@ -52,6 +56,7 @@ $(CHECKS)/%/session.done: $(CHECKS)/%.stamp
 	@echo "timing session $*"
 	@rm -rf $(CHECKS)/$* && mkdir -p $(CHECKS)/$*
 	@LEVEL=$(call session_level,$*) CORNER=$(call session_corner,$*) MODE=$(call session_mode,$*) \
+	LANE_CLOCK_CONDITION='$(if $(filter lane,$(call session_level,$*)),$(or $(strip $(LANE_CLOCK_CONDITION)),missing))' \
 	SDC_FILE=constraints/pmr_$(if $(filter top,$(call session_level,$*)),top_flat,lane).$(call session_mode,$*).sdc \
 	LIB_FILES='$(LIB_FILES_$(call session_corner,$*))' \
 	LANE_NETLIST=$(LANE_NETLIST) LANE_SPEF=$(LANE_SPEF) TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) \
@@ -59,6 +64,22 @@ $(CHECKS)/%/session.done: $(CHECKS)/%.stamp
 	grep -E '^(FAIL  |MEASURE )' $(CHECKS)/$*/session.log > $(CHECKS)/$*/status; \
 	$(call session_hash,$*) | cmp -s - $< || echo "FAIL  input: a netlist or extraction changed during the session" >> $(CHECKS)/$*/status; \
 	grep -E '^FAIL  ' $(CHECKS)/$*/status || true
+	@touch $@
+
+# The top at SS without common-path pessimism removal. Against the session
+# with it, the tx window loses what the clock path shared by tx data and
+# tx_clk is worth, in the top's tree and inside each lane.
+crpr_sessions = $(CHECKS)/crpr_off/ss_func/session.done
+
+$(CHECKS)/crpr_%/ss_func/session.done: $(CHECKS)/top/ss_func.stamp
+	@echo "timing session ss_func of the top with CRPR=$*"
+	@rm -rf $(CHECKS)/crpr_$*/ss_func && mkdir -p $(CHECKS)/crpr_$*/ss_func
+	@CRPR=$* LEVEL=top CORNER=ss MODE=func SDC_FILE=constraints/pmr_top_flat.func.sdc \
+	LIB_FILES='$(LIB_FILES_ss)' LANE_NETLIST=$(LANE_NETLIST) LANE_SPEF=$(LANE_SPEF) TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) \
+	OUT=$(CHECKS)/crpr_$*/ss_func $(PNR_CMD) scripts/timing/measure.tcl > $(CHECKS)/crpr_$*/ss_func/session.log 2>&1; \
+	grep -E '^(FAIL  |MEASURE )' $(CHECKS)/crpr_$*/ss_func/session.log > $(CHECKS)/crpr_$*/ss_func/status; \
+	$(call session_hash,top/ss_func) | cmp -s - $< || echo "FAIL  input: a netlist or extraction changed during the session" >> $(CHECKS)/crpr_$*/ss_func/status; \
+	grep -E '^FAIL  ' $(CHECKS)/crpr_$*/ss_func/status || true
 	@touch $@
 
 # ---------------------------------------------------------------------------
@@ -70,6 +91,9 @@ flat_timing_table = $(PYTHON) scripts/timing/flat_timing.py --level top --runs $
 
 clock_report_table = $(PYTHON) scripts/timing/clock_report.py --level top --runs $(CHECKS)/top \
   --corners $(CHECK_CORNERS) --limits $(CHECK_LIMITS) --out $(CHECKS)/clock_report
+
+conditions_table = $(PYTHON) scripts/timing/lane_conditions.py --runs $(CHECKS)/top \
+  --corners $(CHECK_CORNERS) --limits $(CHECK_LIMITS) --out $(CHECKS)/lane_conditions
 
 lane_timing_table = $(PYTHON) scripts/timing/flat_timing.py --level lane --runs $(CHECKS)/lane \
   --corners $(CHECK_CORNERS) --limits $(CHECK_LIMITS) --slack-out $(CHECKS)/lane_timing --window-out $(CHECKS)/lane_windows_alone
@@ -87,6 +111,7 @@ flat-timing: $(top_sessions)
 
 clock-report: $(top_sessions)
 	$(clock_report_table)
+	$(conditions_table)
 
 lane-timing: $(lane_sessions)
 	$(lane_timing_table)
@@ -97,14 +122,22 @@ lane-clock-report: $(lane_sessions)
 targets:
 	$(targets_table)
 
+crpr_table = $(PYTHON) scripts/timing/crpr_table.py --with $(CHECKS)/top/ss_func --without $(CHECKS)/crpr_off/ss_func \
+  --report $(TOP_REPORT) --out $(CHECKS)/crpr
+
+crpr-report: $(CHECKS)/top/ss_func/session.done $(crpr_sessions)
+	$(crpr_table)
+
 # Every table is written even when an earlier one fails
-checks: $(lane_sessions) $(top_sessions)
+checks: $(lane_sessions) $(top_sessions) $(crpr_sessions)
 	@status=0; \
 	$(lane_timing_table) || status=1; \
 	$(lane_clock_report_table) || status=1; \
 	$(flat_timing_table) || status=1; \
 	$(clock_report_table) || status=1; \
+	$(conditions_table) || status=1; \
 	$(targets_table) || status=1; \
+	$(crpr_table) || status=1; \
 	exit $$status
 
 clean-checks:

@@ -106,11 +106,60 @@ if {$level eq "top"} {
 # The routed tree replaces the SDC's estimates, and port budgets count from
 # the registers' mean arrival
 set ::clock_tree_built 1
-if {[catch {read_sdc $::env(SDC_FILE)} message]} {
+set sdc_file $::env(SDC_FILE)
+
+# LANE_CLOCK_CONDITION (transition in ps and load in fF) times the lane
+# alone as the top drives and loads it: core_clk at the given transition
+# in place of the SDC's driving cell, and tx_clk at the given load
+set condition [expr {[info exists ::env(LANE_CLOCK_CONDITION)] ? $::env(LANE_CLOCK_CONDITION) : ""}]
+if {$condition ne ""} {
+  if {$level ne "lane" || [llength $condition] != 2
+      || ![string is double -strict [lindex $condition 0]] || ![string is double -strict [lindex $condition 1]]} {
+    fail input/LANE_CLOCK_CONDITION "'$condition' is no transition and load of the lane alone"
+    finish
+  }
+  proc inputs_but_core_clk {} {
+    set ports {}
+    foreach port [all_inputs] {
+      if {[get_full_name $port] ne "core_clk"} {
+        lappend ports $port
+      }
+    }
+    return $ports
+  }
+  set source [open $sdc_file r]
+  set text [read $source]
+  close $source
+  set replaced [regsub -all -line {^(\s*set_driving_cell\M.*)\[all_inputs\]} $text {\1[inputs_but_core_clk]} text]
+  if {!$replaced} {
+    fail input/LANE_CLOCK_CONDITION "$sdc_file sets no driving cell on all inputs"
+    finish
+  }
+  set sdc_file $out/condition.sdc
+  set copy [open $sdc_file w]
+  puts -nonewline $copy $text
+  close $copy
+}
+if {[catch {read_sdc $sdc_file} message]} {
   fail sdc $message
   finish
 }
+if {$condition ne ""} {
+  set_input_transition [lindex $condition 0] [get_ports core_clk]
+  set_load [lindex $condition 1] [get_ports tx_clk]
+  puts "condition: core_clk at [lindex $condition 0] ps, tx_clk loaded with [lindex $condition 1] fF"
+}
 set_propagated_clock [all_clocks]
+
+# CRPR=off times without common-path pessimism removal, so that every
+# clock path that launch and capture share costs its early and late spread
+set crpr [expr {[info exists ::env(CRPR)] ? $::env(CRPR) : "on"}]
+if {$crpr eq "off"} {
+  set sta_crpr_enabled 0
+} elseif {$crpr ne "on"} {
+  fail input/CRPR "'$crpr' is neither on nor off"
+  finish
+}
 
 with_output_to_variable annotation { report_parasitic_annotation }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
@@ -127,6 +176,7 @@ puts $figures "level\t$level"
 puts $figures "corner\t$corner"
 puts $figures "mode\t$mode"
 puts $figures "unannotated_drivers\t$unannotated"
+puts $figures "crpr\t$crpr"
 
 set violations [open $out/violations.tsv w]
 puts $violations "check\tlaunch_clock\tlaunch_level\tcapture_clock\tcapture_level\tendpoints\tworst_ps\tstartpoint\tendpoint"
@@ -276,13 +326,20 @@ close $sinks
 # ===========================================================================
 
 set pins [open $out/pins.tsv w]
-puts $pins "scope\trole\tclock\tearly_ps\tlate_ps\tpin"
+set loads [open $out/loads.tsv w]
+puts $loads "scope\ttx_clk_load_ff\tnet"
+puts $pins "scope\trole\tclock\tearly_ps\tlate_ps\tslew_ps\tpin"
 
+# Late arrival and worst transition of a clock at a pin
 proc pin_arrival {channel scope role pin clocks} {
+  if {[catch {get_property $pin slew_max} slew] || ![string is double -strict $slew]} {
+    fail slew/$role "no transition at [get_full_name $pin]: $slew"
+    set slew -1
+  }
   foreach clock $clocks {
     set times [edge_arrival $pin $clock ^]
     if {[llength $times]} {
-      puts $channel [format "%s\t%s\t%s\t%.3f\t%.3f\t%s" $scope $role $clock {*}$times [get_full_name $pin]]
+      puts $channel [format "%s\t%s\t%s\t%.3f\t%.3f\t%.3f\t%s" $scope $role $clock {*}$times $slew [get_full_name $pin]]
       return
     }
   }
@@ -299,6 +356,13 @@ if {$mode eq "func"} {
       pin_arrival $pins $scope rx_clk_pin   [get_pins u_lane$lane/rx_clk] $rx_clock
       pin_arrival $pins $scope tx_clk_pin   [get_pins u_lane$lane/tx_clk] [list core_clk $tx_clock]
       pin_arrival $pins $scope tx_clk_port  [get_ports "tx_clk\[$lane\]"] $tx_clock
+      # What the top hangs on the lane's tx_clk pin
+      set load_net [get_nets -of_objects [get_pins u_lane$lane/tx_clk]]
+      if {[catch {get_property $load_net capacitance} load] || ![string is double -strict $load]} {
+        fail load/lane$lane "no capacitance on [get_full_name $load_net]: $load"
+      } else {
+        puts $loads [format "%s\t%.3f\t%s" $scope $load [get_full_name $load_net]]
+      }
     } else {
       pin_arrival $pins lane core_clk_pin [get_ports core_clk] core_clk
       pin_arrival $pins lane rx_clk_pin   [get_ports rx_clk] rx_clk
@@ -308,6 +372,7 @@ if {$mode eq "func"} {
   }
 }
 close $pins
+close $loads
 
 # ===========================================================================
 # Lane rx capture and tx launch
@@ -389,6 +454,18 @@ if {$mode eq "func"} {
   }
   close $rx
   close $tx
+
+  # Full paths, clock branches expanded, of the first lane's first tx bit
+  set lane [lindex $lanes 0]
+  set port [lindex [lane_ports tx_dq $lane 32] 0]
+  set paths [open $out/tx_paths.txt w]
+  foreach side {max min} {
+    with_output_to_variable text {
+      report_checks -to $port -path_delay $side -format full_clock_expanded -fields {slew cap} -digits 1
+    }
+    puts $paths $text
+  }
+  close $paths
 }
 
 close $figures

@@ -1,0 +1,59 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# lane_conditions.py : the lanes' clock conditions in the routed top
+# ===========================================================================
+
+# The lane alone is timed with core_clk at a stated transition and tx_clk
+# at a stated load. This table holds the top to both, lane by lane.
+
+import argparse
+import sys
+from pathlib import Path
+
+from tables import Table, Unreadable, limit, load_limits, read_table, session_problems, stop
+
+LANES = [f"lane{lane}" for lane in range(8)]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Lane clock conditions in the top")
+    parser.add_argument("--runs", required=True, help="folder of the CORNER_MODE sessions")
+    parser.add_argument("--corners", nargs="+", default=["ss", "ff"])
+    parser.add_argument("--limits", required=True)
+    parser.add_argument("--out", required=True, help="table path without suffix")
+    args = parser.parse_args()
+
+    try:
+        limits = load_limits(args.limits)
+        transition = limit(limits, "lane_core_clk_transition_ps")
+        load = limit(limits, "lane_tx_clk_load_ff")
+    except Unreadable as error:
+        stop(str(error))
+
+    table = Table("Lane clock conditions in the top: core_clk transition and tx_clk load at each lane's pins")
+    for corner in args.corners:
+        run = Path(args.runs) / f"{corner}_func"
+        problems = session_problems(run)
+        if problems:
+            table.fail(f"session/{corner}/func", "; ".join(problems))
+        try:
+            pins = read_table(run / "pins.tsv", numeric=("slew_ps",))
+            loads = read_table(run / "loads.tsv", numeric=("tx_clk_load_ff",))
+        except Unreadable as error:
+            table.fail(f"conditions/{corner}", str(error))
+            continue
+        for scope in LANES:
+            slews = [pin["slew_ps"] for pin in pins if pin["scope"] == scope and pin["role"] == "core_clk_pin"]
+            caps = [entry["tx_clk_load_ff"] for entry in loads if entry["scope"] == scope]
+            if len(slews) != 1 or len(caps) != 1:
+                table.fail(f"{scope}/{corner}", f"{len(slews)} core_clk pins and {len(caps)} tx_clk loads found")
+                continue
+            table.judge(f"transition/{scope}/{corner}", f"{slews[0]:.1f} ps", f"at most {transition:.0f} ps",
+                        0 <= slews[0] <= transition, "core_clk at the lane pin")
+            table.judge(f"load/{scope}/{corner}", f"{caps[0]:.2f} fF", f"at most {load:.1f} fF",
+                        0 <= caps[0] <= load, "on the lane's tx_clk pin")
+    sys.exit(table.finish(args.out))
+
+
+if __name__ == "__main__":
+    main()
