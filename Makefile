@@ -306,3 +306,4 @@ clean-top:
 include signoff.mk
 include sim.mk
 include checks.mk
+include units.mk

@@ -16,7 +16,7 @@ TOP_SPEF     ?= $(BUILD)/top/final.spef
 LANE_REPORT ?= $(SIGNOFF_OUT)/pmr_lane/report.json
 TOP_REPORT  ?= $(SIGNOFF_OUT)/pmr_top/report.json
 
-.PHONY: checks flat-timing clock-report lane-timing lane-clock-report targets crpr-report checks-selftest clean-checks
+.PHONY: checks flat-timing lane-report clock-report lane-timing lane-clock-report targets crpr-report checks-selftest clean-checks
 
 # ---------------------------------------------------------------------------
 # Timing sessions, one for each level, corner and mode
@@ -108,6 +108,12 @@ targets_table = $(PYTHON) scripts/timing/targets.py --lane-netlist $(LANE_NETLIS
 
 flat-timing: $(top_sessions)
 	$(flat_timing_table)
+
+# Per-lane rx capture slack and tx data-to-clock skew with its margins, one
+# row for each lane and corner; a lane that misses fails the target
+lane-report: $(top_sessions)
+	@$(flat_timing_table) > $(CHECKS)/lane_report.log || { cat $(CHECKS)/lane_report.log; exit 1; }
+	@cat $(CHECKS)/lane_windows.txt
 
 clock-report: $(top_sessions)
 	$(clock_report_table)

@@ -174,12 +174,22 @@ W3   serious  At the top the tx window adds the  Each bit is deskewed at its por
               Flat timing missed its hold by     SS. Flat timing then meets it with sign-off slack
               up to 1.0 ps at SS in every lane   +0.1 ps both ways. Through the     stays open (tool
               (setup +1.0 ps), FF passed.        views it still misses by 28 ps,    row in
-                                                 since a Liberty view cannot credit signoff/pending)
-                                                 the clock path that data and
-                                                 tx_clk share in the lane.
+                                                 since a Liberty view cannot credit signoff/pending),
+                                                 the clock path that data and       run top-crpr-01
+                                                 tx_clk share in the lane. Flat     and make
+                                                 timing without that credit         crpr-report
+                                                 reproduces the views within 1.3
+                                                 ps (run top-crpr-01).
 W4   minor    In the layout each scan_out shows  None needed. The interface         four-state
               its chain's last flop, which may   datasheet defines scan_out only    simulation
               hold no reset value, so scan_out   while scan_mode is high, and       (scan_out left out
               is unknown in functional mode      wr_rpt_entry only with             with its reason)
               while the RTL ties it low.         wr_rpt_valid.
+W5   minor    The lane timed alone took 282.1 ps The lane's clock conditions in the lane clock report
+              from core_clk to its tx_clk pin at top are stated: core_clk at most   and the table of
+              SS, over its 265 ps share, with    30 ps of transition at the lane    lane clock
+              the SDC's BUFx4 driving core_clk   pin and at most 1.5 fF on tx_clk   conditions in the
+              and 5 fF on tx_clk, while the top  (routed top: 27.3 ps and 1.22 fF   top (make checks)
+              drives the pin with a BUFx12f and  at most). Timed alone under them
+              loads tx_clk with about 1 fF.      the lane gives 261.4 ps.
 ==== ======== ================================== ================================== ====================
