@@ -306,4 +306,5 @@ clean-top:
 include signoff.mk
 include sim.mk
 include checks.mk
+include handoff.mk
 include units.mk

@@ -5,6 +5,7 @@
 BUILD         ?= build
 SIGNOFF       ?= signoff
 SIGNOFF_JOBS  ?= 4
+SIGNOFF_FLAGS ?=
 SIGNOFF_OUT   ?= $(BUILD)/signoff
 OPENROAD      ?= openroad
 FLOORPLAN_CPU ?= 4
@@ -81,15 +82,15 @@ check-floorplan-selftest:
 # Whole sign-off, lane first
 # ---------------------------------------------------------------------------
 
-# Every level is built to GDS first. Each run and each of the project's own
-# checks is made even when one before it fails, and the target fails if any
-# of them did.
+# Every level is built to GDS first. Each run, each of the project's own
+# checks and the hand-off views are made even when one before them fails,
+# and the target fails if any of them did.
 signoff: gds-lane abstract-lane gds-top
 	@status=0; \
-	$(SIGNOFF) run signoff/pmr_lane.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/pmr_top.toml -j $(SIGNOFF_JOBS) || status=1; \
-	for target in scan-shift-lane scan-shift-top four-state checks; do \
-	  make --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) $$target || status=1; \
+	$(SIGNOFF) run signoff/pmr_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/pmr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for target in scan-shift-lane scan-shift-top four-state checks handoff; do \
+	  make --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) HANDOFF_RUN='$(HANDOFF_RUN)' $$target || status=1; \
 	done; \
 	exit $$status
 
