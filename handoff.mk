@@ -47,8 +47,8 @@ lane_sessions_handoff = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/lane/con
 top_sessions_handoff  = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/top/constraints_$(mode).done) \
                         $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/top/views_$(corner).done)
 
-session_step     = $(word 1,$(subst _, ,$(1)))
-session_argument = $(word 2,$(subst _, ,$(1)))
+handoff_step     = $(word 1,$(subst _, ,$(1)))
+handoff_argument = $(word 2,$(subst _, ,$(1)))
 
 handoff_inputs = $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef \
   flow/handoff.tcl flow/load.tcl flow/checks.tcl flow/reports.tcl flow/settings/$(1).tcl \
@@ -66,12 +66,12 @@ $(HANDOFF_WORK)/%.stamp: FORCE
 
 .PRECIOUS: $(HANDOFF_WORK)/%.stamp
 
-session_corner = $(or $(filter $(HANDOFF_CORNERS),$(call session_argument,$(1))),ss)
+handoff_corner = $(or $(filter $(HANDOFF_CORNERS),$(call handoff_argument,$(1))),ss)
 
-# session_settings,LEVEL,SESSION
-session_settings = $(if $(filter constraints,$(call session_step,$(2))),\
-  MODE=$(call session_argument,$(2)) CORNER=ss CORNERS='ss ff' SDC_FILE=constraints/pmr_$(1).$(call session_argument,$(2)).sdc,\
-  MODE=func CORNER=$(call session_corner,$(2)) CORNERS= SDC_FILE=$(HANDOFF_WORK)/$(1)/$($(1)_VIEW).func.sdc)
+# handoff_settings,LEVEL,SESSION
+handoff_settings = $(if $(filter constraints,$(call handoff_step,$(2))),\
+  MODE=$(call handoff_argument,$(2)) CORNER=ss CORNERS='ss ff' SDC_FILE=constraints/pmr_$(1).$(call handoff_argument,$(2)).sdc,\
+  MODE=func CORNER=$(call handoff_corner,$(2)) CORNERS= SDC_FILE=$(HANDOFF_WORK)/$(1)/$($(1)_VIEW).func.sdc)
 
 # handoff_session,LEVEL,SESSION
 define handoff_session
@@ -81,9 +81,9 @@ define handoff_session
 	@start=$$(date +%s); \
 	LEVEL=$(1) OUT=$(HANDOFF_WORK)/$(1) FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) \
 	LEF_FILES='$(LEF_FILES) $($(1)_EXTRA_LEFS)' PLATFORM_DIR='$(PLATFORM_DIR)' DONT_USE='$(DONT_USE)' \
-	VIEW_NAME=$($(1)_VIEW) VIEW_STEP=$(call session_step,$(2)) $(call session_settings,$(1),$(2)) \
+	VIEW_NAME=$($(1)_VIEW) VIEW_STEP=$(call handoff_step,$(2)) $(call handoff_settings,$(1),$(2)) \
 	DESIGN_DB=$(BUILD)/$(1)/final.odb DESIGN_SPEF=$(BUILD)/$(1)/final.spef \
-	LIB_FILES='$(LIB_FILES_$(call session_corner,$(2))) $($(1)_EXTRA_LIBS_$(call session_corner,$(2)))' \
+	LIB_FILES='$(LIB_FILES_$(call handoff_corner,$(2))) $($(1)_EXTRA_LIBS_$(call handoff_corner,$(2)))' \
 	LIB_FILES_ss='$(LIB_FILES_ss) $($(1)_EXTRA_LIBS_ss)' LIB_FILES_ff='$(LIB_FILES_ff) $($(1)_EXTRA_LIBS_ff)' \
 	$(PNR_CMD) flow/handoff.tcl > $(HANDOFF_WORK)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -40 $(HANDOFF_WORK)/$(1)/logs/$(2).log; exit 1; }; \

@@ -188,8 +188,9 @@ W4   minor    In the layout each scan_out shows  None needed. The interface     
 W5   minor    The lane timed alone took 282.1 ps The lane's clock conditions in the lane clock report
               from core_clk to its tx_clk pin at top are stated: core_clk at most   and the table of
               SS, over its 265 ps share, with    30 ps of transition at the lane    lane clock
-              the SDC's BUFx4 driving core_clk   pin and at most 1.5 fF on tx_clk   conditions in the
-              and 5 fF on tx_clk, while the top  (routed top: 27.3 ps and 1.22 fF   top (make checks)
-              drives the pin with a BUFx12f and  at most). Timed alone under them
-              loads tx_clk with about 1 fF.      the lane gives 261.4 ps.
+              the SDC's BUFx4 driving core_clk   pin and at most 1.5 fF on each tx  conditions in the
+              and 5 fF on every output, while    pin (routed top: 27.3 ps and 1.19  top (make checks)
+              the top drives the pin with a      fF at most). Timed alone under
+              BUFx12f and loads each tx pin      them the lane gives 261.4 ps.
+              with about 1.2 fF.
 ==== ======== ================================== ================================== ====================

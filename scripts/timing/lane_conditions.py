@@ -3,8 +3,8 @@
 # lane_conditions.py : the lanes' clock conditions in the routed top
 # ===========================================================================
 
-# The lane alone is timed with core_clk at a stated transition and tx_clk
-# at a stated load. This table holds the top to both, lane by lane.
+# The lane alone is timed with core_clk at a stated transition and its tx
+# pins at a stated load. This table holds the top to both, lane by lane.
 
 import argparse
 import sys
@@ -30,7 +30,7 @@ def main():
     except Unreadable as error:
         stop(str(error))
 
-    table = Table("Lane clock conditions in the top: core_clk transition and tx_clk load at each lane's pins")
+    table = Table("Lane clock conditions in the top: core_clk transition and tx pin loads at each lane's pins")
     for corner in args.corners:
         run = Path(args.runs) / f"{corner}_func"
         problems = session_problems(run)
@@ -38,20 +38,24 @@ def main():
             table.fail(f"session/{corner}/func", "; ".join(problems))
         try:
             pins = read_table(run / "pins.tsv", numeric=("slew_ps",))
-            loads = read_table(run / "loads.tsv", numeric=("tx_clk_load_ff",))
+            loads = read_table(run / "loads.tsv", numeric=("tx_clk_load_ff", "tx_data_load_ff"))
         except Unreadable as error:
             table.fail(f"conditions/{corner}", str(error))
             continue
         for scope in LANES:
             slews = [pin["slew_ps"] for pin in pins if pin["scope"] == scope and pin["role"] == "core_clk_pin"]
-            caps = [entry["tx_clk_load_ff"] for entry in loads if entry["scope"] == scope]
+            caps = [entry for entry in loads if entry["scope"] == scope]
             if len(slews) != 1 or len(caps) != 1:
                 table.fail(f"{scope}/{corner}", f"{len(slews)} core_clk pins and {len(caps)} tx_clk loads found")
                 continue
             table.judge(f"transition/{scope}/{corner}", f"{slews[0]:.1f} ps", f"at most {transition:.0f} ps",
                         0 <= slews[0] <= transition, "core_clk at the lane pin")
-            table.judge(f"load/{scope}/{corner}", f"{caps[0]:.2f} fF", f"at most {load:.1f} fF",
-                        0 <= caps[0] <= load, "on the lane's tx_clk pin")
+            clock_load = caps[0]["tx_clk_load_ff"]
+            data_load = caps[0]["tx_data_load_ff"]
+            table.judge(f"load/{scope}/tx_clk/{corner}", f"{clock_load:.2f} fF", f"at most {load:.1f} fF",
+                        0 <= clock_load <= load, "on the lane's tx_clk pin")
+            table.judge(f"load/{scope}/tx_data/{corner}", f"{data_load:.2f} fF", f"at most {load:.1f} fF",
+                        0 <= data_load <= load, f"the most on a tx data pin ({caps[0]['data_pin']})")
     sys.exit(table.finish(args.out))
 
 

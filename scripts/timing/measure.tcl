@@ -110,7 +110,8 @@ set sdc_file $::env(SDC_FILE)
 
 # LANE_CLOCK_CONDITION (transition in ps and load in fF) times the lane
 # alone as the top drives and loads it: core_clk at the given transition
-# in place of the SDC's driving cell, and tx_clk at the given load
+# in place of the SDC's driving cell, and tx_clk and the tx data pins,
+# each of which meets a port buffer in the top, at the given load
 set condition [expr {[info exists ::env(LANE_CLOCK_CONDITION)] ? $::env(LANE_CLOCK_CONDITION) : ""}]
 if {$condition ne ""} {
   if {$level ne "lane" || [llength $condition] != 2
@@ -146,8 +147,8 @@ if {[catch {read_sdc $sdc_file} message]} {
 }
 if {$condition ne ""} {
   set_input_transition [lindex $condition 0] [get_ports core_clk]
-  set_load [lindex $condition 1] [get_ports tx_clk]
-  puts "condition: core_clk at [lindex $condition 0] ps, tx_clk loaded with [lindex $condition 1] fF"
+  set_load [lindex $condition 1] [get_ports {tx_clk tx_dq* tx_dbi_n* tx_valid}]
+  puts "condition: core_clk at [lindex $condition 0] ps, tx pins loaded with [lindex $condition 1] fF"
 }
 set_propagated_clock [all_clocks]
 
@@ -327,7 +328,7 @@ close $sinks
 
 set pins [open $out/pins.tsv w]
 set loads [open $out/loads.tsv w]
-puts $loads "scope\ttx_clk_load_ff\tnet"
+puts $loads "scope\ttx_clk_load_ff\ttx_data_load_ff\tdata_pin"
 puts $pins "scope\trole\tclock\tearly_ps\tlate_ps\tslew_ps\tpin"
 
 # Late arrival and worst transition of a clock at a pin
@@ -356,13 +357,33 @@ if {$mode eq "func"} {
       pin_arrival $pins $scope rx_clk_pin   [get_pins u_lane$lane/rx_clk] $rx_clock
       pin_arrival $pins $scope tx_clk_pin   [get_pins u_lane$lane/tx_clk] [list core_clk $tx_clock]
       pin_arrival $pins $scope tx_clk_port  [get_ports "tx_clk\[$lane\]"] $tx_clock
-      # What the top hangs on the lane's tx_clk pin
-      set load_net [get_nets -of_objects [get_pins u_lane$lane/tx_clk]]
-      if {[catch {get_property $load_net capacitance} load] || ![string is double -strict $load]} {
-        fail load/lane$lane "no capacitance on [get_full_name $load_net]: $load"
-      } else {
-        puts $loads [format "%s\t%.3f\t%s" $scope $load [get_full_name $load_net]]
+      # What the top hangs on the lane's tx pins: tx_clk, and the most on
+      # any data pin
+      set tx_loads {}
+      set tx_pins [list tx_clk tx_valid]
+      for {set bit 0} {$bit < 32} {incr bit} {
+        lappend tx_pins "tx_dq\[$bit\]"
       }
+      for {set bit 0} {$bit < 4} {incr bit} {
+        lappend tx_pins "tx_dbi_n\[$bit\]"
+      }
+      foreach name $tx_pins {
+        set load_net [get_nets -of_objects [get_pins u_lane$lane/$name]]
+        if {[catch {get_property $load_net capacitance} load] || ![string is double -strict $load]} {
+          fail load/lane$lane "no capacitance on the net of u_lane$lane/$name: $load"
+          set load -1
+        }
+        dict set tx_loads $name $load
+      }
+      set data_load -1
+      set data_pin ""
+      dict for {name load} $tx_loads {
+        if {$name ne "tx_clk" && $load > $data_load} {
+          set data_load $load
+          set data_pin $name
+        }
+      }
+      puts $loads [format "%s\t%.3f\t%.3f\t%s" $scope [dict get $tx_loads tx_clk] $data_load $data_pin]
     } else {
       pin_arrival $pins lane core_clk_pin [get_ports core_clk] core_clk
       pin_arrival $pins lane rx_clk_pin   [get_ports rx_clk] rx_clk
