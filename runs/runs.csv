@@ -19,3 +19,8 @@ top-route-02,2026-12-23,437b782,top,signoff,-30.6,,-31.1,,0,4429.7,29912
 lane-route-05,2026-12-23,db01e55,lane,signoff,4.1,0.0,3.1,,0,2368.7,11677
 top-route-03,2026-12-23,87fbe89,top,signoff,-27.6,,-29.5,,0,4574.4,31433
 top-route-04,2026-12-23,67e38e8,top,signoff,-28.5,,-28.6,,0,4577.6,31433
+top-crpr-01,2026-12-23,a14fcb1,top,flat timing without CRPR,-58.6,,-58.6,,,4577.6,31433
+lane-route-06,2026-12-23,8602306,lane,signoff,4.1,0.0,3.1,,0,2368.7,11677
+top-route-05,2026-12-23,8602306,top,signoff,-28.5,,-28.6,,0,4577.6,31433
+lane-route-07,2026-12-23,54b123f,lane,signoff,4.1,0.0,3.1,,0,2368.7,11677
+top-route-06,2026-12-23,54b123f,top,signoff,-28.5,,-28.6,,0,4577.6,31433

@@ -2,9 +2,9 @@
 .. top-crpr-01.rst : tx window with and without CRPR, top-route-04 layout
 .. ==========================================================================
 
-=================================================================
+==================================================================
 top-crpr-01: the tx window through the lane views, reproduced flat
-=================================================================
+==================================================================
 
 1 Run
 =====
