@@ -15,7 +15,9 @@ comma := ,
 # Kit views, referenced in place
 # ---------------------------------------------------------------------------
 
-VT_LIST  ?= RVT LVT
+# SLVT cells are read at every step but are kept from synthesis and repair:
+# only the tx launch and port cells take them, by the flow's own swaps
+VT_LIST  ?= RVT LVT SLVT
 VT_TAGS   = $(patsubst %VT,%,$(VT_LIST))
 LIB_DIR   = $(PLATFORM_DIR)/lib/NLDM
 
@@ -37,8 +39,9 @@ LEF_FILES     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
                 $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-# The flops with no scan twin are kept out, and so are the weak sizes
-DONT_USE = DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *xp*_ASAP7_75t_* ICGx*DC_ASAP7_75t_*
+# The flops with no scan twin are kept out, and so are the weak sizes and
+# the SLVT flavour (see VT_LIST)
+DONT_USE = DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *xp*_ASAP7_75t_* ICGx*DC_ASAP7_75t_* *_ASAP7_75t_SL
 
 export PLATFORM_DIR
 
@@ -63,6 +66,7 @@ LANE_VIEW_SS = $(BUILD)/lane/pmr_lane_ss.lib
 LANE_VIEW_FF = $(BUILD)/lane/pmr_lane_ff.lib
 LANE_VIEW_TT = $(BUILD)/lane/pmr_lane_tt.lib
 LANE_LEF     = $(BUILD)/lane/pmr_lane.lef
+LANE_VIEWS   = $(LANE_VIEW_SS) $(LANE_VIEW_FF)
 top_EXTRA_LIBS_ss = $(LANE_VIEW_SS)
 top_EXTRA_LIBS_ff = $(LANE_VIEW_FF)
 top_EXTRA_LIBS_tt = $(LANE_VIEW_TT)
@@ -230,23 +234,26 @@ $(BUILD)/top/floorplan.stamp: FORCE
 
 $(BUILD)/top/floorplan.stamp: $(LANE_LEF)
 
+# The later stages time the lane through its views, so a new view reruns them
+$(BUILD)/top/gplace.stamp $(BUILD)/top/place.stamp $(BUILD)/top/cts.stamp $(BUILD)/top/route.stamp: $(LANE_VIEWS)
+
 $(BUILD)/top/floorplan.odb: $(BUILD)/top/floorplan.stamp $(BUILD)/top/synth.v
 	$(call pnr_run,top,floorplan_top)
 
 $(BUILD)/top/gplace.stamp: FORCE
-	$(call stamp,$(BUILD)/top/floorplan.odb flow/gplace.tcl flow/scan_stitch.tcl $(top_FLOW_INPUTS),$(LAYOUT_SETTINGS))
+	$(call stamp,$(BUILD)/top/floorplan.odb $(LANE_VIEWS) flow/gplace.tcl flow/scan_stitch.tcl $(top_FLOW_INPUTS),$(LAYOUT_SETTINGS))
 
 $(BUILD)/top/gplace.odb: $(BUILD)/top/gplace.stamp $(BUILD)/top/floorplan.odb
 	$(call pnr_run,top,gplace)
 
 $(BUILD)/top/place.stamp: FORCE
-	$(call stamp,$(BUILD)/top/gplace.odb flow/place.tcl $(top_FLOW_INPUTS),$(LAYOUT_SETTINGS))
+	$(call stamp,$(BUILD)/top/gplace.odb $(LANE_VIEWS) flow/place.tcl $(top_FLOW_INPUTS),$(LAYOUT_SETTINGS))
 
 $(BUILD)/top/place.odb: $(BUILD)/top/place.stamp $(BUILD)/top/gplace.odb
 	$(call pnr_run,top,place)
 
 $(BUILD)/top/cts.stamp: FORCE
-	$(call stamp,$(BUILD)/top/place.odb $(top_SHIFT_SDC) flow/cts_top.tcl flow/scan_clock.tcl flow/cts_repair.tcl flow/cts_shift.tcl $(top_FLOW_INPUTS),$(LAYOUT_SETTINGS))
+	$(call stamp,$(BUILD)/top/place.odb $(LANE_VIEWS) $(top_SHIFT_SDC) flow/cts_top.tcl flow/scan_clock.tcl flow/cts_repair.tcl flow/cts_shift.tcl $(top_FLOW_INPUTS),$(LAYOUT_SETTINGS))
 
 $(BUILD)/top/cts.odb: $(BUILD)/top/cts.stamp $(BUILD)/top/place.odb
 	$(call pnr_run,top,cts_top)
@@ -254,29 +261,32 @@ $(BUILD)/top/cts.odb: $(BUILD)/top/cts.stamp $(BUILD)/top/place.odb
 	$(call pnr_run,top,cts_shift,,ss ff)
 
 $(BUILD)/top/route.stamp: FORCE
-	$(call stamp,$(BUILD)/top/cts.odb flow/route.tcl flow/eco_shift.tcl flow/eco.tcl flow/tx_deskew.tcl $(top_SHIFT_SDC) constraints/pmr_top_flat.func.sdc scripts/timing/measure.tcl $(BUILD)/lane/final.v $(BUILD)/lane/final.spef $(top_FLOW_INPUTS),$(LAYOUT_SETTINGS))
+	$(call stamp,$(BUILD)/top/cts.odb $(LANE_VIEWS) flow/route.tcl flow/eco_shift.tcl flow/eco.tcl flow/tx_deskew.tcl $(top_SHIFT_SDC) constraints/pmr_top_flat.func.sdc scripts/timing/measure.tcl $(BUILD)/lane/final.v $(BUILD)/lane/final.spef $(top_FLOW_INPUTS),$(LAYOUT_SETTINGS))
 
 # The routed top is repaired once more on its extraction, in shift and then
-# in functional mode. Flat timing of that layout at SS then judges each tx
-# bit for the deskew stage, which writes the final views.
-export TX_FLAT_TABLE = $(BUILD)/top/deskew/tx.tsv
+# in functional mode. Flat timing of that layout at SS and FF then judges
+# each tx bit for the deskew stage, which writes the final views.
+export TX_FLAT_TABLE    = $(BUILD)/top/deskew/ss/tx.tsv
+export TX_FLAT_TABLE_FF = $(BUILD)/top/deskew/ff/tx.tsv
 
+# tx_flat_table,CORNER
 define tx_flat_table
-	@echo "flat timing of the repaired top for the tx deskew"
-	@rm -rf $(BUILD)/top/deskew && mkdir -p $(BUILD)/top/deskew
-	@LEVEL=top CORNER=ss MODE=func SDC_FILE=constraints/pmr_top_flat.func.sdc \
-	LIB_FILES='$(LIB_FILES_ss)' LANE_NETLIST=$(BUILD)/lane/final.v LANE_SPEF=$(BUILD)/lane/final.spef \
-	TOP_NETLIST=$(BUILD)/top/eco.v TOP_SPEF=$(BUILD)/top/eco.spef OUT=$(BUILD)/top/deskew \
-	$(PNR_CMD) scripts/timing/measure.tcl > $(BUILD)/top/logs/deskew_flat.log 2>&1 \
-	  || { tail -20 $(BUILD)/top/logs/deskew_flat.log; exit 1; }
-	@test -s $(TX_FLAT_TABLE) || { echo "no tx table in $(BUILD)/top/deskew"; exit 1; }
+	@echo "flat timing of the repaired top at $(1) for the tx deskew"
+	@rm -rf $(BUILD)/top/deskew/$(1) && mkdir -p $(BUILD)/top/deskew/$(1)
+	@LEVEL=top CORNER=$(1) MODE=func SDC_FILE=constraints/pmr_top_flat.func.sdc \
+	LIB_FILES='$(LIB_FILES_$(1))' LANE_NETLIST=$(BUILD)/lane/final.v LANE_SPEF=$(BUILD)/lane/final.spef \
+	TOP_NETLIST=$(BUILD)/top/eco.v TOP_SPEF=$(BUILD)/top/eco.spef OUT=$(BUILD)/top/deskew/$(1) \
+	$(PNR_CMD) scripts/timing/measure.tcl > $(BUILD)/top/logs/deskew_flat_$(1).log 2>&1 \
+	  || { tail -20 $(BUILD)/top/logs/deskew_flat_$(1).log; exit 1; }
+	@test -s $(BUILD)/top/deskew/$(1)/tx.tsv || { echo "no tx table in $(BUILD)/top/deskew/$(1)"; exit 1; }
 endef
 
 $(BUILD)/top/final.odb: $(BUILD)/top/route.stamp $(BUILD)/top/cts.odb
 	$(call pnr_run,top,route,,ss ff)
 	$(call pnr_run,top,eco_shift,,ss ff)
 	$(call pnr_run,top,eco,,ss ff)
-	$(call tx_flat_table)
+	$(call tx_flat_table,ss)
+	$(call tx_flat_table,ff)
 	$(call pnr_run,top,tx_deskew,,ss ff)
 
 $(BUILD)/top/final.gds: $(BUILD)/top/final.odb $(BUILD)/lane/final.gds

@@ -22,10 +22,24 @@ buffer_ports
 if {[info exists tx_port_patterns]} {
   set tx_nets [get_nets -of_objects [get_ports $tx_port_patterns]]
   set tx_buffers [get_cells -of_objects [get_pins -of_objects $tx_nets -filter "direction==output"]]
+  # Each takes the fast flavour tx_port_vt at its size, which shortens both
+  # unshared branches of the tx window alike
+  foreach buffer $tx_buffers {
+    set inst [sta::sta_to_db_inst $buffer]
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_[A-Z]+$} $name "_ASAP7_75t_$tx_port_vt" fast]} {
+      error "tx ports: no flavour suffix on $name"
+    }
+    set master [[ord::get_db] findMaster $fast]
+    if {$master eq "NULL" || $master eq ""} {
+      error "tx ports: no master $fast"
+    }
+    $inst swapMaster $master
+  }
   set_dont_touch $tx_nets
   set_dont_touch $tx_buffers
   set_dont_touch [get_nets -of_objects [get_pins -of_objects $tx_buffers -filter "direction==input"]]
-  puts "tx ports: [llength $tx_buffers] buffers held"
+  puts "tx ports: [llength $tx_buffers] buffers held, in flavour $tx_port_vt"
 }
 estimate_parasitics -placement
 repair_design

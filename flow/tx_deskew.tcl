@@ -12,38 +12,69 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # ---------------------------------------------------------------------------
-# Slower port buffers
+# Port buffer of each bit
 # ---------------------------------------------------------------------------
 
 # The lane views cannot time the tx window, so each bit is judged by flat
-# timing of the repaired layout at SS (the table of scripts/timing). The
-# slower buffer costs a bit tx_deskew_setup_cost of setup slack and gives it
-# less hold slack back, so only a bit whose setup slack exceeds its hold
-# slack by more than that cost gains by it.
-set table [open $::env(TX_FLAT_TABLE) r]
-gets $table header
-set columns [split $header "\t"]
-set slower {}
-while {[gets $table line] >= 0} {
-  set row [dict create]
-  foreach name $columns value [split $line "\t"] {
-    dict set row $name $value
+# timing of the repaired layout at SS and at FF (the tables of
+# scripts/timing). Each option of tx_deskew_options is a port buffer with
+# the change that it makes to a bit's setup and hold slack at each corner,
+# against the buffer that the bit has. A bit takes the option that leaves
+# the largest of its four smallest slacks, and keeps its buffer unless an
+# option gains more than tx_deskew_least.
+proc read_tx_table {path} {
+  set table [open $path r]
+  gets $table header
+  set columns [split $header "\t"]
+  set rows [dict create]
+  while {[gets $table line] >= 0} {
+    set row [dict create]
+    foreach name $columns value [split $line "\t"] {
+      dict set row $name $value
+    }
+    dict set rows [dict get $row port] $row
   }
-  set balance [expr {[dict get $row setup_slack_ps] - [dict get $row hold_slack_ps]}]
-  if {$balance > $tx_deskew_setup_cost} {
-    lappend slower [dict get $row port]
+  close $table
+  return $rows
+}
+set slow_table [read_tx_table $::env(TX_FLAT_TABLE)]
+set fast_table [read_tx_table $::env(TX_FLAT_TABLE_FF)]
+set choice [dict create]
+dict for {port row} $slow_table {
+  if {![dict exists $fast_table $port]} {
+    error "tx deskew: $port is missing from the FF table"
+  }
+  set fast [dict get $fast_table $port]
+  set slacks [list [dict get $row setup_slack_ps] [dict get $row hold_slack_ps] \
+                   [dict get $fast setup_slack_ps] [dict get $fast hold_slack_ps]]
+  set kept [tcl::mathfunc::min {*}$slacks]
+  set best $kept
+  set best_master ""
+  foreach option $tx_deskew_options {
+    set moved {}
+    foreach slack $slacks change [lrange $option 1 4] {
+      lappend moved [expr {$slack + $change}]
+    }
+    set worst [tcl::mathfunc::min {*}$moved]
+    if {$worst > $best} {
+      set best $worst
+      set best_master [lindex $option 0]
+    }
+  }
+  if {$best_master ne "" && $best > $kept + $tx_deskew_least} {
+    dict set choice $port $best_master
   }
 }
-close $table
-if {[llength $slower] == 0} {
+if {[dict size $choice] == 0} {
   puts "tx deskew: no bit to move"
 }
 
 remove_fillers
 global_route -start_incremental
 set block [ord::get_db_block]
-set master [[ord::get_db] findMaster $tx_deskew_buffer]
-foreach port $slower {
+set counts [dict create]
+dict for {port master_name} $choice {
+  set master [[ord::get_db] findMaster $master_name]
   foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       set buffer [$iterm getInst]
@@ -52,8 +83,11 @@ foreach port $slower {
       $buffer setDoNotTouch 1
     }
   }
+  dict incr counts $master_name
 }
-puts "tx deskew: [llength $slower] port buffers made slower"
+dict for {master_name count} $counts {
+  puts "tx deskew: $count port buffers made $master_name"
+}
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(OUT)/reports/deskew_drc.rpt \

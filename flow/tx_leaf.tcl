@@ -4,8 +4,9 @@
 
 # The 37 tx launch flops and the tx clock gate go on one new leaf buffer, fed
 # from the level of the tree that fed the launch flops, so that tx data and
-# tx_clk leave the same net. Delay buffers ahead of the gate then put the
-# data about 10 ps ahead of tx_clk at the pins.
+# tx_clk leave the same net. Delay buffers ahead of the gate are added only
+# while the data lag the centre of the window, which puts the data about
+# 10 ps ahead of tx_clk at the pins.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -41,6 +42,26 @@ foreach bterm [$block getBTerms] {
 }
 set tx_gate [port_source $tx_clock_port]
 puts "tx leaf: [llength $launch_flops] launch flops, gate [$tx_gate getName]"
+
+# The launch flops, the gate and the lane's tx port buffers take the fast
+# flavour tx_fast_vt at the same size and footprint: the shorter both
+# unshared branches, the less the derates take of the window
+proc fast_flavour {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_[A-Z]+$} $name "_ASAP7_75t_$::tx_fast_vt" fast]} {
+    error "tx leaf: no flavour suffix on $name"
+  }
+  set master [[ord::get_db] findMaster $fast]
+  if {$master eq "NULL" || $master eq ""} {
+    error "tx leaf: no master $fast"
+  }
+  $inst swapMaster $master
+}
+set fast_cells [lsort -unique [concat $launch_flops $tx_frozen]]
+foreach inst $fast_cells {
+  fast_flavour $inst
+}
+puts "tx leaf: [llength $fast_cells] cells in flavour $tx_fast_vt"
 
 # New leaf buffer at the centre of its loads, fed by the net that fed the
 # leaf buffer of the first launch flop
@@ -107,34 +128,43 @@ while {$setup_slack < $hold_slack - $tx_balance_step && $delays < $tx_max_delays
   puts [format "tx leaf: setup %.1f ps, hold %.1f ps with %d delay buffers" $setup_slack $hold_slack $delays]
 }
 
-# The last delay buffer and the tx_clk port buffer take the sizes that
-# leave the larger of the two smaller slacks. Routing was seen to move the
-# balance by about tx_route_shift towards hold, so it is judged shifted.
+# The tx_clk port buffer, and the last delay buffer if there is one, take
+# the sizes that leave the larger of the two smaller slacks. Routing was
+# seen to move the balance by about tx_route_shift towards hold, so it is
+# judged shifted.
 set port_buffer [driver_inst [[$block findBTerm $tx_clock_port] getNet]]
+set best [expr {min($setup_slack - $tx_route_shift, $hold_slack + $tx_route_shift)}]
+set best_port [$port_buffer getMaster]
+set delay_names [expr {$delays > 0 ? $tx_delay_choices : {none}}]
 if {$delays > 0} {
-  set best [expr {min($setup_slack - $tx_route_shift, $hold_slack + $tx_route_shift)}]
   set best_delay [$delay getMaster]
-  set best_port [$port_buffer getMaster]
-  foreach port_name $tx_port_choices {
-    $port_buffer swapMaster [$db findMaster $port_name]
-    foreach delay_name $tx_delay_choices {
+}
+foreach port_name $tx_port_choices {
+  $port_buffer swapMaster [$db findMaster $port_name]
+  foreach delay_name $delay_names {
+    if {$delay_name ne "none"} {
       $delay swapMaster [$db findMaster $delay_name]
-      estimate_parasitics -placement
-      set setup_slack [tx_slack max]
-      set hold_slack [tx_slack min]
-      puts [format "tx leaf: setup %.1f ps, hold %.1f ps with %s and port buffer %s" \
-        $setup_slack $hold_slack $delay_name $port_name]
-      if {min($setup_slack - $tx_route_shift, $hold_slack + $tx_route_shift) > $best} {
-        set best [expr {min($setup_slack - $tx_route_shift, $hold_slack + $tx_route_shift)}]
+    }
+    estimate_parasitics -placement
+    set setup_slack [tx_slack max]
+    set hold_slack [tx_slack min]
+    puts [format "tx leaf: setup %.1f ps, hold %.1f ps with delay %s and port buffer %s" \
+      $setup_slack $hold_slack $delay_name $port_name]
+    if {min($setup_slack - $tx_route_shift, $hold_slack + $tx_route_shift) > $best} {
+      set best [expr {min($setup_slack - $tx_route_shift, $hold_slack + $tx_route_shift)}]
+      set best_port [$port_buffer getMaster]
+      if {$delay_name ne "none"} {
         set best_delay [$delay getMaster]
-        set best_port [$port_buffer getMaster]
       }
     }
   }
-  $delay swapMaster $best_delay
-  $port_buffer swapMaster $best_port
-  puts "tx leaf: last delay [$best_delay getName], port buffer [$best_port getName]"
 }
+$port_buffer swapMaster $best_port
+if {$delays > 0} {
+  $delay swapMaster $best_delay
+  puts "tx leaf: $delays delay buffers, the last [$best_delay getName]"
+}
+puts "tx leaf: port buffer [$best_port getName]"
 $leaf setDoNotTouch 1
 foreach inst $tx_frozen {
   $inst setDoNotTouch 1

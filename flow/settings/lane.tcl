@@ -81,7 +81,8 @@ set tx_delay_buffer     BUFx2_ASAP7_75t_R
 set tx_delay_choices    {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
 set tx_balance_step     15.0
 set tx_route_shift      5.0
-set tx_port_choices     {BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
+set tx_port_choices     {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL}
+set tx_fast_vt          SL
 set tx_max_delays       8
 
 # ---------------------------------------------------------------------------
@@ -97,7 +98,7 @@ set hold_margin         5.0
 set min_clock_layer     M4
 set routing_adjustment  0.25
 set fill_cells          {}
-foreach vt {R L} {
+foreach vt {R L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }

@@ -92,6 +92,7 @@ set scan_band           4.32
 
 set place_density       0.60
 set tx_port_patterns    {tx_dq* tx_dbi_n* tx_valid* tx_clk*}
+set tx_port_vt         SL
 set setup_margin        0.0
 
 # ---------------------------------------------------------------------------
@@ -119,7 +120,7 @@ set hold_margin         5.0
 set min_clock_layer     M4
 set routing_adjustment  0.25
 set fill_cells          {}
-foreach vt {R L} {
+foreach vt {R L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
@@ -136,8 +137,18 @@ set eco_hold_margin     3.0
 # tx deskew
 # ---------------------------------------------------------------------------
 
-# BUFx5 in place of BUFx3 at a tx port costs a bit 3.3 ps of setup slack
-# and gives it 1.2 ps of hold slack at SS, measured by flat timing of the
-# routed top
-set tx_deskew_buffer    BUFx5_ASAP7_75t_L
-set tx_deskew_setup_cost 3.3
+# Each option replaces a bit's BUFx3 SLVT port buffer, with the change in
+# ps that it makes to the bit's setup and hold slack at SS and then at FF.
+# The changes were measured by flat timing of the step A layout of release
+# 1.1, with each lane's 37 port buffers given one option, and are taken at
+# the less favourable end of the lane (run record top-deskew-01).
+set tx_deskew_options {
+  {BUFx2_ASAP7_75t_SL   -3.9  3.9  -2.1  1.8}
+  {BUFx3_ASAP7_75t_L    -4.7  3.7  -1.5  1.3}
+  {BUFx4_ASAP7_75t_SL   -7.1  4.8  -3.9  3.5}
+  {BUFx5_ASAP7_75t_L    -8.0  4.9  -3.0  2.8}
+  {BUFx4_ASAP7_75t_L   -13.4  9.2  -5.5  5.2}
+  {BUFx4f_ASAP7_75t_SL   1.0 -1.4   0.4 -0.6}
+  {BUFx6f_ASAP7_75t_SL   2.9 -3.3   1.3 -1.4}
+}
+set tx_deskew_least 0.3
