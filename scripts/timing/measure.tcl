@@ -250,6 +250,72 @@ proc edge_arrival {pin clock edge} {
   return {}
 }
 
+# {rise_early rise_late fall_early fall_late} of a clock's rising source
+# edge at a pin, "---" where the pin sees no such transition
+proc all_arrivals {pin clock} {
+  with_output_to_variable text { report_arrival -digits 3 [get_pins $pin] }
+  set number {(-?[0-9.]+|---):(-?[0-9.]+|---)}
+  foreach line [split $text "\n"] {
+    if {[regexp "^\\(([string map {. \\.} $clock]) \\^\\) r $number f $number" $line -> name rise_early rise_late fall_early fall_late]} {
+      return [list $rise_early $rise_late $fall_early $fall_late]
+    }
+  }
+  return {}
+}
+
+# The cell of a leaf pin, or "port"
+proc pin_cell {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return port
+  }
+  return [get_property [get_cells -of_objects $pin] ref_name]
+}
+
+# Leaf pins from a port back through single-input cells (buffers, the
+# clock gate's CLK, a register's CLK) to the clock port: each cell's output
+# and then the input that the walk goes on from
+proc driver_chain {port} {
+  set chain {}
+  set net [get_nets -of_objects $port]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set leaf {}
+    set block {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      if {[get_property $pin is_hierarchical]} {
+        lappend block $pin
+      } else {
+        lappend leaf $pin
+      }
+    }
+    # An output of a lane copy: on along the lane's own port net
+    if {[llength $leaf] == 0 && [llength $block] == 1} {
+      set net [get_nets [get_full_name [lindex $block 0]]]
+      continue
+    }
+    if {[llength $leaf] != 1} {
+      break
+    }
+    set driver [lindex $leaf 0]
+    lappend chain [get_full_name $driver]
+    set cell [get_cells -of_objects $driver]
+    set input ""
+    foreach name {CLK A} {
+      set candidate [get_pins -quiet [get_full_name $cell]/$name]
+      if {$candidate ne ""} {
+        set input $candidate
+        break
+      }
+    }
+    if {$input eq ""} {
+      break
+    }
+    lappend chain [get_full_name $input]
+    set net [get_nets -of_objects $input]
+  }
+  return $chain
+}
+
 proc scope_of {name} {
   if {$::level ne "top"} {
     return lane
@@ -487,6 +553,39 @@ if {$mode eq "func"} {
     puts $paths $text
   }
   close $paths
+
+  # Both tx branches of that bit, pin by pin from the port back to the
+  # first pin that they share, with the arrivals of the core_clk edge
+  # (rise and fall, early and late): the items of the tx window budget
+  set clock_port [get_ports "tx_clk\[$lane\]"]
+  set data_chain [driver_chain $port]
+  set clock_chain [driver_chain $clock_port]
+  set shared ""
+  foreach pin $data_chain {
+    if {[lsearch -exact $clock_chain $pin] >= 0} {
+      set shared $pin
+      break
+    }
+  }
+  if {$shared eq ""} {
+    fail tx/branches "the tx data and tx_clk branches of lane $lane share no pin"
+  } else {
+    set branches [open $out/tx_branches.tsv w]
+    puts $branches "branch\tstep\tpin\tcell\trise_early_ps\trise_late_ps\tfall_early_ps\tfall_late_ps"
+    foreach {branch chain} [list data $data_chain clock $clock_chain] {
+      set step 0
+      foreach pin [lrange $chain 0 [lsearch -exact $chain $shared]] {
+        set times [all_arrivals $pin core_clk]
+        if {$times eq ""} {
+          fail tx/branches "no arrival of core_clk at $pin"
+          continue
+        }
+        puts $branches [join [list $branch $step $pin [pin_cell $pin] {*}$times] "\t"]
+        incr step
+      }
+    }
+    close $branches
+  }
 }
 
 close $figures
