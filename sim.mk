@@ -59,13 +59,15 @@ sim-prepare-top: sim-prepare-lane
 # inversions that the trace found
 define scan_shift
 	@mkdir -p $(3)
-	@printf '%s\n' $(CELL_MODELS) $(2) scripts/sim/scan_shift.sv scripts/sim/scan_shift_$(1)_tb.sv > $(3)/scan_shift.f
+	@printf '%s\n' $(CELL_MODELS) $(2) scripts/sim/scan_shift.sv scripts/sim/tx_edge_check.sv scripts/sim/scan_shift_$(1)_tb.sv > $(3)/scan_shift.f
 	@echo "scan shift simulation of $(1)"
 	@status=0; \
 	$(call sim_run,$(3)/scan_shift.f,scan_shift_$(1)_tb,$(3)/scan_shift.log,$(SIM_NETLIST_OPTIONS) +expect=$(SIM_OUT)/$(1)/expect.hex) \
 	  || status=$$?; \
 	grep -q '^ chain' $(3)/scan_shift.log || tail -20 $(3)/scan_shift.log; \
-	sed -n -E '/^ chain/,/SCAN (PASS|FAIL)/p' $(3)/scan_shift.log; exit $$status
+	sed -n -E '/^ chain/,/SCAN (PASS|FAIL)/p' $(3)/scan_shift.log; \
+	grep -E 'TX EDGE' $(3)/scan_shift.log || { echo "no tx edge verdict in $(3)/scan_shift.log"; exit 1; }; \
+	exit $$status
 endef
 
 scan-shift-lane: sim-prepare-lane
@@ -112,7 +114,8 @@ four-state-top-netlist: sim-prepare-top
 # ---------------------------------------------------------------------------
 
 # Each case in tests/cases plants one fault, and the simulation must fail on
-# exactly what the case names: chains for scan_*, outputs for xprop_*
+# exactly what the case names: chains for scan_* (and a line of the log
+# where the case gives one), outputs for xprop_*
 SCAN_CASES  = $(basename $(notdir $(wildcard tests/cases/scan_*.expect)))
 XPROP_CASES = $(basename $(notdir $(wildcard tests/cases/xprop_*.expect)))
 case_field  = $(shell sed -n 's/^# $(1): //p' tests/cases/$(2).expect)
@@ -133,7 +136,11 @@ $(addprefix sim-selftest-,$(SCAN_CASES)): sim-selftest-%: sim-prepare-top
 	  echo "$*: failed on chains '$$failed', but it must fail on '$(call case_field,expect,$*)'"; \
 	  tail -20 $(SIM_OUT)/selftest/$*/sim.log; exit 1; \
 	fi; \
-	echo "$*: failed on chains $$failed, as it must"
+	text='$(call case_field,text,$*)'; \
+	if [ -n "$$text" ] && ! grep -qF "$$text" $(SIM_OUT)/selftest/$*/sim.log; then \
+	  echo "$*: the log does not hold '$$text'"; tail -20 $(SIM_OUT)/selftest/$*/sim.log; exit 1; \
+	fi; \
+	echo "$*: failed on chains '$$failed'$${text:+ and on $$text}, as it must"
 
 $(addprefix sim-selftest-,$(SCAN_CASES)): sim-selftest-%: $(SIM_OUT)/selftest/%/files.f
 
@@ -142,7 +149,7 @@ $(SIM_OUT)/selftest/scan_%/files.f: FORCE
 	@printf '%s\n' $(CELL_MODELS) \
 	  $(if $(filter top,$(call case_field,level,scan_$*)),$(MACRO_MODELS) $(SIM_OUT)/lane/netlist.v) \
 	  $(SIM_OUT)/selftest/scan_$*/netlist.v \
-	  scripts/sim/scan_shift.sv scripts/sim/scan_shift_$(call case_field,level,scan_$*)_tb.sv > $@
+	  scripts/sim/scan_shift.sv scripts/sim/tx_edge_check.sv scripts/sim/scan_shift_$(call case_field,level,scan_$*)_tb.sv > $@
 
 # A patch applies to a copy of the RTL, and plusargs go to the run
 $(addprefix sim-selftest-,$(XPROP_CASES)): sim-selftest-%:

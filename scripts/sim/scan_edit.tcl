@@ -100,6 +100,22 @@ switch [lindex $edit 0] {
     lset lines $index $line
     puts "scan_edit: $cell $inst, which drives scan_out\[$chain\], made an inverter"
   }
+  invert_port {
+    # invert_port PORT, at the buffer that drives that output
+    lassign $edit -> port
+    set index [lsearch -exact $lines "    .Y($port));"]
+    while {$index > 0 && ![regexp {^ (BUF\S+) (\S+) +\(} [lindex $lines $index] -> cell inst]} {
+      incr index -1
+    }
+    if {$index <= 0} {
+      puts stderr "scan_edit: no buffer drives $port"
+      exit 2
+    }
+    set line [lindex $lines $index]
+    regsub {^ BUF} $line { INV} line
+    lset lines $index $line
+    puts "scan_edit: $cell $inst, which drives $port, made an inverter"
+  }
   default {
     puts stderr "scan_edit: unknown edit $edit"
     exit 2

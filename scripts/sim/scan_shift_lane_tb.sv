@@ -6,9 +6,13 @@
 
 module scan_shift_lane_tb;
 
-  logic       scan_clk;
-  logic [3:0] scan_in;
-  logic [3:0] scan_out;
+  logic        scan_clk;
+  logic [3:0]  scan_in;
+  logic [3:0]  scan_out;
+  logic        tx_clk;
+  logic [31:0] tx_dq;
+  logic [3:0]  tx_dbi_n;
+  logic        tx_valid;
 
   // Functional clocks stay low. Every reset is held asserted, because in
   // shift scan_mode must keep them from the chains.
@@ -21,10 +25,10 @@ module scan_shift_lane_tb;
     .rx_dbi_n   (4'hf),
     .rx_crc     (4'd0),
     .rx_frame   (4'd0),
-    .tx_clk     (),
-    .tx_dq      (),
-    .tx_dbi_n   (),
-    .tx_valid   (),
+    .tx_clk     (tx_clk),
+    .tx_dq      (tx_dq),
+    .tx_dbi_n   (tx_dbi_n),
+    .tx_valid   (tx_valid),
     .wr_push    (1'b0),
     .wr_entry   (5'd0),
     .wr_wlat    (6'd0),
@@ -64,6 +68,14 @@ module scan_shift_lane_tb;
     .scan_clk (scan_clk),
     .scan_in  (scan_in),
     .scan_out (scan_out)
+  );
+
+  tx_edge_check #(.LANES(1)) u_tx_edge (
+    .scan_clk (scan_clk),
+    .tx_clk   (tx_clk),
+    .tx_dq    (tx_dq),
+    .tx_dbi_n (tx_dbi_n),
+    .tx_valid (tx_valid)
   );
 
 endmodule

@@ -6,9 +6,13 @@
 
 module scan_shift_top_tb;
 
-  logic        scan_clk;
-  logic [39:0] scan_in;
-  logic [39:0] scan_out;
+  logic         scan_clk;
+  logic [39:0]  scan_in;
+  logic [39:0]  scan_out;
+  logic [7:0]   tx_clk;
+  logic [255:0] tx_dq;
+  logic [31:0]  tx_dbi_n;
+  logic [7:0]   tx_valid;
 
   // Functional clocks stay low. Every reset is held asserted, because in
   // shift scan_mode must keep them from the chains.
@@ -41,10 +45,10 @@ module scan_shift_top_tb;
     .rx_dbi_n       ({32{1'b1}}),
     .rx_crc         (32'd0),
     .rx_frame       (32'd0),
-    .tx_clk         (),
-    .tx_dq          (),
-    .tx_dbi_n       (),
-    .tx_valid       (),
+    .tx_clk         (tx_clk),
+    .tx_dq          (tx_dq),
+    .tx_dbi_n       (tx_dbi_n),
+    .tx_valid       (tx_valid),
     .scan_clk       (scan_clk),
     .scan_mode      (1'b1),
     .scan_en        (1'b1),
@@ -56,6 +60,14 @@ module scan_shift_top_tb;
     .scan_clk (scan_clk),
     .scan_in  (scan_in),
     .scan_out (scan_out)
+  );
+
+  tx_edge_check #(.LANES(8)) u_tx_edge (
+    .scan_clk (scan_clk),
+    .tx_clk   (tx_clk),
+    .tx_dq    (tx_dq),
+    .tx_dbi_n (tx_dbi_n),
+    .tx_valid (tx_valid)
   );
 
 endmodule
