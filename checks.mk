@@ -16,7 +16,7 @@ TOP_SPEF     ?= $(BUILD)/top/final.spef
 LANE_REPORT ?= $(SIGNOFF_OUT)/pmr_lane/report.json
 TOP_REPORT  ?= $(SIGNOFF_OUT)/pmr_top/report.json
 
-.PHONY: checks flat-timing lane-report clock-report lane-timing lane-clock-report targets crpr-report checks-selftest clean-checks
+.PHONY: checks flat-timing lane-report clock-report lane-timing lane-clock-report targets crpr-report tx-budget checks-selftest clean-checks
 
 # ---------------------------------------------------------------------------
 # Timing sessions, one for each level, corner and mode
@@ -133,6 +133,17 @@ crpr_table = $(PYTHON) scripts/timing/crpr_table.py --with $(CHECKS)/top/ss_func
 
 crpr-report: $(CHECKS)/top/ss_func/session.done $(crpr_sessions)
 	$(crpr_table)
+
+# The tx window budget item by item, and whether a launch clock pin of the
+# lane's own would close it through the lane views. The views read each side
+# up to TX_VIEW_MODEL_PS below flat timing credited up to the lane pin (1.2
+# and 1.3 ps in the CRPR comparisons of top-crpr-01 and top-route-07).
+TX_VIEW_MODEL_PS ?= 1.5
+tx_budget_table = $(PYTHON) scripts/timing/tx_budget.py --runs $(CHECKS)/top --corners $(CHECK_CORNERS) \
+  --view-model-ps $(TX_VIEW_MODEL_PS) --out $(CHECKS)/tx_budget.txt
+
+tx-budget: $(top_sessions)
+	$(tx_budget_table)
 
 # Every table is written even when an earlier one fails
 checks: $(lane_sessions) $(top_sessions) $(crpr_sessions)
