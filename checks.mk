@@ -155,6 +155,7 @@ checks: $(lane_sessions) $(top_sessions) $(crpr_sessions)
 	$(conditions_table) || status=1; \
 	$(targets_table) || status=1; \
 	$(crpr_table) || status=1; \
+	$(tx_budget_table) || status=1; \
 	exit $$status
 
 clean-checks:
