@@ -51,25 +51,8 @@ set_output_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports scan_out*]
 # ===========================================================================
 
 set data_inputs  [get_ports {rx_dq* rx_dbi_n* rx_crc* rx_frame* wr_push wr_entry* wr_wlat* dr_valid dr_entry* dr_beat rd_* fw_* sd_* tr_start tr_measure}]
-set data_outputs [get_ports {wr_rpt_* wr_extra dr_data* tr_locked tr_trained tr_slip* tr_delay*}]
+set data_outputs [get_ports {tx_dq* tx_dbi_n* tx_valid wr_rpt_* wr_extra dr_data* tr_locked tr_trained tr_slip* tr_delay*}]
 set_input_delay  {*}[at_mean_arrival scan_clk] -max $tester $data_inputs
 set_input_delay  {*}[at_mean_arrival scan_clk] -min 0 $data_inputs
 set_output_delay {*}[at_mean_arrival scan_clk] -max $tester $data_outputs
 set_output_delay {*}[at_mean_arrival scan_clk] -min 0 $data_outputs
-
-# ===========================================================================
-# tx interface (tx_clk, south edge)
-# ===========================================================================
-
-# The PHY takes tx data only with the forwarded clock, which in shift is
-# scan_clk through the tx clock gate, so the tx outputs keep the window of
-# functional mode against tx_clk: 40 ps on each side of its rising edge.
-set tx_outputs [get_ports {tx_dq* tx_dbi_n* tx_valid}]
-set_output_delay -clock tx_clk -max -40 $tx_outputs
-set_output_delay -clock tx_clk -min  40 $tx_outputs
-
-# Data and tx_clk leave on the same scan_clk edge, so setup and hold are
-# both checked on the launching edge. The scan shift simulation asserts
-# that tx data change only with a rising edge of tx_clk.
-set_multicycle_path  0 -setup -to $tx_outputs
-set_multicycle_path -1 -hold  -to $tx_outputs

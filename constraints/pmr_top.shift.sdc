@@ -64,44 +64,11 @@ set_output_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports scan_out*]
 # ===========================================================================
 
 set data_inputs  [get_ports {cmd_* apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* rx_dq* rx_dbi_n* rx_crc* rx_frame*}]
-set data_outputs [get_ports {rsp_* pwr_flush_done apb_prdata* apb_pready apb_pslverr}]
+set data_outputs [get_ports {rsp_* pwr_flush_done apb_prdata* apb_pready apb_pslverr tx_dq* tx_dbi_n* tx_valid*}]
 set_input_delay  {*}[at_mean_arrival scan_clk] -max $tester $data_inputs
 set_input_delay  {*}[at_mean_arrival scan_clk] -min 0 $data_inputs
 set_output_delay {*}[at_mean_arrival scan_clk] -max $tester $data_outputs
 set_output_delay {*}[at_mean_arrival scan_clk] -min 0 $data_outputs
-
-# ===========================================================================
-# Lane tx (tx_clk_i, south edge)
-# ===========================================================================
-
-# The PHY takes tx data only with the lane's forwarded clock, which in shift
-# is scan_clk through the lane's tx clock gate. The tx outputs are therefore
-# counted against their own tx_clk in shift as in functional mode, with the
-# same window of 40 ps on each side of its rising edge, and not against a
-# mean arrival of scan_clk at the registers, which differs between the top's
-# registers alone and the lanes' registers with them.
-proc lane_bits {name lane width} {
-  set bits {}
-  for {set bit [expr {$lane * $width}]} {$bit < ($lane + 1) * $width} {incr bit} {
-    lappend bits "$name\[$bit\]"
-  }
-  return $bits
-}
-foreach lane {0 1 2 3 4 5 6 7} {
-  set tx_outputs [get_ports [concat \
-    [lane_bits tx_dq    $lane 32] \
-    [lane_bits tx_dbi_n $lane 4] \
-    "tx_valid\[$lane\]"]]
-  set_output_delay -clock tx_clk_$lane -max -40 $tx_outputs
-  set_output_delay -clock tx_clk_$lane -min  40 $tx_outputs
-}
-
-# Data and each tx_clk leave on the same scan_clk edge, so setup and hold
-# are both checked on the launching edge. The scan shift simulation asserts
-# that tx data change only with a rising edge of their own tx_clk.
-set tx_all [get_ports {tx_dq* tx_dbi_n* tx_valid*}]
-set_multicycle_path  0 -setup -to $tx_all
-set_multicycle_path -1 -hold  -to $tx_all
 
 # pwr_fail stays asynchronous to the tester as well
 set_max_delay -ignore_clock_latency $period -from [get_ports pwr_fail]

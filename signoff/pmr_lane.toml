@@ -35,22 +35,12 @@ modes     = ["func"]
 input_ns  = [0.0, 0.468]
 output_ns = [0.0, 0.468]
 
-# In shift the tester takes 40% of the scan_clk period on every port but
-# the tx outputs
+# In shift the tester takes 40% of the scan_clk period on every port
 [[timing.port]]
-name      = ["rx_*", "wr_*", "dr_*", "rd_*", "fw_*", "sd_*", "tr_*", "scan_*"]
+name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
-
-# In shift the tx outputs keep their window against the forwarded tx clock,
-# which is scan_clk through the tx clock gate, since the PHY takes tx data
-# only with that clock
-[[timing.port]]
-name      = ["tx_dq*", "tx_dbi_n*", "tx_valid*"]
-modes     = ["shift"]
-output_ns = [0.040, -0.040]
-against   = "pin"
 
 # ===========================================================================
 # Scan

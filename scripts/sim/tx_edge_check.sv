@@ -4,9 +4,9 @@
 
 `timescale 1ns/1ps
 
-// In shift the tx outputs are timed against their own tx_clk on the
-// launching edge (multicycle 0 for setup, -1 for hold in the shift
-// constraints). This check holds the netlist to that: every change of a
+// In shift the tx clock gate forwards scan_clk, and the PHY can take tx
+// data only with that clock. This check holds the netlist to the relation
+// that the functional window rests on, in shift too: every change of a
 // lane's tx data, dbi or valid falls in the time step of a rising edge of
 // that lane's tx_clk. It is judged at the next falling edge of scan_clk.
 
