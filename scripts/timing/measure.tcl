@@ -557,7 +557,7 @@ if {$mode eq "func"} {
   # Both tx branches of that bit, pin by pin from the port back to the
   # first pin that they share, with the arrivals of the core_clk edge
   # (rise and fall, early and late): the items of the tx window budget
-  set clock_port [get_ports "tx_clk\[$lane\]"]
+  set clock_port [get_ports [expr {$level eq "top" ? "tx_clk\[$lane\]" : "tx_clk"}]]
   set data_chain [driver_chain $port]
   set clock_chain [driver_chain $clock_port]
   set shared ""
