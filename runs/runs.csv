@@ -24,3 +24,10 @@ lane-route-06,2026-12-23,8602306,lane,signoff,4.1,0.0,3.1,,0,2368.7,11677
 top-route-05,2026-12-23,8602306,top,signoff,-28.5,,-28.6,,0,4577.6,31433
 lane-route-07,2026-12-23,54b123f,lane,signoff,4.1,0.0,3.1,,0,2368.7,11677
 top-route-06,2026-12-23,54b123f,top,signoff,-28.5,,-28.6,,0,4577.6,31433
+lane-route-08,2026-12-23,71af102,lane,signoff,5.5,0.0,4.9,,0,2370.2,11667
+top-route-07,2026-12-23,71af102,top,signoff,-24.5,,-24.8,,0,4477.6,30196
+top-deskew-01,2026-12-23,0da2af4,top,tx deskew trial (flat SS and FF),,,,,,,
+top-budget-01,2026-12-23,efb565d,top,tx budget derivation (flat SS and FF),4.1,,3.7,,,4477.6,30196
+top-shift-01,2026-12-23,71af102,top,flat shift FF with hand-off constraints,,,-9.0,,,4477.6,30196
+lane-route-09,2026-12-23,0b55b1f,lane,signoff,5.5,0.0,4.9,,0,2370.2,11667
+top-route-08,2026-12-23,0b55b1f,top,signoff,-24.5,,-24.8,,0,4477.6,30196
