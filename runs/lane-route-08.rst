@@ -2,9 +2,9 @@
 .. lane-route-08.rst : lane in the first release 1.1 run
 .. ==========================================================================
 
-=============================================================
+==============================================================
 lane-route-08: lane SIGNOFF PASS, project's lane tables failed
-=============================================================
+==============================================================
 
 The first ``make signoff`` of release 1.1, from a clean checkout of commit
 71af102, built the lane to the layout of lane-route-09 (DEF 5d87420d, GDS

@@ -38,12 +38,14 @@ BUFx2 SLVT   -3.8     +4.0     -2.1     +1.8
 BUFx3 LVT    -4.7     +3.8     -1.5     +1.4
 BUFx4 SLVT   -7.1     +4.8     -3.9     +3.6
 BUFx5 LVT    -7.9     +5.0     -3.0     +2.9
-BUFx5 SLVT   -7.9     +5.0     not timed
+BUFx5 SLVT   -7.9     +5.0     (none)   (none)
 BUFx4 LVT    -13.4    +9.2     -5.5     +5.2
 BUFx4f SLVT  +1.1     -1.3     +0.5     -0.5
 BUFx6f SLVT  +3.0     -3.2     +1.3     -1.3
 BUFx3 RVT    -12.7    +10.1    -3.7     +3.6
 ============ ======== ======== ======== ========
+
+The BUFx5 SLVT was not timed at FF.
 
 Before the deskew the bits had 7.4 to 10.8 ps of setup and 2.1 to 4.9 ps of
 hold at SS, 5.0 to 8.0 and 16.7 to 19.1 ps at FF: a balance of 2.5 to 8.7
