@@ -1,13 +1,170 @@
 .. ==========================================================================
-.. release_notes.rst : Ariege-PMR release 1.0
+.. release_notes.rst : Ariege-PMR releases 1.1 and 1.0
 .. ==========================================================================
 
-===============================
-Ariege-PMR release 1.0
-===============================
+==========================
+Ariege-PMR release notes
+==========================
+
+Release 1.1
+===========
+
+1 What changed and why
+----------------------
+
+Release 1.1 is the design of commit 0b55b1f. It changes no RTL and no
+testbench, and function and cycle behaviour are those of 1.0 (SEND to the
+first tx word in 6 cycles). It changes the layout of the tx interface,
+whose window had no margin in 1.0 (+0.1 ps a side in flat timing at SS)
+and which the top's sign-off could not meet through the lane views. Both
+levels were rebuilt from the RTL, as the release plan asks, not patched by
+ECO on the 1.0 databases.
+
+* Faster tx branches (step A of the plan). The lane's 37 tx launch
+  registers, its tx clock gate and its tx port buffers, and the top's tx
+  port buffers, take the SLVT flavour at their sizes. SLVT is read at every
+  step but kept from synthesis and repair, so that no other cell takes it
+  (0.6% SLVT in the flat design, against the 35% limit). The lane adds a
+  centring stage to the tx clock branch only while the data lag the
+  window's centre; one stage stays, since the launch register's
+  clock-to-output is the longest stage of either branch.
+* A per-bit deskew judged at both corners. The SLVT BUFx5 that the 1.0
+  rule swapped in costs a bit 7.9 ps of setup, and the old rule overshot
+  (run record top-deskew-01). Each bit now takes, from seven measured port
+  buffers, the one that leaves the largest of its four smallest slacks at
+  SS and FF.
+* The tx window budget is re-derived from the routed branches item by item
+  (``make tx-budget``, specification section 7.6), and the same table
+  derives a launch clock pin of the lane's own (step B of the plan): it
+  would close the window through the views with at least 2.2 ps a side at
+  SS and 2.6 ps at FF (run record top-budget-01). Step B is not built in
+  this release.
+* The shift budgets of the tx outputs were decided (section 4 below).
+* The scan shift simulation also checks that tx data change only with a
+  rising edge of their tx_clk in shift, with a self-test.
+* The top's layout stages now also run again when a lane view changes.
+
+2 Sign-off result
+-----------------
+
+The release run is one ``make signoff THREADS=8 SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--record`` from a clean checkout of commit 0b55b1f, recorded
+as runs lane-route-09 and top-route-08. A first run of the release, at
+commit 71af102 (lane-route-08 and top-route-07), gave the same verdicts
+and layouts but failed the project's lane timing tables, whose tx branch
+walk looked for a lane-indexed tx_clk port in the lane alone; the fix is
+commit 0b55b1f.
+
+======== ============================ =====================================
+Level    Verdict                      Figures
+======== ============================ =====================================
+pmr_lane SIGNOFF PASS (lane-route-09) setup +5.5 ps (FF), hold +4.9 ps
+                                      (SS), 3.73 mW, IR drop 0.52%
+pmr_top  SIGNOFF OPEN (top-route-08), flat timing: tx setup +4.1 ps, hold
+         open on slack only           +3.7 ps at SS; views -24.5 / -24.8
+                                      ps; IR drop 1.63%, 97.9 mW with
+                                      lanes and memories
+======== ============================ =====================================
+
+3 Figures before and after
+--------------------------
+
+================================== ==================== ====================
+Figure                             1.0 (top-route-06,   1.1 (top-route-08,
+                                   lane-route-07)       lane-route-09)
+================================== ==================== ====================
+tx window, flat, SS                +0.1 / +0.1 ps       +4.1 / +3.7 ps
+tx window, flat, FF                +3.6 / +17.3 ps      +4.1 / +18.1 ps
+tx window through the views, SS    -28.5 / -28.6 ps     -24.5 / -24.8 ps
+tx window through the views, FF    -11.9 ps setup       -11.4 ps setup
+lane sign-off, setup / hold        +4.1 / +3.1 ps       +5.5 / +4.9 ps
+lane alone under its conditions,   +3.7 / +3.6 ps       +9.8 / +5.4 ps
+tx window at SS
+lane pin to tx_clk, in the top     263.4 ps             249.6 ps
+core_clk insertion, SS             463.5 ps             443.7 ps
+core_clk skew, hierarchy, SS       79.1 ps              55.0 ps
+scan_clk skew, hierarchy, SS       74.5 ps              77.8 ps
+tx clock spread, SS                21.4 ps              12.1 ps
+flat hold in shift at FF           +4.7 ps              +1.0 ps
+IR drop, lane / top (VDD)          0.49% / 1.80%        0.52% / 1.63%
+power, lane / top                  3.71 / 98.0 mW       3.73 / 97.9 mW
+placed cells, lane / top's own     11,677 / 31,433      11,667 / 30,196
+SLVT share, flat                   0%                   0.6%
+================================== ==================== ====================
+
+The flat hold in shift at FF fell with the faster tx data: its worst
+endpoints are the tx outputs against the shift reference of section 4.
+
+4 Shift-mode tx outputs
+-----------------------
+
+In shift the tx outputs count, like every port, from the mean arrival of
+scan_clk at the registers, with the tester's 40% of the period on each
+side (0 ps of hold). The reference is the one that sign-off takes and that
+the delivered shift constraints resolve: the mean over the top's own
+registers, carried in the hand-off's SDC as a reference pin. That is what
+the chip's timing of the block is held to.
+
+A budget against each lane's forwarded tx_clk, with the functional window,
+was tried first, since the PHY takes tx data only with that clock. It
+needs a sign-off port entry with a pin-edge reference, which the sign-off
+command's lock check accepts only in the locked limits; those give the tx
+window in functional mode alone. A first start of the release run with it
+failed the lane's lock check and was stopped, and the change was taken
+back (commit 5e0d795). The scan shift simulation's tx edge check stays.
+
+Against the chosen reference the tx outputs meet their shift budget
+through the lane views (+9.4 ps of hold at FF, top-route-08) and in the
+project's flat timing, which takes its mean over all registers (+1.0 ps).
+Flat timing with the delivered, resolved shift constraints misses it: the
+lanes' launch registers see scan_clk about 60 ps before the top's reference
+register, and 148 tx outputs miss hold at FF by up to 9.0 ps (run record
+top-shift-01). This miss is open.
+
+5 Open items
+------------
+
+The pending list of sign-off holds one row.
+
+=============== ===========================================================
+Row             Figure and cause
+=============== ===========================================================
+pmr_top:slack   tool row. Timed through the lane's Liberty views, the tx
+                window misses by 24.5 ps (setup) and 24.8 ps (hold) at SS
+                in all eight lanes, in functional mode. A view cannot
+                credit the clock path that tx data and tx_clk share inside
+                the lane (run top-crpr-01; make crpr-report repeats it on
+                this layout within 1.2 ps). Flat timing meets the window
+                with +4.1 and +3.7 ps and stands in. A launch clock pin of
+                the lane's own is derived to close it (top-budget-01) and
+                is not built.
+=============== ===========================================================
+
+Also open: the shift hold of the tx outputs in flat timing with the
+delivered constraints (section 4), the bump map (the project's own), and
+weakness W1.
+
+6 Thin margins
+--------------
+
+=========================================== ====================== ==================
+Figure                                      Margin                 Run
+=========================================== ====================== ==================
+flat hold in shift at FF (tx outputs)       +1.0 ps                top-route-08
+scan_clk skew across the hierarchy, SS      2.2 ps under 80 ps     top-route-08,
+                                                                   checks
+tx window at SS, flat                       +4.1 ps setup,         top-route-08
+                                            +3.7 ps hold
+top IR drop against its 2.0% share          0.37 points            top-route-08
+lane tx_clk insertion under its conditions  17.2 ps under 265 ps   lane-route-09,
+                                                                   checks
+=========================================== ====================== ==================
+
+Release 1.0
+===========
 
 1 Contents
-==========
+----------
 
 Release 1.0 is the NVDIMM-P module responder as frozen at RTL commit
 add3fb1, built in ASAP7 at 1.067 GHz to routed and merged GDS at both
@@ -37,7 +194,7 @@ clean checkout, runs the sign-off command on each, the project's own checks
 and the hand-off build.
 
 2 Sign-off result
-=================
+-----------------
 
 Release 1.0 is the design of commit 54b123f. The release run is one
 ``make signoff`` from a clean checkout of that commit, recorded as runs
@@ -64,7 +221,7 @@ the target check and the comparison of flat timing without CRPR with the
 views. The top is therefore not signed off. The lane is.
 
 3 Open items
-============
+------------
 
 The pending list of sign-off holds one row.
 
@@ -82,7 +239,7 @@ pmr_top:slack   tool row. Timed through the lane's Liberty views, the tx
 =============== ===========================================================
 
 4 Weaknesses
-============
+------------
 
 The design review lists the weaknesses found after the plan was fixed.
 Their state in this release is given below.
@@ -108,7 +265,7 @@ W5   minor    Fixed. The lane alone meets its 265 ps share to tx_clk
 ==== ======== ================================================================
 
 5 Thin margins
-==============
+--------------
 
 The smallest margins of the release are listed below. They are the
 figures to watch in any later change.
@@ -147,10 +304,8 @@ Other items that a user of this release should know:
   readings. The choice of reference is open.
 
 6 Changes after the release
-===========================
+---------------------------
 
-The design is frozen at this release. A later change goes by ECO, as the
-requirements' verification paragraph describes: the RTL and scripts of 1.0
-stay as they are so that make rebuilds its database, the ECO is a script
-on that database with any RTL or test change as a patch in ``eco/``, and it
-has its own sign-off configuration with the same limits and a frozen table.
+Release 1.0 named an ECO on its database as the way of a later change.
+Release 1.1 (above) changes no RTL; it changes the layout scripts of the tx
+interface and rebuilds both levels, as its plan asks.
