@@ -16,11 +16,21 @@ on the west edge and APB3 on the north edge. Ports, registers and cycle
 relations are given in the Ariege-PMR interface datasheet, and the design
 in the Ariege-PMR specification.
 
-Every figure below names its run. The lane figures come from run
-lane-route-07, which is signed off. The top figures come from run
-top-route-06, whose sign-off is open on slack alone (section 9), and from
-flat timing of top-route-06, which times the top with every lane copy and
-its own extraction. Both copies in the chip use the same views.
+Every figure below names its run. The figures are those of release 1.1.
+The lane figures come from run lane-route-09, which is signed off. The top
+figures come from run top-route-08, whose sign-off is open on slack alone
+(section 9), and from flat timing of top-route-08, which times the top with
+every lane copy and its own extraction. Both copies in the chip use the
+same views.
+
+Release 1.1 changes the cells of the tx path and leaves the RTL unchanged.
+The lane's tx launch registers, its tx clock gate and its tx port buffers,
+and the top's tx port buffers, use LVT or SLVT cells. The per-bit deskew of
+the top's tx port buffers picks among seven measured buffers (run record
+top-deskew-01). Flat timing of the tx window at SS now gives +4.1 ps of
+setup and +3.7 ps of hold (+4.1 and +18.1 ps at FF). Through the lane views
+the window still misses, by 24.5 ps of setup and 24.8 ps of hold at SS in
+functional mode, which is the tool row of section 9.2.
 
 
 1 Placement
@@ -29,7 +39,7 @@ its own extraction. Both copies in the chip use the same views.
 1.1 Outline and orientation
 ---------------------------
 
-Each copy has the outline below (top-route-06).
+Each copy has the outline below (top-route-08).
 
 =================== ============================================================
 Item                Value
@@ -59,7 +69,7 @@ tracks.
 1.2 Pins
 --------
 
-The pins are counted from the routed top's DEF (top-route-06). The east
+The pins are counted from the routed top's DEF (top-route-08). The east
 edge has none.
 
 ====== ===== ==== ==== =========================================================
@@ -78,17 +88,18 @@ all          483  390  873 signal pins, and VDD and VSS on M9
 ====== ===== ==== ==== =========================================================
 
 The south pins are 0.024 x 0.384 um and fixed under the lanes. The north
-pins are 0.024 x 0.084 um and the west pins 0.084 x 0.024 um. The west pins
-lie between y = 61.2 and 105.3 um. On the north edge core_clk is at the
-centre (x = 412.140 um) with scan_en beside it (413.868 um), the APB3 ports
-with apb_clk and apb_rst_n lie between x = 386.5 and 423.7 um, core_rst_n
-is at 712.668 um, scan_clk at 713.100 um and scan_mode at 62.508 um. The
-supply pins are the M9 straps of section 2.1.
+pins are 0.024 x 0.084 um, except core_clk and scan_en, which are fixed
+pins of 0.024 x 0.384 um. The west pins are 0.084 x 0.024 um and lie
+between y = 65.5 and 110.0 um. On the north edge core_clk is at the centre
+(x = 412.140 um) with scan_en beside it (413.868 um), the APB3 ports with
+apb_clk and apb_rst_n lie between x = 386.1 and 423.2 um, core_rst_n is at
+712.668 um, scan_clk at 713.100 um and scan_mode at 62.508 um. The supply
+pins are the M9 straps of section 2.1.
 
 Each lane's south pins lie straight under the lane pins that they feed, in
 an rx group and a tx group. rx_clk[i] is the westmost pin of its group with
 rx_rst_n[i] beside it, and tx_clk[i] is the westmost of its group. The x
-spans in R0 are listed below (top-route-06).
+spans in R0 are listed below (top-route-08).
 
 ==== ============ ================== ================== ==================
 Lane Lane origin  rx group, 46 pins  tx group, 38 pins  scan pins (north)
@@ -112,7 +123,7 @@ buffer of every south port under its pin, and every port of the block meets
 a buffer inside it, so the chip drives and loads the pins directly. The
 specification sets no halo around the block in the chip.
 
-The layers inside the outline are used as below (top-route-06).
+The layers inside the outline are used as below (top-route-08).
 
 ========== ==============================================================
 Layers     Use inside the outline
@@ -184,19 +195,19 @@ shares and the drops are listed below, with ideal supplies at 0.7 V.
 ====== ===== ================ ================ =============
 Level  Share VDD              VSS              Run
 ====== ===== ================ ================ =============
-lane   1.0%  0.49% (3.43 mV)  0.41% (2.85 mV)  lane-route-07
-top    2.0%  1.80% (12.6 mV)  1.52% (10.7 mV)  top-route-06
-both   3.0%  2.28%            1.93%            both runs
+lane   1.0%  0.52% (3.61 mV)  0.40% (2.82 mV)  lane-route-09
+top    2.0%  1.63% (11.4 mV)  1.36% (9.49 mV)  top-route-08
+both   3.0%  2.14%            1.76%            both runs
 ====== ===== ================ ================ =============
 
 The lane is fed at its nine M6 pin shapes of each net, and the top at the
 feed points of section 2.2. The worst point of the top is a clock buffer at
-(586.6, 81.8) um, beside the media macros of half 1.
+(586.7, 99.1) um, between two media macros of half 1.
 
 The two shares use the whole 3%, so the specification sets none aside for
 the chip. As measured, the chip's grid, bumps and package between its
-supply and the top's M9 straps may add 0.72% on VDD (5.0 mV) and 1.07% on
-VSS (7.5 mV) before a rail reaches 3%. The top's drops and the sums are
+supply and the top's M9 straps may add 0.86% on VDD (6.0 mV) and 1.24% on
+VSS (8.7 mV) before a rail reaches 3%. The top's drops and the sums are
 estimates, because the SRAM power rests on typical-only views.
 
 2.4 Power at the workload
@@ -212,12 +223,12 @@ below.
 ================================== ======== =============
 Part                               Power    Run
 ================================== ======== =============
-top's own cells                    7.8 mW   top-route-06
-eight lanes at 3.71 mW             29.7 mW  lane-route-07
-nine SRAMs, from their views       27.0 mW  top-route-06
-nine SRAMs, counted power          33.5 mW  top-route-06
-one copy                           98.0 mW  top-route-06
-two copies                         196.0 mW top-route-06
+top's own cells                    7.5 mW   top-route-08
+eight lanes at 3.73 mW             29.8 mW  lane-route-09
+nine SRAMs, from their views       27.0 mW  top-route-08
+nine SRAMs, counted power          33.5 mW  top-route-08
+one copy                           97.9 mW  top-route-08
+two copies                         195.7 mW top-route-08
 ================================== ======== =============
 
 The IR analysis takes the same figures, so each fakeram_256x128 draws
@@ -243,7 +254,7 @@ core_clk  north, x = 412.140 um     937 ps  instrument PLL                   fun
 rx_clk[i] south, lane i's rx group  937 ps  PHY, forwarded with lane i's     func
                                             data, mesochronous and timed as
                                             asynchronous to core_clk
-apb_clk   north, x = 388.236 um     10 ns   instrument fabric, asynchronous  func
+apb_clk   north, x = 386.940 um     10 ns   instrument fabric, asynchronous  func
 scan_clk  north, x = 713.100 um     10 ns   tester                           shift
 ========= ========================= ======= ================================ =====
 
@@ -255,7 +266,7 @@ held low.
 The constraints drive every input, core_clk included, from a
 BUFx4_ASAP7_75t_R and load every output with 5 fF. They set no input
 transition of their own. With the routed top's load on the core_clk pin
-this gives the transitions below (sign-off timing of top-route-06), which
+this gives the transitions below (sign-off timing of top-route-08), which
 every clock figure of this section assumes.
 
 ====== =============== ========== ===================
@@ -276,34 +287,34 @@ adds to every insertion figure below.
 The core_clk insertion limit of 595 ps is shared between the levels, 330 ps
 from the pin to each lane's clock pin and 265 ps inside the lane. The
 figures as delivered are listed below in ps (clock report, flat timing of
-top-route-06).
+top-route-08).
 
 ==================================== ===== ================ ================
 Figure                               Limit SS               FF
 ==================================== ===== ================ ================
-core_clk pin to any sink             595   463.5            280.9
-core_clk pin to each lane's pin      330   240.4 to 260.5   145.0 to 159.3
-lane pin to its sinks                265   174.0 to 176.5   104.2 to 105.3
-lane pin to its tx_clk pin           265   260.9 to 263.4   149.3 to 150.4
-core_clk skew, whole hierarchy       100   79.1             50.1
-core_clk skew, the top's own sinks   80    66.2             35.1
-core_clk skew inside each lane       80    31.1             18.9
-rx_clk skew inside each lane         80    5.1 to 5.2       5.3
-apb_clk skew                         80    6.5              3.1
-scan_clk skew, whole hierarchy       80    74.5             49.4
+core_clk pin to any sink             595   443.7            270.6
+core_clk pin to each lane's pin      330   256.2 to 266.5   157.1 to 165.8
+lane pin to its sinks                265   173.8 to 177.2   104.2 to 105.3
+lane pin to its tx_clk pin           265   247.3 to 249.6   145.1 to 146.2
+core_clk skew, whole hierarchy       100   55.0             32.0
+core_clk skew, the top's own sinks   80    53.6             32.0
+core_clk skew inside each lane       80    31.2 to 32.6     18.9
+rx_clk skew inside each lane         80    5.2              5.4
+apb_clk skew                         80    10.5             6.2
+scan_clk skew, whole hierarchy       80    77.8             42.8
 ==================================== ===== ================ ================
 
-The command, response, APB and scan budgets of section 4 count from the
-mean clock arrival at the port registers. Those arrivals are listed below
+The command, response, APB and scan budgets of section 4, and every port
+budget in shift, count from the mean clock arrival at the port registers. Those arrivals are listed below
 in ps from the edge at the clock pin, with the largest distance of a port
-register from the mean (sign-off of top-route-06).
+register from the mean (sign-off of top-route-08).
 
 ================ ===== ===== ===== ======================== =====
 Clock            SS    TT    FF    Distance, SS / TT / FF   Limit
 ================ ===== ===== ===== ======================== =====
-core_clk         406.2 305.7 249.5 34.6 / 24.0 / 18.2       46.85
-apb_clk          130.9 98.4  80.4  2.9 / 2.6 / 2.7          500
-scan_clk (shift) 503.9 383.0 315.3 34.3 / 23.8 / 22.2       500
+core_clk         399.5 301.1 246.2 34.7 / 25.4 / 20.7       46.85
+apb_clk          100.6 75.5  61.8  5.0 / 3.2 / 2.2          500
+scan_clk (shift) 568.9 425.8 344.3 24.1 / 17.4 / 14.4       500
 ================ ===== ===== ===== ======================== =====
 
 The chip's registers on these interfaces should therefore be clocked in
@@ -314,17 +325,17 @@ balance with these arrivals.
 
 Each lane's rx clock enters at its own south pin and each tx clock leaves
 from one. The figures at the pins are listed below in ps (flat timing of
-top-route-06).
+top-route-08).
 
 ====================================== ===== ================ ================
 Figure                                 Limit SS               FF
 ====================================== ===== ================ ================
 rx_clk[i] pin to lane i's rx_clk pin         28.2 to 28.3     15.9
-lane rx_clk pin to its sinks           350   133.1 to 133.2   82.5 to 82.6
-core_clk pin to tx_clk[i] pin, late          531.3 to 552.6   309.8 to 323.7
-core_clk pin to tx_clk[i] pin, early         456.5 to 475.8   269.0 to 280.5
-tx_clk spread over the eight pins      100   21.4             13.9
-tx data to tx_clk at the pins          +-40  -16.5 to -4.4    -5.8 to -1.0
+lane rx_clk pin to its sinks           350   132.9 to 133.0   82.3 to 82.5
+core_clk pin to tx_clk[i] pin, late          527.5 to 539.5   316.5 to 324.6
+core_clk pin to tx_clk[i] pin, early         452.2 to 464.3   275.2 to 281.5
+tx_clk spread over the eight pins      100   12.1             8.2
+tx data to tx_clk at the pins          +-40  -15.3 to -5.7    -5.9 to -0.6
 ====================================== ===== ================ ================
 
 A negative skew means that the data change before the clock edge. The PHY
@@ -333,14 +344,16 @@ first core_clk edge of a core reset until three edges after its release,
 and it follows scan_clk in shift.
 
 The specification limits the tx clock spread across the eight lanes to
-100 ps, to match the PHY's byte-lane clock paths. The block delivers 21.4 ps
-at SS and 13.9 ps at FF, which leaves 78.6 ps of that spread for the chip's
+100 ps, to match the PHY's byte-lane clock paths. The block delivers 12.1 ps
+at SS and 8.2 ps at FF, which leaves 87.9 ps of that spread for the chip's
 routes from the eight tx_clk pins to the PHY. Within a lane, the tx window
-is specified at the block's pins and the block uses all of it at SS (+0.1 ps
-of margin), so the chip's routes of a lane's 32 data bits, 4 DBI bits and
-tx_valid must match that lane's tx_clk route. The rx window is also specified at the
-pins, against each lane's own rx_clk, so the same holds on the way in for a
-lane's 44 rx data pins and its rx_clk.
+is specified at the block's pins. With the LVT and SLVT cells of the tx
+path and the per-bit deskew of release 1.1, the block meets it with +4.1 ps
+of setup and +3.7 ps of hold at SS, and +4.1 and +18.1 ps at FF (section
+8). Little of the window is left, so the chip's routes of a lane's 32 data
+bits, 4 DBI bits and tx_valid must match that lane's tx_clk route. The rx
+window is also specified at the pins, against each lane's own rx_clk, so
+the same holds on the way in for a lane's 44 rx data pins and its rx_clk.
 
 
 4 Port budgets
@@ -388,30 +401,35 @@ Ports                             Clock     Budget or value
 ================================= ========= ===================================
 scan_in, scan_out                 scan_clk  4 ns in and out (40%), 0 ps min,
                                             against the mean arrival
-every other data port             scan_clk  4 ns in and out, held by the tester
+every other data port, tx         scan_clk  4 ns in and out (40%), 0 ps min,
+outputs included                            against the mean arrival, held
+                                            by the tester
 pwr_fail                          none      10 ns to its synchronizer
 scan_mode, scan_en                          held at 1
 core_clk, apb_clk, rx_clk                   held at 0
 core_rst_n, apb_rst_n, rx_rst_n             held at 1
 ================================= ========= ===================================
 
-The worst slack at each interface is listed below, setup at SS and hold at
-FF (sign-off of top-route-06, through the lane views, unless the row says
-flat).
+The mean arrival in shift is that of scan_clk over the top's own
+registers (section 7). The worst slack at each interface is listed below,
+setup at SS and hold at FF (sign-off of top-route-08, through the lane
+views, unless the row says flat).
 
 =============================== ============ ==================================
 Interface                       Setup at SS  Hold at FF
 =============================== ============ ==================================
-command                         +132.3 ps    +29.6 ps
-response and pwr_flush_done     +209.7 ps    +56.0 ps
-APB3                            +4,361.7 ps  +45.3 ps
-lane rx                         +322.7 ps    +29.6 ps
-lane tx, flat                   +0.1 ps      +17.3 ps, and +0.1 ps at SS
-lane tx, through the lane views -28.5 ps     +1.7 ps, and -28.6 ps at SS
-scan in func                    +55.4 ps     +22.8 ps
-pwr_fail bound                  +590.2 ps
-reset bounds                    +563.6 ps
-scan in shift                   +5,278.9 ps  +14.4 ps
+command                         +147.5 ps    +21.5 ps
+response and pwr_flush_done     +238.3 ps    +75.3 ps
+APB3                            +4,536.9 ps  +44.6 ps
+lane rx                         +371.2 ps    +30.7 ps
+lane tx, flat                   +4.1 ps      +18.1 ps, and +3.7 ps at SS
+lane tx, through the lane views -24.5 ps     +2.5 ps, and -24.8 ps at SS
+scan in func                    +110.5 ps    +21.2 ps
+pwr_fail bound                  +585.0 ps
+reset bounds                    +533.2 ps
+scan in shift                   +5,213.5 ps  +11.0 ps
+lane tx in shift                +5,854.5 ps  +22.4 ps
+lane tx in shift, flat                       +1.0 ps
 =============================== ============ ==================================
 
 
@@ -476,7 +494,7 @@ shift 1         1       scan_clk replaces every clock through the clock muxes,
 
 The block has 40 chains, none of which leaves its partition. Their lengths
 come from the scan shift simulation through every chain of the routed
-netlists (top-route-06), and are listed below.
+netlists (top-route-08), and are listed below.
 
 ========== ========= ================== ============== =====================
 Chains     Partition Flops a chain      Inverted       Scan pins, north edge
@@ -548,7 +566,7 @@ project's flat timing does. A session at SS runs as below.
 
 ::
 
-   # ASAP7 RVT and LVT cells of the corner, and the two SRAM views
+   # ASAP7 RVT, LVT and SLVT cells of the corner, and the two SRAM views
    foreach lib $liberty_files {
      read_liberty $lib
    }
@@ -568,26 +586,37 @@ project's flat timing does. A session at SS runs as below.
 
    report_checks -to [get_ports {tx_dq* tx_dbi_n* tx_valid*}] -path_delay min_max
 
-One extraction of the lane serves all eight copies. The flat constraints
-source the file ``pmr_top.func.sdc`` beside them, which is the delivered
-one, and add the lanes' own crossings between rx_clk and core_clk.
-::clock_tree_built must be set before the
-constraints are read, or they add the 110 ps tx clock latency that only serves
+The SLVT libraries must be read, because the tx path of both levels uses
+SLVT cells since release 1.1. One extraction of the lane serves all eight
+copies. The flat constraints source the file ``pmr_top.func.sdc`` beside
+them, which is the delivered one, and add the lanes' own crossings between
+rx_clk and core_clk. ::clock_tree_built must be set before the constraints
+are read, or they add the 110 ps tx clock latency that only serves
 placement. Common-path pessimism removal must stay on, since the window
 rests on the credit of the shared clock path. Read this way in functional
-mode, the delivered files give exactly the figures of the project's own
-flat timing of top-route-06 at SS and FF.
+mode, the hand-off's flat constraints give exactly the figures of the
+project's own flat timing of top-route-08 at SS and FF, every tx bit's
+slacks included.
 
-In shift the delivered constraints take the reference of scan_clk among
-the top's own registers, as the top's sign-off does through the lane
-views. Flat timing also sees the lanes' registers, on which scan_clk
-arrives later, so that reference lies early against the mean of all
-registers (488.6 against 504.1 ps at SS). Flat timing of the shift mode
-with the delivered constraints therefore misses hold at FF by 6.1 ps at the
-37 tx outputs of lane 4 (tx_dq[159:128], tx_dbi_n[19:16], tx_valid[4]),
-where the project's own flat timing gives +4.7 ps and the sign-off through
-the lane views +35.7 ps (top-route-06). The shift budget of the tx outputs
-depends on that choice of reference, and is open (section 9.5).
+In shift the tx outputs count, like every port, from the mean arrival of
+scan_clk at the registers, with 40% of the period for the tester on each
+side and 0 ps of hold. The reference is the mean over the top's own
+registers. Sign-off takes it, and the delivered shift constraints carry it,
+resolved as a reference pin in the hand-off SDC
+(u_wpq_tags.g_entry[9].entry_reported[0]$_DFF_P_/CLK). A budget against
+each lane's forwarded tx_clk was tried and dropped, because the sign-off
+command accepts a port budget from a pin's edge only in the locked limits,
+and these give the tx window in functional mode alone.
+
+Against this reference the tx outputs meet the budget through the lane
+views, with +22.4 ps of hold at FF, and every endpoint of the mode holds by
+at least +9.4 ps (top-route-08). They also meet it in the project's flat
+timing, whose mean covers the registers of the lanes too, with +1.0 ps at
+FF. Flat timing with the delivered, resolved shift constraints misses it.
+The lanes' tx launch registers see scan_clk about 60 ps before the top's
+reference register (303.7 against 363.7 ps at FF), and 148 tx outputs miss
+hold at FF by up to 9.0 ps (run record top-shift-01). This is open
+(section 9.5).
 
 
 8 Lane windows
@@ -595,33 +624,33 @@ depends on that choice of reference, and is open (section 9.5).
 
 Every lane's rx capture slack, tx data-to-clock skew and tx setup and hold
 margin are listed below in ps at SS and FF, from flat timing of
-top-route-06. The tx margins include the clock uncertainty and the 5%
+top-route-08. The tx margins include the clock uncertainty and the 5%
 derates. ``make lane-report`` writes this table, and a lane that misses
-fails it. The release run's output is ``runs/top-route-06.lanes.txt``.
+fails it. The release run's output is ``runs/top-route-08.lanes.txt``.
 
 ==== ====== ======== ======= ============== ======== =======
 Lane Corner rx setup rx hold tx skew        tx setup tx hold
 ==== ====== ======== ======= ============== ======== =======
-0    SS     +323.7   +107.9  -16.5 to -4.4  +0.2     +0.2
-1    SS     +355.6   +82.4   -16.3 to -4.4  +0.2     +0.2
-2    SS     +347.7   +90.7   -16.3 to -4.4  +0.2     +0.2
-3    SS     +379.9   +62.3   -16.4 to -4.4  +0.2     +0.1
-4    SS     +404.7   +45.9   -16.3 to -4.4  +0.2     +0.1
-5    SS     +347.8   +90.6   -16.3 to -4.4  +0.1     +0.2
-6    SS     +354.7   +82.6   -16.3 to -4.4  +0.2     +0.2
-7    SS     +323.7   +107.8  -16.3 to -4.4  +0.2     +0.2
-0    FF     +434.2   +65.3   -5.8 to -1.0   +3.7     +17.3
-1    FF     +447.7   +50.5   -5.7 to -1.0   +3.7     +17.4
-2    FF     +443.6   +55.6   -5.7 to -1.0   +3.7     +17.4
-3    FF     +457.7   +40.1   -5.7 to -1.1   +3.7     +17.4
-4    FF     +468.1   +31.1   -5.7 to -1.1   +3.7     +17.4
-5    FF     +443.7   +55.5   -5.7 to -1.0   +3.6     +17.4
-6    FF     +447.2   +50.7   -5.7 to -1.0   +3.7     +17.4
-7    FF     +434.2   +65.8   -5.7 to -1.1   +3.7     +17.4
+0    SS     +372.3   +68.6   -15.0 to -5.7  +4.1     +3.8
+1    SS     +383.3   +58.5   -15.2 to -5.7  +4.1     +3.8
+2    SS     +400.5   +46.5   -15.2 to -5.7  +4.1     +3.8
+3    SS     +386.4   +48.9   -15.2 to -5.7  +4.1     +3.7
+4    SS     +400.5   +46.5   -15.2 to -5.7  +4.2     +3.8
+5    SS     +393.5   +46.4   -15.2 to -5.7  +4.1     +3.8
+6    SS     +400.4   +46.5   -15.3 to -5.8  +4.2     +3.8
+7    SS     +400.4   +46.5   -15.3 to -5.7  +4.1     +3.8
+0    FF     +455.6   +43.8   -5.5 to -0.9   +4.5     +18.3
+1    FF     +459.7   +37.0   -5.9 to -0.6   +4.1     +18.1
+2    FF     +467.8   +32.3   -5.9 to -0.9   +4.5     +18.1
+3    FF     +461.9   +33.1   -5.9 to -0.9   +4.5     +18.1
+4    FF     +467.8   +32.3   -5.9 to -0.8   +4.5     +18.1
+5    FF     +464.0   +32.2   -5.9 to -0.9   +4.5     +18.1
+6    FF     +467.8   +32.3   -5.9 to -0.9   +4.5     +18.1
+7    FF     +467.8   +32.3   -5.9 to -0.8   +4.5     +18.1
 ==== ====== ======== ======= ============== ======== =======
 
 With the worst slacks added to the budget, the lanes would still capture
-rx data that arrive from about 39 ps to 743 ps after the rx clock edge at
+rx data that arrive from about 38 ps to 792 ps after the rx clock edge at
 the pins, against the budget's 70 to 420 ps.
 
 
@@ -632,8 +661,8 @@ the pins, against the budget's 70 to 420 ps.
 ----------
 
 The lane is signed off. Its whole run ends in SIGNOFF PASS with 27 checks
-passed (lane-route-07). The top is not signed off. Its whole run passes 29
-checks and is open on slack (top-route-06).
+passed (lane-route-09). The top is not signed off. Its whole run passes 29
+checks and is open on slack (top-route-08).
 
 9.2 The top's slack row
 -----------------------
@@ -642,21 +671,22 @@ The top's slack row is a tool row of the project's list of open items. The
 sign-off command times the top through the lane's Liberty views, which
 cannot credit the clock path that tx data and tx_clk share inside the
 lane, so the tx window misses on both sides at once in all eight lanes.
-Every other slack item passes. The misses are listed below (top-route-06).
+Every other slack item passes. The misses are listed below (top-route-08).
 
 ====== ============== ============== ==================================
 Corner Output setup   Output hold    Endpoints
 ====== ============== ============== ==================================
-SS     -28.5 ps       -28.6 ps       296 of 382 miss setup, 296 of 381
+SS     -24.5 ps       -24.8 ps       296 of 382 miss setup, 296 of 381
                                      hold
-TT     -16.9 ps       -8.3 ps
-FF     -11.9 ps       +1.7 ps
+TT     -15.4 ps       -7.5 ps
+FF     -11.4 ps       +2.5 ps
 ====== ============== ============== ==================================
 
 Flat timing of the same layout credits the shared path and stands in. It
-meets the window with +0.1 ps of setup and hold at SS and +3.6 and +17.3 ps
-at FF (section 8), and it meets every other path of both modes at both
-corners. Flat timing was not run at TT.
+meets the window with +4.1 ps of setup and +3.7 ps of hold at SS and +4.1
+and +18.1 ps at FF (section 8), and it meets every other path of both modes
+at both corners with the project's flat constraints. Flat timing was not
+run at TT.
 
 9.3 Typical-only SRAM views
 ---------------------------
@@ -667,8 +697,8 @@ estimates:
 
 * setup and hold of every path to and from the nine SRAMs at SS and FF,
   in sign-off and in flat timing
-* the power of section 2.4, 98.0 mW a copy
-* the IR drops of section 2.3, 1.80% at the top and 2.28% in all
+* the power of section 2.4, 97.9 mW a copy
+* the IR drops of section 2.3, 1.63% at the top and 2.14% in all
 
 9.4 What sign-off samples or leaves out
 ---------------------------------------
@@ -679,14 +709,14 @@ as below. The notes are quoted from its reports.
 ======================= =============================================== ===============
 Check                   Scope                                           Run
 ======================= =============================================== ===============
-DRC of the top          "the deck ran on 332 of the die's 1660          top-route-06
+DRC of the top          "the deck ran on 332 of the die's 1660          top-route-08
                         windows; --seed draws others", a fifth of the
                         die
-DRC of the lane         "the deck ran on 36 of the die's 50 windows"    lane-route-07
-DRC markers             165,633 markers at the top in 15 rules that     top-route-06,
-                        stock blocks break too, and 15,228 in 10 rules  lane-route-07
+DRC of the lane         "the deck ran on 36 of the die's 50 windows"    lane-route-09
+DRC markers             164,303 markers at the top in 15 rules that     top-route-08,
+                        stock blocks break too, and 15,047 in 10 rules  lane-route-09
                         in the lane, are not judged
-DRC and LVS of the      black boxes taken as their LEF pins             top-route-06
+DRC and LVS of the      black boxes taken as their LEF pins             top-route-08
 SRAMs
 LVS                     no device is extracted in ASAP7. Metal and      both runs
                         vias are traced to the cells' pins, and the
@@ -705,9 +735,11 @@ power                   activity without cell delays, so no glitch      both run
 
 * The bump map of section 2.2 is the project's own, since the
   specification gives none.
-* The hold budget of the tx outputs in shift depends on the register that
-  defines scan_clk's mean arrival (section 7). With the delivered shift
-  constraints, flat timing misses it by 6.1 ps at FF in lane 4.
+* The tx outputs in shift count from the mean arrival of scan_clk over the
+  top's own registers (section 7). They meet their hold budget through the
+  lane views and in the project's flat timing, but flat timing with the
+  delivered, resolved shift constraints misses it at 148 tx outputs by up
+  to 9.0 ps at FF (run record top-shift-01).
 * A burst displaced on one lane by exactly the distance to another write's
   due cycle is paired with that write without an alert (Ariege-PMR design
   review, W1). The host must not send such a burst.

@@ -114,7 +114,7 @@ failed the lane's lock check and was stopped, and the change was taken
 back (commit 5e0d795). The scan shift simulation's tx edge check stays.
 
 Against the chosen reference the tx outputs meet their shift budget
-through the lane views (+9.4 ps of hold at FF, top-route-08) and in the
+through the lane views (+22.4 ps of hold at FF, top-route-08) and in the
 project's flat timing, which takes its mean over all registers (+1.0 ps).
 Flat timing with the delivered, resolved shift constraints misses it: the
 lanes' launch registers see scan_clk about 60 ps before the top's reference

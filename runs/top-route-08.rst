@@ -15,7 +15,10 @@ levels from their RTL, ran both sign-off configurations (lane-route-09 and
 this run), the scan shift and four-state simulations, the project's checks
 and the hand-off build, and ended with exit status 0 in 45.5 minutes. The
 top's DEF is e0d0c744 and its GDS 4105b21b, equal to those of top-route-07,
-the first release run. The picture is ``top-route-08.png``, the tables of
+the first release run. The hand-off manifest names the tree as modified,
+because the run's own ``--record`` rewrites ``runs/signoff.csv`` before the
+hand-off is built; that file is committed with this record. The picture is
+``top-route-08.png``, the tables of
 the checks ``top-route-08.checks.txt`` and the per-lane report
 ``top-route-08.lanes.txt``.
 
@@ -60,7 +63,8 @@ flat tx window, SS                  +0.1 / +0.1 ps   +4.1 / +3.7 ps
 flat tx window, FF                  +3.6 / +17.3 ps  +4.1 / +18.1 ps
 flat worst, func FF (setup / hold)  +3.6 / +8.4 ps   +4.1 / +8.1 ps
 flat worst, shift SS / FF hold      +27.6 / +4.7 ps  +5.3 / +1.0 ps
-views, shift FF hold, tx outputs    +35.7 ps         at least +9.4 ps
+views, shift FF hold, tx outputs    +25.0 ps         +22.4 ps
+views, shift FF hold, any endpoint  (not recorded)   +9.4 ps
 core_clk insertion, SS              463.5 ps         443.7 ps
 core_clk skew, hierarchy, SS        79.1 ps          55.0 ps
 scan_clk skew, hierarchy, SS        74.5 ps          77.8 ps
@@ -89,7 +93,7 @@ Check        Slack     Startpoint                       Endpoint
 setup, SS    -24.5 ps  u_lane1 (tx_dq[22])              tx_dq[54]
 hold, SS     -24.8 ps  u_lane3 (tx_dq[24])              tx_dq[120]
 setup, FF    -11.4 ps  u_lane1 (tx_dbi_n[2])            tx_dbi_n[6]
-hold, FF     +2.5 ps   u_lane2                          tx_dq[74]
+hold, FF     +2.5 ps   u_lane3 (tx_dq[10])              tx_dq[106]
 ============ ========= ================================ ==============
 
 In flat timing (make checks) every path meets: the worst setup and hold at

@@ -48,7 +48,7 @@ Every other endpoint meets it. The worst path::
 ======================================= ============== ==============
 Timing of the tx outputs, shift, FF     1.0            1.1
 ======================================= ============== ==============
-through the lane views (sign-off)       +35.7 ps       at least +9.4 ps
+through the lane views (sign-off)       +25.0 ps       +22.4 ps
 project's flat timing (mean of all      +4.7 ps        +1.0 ps
 registers)
 flat, delivered resolved constraints    -6.1 ps        -9.0 ps
