@@ -21,6 +21,11 @@
       "target_ns": 0.937
     },
     {
+      "port": "core_clk_tx",
+      "period_ns": 0.937,
+      "target_ns": 0.937
+    },
+    {
       "port": "rx_clk",
       "period_ns": 0.937,
       "target_ns": 0.937

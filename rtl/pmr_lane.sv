@@ -6,6 +6,7 @@ module pmr_lane
   import pmr_pkg::*;
 (
   input  logic                   core_clk,
+  input  logic                   core_clk_tx,
   input  logic                   core_rst_n,
 
   input  logic                   rx_clk,
@@ -254,8 +255,15 @@ module pmr_lane
   // Tx path
   // -------------------------------------------------------------------------
 
+  // The tx group (launch registers and tx clock gate) is clocked from its
+  // own pin, core_clk_tx, which the top drives with core_clk, or scan_clk in
+  // shift, from the leaf that drives this lane's core_clk pin. The pin sits
+  // inside the tx pin group and nothing buffers or selects its net here, so
+  // that the lane's timing views see tx data and tx_clk leave one pin
+  // (specification, tx launch clock pin).
   pmr_lane_tx u_tx (
     .clk        (lane_clk),
+    .launch_clk (core_clk_tx),
     .rst_n      (core_reset_n),
     .scan_en    (scan_en),
     .sd_valid   (sd_valid),

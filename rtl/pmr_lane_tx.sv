@@ -6,6 +6,7 @@ module pmr_lane_tx
   import pmr_pkg::*;
 (
   input  logic                clk,
+  input  logic                launch_clk,
   input  logic                rst_n,
   input  logic                scan_en,
 
@@ -94,7 +95,9 @@ module pmr_lane_tx
   logic [31:0] launch_dq_n;
   logic [3:0]  launch_dbi;
 
-  always_ff @(posedge clk) begin
+  // The launch registers and the tx clock gate run on launch_clk, the same
+  // clock as clk from a branch of its own
+  always_ff @(posedge launch_clk) begin
     if (!rst_n) begin
       launch_valid_n <= 1'b1;
       launch_dq_n    <= 32'hFFFF_FFFF;
@@ -129,7 +132,7 @@ module pmr_lane_tx
   end
 
   pmr_clock_gate u_tx_clock_gate (
-    .clk         (clk),
+    .clk         (launch_clk),
     .enable      (clock_enable),
     .test_enable (scan_en),
     .gated_clk   (tx_clk)

@@ -578,8 +578,71 @@ module pmr_top
   // Lanes
   // =========================================================================
 
+  // Each lane's tx group has a clock pin of its own. Its mux passes core_clk,
+  // or scan_clk in shift, and the layout takes the mux's inputs from the
+  // leaves that drive the lane's core_clk and scan_clk pins and puts the
+  // planned offset after it (specification, tx launch clock pin).
+  logic [LANES-1:0] lane_clk_tx;
+
+  pmr_clock_mux u_tx_clock_mux0 (
+    .func_clk  (core_clk),
+    .scan_clk  (scan_clk),
+    .scan_mode (scan_mode),
+    .clk_out   (lane_clk_tx[0])
+  );
+
+  pmr_clock_mux u_tx_clock_mux1 (
+    .func_clk  (core_clk),
+    .scan_clk  (scan_clk),
+    .scan_mode (scan_mode),
+    .clk_out   (lane_clk_tx[1])
+  );
+
+  pmr_clock_mux u_tx_clock_mux2 (
+    .func_clk  (core_clk),
+    .scan_clk  (scan_clk),
+    .scan_mode (scan_mode),
+    .clk_out   (lane_clk_tx[2])
+  );
+
+  pmr_clock_mux u_tx_clock_mux3 (
+    .func_clk  (core_clk),
+    .scan_clk  (scan_clk),
+    .scan_mode (scan_mode),
+    .clk_out   (lane_clk_tx[3])
+  );
+
+  pmr_clock_mux u_tx_clock_mux4 (
+    .func_clk  (core_clk),
+    .scan_clk  (scan_clk),
+    .scan_mode (scan_mode),
+    .clk_out   (lane_clk_tx[4])
+  );
+
+  pmr_clock_mux u_tx_clock_mux5 (
+    .func_clk  (core_clk),
+    .scan_clk  (scan_clk),
+    .scan_mode (scan_mode),
+    .clk_out   (lane_clk_tx[5])
+  );
+
+  pmr_clock_mux u_tx_clock_mux6 (
+    .func_clk  (core_clk),
+    .scan_clk  (scan_clk),
+    .scan_mode (scan_mode),
+    .clk_out   (lane_clk_tx[6])
+  );
+
+  pmr_clock_mux u_tx_clock_mux7 (
+    .func_clk  (core_clk),
+    .scan_clk  (scan_clk),
+    .scan_mode (scan_mode),
+    .clk_out   (lane_clk_tx[7])
+  );
+
   pmr_lane u_lane0 (
     .core_clk     (core_clk),
+    .core_clk_tx  (lane_clk_tx[0]),
     .core_rst_n   (core_rst_n),
     .rx_clk       (rx_clk[0]),
     .rx_rst_n     (rx_rst_n[0]),
@@ -628,6 +691,7 @@ module pmr_top
 
   pmr_lane u_lane1 (
     .core_clk     (core_clk),
+    .core_clk_tx  (lane_clk_tx[1]),
     .core_rst_n   (core_rst_n),
     .rx_clk       (rx_clk[1]),
     .rx_rst_n     (rx_rst_n[1]),
@@ -676,6 +740,7 @@ module pmr_top
 
   pmr_lane u_lane2 (
     .core_clk     (core_clk),
+    .core_clk_tx  (lane_clk_tx[2]),
     .core_rst_n   (core_rst_n),
     .rx_clk       (rx_clk[2]),
     .rx_rst_n     (rx_rst_n[2]),
@@ -724,6 +789,7 @@ module pmr_top
 
   pmr_lane u_lane3 (
     .core_clk     (core_clk),
+    .core_clk_tx  (lane_clk_tx[3]),
     .core_rst_n   (core_rst_n),
     .rx_clk       (rx_clk[3]),
     .rx_rst_n     (rx_rst_n[3]),
@@ -772,6 +838,7 @@ module pmr_top
 
   pmr_lane u_lane4 (
     .core_clk     (core_clk),
+    .core_clk_tx  (lane_clk_tx[4]),
     .core_rst_n   (core_rst_n),
     .rx_clk       (rx_clk[4]),
     .rx_rst_n     (rx_rst_n[4]),
@@ -820,6 +887,7 @@ module pmr_top
 
   pmr_lane u_lane5 (
     .core_clk     (core_clk),
+    .core_clk_tx  (lane_clk_tx[5]),
     .core_rst_n   (core_rst_n),
     .rx_clk       (rx_clk[5]),
     .rx_rst_n     (rx_rst_n[5]),
@@ -868,6 +936,7 @@ module pmr_top
 
   pmr_lane u_lane6 (
     .core_clk     (core_clk),
+    .core_clk_tx  (lane_clk_tx[6]),
     .core_rst_n   (core_rst_n),
     .rx_clk       (rx_clk[6]),
     .rx_rst_n     (rx_rst_n[6]),
@@ -916,6 +985,7 @@ module pmr_top
 
   pmr_lane u_lane7 (
     .core_clk     (core_clk),
+    .core_clk_tx  (lane_clk_tx[7]),
     .core_rst_n   (core_rst_n),
     .rx_clk       (rx_clk[7]),
     .rx_rst_n     (rx_rst_n[7]),

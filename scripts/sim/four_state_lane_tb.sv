@@ -63,7 +63,8 @@ module four_state_lane_tb;
   logic [5:0]  tr_delay;
   logic [3:0]  scan_out;
 
-  pmr_lane dut (.*, .scan_clk(1'b0), .scan_mode(1'b0), .scan_en(1'b0));
+  // The top gives the tx group's pin core_clk in functional mode
+  pmr_lane dut (.*, .core_clk_tx(core_clk), .scan_clk(1'b0), .scan_mode(1'b0), .scan_en(1'b0));
 
   // ---------------------------------------------------------------------------
   // Clocks

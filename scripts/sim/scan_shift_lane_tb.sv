@@ -18,6 +18,8 @@ module scan_shift_lane_tb;
   // shift scan_mode must keep them from the chains.
   pmr_lane dut (
     .core_clk   (1'b0),
+    // In shift the top gives the tx group's pin scan_clk
+    .core_clk_tx (scan_clk),
     .core_rst_n (1'b0),
     .rx_clk     (1'b0),
     .rx_rst_n   (1'b0),
