@@ -5,6 +5,24 @@
 # Times in ps, loads in fF
 set period 937
 
+# The planned offset of core_clk_tx after core_clk at the lane's pins, for
+# each corner: the lane's own core_clk insertion to its registers, less the
+# tx group's own buffer, so that the tx group sits at the arrival of the
+# lane's other sinks. Sign-off names
+# the corner; the flow's sessions of one corner name it in CORNER, and a
+# session with several corners takes the slow one.
+set tx_offsets {SS 149 TT 111 FF 91}
+set tx_corner SS
+if {[info exists ::SIGNOFF_CORNER]} {
+  set tx_corner $::SIGNOFF_CORNER
+} elseif {[info exists ::env(SIGNOFF_CORNER)]} {
+  set tx_corner $::env(SIGNOFF_CORNER)
+} elseif {[info exists ::env(CORNER)] && $::env(CORNER) ne ""
+          && !([info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1)} {
+  set tx_corner $::env(CORNER)
+}
+set tx_offset [dict get $tx_offsets [string toupper $tx_corner]]
+
 # ===========================================================================
 # Clocks
 # ===========================================================================
@@ -12,13 +30,31 @@ set period 937
 # core_clk
 create_clock -name core_clk -period $period [get_ports core_clk]
 
+# core_clk_tx
+# The tx group (the launch registers and the tx clock gate) takes core_clk on
+# a pin of its own, core_clk_tx, that the top drives from the leaf of this
+# lane's core_clk pin through its shift mux and a delay of its own
+# (specification, tx launch clock pin). It is the same clock, named apart so
+# that the lane's timing views keep the tx arcs on this pin and the north
+# arcs on core_clk. For the lane's own timing it arrives the planned offset
+# after core_clk; the views are written without the offset, which the top's
+# own tree delivers. Before the tree is built every sink is ideal and the
+# offset is left out.
+create_clock -name core_clk_tx -period $period [get_ports core_clk_tx]
+set tx_offset_applies [expr {[info exists ::clock_tree_built] && $::clock_tree_built
+                             && !([info exists ::pmr_lane_view] && $::pmr_lane_view)}]
+if {$tx_offset_applies} {
+  set_clock_latency -source $tx_offset [get_clocks core_clk_tx]
+}
+
 # rx_clk
 create_clock -name rx_clk -period $period [get_ports rx_clk]
 
 # tx_clk
-# The forwarded clock is core_clk after the tx clock gate, defined on the
+# The forwarded clock is core_clk_tx after the tx clock gate, defined on the
 # port so that the PHY's window is judged at the pin.
-create_generated_clock -name tx_clk -source [get_ports core_clk] -divide_by 1 [get_ports tx_clk]
+create_generated_clock -name tx_clk -source [get_ports core_clk_tx] -master_clock core_clk_tx \
+  -divide_by 1 [get_ports tx_clk]
 
 # Before the tree is built the forwarded clock has no insertion at the pin.
 # Its unshared branch is taken at its budget of 110 ps, so that
@@ -30,6 +66,16 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
 # Margins
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  10 [all_clocks]
+
+# The top's 5% derates on its offset bear on the paths from core_clk into
+# the tx group, which take them as added uncertainty. (A source latency
+# with early and late bounds would also come off the tx window, whose data
+# and forwarded clock share the offset, since the timer credits no common
+# path on a source latency.)
+if {$tx_offset_applies} {
+  set_clock_uncertainty -setup [expr {30 + 0.05 * $tx_offset}] -from [get_clocks core_clk] -to [get_clocks core_clk_tx]
+  set_clock_uncertainty -hold  [expr {10 + 0.05 * $tx_offset}] -from [get_clocks core_clk] -to [get_clocks core_clk_tx]
+}
 
 # Functional clocks through both clock muxes
 set_case_analysis 0 [get_ports scan_mode]

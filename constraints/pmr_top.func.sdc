@@ -28,8 +28,9 @@ foreach lane $lanes {
 }
 
 # tx_clk_0 to tx_clk_7
-# Each forwarded clock is core_clk through its lane's tx clock gate,
-# defined on the port so that the PHY's window is judged at the pin.
+# Each forwarded clock is core_clk through its lane's tx clock branch and
+# tx clock gate, defined on the port so that the PHY's window is judged at
+# the pin.
 foreach lane $lanes {
   create_generated_clock -name tx_clk_$lane -source [get_ports core_clk] -divide_by 1 [get_ports "tx_clk\[$lane\]"]
 }

@@ -12,7 +12,8 @@ set period 10000
 # scan_clk
 create_clock -name scan_clk -period $period [get_ports scan_clk]
 
-# Each tx_clk follows scan_clk through its lane's tx clock gate in shift
+# Each tx_clk follows scan_clk through its lane's tx clock branch and tx
+# clock gate in shift
 foreach lane {0 1 2 3 4 5 6 7} {
   create_generated_clock -name tx_clk_$lane -source [get_ports scan_clk] -divide_by 1 [get_ports "tx_clk\[$lane\]"]
 }

@@ -18,8 +18,26 @@ set_wire_rc -clock -layer $clock_wire_layer
 # Trees
 # ---------------------------------------------------------------------------
 
+# The tx group's own clock pin gets no tree: its sinks are taken off its
+# net while the trees are built, and put back after
+set block [ord::get_db_block]
+set tx_launch_sinks {}
+if {[info exists tx_launch_clock_pin]} {
+  set tx_launch_net [[$block findBTerm $tx_launch_clock_pin] getNet]
+  foreach iterm [$tx_launch_net getITerms] {
+    lappend tx_launch_sinks [list [$iterm getInst] [[$iterm getMTerm] getName]]
+    $iterm disconnect
+  }
+  puts "tree: [llength $tx_launch_sinks] sinks of $tx_launch_clock_pin held out"
+}
+
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+
+foreach sink $tx_launch_sinks {
+  lassign $sink inst pin
+  [$inst findITerm $pin] connect $tx_launch_net
+}
 
 # ---------------------------------------------------------------------------
 # tx clock leaf

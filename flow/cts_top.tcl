@@ -18,8 +18,14 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # The lanes' clock pins are balanced by the insertion delay that their views
 # give, and the memories take leaf buffers of their own on the register tree
+source $::env(FLOW_DIR)/tx_branch.tcl
+tx_branch_hold
+
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+
+# Each lane's tx clock mux joins the leaf of the lane's core_clk pin
+tx_branch_feed
 
 # ---------------------------------------------------------------------------
 # scan_clk
@@ -31,6 +37,17 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # muxes while the functional trees stay as built. The buffers that placement
 # repair put on the net are taken out first.
 source $::env(FLOW_DIR)/scan_clock.tcl
+
+# ---------------------------------------------------------------------------
+# tx clock branches
+# ---------------------------------------------------------------------------
+
+# The tx muxes' scan inputs join the leaves of the lanes' scan_clk pins; then
+# each branch gets the buffers that give the lane's planned offsets
+tx_branch_scan_feed
+tx_branch_build
+tx_branch_shift_tune
+tx_branch_keep
 
 # ---------------------------------------------------------------------------
 # Trunk layers

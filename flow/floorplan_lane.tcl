@@ -54,10 +54,14 @@ set rx_start [expr {[lindex $rx_span 0] * $die_width}]
 set rx_end   [expr {[lindex $rx_span 1] * $die_width}]
 set tx_start [expr {[lindex $tx_span 0] * $die_width}]
 set tx_end   [expr {[lindex $tx_span 1] * $die_width}]
+# The tx group's clock pin stands in the middle of the group, with the
+# launch registers and the tx clock gate on either side of it
+set tx_group [get_ports $tx_pins]
+set tx_group [linsert $tx_group [expr {[llength $tx_group] / 2}] [get_ports $tx_launch_clock_pin]]
 set_io_pin_constraint -region bottom:$rx_start-$rx_end -pin_names [get_ports $rx_pins]
-set_io_pin_constraint -region bottom:$tx_start-$tx_end -pin_names [get_ports $tx_pins]
+set_io_pin_constraint -region bottom:$tx_start-$tx_end -pin_names $tx_group
 set_io_pin_constraint -group -order -pin_names [get_ports $rx_pins]
-set_io_pin_constraint -group -order -pin_names [get_ports $tx_pins]
+set_io_pin_constraint -group -order -pin_names $tx_group
 
 # North edge: each chain's scan pins above its strip of the core, and every
 # other port that faces the top
@@ -66,7 +70,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set end [expr {$die_width * ($chain + 1) / $scan_chains}]
   set_io_pin_constraint -region top:$start-$end -pin_names [get_ports "scan_in\[$chain\] scan_out\[$chain\]"]
 }
-set edge_ports [get_ports [concat $rx_pins $tx_pins scan_in* scan_out*]]
+set edge_ports [get_ports [concat $rx_pins $tx_pins $tx_launch_clock_pin scan_in* scan_out*]]
 set north_ports {}
 foreach port [get_ports *] {
   if {[lsearch -exact $edge_ports $port] < 0} {

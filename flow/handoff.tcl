@@ -115,8 +115,11 @@ if {$corner eq "ss"} {
 read_spef $::env(DESIGN_SPEF)
 
 # The model is written from the delivered functional constraints without
-# the driving cells, which it would otherwise count into every arc
+# the driving cells, which it would otherwise count into every arc. The
+# lane's model takes core_clk_tx as a clock of its own, without the offset
+# that the top delivers, as the views that the top is built on do.
 set ::clock_tree_built 1
+set ::pmr_lane_view [expr {$::env(LEVEL) eq "lane"}]
 set source_sdc [open $::env(SDC_FILE) r]
 set model_sdc [open $view_dir/${view}_$corner.model.sdc w]
 while {[gets $source_sdc line] >= 0} {

@@ -63,30 +63,63 @@ foreach inst $fast_cells {
 }
 puts "tx leaf: [llength $fast_cells] cells in flavour $tx_fast_vt"
 
-# New leaf buffer at the centre of its loads, fed by the net that fed the
-# leaf buffer of the first launch flop
-set old_leaf [driver_inst [[[lindex $launch_flops 0] findITerm CLK] getNet]]
-set feed_net [[$old_leaf findITerm A] getNet]
-set leaf [odb::dbInst_create $block [$db findMaster $tx_leaf_buffer] tx_clock_leaf]
-set leaf_net [odb::dbNet_create $block tx_clock_leaf_net]
-$leaf_net setSigType CLOCK
-[$leaf findITerm A] connect $feed_net
-[$leaf findITerm Y] connect $leaf_net
-
+# Where the lane has a clock pin of its own for the tx group, the launch
+# flops and the gate take their clock from one fast buffer on that pin's
+# net: the specification's port driver (BUFx4) cannot give the group's
+# load a clock edge within the slew limit, and the views then see tx data
+# and tx_clk part only after that buffer. Otherwise a new leaf buffer is fed
+# by the net that fed the leaf buffer of the first launch flop. Either
+# stands at the centre of the launch flops.
 set sum_x 0
 set sum_y 0
 foreach flop $launch_flops {
-  set clock_pin [$flop findITerm CLK]
-  $clock_pin disconnect
-  $clock_pin connect $leaf_net
   set box [$flop getBBox]
   incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
   incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 set leaf_x [expr {$sum_x / [llength $launch_flops]}]
 set leaf_y [expr {$sum_y / [llength $launch_flops]}]
-$leaf setLocation $leaf_x $leaf_y
-$leaf setPlacementStatus PLACED
+
+if {[info exists tx_launch_clock_pin]} {
+  set pin_net [[$block findBTerm $tx_launch_clock_pin] getNet]
+  foreach flop $launch_flops {
+    if {[[$flop findITerm CLK] getNet] ne $pin_net} {
+      error "tx leaf: [$flop getName] is not clocked from $tx_launch_clock_pin"
+    }
+  }
+  set leaf [odb::dbInst_create $block [$db findMaster $tx_pin_buffer] tx_clock_leaf]
+  set leaf_net [odb::dbNet_create $block tx_clock_leaf_net]
+  $leaf_net setSigType CLOCK
+  set sinks 0
+  foreach iterm [$pin_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      error "tx leaf: [[$iterm getInst] getName] drives the net of $tx_launch_clock_pin"
+    }
+    $iterm disconnect
+    $iterm connect $leaf_net
+    incr sinks
+  }
+  [$leaf findITerm A] connect $pin_net
+  [$leaf findITerm Y] connect $leaf_net
+  $leaf setLocation $leaf_x $leaf_y
+  $leaf setPlacementStatus PLACED
+  puts "tx leaf: $sinks sinks of $tx_launch_clock_pin on one $tx_pin_buffer"
+} else {
+  set old_leaf [driver_inst [[[lindex $launch_flops 0] findITerm CLK] getNet]]
+  set feed_net [[$old_leaf findITerm A] getNet]
+  set leaf [odb::dbInst_create $block [$db findMaster $tx_leaf_buffer] tx_clock_leaf]
+  set leaf_net [odb::dbNet_create $block tx_clock_leaf_net]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect $feed_net
+  [$leaf findITerm Y] connect $leaf_net
+  foreach flop $launch_flops {
+    set clock_pin [$flop findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $leaf_net
+  }
+  $leaf setLocation $leaf_x $leaf_y
+  $leaf setPlacementStatus PLACED
+}
 
 # The gate starts on the leaf net itself; delay buffers are put in front of
 # it one at a time while the data still lag the centre of the window
@@ -169,3 +202,17 @@ $leaf setDoNotTouch 1
 foreach inst $tx_frozen {
   $inst setDoNotTouch 1
 }
+
+# The nets from the launch flops to the ports are held too: a hold buffer
+# there, put in for shift mode's port budget, would come off the tx window
+set held_nets 0
+foreach inst $tx_frozen {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      $net setDoNotTouch 1
+      incr held_nets
+    }
+  }
+}
+puts "tx leaf: $held_nets nets to the tx ports held"

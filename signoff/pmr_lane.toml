@@ -5,6 +5,12 @@
 include = "signoff/pmr_lane.limits.toml"
 design  = "designs/pmr_lane.json"
 
+# core_clk_tx is core_clk (scan_clk_tx is scan_clk in shift) on the tx
+# group's own pin, driven by the top from the leaf of the lane's core_clk
+# (scan_clk) pin: one clock of a fixed phase, named apart so that the lane's
+# timing views keep the tx arcs on that pin
+related_clocks = [["core_clk", "core_clk_tx"], ["scan_clk", "scan_clk_tx"]]
+
 # ===========================================================================
 # Modes
 # ===========================================================================
@@ -16,6 +22,17 @@ sdc  = ["constraints/pmr_lane.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/pmr_lane.shift.sdc"]
+
+# ===========================================================================
+# Clocks of the lane's own
+# ===========================================================================
+
+# scan_clk_tx is scan_clk on the tx group's own pin in shift (the top's mux
+# gives that pin scan_clk): the specification's shift period of scan_clk
+[[timing.clock]]
+name      = "scan_clk_tx"
+modes     = ["shift"]
+period_ns = 10.0
 
 # ===========================================================================
 # Port budgets of the lane's own

@@ -25,6 +25,7 @@ set pin_distance        0.432
 # South edge: rx group in the west half, tx group in the east half
 set rx_pins  {rx_clk rx_rst_n rx_dq* rx_dbi_n* rx_crc* rx_frame*}
 set tx_pins  {tx_clk tx_dq* tx_dbi_n* tx_valid}
+set tx_launch_clock_pin core_clk_tx
 set rx_span  {0.08 0.46}
 set tx_span  {0.54 0.92}
 
@@ -77,6 +78,7 @@ set tx_data_ports       {^(tx_dq|tx_dbi_n|tx_valid)}
 set tx_clock_port       tx_clk
 set tx_path_group       tx_clk
 set tx_leaf_buffer      BUFx12f_ASAP7_75t_L
+set tx_pin_buffer       BUFx16f_ASAP7_75t_SL
 set tx_delay_buffer     BUFx2_ASAP7_75t_R
 set tx_delay_choices    {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
 set tx_balance_step     15.0

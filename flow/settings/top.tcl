@@ -107,6 +107,32 @@ set clock_max_skew      40
 set scan_clock_period   10000
 set trunk_layers        M6-M7
 
+# Each lane's tx clock branch (tx_branch.tcl): from the leaf of the lane's
+# core_clk pin through its mux, down the channel east of the lane, to a
+# buffer in the south strip under the lane's core_clk_tx pin. The targets
+# are the lane's planned offsets at SS (its constraints), functional and
+# in shift. The branches are set on placement's wire estimate, and routing
+# was seen to make them 15 ps faster (19 in shift), so they are aimed that
+# much higher.
+set tx_branch_lanes          8
+set tx_branch_mux            u_tx_clock_mux%d.u_select
+set tx_branch_func_pin       A1
+set tx_branch_scan_pin       B1
+set tx_branch_out_pin        Y
+set tx_branch_pin            core_clk_tx
+set tx_branch_channel_offset 5.4
+set tx_branch_strip_y        2.7
+set tx_branch_buffers        {BUFx12f_ASAP7_75t_L 60.0 BUFx8_ASAP7_75t_L 45.0 BUFx6f_ASAP7_75t_L 40.0 BUFx4_ASAP7_75t_L 30.0}
+set tx_branch_first_choices  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tx_branch_target         149.0
+set tx_branch_route_shift    15.0
+set tx_branch_step           20.0
+set tx_branch_max_buffers    12
+set tx_branch_shift_buffer   BUFx2_ASAP7_75t_L
+set tx_branch_shift_choices  {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R}
+set tx_branch_shift_target   161.0
+set tx_branch_shift_route_shift 19.0
+
 # ---------------------------------------------------------------------------
 # Repair after the tree
 # ---------------------------------------------------------------------------
