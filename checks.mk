@@ -89,8 +89,11 @@ $(CHECKS)/crpr_%/ss_func/session.done: $(CHECKS)/top/ss_func.stamp
 flat_timing_table = $(PYTHON) scripts/timing/flat_timing.py --level top --runs $(CHECKS)/top \
   --corners $(CHECK_CORNERS) --limits $(CHECK_LIMITS) --slack-out $(CHECKS)/flat_timing --window-out $(CHECKS)/lane_windows
 
+# The planned core_clk_tx offsets stand in the lane's constraints
+lane_offsets = --func-sdc constraints/pmr_lane.func.sdc --shift-sdc constraints/pmr_lane.shift.sdc
+
 clock_report_table = $(PYTHON) scripts/timing/clock_report.py --level top --runs $(CHECKS)/top \
-  --corners $(CHECK_CORNERS) --limits $(CHECK_LIMITS) --out $(CHECKS)/clock_report
+  --corners $(CHECK_CORNERS) --limits $(CHECK_LIMITS) $(lane_offsets) --out $(CHECKS)/clock_report
 
 conditions_table = $(PYTHON) scripts/timing/lane_conditions.py --runs $(CHECKS)/top \
   --corners $(CHECK_CORNERS) --limits $(CHECK_LIMITS) --out $(CHECKS)/lane_conditions
@@ -99,7 +102,7 @@ lane_timing_table = $(PYTHON) scripts/timing/flat_timing.py --level lane --runs 
   --corners $(CHECK_CORNERS) --limits $(CHECK_LIMITS) --slack-out $(CHECKS)/lane_timing --window-out $(CHECKS)/lane_windows_alone
 
 lane_clock_report_table = $(PYTHON) scripts/timing/clock_report.py --level lane --runs $(CHECKS)/lane \
-  --corners $(CHECK_CORNERS) --limits $(CHECK_LIMITS) --out $(CHECKS)/lane_clock_report
+  --corners $(CHECK_CORNERS) --limits $(CHECK_LIMITS) $(lane_offsets) --out $(CHECKS)/lane_clock_report
 
 targets_table = $(PYTHON) scripts/timing/targets.py --lane-netlist $(LANE_NETLIST) --top-netlist $(TOP_NETLIST) \
   --lane-placed-def $(BUILD)/lane/place.def --lane-def $(BUILD)/lane/final.def --top-def $(BUILD)/top/final.def \
@@ -170,7 +173,7 @@ clean-checks:
 checks-selftest:
 	@mkdir -p $(CHECKS)/selftest
 	@export PNR_CMD='$(PNR_CMD)' PYTHON='$(PYTHON)' LIB_FILES='$(LIB_FILES_ss)' LEF_FILES='$(LEF_FILES)' \
-	  LIMITS=$(CHECK_LIMITS); \
+	  LIMITS=$(CHECK_LIMITS) OFFSETS='$(lane_offsets)'; \
 	for case in tests/cases/timing_*.expect; do \
 	  name=$$(basename $${case%.expect}); \
 	  command=$$(sed -n 's/^# command: //p' $$case); \

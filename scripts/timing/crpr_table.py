@@ -4,12 +4,13 @@
 # removal, against the slack that sign-off reads through the lane views
 # ===========================================================================
 
-# A lane's timing view holds one arc from core_clk to each tx data pin and
-# one to tx_clk. Derated early and late at the top, the two arcs cannot
-# share the clock path that lies inside the lane, while the top's own tree
-# up to the lane's core_clk pin is still credited. Flat timing without the
-# credit, given back the spread at that pin, must therefore land on the
-# view's figure; with the credit, the window must be met.
+# A lane's timing view holds one arc from its tx launch clock pin,
+# core_clk_tx, to each tx data pin and one to tx_clk. Derated early and late
+# at the top, the two arcs cannot share the clock path that lies inside the
+# lane (the pin's own buffer), while the top's tree and tx branch up to that
+# pin are still credited. Flat timing without the credit, given back the
+# spread at that pin, must therefore land on the view's figure; with the
+# credit, the window must be met.
 
 import argparse
 import json
@@ -42,9 +43,9 @@ def lane_slacks(run):
 
 def pin_spreads(run):
     rows = read_table(Path(run) / "pins.tsv", numeric=("early_ps", "late_ps"))
-    spreads = {row["scope"]: row["late_ps"] - row["early_ps"] for row in rows if row["role"] == "core_clk_pin"}
+    spreads = {row["scope"]: row["late_ps"] - row["early_ps"] for row in rows if row["role"] == "core_clk_tx_pin"}
     if not spreads:
-        raise Unreadable(f"{run}/pins.tsv holds no core_clk pin of a lane")
+        raise Unreadable(f"{run}/pins.tsv holds no core_clk_tx pin of a lane")
     return spreads
 
 
@@ -91,7 +92,7 @@ def main():
     if not (sorted(with_crpr) == sorted(without) == sorted(spreads)):
         stop(f"the sessions time different lanes: {sorted(with_crpr)}, {sorted(without)} and {sorted(spreads)}")
 
-    # The views' run credits the top's tree up to each lane's pin
+    # The views' run credits the top's tree up to each lane's tx launch clock pin
     as_views = {}
     for scope in sorted(with_crpr):
         on, off, spread = with_crpr[scope], without[scope], spreads[scope]

@@ -109,9 +109,10 @@ set ::clock_tree_built 1
 set sdc_file $::env(SDC_FILE)
 
 # LANE_CLOCK_CONDITION (transition in ps and load in fF) times the lane
-# alone as the top drives and loads it: core_clk at the given transition
-# in place of the SDC's driving cell, and tx_clk and the tx data pins,
-# each of which meets a port buffer in the top, at the given load
+# alone as the top drives and loads it: both clock pins, core_clk and
+# core_clk_tx, at the given transition in place of the SDC's driving cell,
+# and tx_clk and the tx data pins, each of which meets a port buffer in the
+# top, at the given load
 set condition [expr {[info exists ::env(LANE_CLOCK_CONDITION)] ? $::env(LANE_CLOCK_CONDITION) : ""}]
 if {$condition ne ""} {
   if {$level ne "lane" || [llength $condition] != 2
@@ -119,10 +120,10 @@ if {$condition ne ""} {
     fail input/LANE_CLOCK_CONDITION "'$condition' is no transition and load of the lane alone"
     finish
   }
-  proc inputs_but_core_clk {} {
+  proc inputs_but_core_clocks {} {
     set ports {}
     foreach port [all_inputs] {
-      if {[get_full_name $port] ne "core_clk"} {
+      if {[get_full_name $port] ni {core_clk core_clk_tx}} {
         lappend ports $port
       }
     }
@@ -131,7 +132,7 @@ if {$condition ne ""} {
   set source [open $sdc_file r]
   set text [read $source]
   close $source
-  set replaced [regsub -all -line {^(\s*set_driving_cell\M.*)\[all_inputs\]} $text {\1[inputs_but_core_clk]} text]
+  set replaced [regsub -all -line {^(\s*set_driving_cell\M.*)\[all_inputs\]} $text {\1[inputs_but_core_clocks]} text]
   if {!$replaced} {
     fail input/LANE_CLOCK_CONDITION "$sdc_file sets no driving cell on all inputs"
     finish
@@ -146,9 +147,9 @@ if {[catch {read_sdc $sdc_file} message]} {
   finish
 }
 if {$condition ne ""} {
-  set_input_transition [lindex $condition 0] [get_ports core_clk]
+  set_input_transition [lindex $condition 0] [get_ports {core_clk core_clk_tx}]
   set_load [lindex $condition 1] [get_ports {tx_clk tx_dq* tx_dbi_n* tx_valid}]
-  puts "condition: core_clk at [lindex $condition 0] ps, tx pins loaded with [lindex $condition 1] fF"
+  puts "condition: core_clk and core_clk_tx at [lindex $condition 0] ps, tx pins loaded with [lindex $condition 1] fF"
 }
 set_propagated_clock [all_clocks]
 
@@ -334,7 +335,11 @@ if {$mode eq "func"} {
     }
   }
 } else {
+  # At its tx group's pin the lane alone calls scan_clk scan_clk_tx
   set sink_clocks {scan_clk}
+  if {[llength [get_clocks -quiet scan_clk_tx]]} {
+    lappend sink_clocks scan_clk_tx
+  }
 }
 
 # SRAM clock pins are sinks too
@@ -394,11 +399,15 @@ close $sinks
 
 set pins [open $out/pins.tsv w]
 set loads [open $out/loads.tsv w]
-puts $loads "scope\ttx_clk_load_ff\ttx_data_load_ff\tdata_pin"
+puts $loads "scope\ttx_clk_load_ff\ttx_data_load_ff\tdata_pin\tcore_clk_tx_load_ff"
 puts $pins "scope\trole\tclock\tearly_ps\tlate_ps\tslew_ps\tpin"
 
 # Late arrival and worst transition of a clock at a pin
 proc pin_arrival {channel scope role pin clocks} {
+  if {$pin eq ""} {
+    fail arrival/$role "$scope has no $role"
+    return
+  }
   if {[catch {get_property $pin slew_max} slew] || ![string is double -strict $slew]} {
     fail slew/$role "no transition at [get_full_name $pin]: $slew"
     set slew -1
@@ -413,16 +422,31 @@ proc pin_arrival {channel scope role pin clocks} {
   fail arrival/$role "no arrival of [join $clocks { or }] at [get_full_name $pin]"
 }
 
+# Capacitance of the net on a pin, -1 where it cannot be read
+proc pin_load {scope pin} {
+  if {$pin eq ""} {
+    fail load/$scope "a tx pin or core_clk_tx is missing"
+    return -1
+  }
+  set load_net [get_nets -quiet -of_objects $pin]
+  if {$load_net eq "" || [catch {get_property $load_net capacitance} load] || ![string is double -strict $load]} {
+    fail load/$scope "no capacitance on the net of [get_full_name $pin]"
+    return -1
+  }
+  return $load
+}
+
 if {$mode eq "func"} {
   foreach lane $lanes {
     if {$level eq "top"} {
       set scope lane$lane
       set rx_clock rx_clk_$lane
       set tx_clock tx_clk_$lane
-      pin_arrival $pins $scope core_clk_pin [get_pins u_lane$lane/core_clk] core_clk
-      pin_arrival $pins $scope rx_clk_pin   [get_pins u_lane$lane/rx_clk] $rx_clock
-      pin_arrival $pins $scope tx_clk_pin   [get_pins u_lane$lane/tx_clk] [list core_clk $tx_clock]
-      pin_arrival $pins $scope tx_clk_port  [get_ports "tx_clk\[$lane\]"] $tx_clock
+      pin_arrival $pins $scope core_clk_pin    [get_pins u_lane$lane/core_clk] core_clk
+      pin_arrival $pins $scope core_clk_tx_pin [get_pins -quiet u_lane$lane/core_clk_tx] core_clk
+      pin_arrival $pins $scope rx_clk_pin      [get_pins u_lane$lane/rx_clk] $rx_clock
+      pin_arrival $pins $scope tx_clk_pin      [get_pins u_lane$lane/tx_clk] [list core_clk $tx_clock]
+      pin_arrival $pins $scope tx_clk_port     [get_ports "tx_clk\[$lane\]"] $tx_clock
       # What the top hangs on the lane's tx pins: tx_clk, and the most on
       # any data pin
       set tx_loads {}
@@ -434,12 +458,7 @@ if {$mode eq "func"} {
         lappend tx_pins "tx_dbi_n\[$bit\]"
       }
       foreach name $tx_pins {
-        set load_net [get_nets -of_objects [get_pins u_lane$lane/$name]]
-        if {[catch {get_property $load_net capacitance} load] || ![string is double -strict $load]} {
-          fail load/lane$lane "no capacitance on the net of u_lane$lane/$name: $load"
-          set load -1
-        }
-        dict set tx_loads $name $load
+        dict set tx_loads $name [pin_load $scope [get_pins u_lane$lane/$name]]
       }
       set data_load -1
       set data_pin ""
@@ -449,17 +468,111 @@ if {$mode eq "func"} {
           set data_pin $name
         }
       }
-      puts $loads [format "%s\t%.3f\t%.3f\t%s" $scope [dict get $tx_loads tx_clk] $data_load $data_pin]
+      set clock_load [pin_load $scope [get_pins -quiet u_lane$lane/core_clk_tx]]
+      puts $loads [format "%s\t%.3f\t%.3f\t%s\t%.3f" $scope [dict get $tx_loads tx_clk] $data_load $data_pin $clock_load]
     } else {
-      pin_arrival $pins lane core_clk_pin [get_ports core_clk] core_clk
-      pin_arrival $pins lane rx_clk_pin   [get_ports rx_clk] rx_clk
-      pin_arrival $pins lane tx_clk_pin   [get_ports tx_clk] tx_clk
-      pin_arrival $pins lane tx_clk_port  [get_ports tx_clk] tx_clk
+      pin_arrival $pins lane core_clk_pin    [get_ports core_clk] core_clk
+      pin_arrival $pins lane core_clk_tx_pin [get_ports -quiet core_clk_tx] core_clk_tx
+      pin_arrival $pins lane rx_clk_pin      [get_ports rx_clk] rx_clk
+      pin_arrival $pins lane tx_clk_pin      [get_ports tx_clk] tx_clk
+      pin_arrival $pins lane tx_clk_port     [get_ports tx_clk] tx_clk
+    }
+  }
+} else {
+  foreach lane $lanes {
+    if {$level eq "top"} {
+      pin_arrival $pins lane$lane scan_clk_pin    [get_pins -quiet u_lane$lane/scan_clk] scan_clk
+      pin_arrival $pins lane$lane core_clk_tx_pin [get_pins -quiet u_lane$lane/core_clk_tx] scan_clk
+    } else {
+      pin_arrival $pins lane scan_clk_pin    [get_ports -quiet scan_clk] scan_clk
+      pin_arrival $pins lane core_clk_tx_pin [get_ports -quiet core_clk_tx] scan_clk_tx
     }
   }
 }
 close $pins
 close $loads
+
+# ===========================================================================
+# Lane tx group
+# ===========================================================================
+
+# The clock pins that a lane's core_clk_tx pin reaches through buffers and
+# inverters: the launch registers and the tx clock gate, with the arrival
+# of the session's clock. In the lane alone that clock is core_clk_tx or
+# scan_clk_tx, in the flat top core_clk or scan_clk.
+proc tx_group {channel scope start clocks} {
+  set nets [list $start]
+  set seen {}
+  set found 0
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $seen [get_full_name $net]]} {
+        continue
+      }
+      dict set seen [get_full_name $net] 1
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        if {[get_property $pin is_hierarchical]} {
+          lappend next {*}[get_nets -quiet [get_full_name $pin]]
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set master [get_lib_cells -of_objects $cell]
+        if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+          foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+            lappend next {*}[get_nets -quiet -of_objects $output]
+          }
+          continue
+        }
+        set name [get_full_name $pin]
+        if {[get_property $pin is_register_clock]} {
+          set kind register
+        } elseif {[get_property $pin is_clock]} {
+          set kind gate
+        } else {
+          fail tx_group/$scope "core_clk_tx reaches $name, which is no clock pin"
+          continue
+        }
+        set times {}
+        foreach clock $clocks {
+          set times [edge_arrival $pin $clock ^]
+          if {[llength $times]} {
+            break
+          }
+        }
+        if {![llength $times]} {
+          fail tx_group/$scope "no arrival of [join $clocks { or }] at $name"
+          continue
+        }
+        puts $channel [format "%s\t%s\t%s\t%.3f\t%.3f\t%s" $scope $kind $clock {*}$times $name]
+        incr found
+      }
+    }
+    set nets $next
+  }
+  if {!$found} {
+    fail tx_group/$scope "core_clk_tx reaches no clock pin"
+  }
+}
+
+set group [open $out/tx_group.tsv w]
+puts $group "scope\tkind\tclock\tearly_ps\tlate_ps\tpin"
+set group_clocks [expr {$mode eq "func" ? {core_clk_tx core_clk} : {scan_clk_tx scan_clk}}]
+foreach lane $lanes {
+  if {$level eq "top"} {
+    set scope lane$lane
+    set start [get_nets -quiet u_lane$lane/core_clk_tx]
+  } else {
+    set scope lane
+    set start [get_nets -quiet -of_objects [get_ports -quiet core_clk_tx]]
+  }
+  if {$start eq ""} {
+    fail tx_group/$scope "no net on the core_clk_tx pin"
+    continue
+  }
+  tx_group $group $scope $start $group_clocks
+}
+close $group
 
 # ===========================================================================
 # Lane rx capture and tx launch
@@ -480,6 +593,8 @@ proc lane_ports {name lane width} {
 }
 
 if {$mode eq "func"} {
+  # The lane alone launches tx data and tx_clk on core_clk_tx
+  set launch_clock [expr {$level eq "top" ? "core_clk" : "core_clk_tx"}]
   set rx [open $out/rx.tsv w]
   puts $rx "scope\tcheck\tslack_ps\tclock\tstartpoint\tendpoint"
   set tx [open $out/tx.tsv w]
@@ -530,8 +645,8 @@ if {$mode eq "func"} {
     }
     foreach port [concat [lane_ports tx_dq $lane 32] [lane_ports tx_dbi_n $lane 4] $valid] {
       with_output_to_variable text { report_arrival -digits 3 $port }
-      if {![regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+) f (-?[0-9.]+):(-?[0-9.]+)} $text -> rise_early rise_late fall_early fall_late]} {
-        fail tx/$scope "no rise and fall from core_clk at [get_full_name $port]"
+      if {![regexp "\\($launch_clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+) f (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> rise_early rise_late fall_early fall_late]} {
+        fail tx/$scope "no rise and fall from $launch_clock at [get_full_name $port]"
         continue
       }
       puts $tx [format "%s\t%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f" $scope [get_full_name $port] $tx_clock \
@@ -555,7 +670,7 @@ if {$mode eq "func"} {
   close $paths
 
   # Both tx branches of that bit, pin by pin from the port back to the
-  # first pin that they share, with the arrivals of the core_clk edge
+  # first pin that they share, with the arrivals of the launch clock's edge
   # (rise and fall, early and late): the items of the tx window budget
   set clock_port [get_ports [expr {$level eq "top" ? "tx_clk\[$lane\]" : "tx_clk"}]]
   set data_chain [driver_chain $port]
@@ -575,9 +690,9 @@ if {$mode eq "func"} {
     foreach {branch chain} [list data $data_chain clock $clock_chain] {
       set step 0
       foreach pin [lrange $chain 0 [lsearch -exact $chain $shared]] {
-        set times [all_arrivals $pin core_clk]
+        set times [all_arrivals $pin $launch_clock]
         if {$times eq ""} {
-          fail tx/branches "no arrival of core_clk at $pin"
+          fail tx/branches "no arrival of $launch_clock at $pin"
           continue
         }
         puts $branches [join [list $branch $step $pin [pin_cell $pin] {*}$times] "\t"]
