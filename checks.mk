@@ -137,13 +137,17 @@ crpr_table = $(PYTHON) scripts/timing/crpr_table.py --with $(CHECKS)/top/ss_func
 crpr-report: $(CHECKS)/top/ss_func/session.done $(crpr_sessions)
 	$(crpr_table)
 
-# The tx window budget item by item, and whether a launch clock pin of the
-# lane's own would close it through the lane views. The views read each side
-# up to TX_VIEW_MODEL_PS below flat timing credited up to the lane pin (1.2
-# and 1.3 ps in the CRPR comparisons of top-crpr-01 and top-route-07).
-TX_VIEW_MODEL_PS ?= 1.5
+# The tx window budget item by item, and what the lane views leave of it.
+# The views read each side up to TX_VIEW_MODEL_PS below flat timing: the
+# view model itself (1.2 and 1.3 ps in the CRPR comparisons of top-crpr-01
+# and top-route-07) and the tx launch clock pin's own buffer inside the
+# lane, which both branches share but no view credits (4.3 and 4.4 ps in
+# all at SS on the first step B layout). Each side must keep
+# TX_VIEW_LEAST_PS, the sign-off bar.
+TX_VIEW_MODEL_PS ?= 4.5
+TX_VIEW_LEAST_PS ?= 0.0
 tx_budget_table = $(PYTHON) scripts/timing/tx_budget.py --runs $(CHECKS)/top --corners $(CHECK_CORNERS) \
-  --view-model-ps $(TX_VIEW_MODEL_PS) --out $(CHECKS)/tx_budget.txt
+  --view-model-ps $(TX_VIEW_MODEL_PS) --least $(TX_VIEW_LEAST_PS) --out $(CHECKS)/tx_budget.txt
 
 tx-budget: $(top_sessions)
 	$(tx_budget_table)

@@ -14,11 +14,11 @@ spread of both branches, which is split into the 5% derates and the rest
 rising and a falling launch.
 
 Through a lane view whose arcs start at a clock pin of their own, the top
-credits the shared path up to that pin, and the branches are the same
-cells and nets from the pin on. The view then reads each side as flat
-timing does, less the difference between view and flat timing that the
-CRPR comparison measures (--view-model-ps), and the budget closes when each
-side keeps at least --least ps at every corner.
+credits the shared path up to that pin, but not what the branches still
+share inside the lane beyond it. The view then reads each side as flat
+timing does, less --view-model-ps (the view model and that unshared credit
+together), and the budget closes when each side keeps at least --least ps
+at every corner.
 """
 
 import argparse
