@@ -35,6 +35,11 @@ set site_width  0.054
 set core_width  [expr {sqrt($cell_area / $core_utilization / $core_aspect)}]
 set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width * $core_aspect / $row_height) * $row_height}]
+
+# The outline was frozen with the RTL, and the top's lane row is built on it
+if {[info exists lane_core_size]} {
+  lassign $lane_core_size core_width core_height
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 puts [format "lane outline %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2" \

@@ -10,6 +10,7 @@ set design_top          pmr_lane
 set core_utilization    0.555
 set core_aspect         0.5
 set core_margin         1.08
+set lane_core_size      {88.182 44.280}
 set min_routing_layer   M2
 set max_routing_layer   M6
 set tap_distance        25
