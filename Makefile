@@ -181,10 +181,13 @@ $(BUILD)/lane/cts.odb: $(BUILD)/lane/cts.stamp $(BUILD)/lane/place.odb
 	$(call pnr_run,lane,cts_shift,,ss ff)
 
 $(BUILD)/lane/route.stamp: FORCE
-	$(call stamp,$(BUILD)/lane/cts.odb flow/route.tcl $(lane_FLOW_INPUTS),$(LAYOUT_SETTINGS))
+	$(call stamp,$(BUILD)/lane/cts.odb flow/route.tcl flow/tx_balance.tcl $(lane_FLOW_INPUTS),$(LAYOUT_SETTINGS))
 
+# The routed lane's tx clock branch takes its flavours at SS alone, since
+# a forwarded clock is judged with one corner loaded
 $(BUILD)/lane/final.odb: $(BUILD)/lane/route.stamp $(BUILD)/lane/cts.odb
 	$(call pnr_run,lane,route,,ss ff)
+	$(call pnr_run,lane,tx_balance)
 
 $(BUILD)/lane/final.gds: $(BUILD)/lane/final.odb
 	$(call gds_merge,lane,pmr_lane)

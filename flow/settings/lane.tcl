@@ -87,6 +87,8 @@ set tx_route_shift      5.0
 set tx_port_choices     {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL}
 set tx_fast_vt          SL
 set tx_max_delays       8
+set tx_balance_flavours {SL L}
+set tx_balance_delay_flavours {R L SL}
 
 # ---------------------------------------------------------------------------
 # Repair after the tree
