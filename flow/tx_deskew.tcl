@@ -15,9 +15,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # Port buffer of each bit
 # ---------------------------------------------------------------------------
 
-# The lane views cannot time the tx window, so each bit is judged by flat
-# timing of the repaired layout at SS and at FF (the tables of
-# scripts/timing). Each option of tx_deskew_options is a port buffer with
+# Each bit is judged by flat timing of the repaired layout at SS and at FF
+# (the tables of scripts/timing), less what the lane views, by which the
+# top is signed off, read below flat timing on each side
+# (tx_deskew_view_model). Each option of tx_deskew_options is a port buffer with
 # the change that it makes to a bit's setup and hold slack at each corner,
 # against the buffer that the bit has. A bit takes the option that leaves
 # the largest of its four smallest slacks, and keeps its buffer unless an
@@ -45,8 +46,12 @@ dict for {port row} $slow_table {
     error "tx deskew: $port is missing from the FF table"
   }
   set fast [dict get $fast_table $port]
-  set slacks [list [dict get $row setup_slack_ps] [dict get $row hold_slack_ps] \
-                   [dict get $fast setup_slack_ps] [dict get $fast hold_slack_ps]]
+  set slacks {}
+  foreach slack [list [dict get $row setup_slack_ps] [dict get $row hold_slack_ps] \
+                      [dict get $fast setup_slack_ps] [dict get $fast hold_slack_ps]] \
+          model $tx_deskew_view_model {
+    lappend slacks [expr {$slack - $model}]
+  }
   set kept [tcl::mathfunc::min {*}$slacks]
   set best $kept
   set best_master ""

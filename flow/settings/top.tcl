@@ -178,3 +178,10 @@ set tx_deskew_options {
   {BUFx6f_ASAP7_75t_SL   2.9 -3.3   1.3 -1.4}
 }
 set tx_deskew_least 0.3
+
+# The lane views read the tx window below flat timing by the view model and
+# the tx launch clock pin's buffer, which both branches share inside the
+# lane and no view credits: setup and hold at SS, then at FF, measured on
+# the first layout with the pin (views +1.2 / +0.3 and +2.6 / +14.8 ps
+# against flat +5.5 / +4.7 and +5.0 / +17.3 ps).
+set tx_deskew_view_model {4.3 4.4 2.4 2.5}
