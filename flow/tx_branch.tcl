@@ -85,7 +85,7 @@ proc tx_branch_feed {} {
 }
 
 # The scan input joins the net that drives the lane's scan_clk pin through
-# a delay of its own, which is in the branch only in shift
+# a buffer of its own, which is in the branch only in shift
 proc tx_branch_scan_feed {} {
   set block [tx_branch_block]
   set db [ord::get_db]
@@ -102,8 +102,10 @@ proc tx_branch_scan_feed {} {
     $scan_net setDoNotTouch $held
     [$delay findITerm Y] connect $delay_net
     [$mux findITerm $::tx_branch_scan_pin] connect $delay_net
-    set box [$mux getBBox]
-    $delay setLocation [$box xMin] [$box yMin]
+    # Beside the leaf, so that the lane's scan_clk pin keeps the edge that
+    # the tree balanced
+    lassign [[tx_branch_driver $scan_net] getLocation] x y
+    $delay setLocation $x $y
     $delay setPlacementStatus PLACED
     lappend ::tx_branch_cells $delay
     lappend ::tx_branch_nets $delay_net
@@ -293,6 +295,41 @@ proc tx_branch_shift_tune {} {
     $delay swapMaster [$db findMaster $best]
     puts [format "tx branch: lane %d, shift offset %.1f ps for %.1f with %s" $lane $best_offset $target $best]
     puts $report [format "%-5d %-10.1f %-10.1f %s" $lane $best_offset $target $best]
+  }
+  # A lane whose scan_clk pin the tree reaches early launches its tx data in
+  # shift ahead of the other lanes, against one shift reference for the
+  # whole die. Its branch is slowed until it is no more than
+  # tx_branch_shift_align behind the median arrival of the tx launch clock
+  # pins, so that it stays near its own lane's other sinks.
+  set arrivals {}
+  for {set lane 0} {$lane < $::tx_branch_lanes} {incr lane} {
+    lappend arrivals [tx_branch_arrival u_lane$lane/$::tx_branch_pin scan_clk]
+  }
+  set median [lindex [lsort -real $arrivals] [expr {$::tx_branch_lanes / 2}]]
+  for {set lane 0} {$lane < $::tx_branch_lanes} {incr lane} {
+    set target [expr {$median - $::tx_branch_shift_align}]
+    if {[lindex $arrivals $lane] >= $target} {
+      continue
+    }
+    set delay [[tx_branch_block] findInst tx_branch_shift_$lane]
+    set best [[$delay getMaster] getName]
+    set best_gap [expr {$target - [lindex $arrivals $lane]}]
+    foreach name $::tx_branch_shift_slow_choices {
+      $delay swapMaster [$db findMaster $name]
+      estimate_parasitics -placement
+      set gap [expr {abs($target - [tx_branch_arrival u_lane$lane/$::tx_branch_pin scan_clk])}]
+      if {$gap < $best_gap} {
+        set best $name
+        set best_gap $gap
+      }
+    }
+    $delay swapMaster [$db findMaster $best]
+    estimate_parasitics -placement
+    set offset [expr {[tx_branch_arrival u_lane$lane/$::tx_branch_pin scan_clk]
+                      - [tx_branch_arrival u_lane$lane/scan_clk scan_clk]}]
+    puts [format "tx branch: lane %d, %.1f ps before the median in shift, offset %.1f ps with %s" \
+      $lane [expr {$median - [lindex $arrivals $lane]}] $offset $best]
+    puts $report [format "%-5d %-10.1f aligned to %.1f ps, the median less %.1f, with %s" $lane $offset $target $::tx_branch_shift_align $best]
   }
   close $report
   set_case_analysis 0 [get_ports scan_mode]

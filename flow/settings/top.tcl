@@ -129,9 +129,11 @@ set tx_branch_route_shift    15.0
 set tx_branch_step           20.0
 set tx_branch_max_buffers    12
 set tx_branch_shift_buffer   BUFx2_ASAP7_75t_L
-set tx_branch_shift_choices  {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R}
+set tx_branch_shift_choices  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tx_branch_shift_target   161.0
 set tx_branch_shift_route_shift 19.0
+set tx_branch_shift_align   25.0
+set tx_branch_shift_slow_choices {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R}
 
 # ---------------------------------------------------------------------------
 # Repair after the tree
