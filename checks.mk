@@ -142,9 +142,10 @@ crpr-report: $(CHECKS)/top/ss_func/session.done $(crpr_sessions)
 # view model itself (1.2 and 1.3 ps in the CRPR comparisons of top-crpr-01
 # and top-route-07) and the tx launch clock pin's own buffer inside the
 # lane, which both branches share but no view credits (4.3 and 4.4 ps in
-# all at SS on the first step B layout). Each side must keep
-# TX_VIEW_LEAST_PS, the sign-off bar.
-TX_VIEW_MODEL_PS ?= 4.5
+# all at SS, 2.4 and 2.5 ps at FF, on the first step B layout), one figure
+# for each of CHECK_CORNERS. Each side must keep TX_VIEW_LEAST_PS, the
+# sign-off bar.
+TX_VIEW_MODEL_PS ?= 4.5 2.5
 TX_VIEW_LEAST_PS ?= 0.0
 tx_budget_table = $(PYTHON) scripts/timing/tx_budget.py --runs $(CHECKS)/top --corners $(CHECK_CORNERS) \
   --view-model-ps $(TX_VIEW_MODEL_PS) --least $(TX_VIEW_LEAST_PS) --out $(CHECKS)/tx_budget.txt

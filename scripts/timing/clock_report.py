@@ -198,7 +198,7 @@ def top_rows(report, runs, plans):
     for scope in LANES:
         report.near(f"offset/func/{scope}", "tx_offset_tolerance_ps",
                     lambda scope=scope: tx_offset(pins, scope, "core_clk_pin", plans["func"], corner))
-        report.near(f"offset/shift/{scope}", "tx_offset_tolerance_ps",
+        report.near(f"offset/shift/{scope}", "tx_shift_offset_tolerance_ps",
                     lambda scope=scope: tx_offset(shift_pins, scope, "scan_clk_pin", plans["shift"], corner))
         report.near(f"mean/tx_group/{scope}", "tx_group_mean_ps",
                     lambda scope=scope: tx_group_mean(sinks, group, ("core_clk",), scope))
@@ -245,7 +245,7 @@ def lane_rows(report, runs, plans):
                    lambda: inner_insertion(sinks, pins, "rx_clk", "lane", "rx_clk_pin"))
     report.near("offset/func/lane", "tx_offset_tolerance_ps",
                 lambda: tx_offset(pins, "lane", "core_clk_pin", plans["func"], corner))
-    report.near("offset/shift/lane", "tx_offset_tolerance_ps",
+    report.near("offset/shift/lane", "tx_shift_offset_tolerance_ps",
                 lambda: tx_offset(shift_pins, "lane", "scan_clk_pin", plans["shift"], corner))
     report.near("mean/tx_group/lane", "tx_group_mean_ps",
                 lambda: tx_group_mean(sinks, group, core_clocks, "lane"))

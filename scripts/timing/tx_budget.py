@@ -123,11 +123,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--runs", required=True, help="folder of the top's timing sessions")
     parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--view-model-ps", type=float, required=True,
-                        help="how much worse the views read a side than flat timing credited up to the lane pin")
+    parser.add_argument("--view-model-ps", type=float, nargs="+", required=True,
+                        help="how much worse the views read a side than flat timing, one figure or one a corner")
     parser.add_argument("--least", type=float, default=1.0, help="least slack a side must keep, ps")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if len(args.view_model_ps) not in (1, len(args.corners)):
+        sys.exit(f"tx_budget: {len(args.view_model_ps)} view model figures for {len(args.corners)} corners")
+    models = dict(zip(args.corners, args.view_model_ps * len(args.corners) if len(args.view_model_ps) == 1
+                      else args.view_model_ps))
 
     lines = []
     failures = 0
@@ -138,6 +142,7 @@ def main():
               "left", "setup", "hold", "view_setup", "view_hold", "verdict")
     lines.append("  ".join(f"{name:>12}" for name in header))
     for corner in args.corners:
+        model = models[corner]
         path = Path(args.runs) / f"{corner}_func" / "tx_branches.tsv"
         try:
             item = corner_budget(path)
@@ -147,8 +152,8 @@ def main():
             continue
         spent = item["derate_lane_ps"] + item["derate_top_ps"] + item["loads_ps"] + item["edges_ps"]
         left = 40.0 - spent
-        view_setup = item["setup_ps"] - args.view_model_ps
-        view_hold = item["hold_ps"] - args.view_model_ps
+        view_setup = item["setup_ps"] - model
+        view_hold = item["hold_ps"] - model
         ok = view_setup >= args.least and view_hold >= args.least
         closes = closes and ok
         row = (corner, 80.0, -40.0, -item["derate_lane_ps"], -item["derate_top_ps"], -item["loads_ps"],
@@ -173,21 +178,22 @@ def main():
             continue
         worst_setup = min(row["setup_slack_ps"] for row in bits)
         worst_hold = min(row["hold_slack_ps"] for row in bits)
-        worst_ok = (worst_setup - args.view_model_ps >= args.least and worst_hold - args.view_model_ps >= args.least)
+        worst_ok = (worst_setup - model >= args.least and worst_hold - model >= args.least)
         closes = closes and worst_ok
         lines.append(f"{'':>12}  all 296 bits: flat setup at least {worst_setup:.1f}, hold at least {worst_hold:.1f}; "
-                     f"through such views {worst_setup - args.view_model_ps:.1f} and "
-                     f"{worst_hold - args.view_model_ps:.1f}: {'closes' if worst_ok else 'short'}")
+                     f"through such views {worst_setup - model:.1f} and "
+                     f"{worst_hold - model:.1f}: {'closes' if worst_ok else 'short'}")
         if not worst_ok:
             lines.append(f"FAIL  budget/{corner}: through such views the worst bits would keep "
-                         f"{worst_setup - args.view_model_ps:.1f} ps of setup and {worst_hold - args.view_model_ps:.1f} "
+                         f"{worst_setup - model:.1f} ps of setup and {worst_hold - model:.1f} "
                          f"ps of hold, less than {args.least:.1f} ps")
         if abs(left - (item["setup_ps"] + item["hold_ps"])) > 0.05:
             lines.append(f"FAIL  budget/{corner}: the items leave {left:.2f} ps, the slacks add up to "
                          f"{item['setup_ps'] + item['hold_ps']:.2f} ps")
             failures += 1
     lines.append("")
-    lines.append(f"views with the launch clock at a lane pin of its own read each side {args.view_model_ps:.1f} ps "
+    figures = ", ".join(f"{models[corner]:.1f} ps at {corner.upper()}" for corner in args.corners)
+    lines.append(f"views with the launch clock at a lane pin of its own read each side {figures} "
                  f"below flat timing; the budget {'closes' if closes and not failures else 'does not close'} "
                  f"with at least {args.least:.1f} ps a side")
     text = "\n".join(lines) + "\n"
