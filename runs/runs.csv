@@ -31,3 +31,5 @@ top-budget-01,2026-12-23,efb565d,top,tx budget derivation (flat SS and FF),4.1,,
 top-shift-01,2026-12-23,71af102,top,flat shift FF with hand-off constraints,,,-9.0,,,4477.6,30196
 lane-route-09,2026-12-23,0b55b1f,lane,signoff,5.5,0.0,4.9,,0,2370.2,11667
 top-route-08,2026-12-23,0b55b1f,top,signoff,-24.5,,-24.8,,0,4477.6,30196
+lane-route-10,2026-12-24,5c8cac2,lane,signoff,4.4,0.0,6.6,,0,2374.3,11640
+top-route-09,2026-12-24,5c8cac2,top,signoff,0.8,0.0,0.5,,0,4571.6,31488

@@ -3,35 +3,35 @@ pmr_lane,bench_flush_cycles,59
 pmr_lane,bench_read_burst_cycles,2
 pmr_lane,bench_send_cycles,6
 pmr_lane,bench_write_burst_cycles,2
-pmr_lane,cell_area_um2,2370.18
+pmr_lane,cell_area_um2,2374.32
 pmr_lane,core_area_um2,3904.7
 pmr_lane,die_area_um2,4195.48
 pmr_lane,excepted_endpoints,1266
 pmr_lane,exceptions,11
-pmr_lane,hold_slack_ns,0.004927
+pmr_lane,hold_slack_ns,0.006588
 pmr_lane,max_delays_ns,0.937
 pmr_lane,multicycles,-1
 pmr_lane,period_ns,0.937
-pmr_lane,power_mw,3.72732
-pmr_lane,setup_slack_ns,0.00553
-pmr_lane,synth_cells,9994
-pmr_lane,timed_endpoints,20062
-pmr_lane,wire_length_um,70833
+pmr_lane,power_mw,3.73241
+pmr_lane,setup_slack_ns,0.004419
+pmr_lane,synth_cells,9996
+pmr_lane,timed_endpoints,20066
+pmr_lane,wire_length_um,68956.2
 pmr_top,bench_flush_cycles,59
 pmr_top,bench_read_burst_cycles,2
 pmr_top,bench_send_cycles,6
 pmr_top,bench_write_burst_cycles,2
-pmr_top,cell_area_um2,4477.63
+pmr_top,cell_area_um2,4571.56
 pmr_top,core_area_um2,154488
 pmr_top,die_area_um2,156675
-pmr_top,excepted_endpoints,1082
+pmr_top,excepted_endpoints,1086
 pmr_top,exceptions,19
-pmr_top,hold_slack_ns,-0.02478
+pmr_top,hold_slack_ns,0.000537
 pmr_top,max_delays_ns,10.937
 pmr_top,multicycles,-1
 pmr_top,period_ns,0.937
-pmr_top,power_mw,97.8717
-pmr_top,setup_slack_ns,-0.024464
-pmr_top,synth_cells,23820
-pmr_top,timed_endpoints,33775
-pmr_top,wire_length_um,398276
+pmr_top,power_mw,97.5583
+pmr_top,setup_slack_ns,0.000785
+pmr_top,synth_cells,23858
+pmr_top,timed_endpoints,33777
+pmr_top,wire_length_um,404029
