@@ -199,39 +199,56 @@ W5   minor    The lane timed alone took 282.1 ps The lane's clock conditions in 
 ===================================
 
 The plan of release 1.1 for the tx window (a clock input of the lane's own
-for the tx group, section 7.6 of the Ariege-PMR specification) was reviewed
+for the tx group, section 5.5 of the Ariege-PMR specification) was reviewed
 before any of it was built. The cases below were found. Step B of that plan
-is derived to close (run record top-budget-01) but is not built in release
-1.1, so the tests of R13, R15, R16 and R17 are still to be run.
+was derived to close (run record top-budget-01) and is built in release
+1.2, whose runs lane-route-10 and top-route-09 cover each case as listed.
 
 ==== ======== ================================== ================================== ====================
 No.  Severity Failing case                       Fix                                Covered by
 ==== ======== ================================== ================================== ====================
-R13  serious  With one clock on both lane clock  The views are written with the new not built; to be
-              pins, the view takes the worst     pin as a clock of its own and      covered by the top's
-              arrival per edge and writes each   without its source latency; the    view run and the
-              arc from every pin of that clock,  lane's sign-off constraints keep   clock report
-              so the tx arcs carry the 145 ps    one clock with the latency.
-              latency onto the north ports and
-              tx_clk insertion reads about
+R13  serious  With one clock on both lane clock  The views are written with the new top-route-09: the
+              pins, the view takes the worst     pin as a clock of its own and      top's view run passes
+              arrival per edge and writes each   without its source latency. The    slack at every
+              arc from every pin of that clock,  lane's sign-off constraints name   corner, and the clock
+              so the tx arcs carry the 145 ps    it apart too, since sign-off takes report's insertion
+              latency onto the north ports and   a source latency only on a clock,  rows hold
+              tx_clk insertion reads about       and give it the offset there.
               690 ps.
-R14  serious  With a buffer on the new net       No buffer on the net inside the    top-budget-01
-              inside the lane the budget takes   lane, faster tx cells first (step  (make tx-budget):
-              22.3 of the 20 ps a side.          A), and a budget on paper with 1   closes with 2.2 ps
-                                                 ps a side before anything is       a side at SS and 2.6
-                                                 built.                             at FF
-R15  serious  A clock mux on the new pin inside  The lane adds no mux on the pin;   not built; to be
-              the lane (31 to 37 ps at SS)       the top muxes scan_clk onto the    covered by the lane's
-              makes the shared path about 70 ps  branch.                            view arcs and the
-              and costs 7 to 11.6 ps a side.                                        scan shift simulation
-R16  serious  A branch taken at the top's clock  The branch leaves the leaf that    not built; to be
-              port shares only the port with     drives the lane's core_clk pin,    covered by flat
-              the lane's tree, so paths into the the top's mux follows it, and      timing in both modes
-              tx group carry 5% of about 428 ps  lockup latches stand at both       at SS and FF
-              each way; a scan step at +7.2 ps   chain crossings of the group.
-              reads about -13 ps flat.
-R17  moderate One offset for both corners puts   The offset and the lane's source   not built; to be
-              the tx group 58 ps from the mean   latency are set for each corner    covered by the lane's
-              of the lane's sinks at FF.         (about 145 ps at SS, 86 at FF).    sign-off at FF and
-                                                                                    the clock report
+R14  serious  With a buffer on the new net       No buffer on the net inside the    top-budget-01 (paper)
+              inside the lane the budget takes   lane, faster tx cells first (step  and top-route-09: one
+              22.3 of the 20 ps a side.          A), and a budget on paper with 1   BUFx16f SLVT stands
+                                                 ps a side before anything is       on the net, because
+                                                 built.                             the specification's
+                                                                                    BUFx4 port driver
+                                                                                    cannot drive the
+                                                                                    group's load; the
+                                                                                    views keep +0.8 and
+                                                                                    +0.5 ps at SS, less
+                                                                                    than the 1 ps a side
+                                                                                    derived
+R15  serious  A clock mux on the new pin inside  The lane adds no mux on the pin;   lane-route-10: the
+              the lane (31 to 37 ps at SS)       the top muxes scan_clk onto the    view's tx arcs start
+              makes the shared path about 70 ps  branch.                            at core_clk_tx, and
+              and costs 7 to 11.6 ps a side.                                        the scan shift
+                                                                                    simulation passes
+                                                                                    every chain
+R16  serious  A branch taken at the top's clock  The branch leaves the leaf that    top-route-09: flat
+              port shares only the port with     drives the lane's core_clk pin,    timing passes both
+              the lane's tree, so paths into the the top's mux follows it, and a    modes at SS and FF;
+              tx group carry 5% of about 428 ps  lockup latch stands where each     the derates on the
+              each way; a scan step at +7.2 ps   chain enters the group, which ends offset are uncertainty
+              reads about -13 ps flat.           its chain. The top's derates on    in the lane's
+                                                 the offset are added to the lane's constraints, because
+                                                 uncertainty on paths into the tx   the timer credits no
+                                                 group.                             common path on a
+                                                                                    source latency's
+                                                                                    bounds
+R17  moderate One offset for both corners puts   The offset is planned for each     lane-route-10 and the
+              the tx group 58 ps from the mean   corner (149 ps at SS, 91 at FF,    clock report of
+              of the lane's sinks at FF.         and 161 and 95 in shift).          top-route-09: every
+                                                                                    lane's offset within
+                                                                                    15 ps of its plan at
+                                                                                    SS and FF (25 ps in
+                                                                                    shift)
 ==== ======== ================================== ================================== ====================

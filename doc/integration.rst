@@ -16,21 +16,21 @@ on the west edge and APB3 on the north edge. Ports, registers and cycle
 relations are given in the Ariege-PMR interface datasheet, and the design
 in the Ariege-PMR specification.
 
-Every figure below names its run. The figures are those of release 1.1.
-The lane figures come from run lane-route-09, which is signed off. The top
-figures come from run top-route-08, whose sign-off is open on slack alone
-(section 9), and from flat timing of top-route-08, which times the top with
-every lane copy and its own extraction. Both copies in the chip use the
-same views.
+Every figure below names its run. The figures are those of release 1.2,
+from its runs lane-route-10 for the lane and top-route-09 for the top.
+Top figures marked as flat timing come from the project's own timing of
+top-route-09, which times the top with every lane copy and its own
+extraction. Both copies in the chip use the same views.
 
-Release 1.1 changes the cells of the tx path and leaves the RTL unchanged.
-The lane's tx launch registers, its tx clock gate and its tx port buffers,
-and the top's tx port buffers, use LVT or SLVT cells. The per-bit deskew of
-the top's tx port buffers picks among seven measured buffers (run record
-top-deskew-01). Flat timing of the tx window at SS now gives +4.1 ps of
-setup and +3.7 ps of hold (+4.1 and +18.1 ps at FF). Through the lane views
-the window still misses, by 24.5 ps of setup and 24.8 ps of hold at SS in
-functional mode, which is the tool row of section 9.2.
+Each lane's tx group (its 37 tx launch registers and its tx clock gate)
+is clocked from a lane pin of its own, core_clk_tx, which the top drives
+from its core_clk tree (section 3.4). The tx group and the tx port
+buffers of both levels use LVT or SLVT cells. The per-bit deskew of the
+top's tx port buffers picks among seven measured buffers (run record
+top-deskew-01), and judges each bit by the slacks that the lane views
+will read, which lie below those of flat timing. The tx window is met in
+flat timing (section 3.3) and also through the lane views, as sign-off
+times the top (section 9.2).
 
 
 1 Placement
@@ -39,7 +39,7 @@ functional mode, which is the tool row of section 9.2.
 1.1 Outline and orientation
 ---------------------------
 
-Each copy has the outline below (top-route-08).
+Each copy has the outline below (top-route-09).
 
 =================== ============================================================
 Item                Value
@@ -69,7 +69,7 @@ tracks.
 1.2 Pins
 --------
 
-The pins are counted from the routed top's DEF (top-route-08). The east
+The pins are counted from the routed top's DEF (top-route-09). The east
 edge has none.
 
 ====== ===== ==== ==== =========================================================
@@ -90,28 +90,28 @@ all          483  390  873 signal pins, and VDD and VSS on M9
 The south pins are 0.024 x 0.384 um and fixed under the lanes. The north
 pins are 0.024 x 0.084 um, except core_clk and scan_en, which are fixed
 pins of 0.024 x 0.384 um. The west pins are 0.084 x 0.024 um and lie
-between y = 65.5 and 110.0 um. On the north edge core_clk is at the centre
-(x = 412.140 um) with scan_en beside it (413.868 um), the APB3 ports with
-apb_clk and apb_rst_n lie between x = 386.1 and 423.2 um, core_rst_n is at
-712.668 um, scan_clk at 713.100 um and scan_mode at 62.508 um. The supply
-pins are the M9 straps of section 2.1.
+between y = 54.3 and 113.1 um. On the north edge core_clk is at the centre
+(x = 412.140 um) with scan_en beside it (413.868 um), and the APB3 ports
+with apb_clk and apb_rst_n lie between x = 386.5 and 423.7 um. scan_clk is
+at 712.668 um, and core_rst_n and scan_mode are at 62.076 and 62.508 um.
+The supply pins are the M9 straps of section 2.1.
 
 Each lane's south pins lie straight under the lane pins that they feed, in
 an rx group and a tx group. rx_clk[i] is the westmost pin of its group with
 rx_rst_n[i] beside it, and tx_clk[i] is the westmost of its group. The x
-spans in R0 are listed below (top-route-08).
+spans in R0 are listed below (top-route-09).
 
 ==== ============ ================== ================== ==================
 Lane Lane origin  rx group, 46 pins  tx group, 38 pins  scan pins (north)
 ==== ============ ================== ================== ==================
-0    12.960 um    20.604 to 40.044   67.692 to 83.676   13.692 to 100.956
-1    114.144 um   121.788 to 141.228 168.876 to 184.860 114.780 to 202.044
-2    215.280 um   222.924 to 242.364 270.012 to 285.996 215.868 to 303.132
-3    316.416 um   324.060 to 343.500 371.148 to 387.132 316.956 to 387.372
-4    417.552 um   425.196 to 444.636 472.284 to 488.268 422.364 to 505.740
-5    518.688 um   526.332 to 545.772 573.420 to 589.404 519.564 to 606.828
-6    619.824 um   627.468 to 646.908 674.556 to 690.540 620.652 to 707.916
-7    720.960 um   728.604 to 748.044 775.692 to 791.676 721.740 to 809.004
+0    12.960 um    20.604 to 40.044   72.876 to 89.292   13.692 to 100.956
+1    114.144 um   121.788 to 141.228 174.060 to 190.476 114.780 to 202.044
+2    215.280 um   222.924 to 242.364 275.196 to 291.612 215.868 to 303.132
+3    316.416 um   324.060 to 343.500 376.332 to 392.748 316.956 to 387.372
+4    417.552 um   425.196 to 444.636 477.468 to 493.884 422.364 to 505.740
+5    518.688 um   526.332 to 545.772 578.604 to 595.020 519.564 to 606.828
+6    619.824 um   627.468 to 646.908 679.740 to 696.156 620.652 to 707.916
+7    720.960 um   728.604 to 748.044 780.876 to 797.292 721.740 to 809.004
 ==== ============ ================== ================== ==================
 
 1.3 Keep-outs and routing layers
@@ -123,7 +123,7 @@ buffer of every south port under its pin, and every port of the block meets
 a buffer inside it, so the chip drives and loads the pins directly. The
 specification sets no halo around the block in the chip.
 
-The layers inside the outline are used as below (top-route-08).
+The layers inside the outline are used as below (top-route-09).
 
 ========== ==============================================================
 Layers     Use inside the outline
@@ -144,7 +144,8 @@ the outline and connects its supply to the M9 straps from above.
 2.1 Grid
 --------
 
-The supply grids of both levels are listed below, in um.
+The supply grids of both levels are listed below, in um (lane-route-10
+and top-route-09).
 
 ===== ========== ========== ===== ===== ======= ===================
 Level Layer      Direction  Width Pitch Spacing Joins
@@ -195,19 +196,19 @@ shares and the drops are listed below, with ideal supplies at 0.7 V.
 ====== ===== ================ ================ =============
 Level  Share VDD              VSS              Run
 ====== ===== ================ ================ =============
-lane   1.0%  0.52% (3.61 mV)  0.40% (2.82 mV)  lane-route-09
-top    2.0%  1.63% (11.4 mV)  1.36% (9.49 mV)  top-route-08
-both   3.0%  2.14%            1.76%            both runs
+lane   1.0%  0.41% (2.89 mV)  0.45% (3.13 mV)  lane-route-10
+top    2.0%  1.54% (10.8 mV)  1.28% (8.95 mV)  top-route-09
+both   3.0%  1.95%            1.73%            both runs
 ====== ===== ================ ================ =============
 
 The lane is fed at its nine M6 pin shapes of each net, and the top at the
 feed points of section 2.2. The worst point of the top is a clock buffer at
-(586.7, 99.1) um, between two media macros of half 1.
+(636.1, 129.9) um, between two media macros of half 1.
 
 The two shares use the whole 3%, so the specification sets none aside for
 the chip. As measured, the chip's grid, bumps and package between its
-supply and the top's M9 straps may add 0.86% on VDD (6.0 mV) and 1.24% on
-VSS (8.7 mV) before a rail reaches 3%. The top's drops and the sums are
+supply and the top's M9 straps may add 1.05% on VDD (7.3 mV) and 1.27% on
+VSS (8.9 mV) before a rail reaches 3%. The top's drops and the sums are
 estimates, because the SRAM power rests on typical-only views.
 
 2.4 Power at the workload
@@ -223,12 +224,12 @@ below.
 ================================== ======== =============
 Part                               Power    Run
 ================================== ======== =============
-top's own cells                    7.5 mW   top-route-08
-eight lanes at 3.73 mW             29.8 mW  lane-route-09
-nine SRAMs, from their views       27.0 mW  top-route-08
-nine SRAMs, counted power          33.5 mW  top-route-08
-one copy                           97.9 mW  top-route-08
-two copies                         195.7 mW top-route-08
+top's own cells                    7.2 mW   top-route-09
+eight lanes at 3.73 mW             29.9 mW  lane-route-10
+nine SRAMs, from their views       27.0 mW  top-route-09
+nine SRAMs, counted power          33.5 mW  top-route-09
+one copy                           97.6 mW  top-route-09
+two copies                         195.1 mW top-route-09
 ================================== ======== =============
 
 The IR analysis takes the same figures, so each fakeram_256x128 draws
@@ -243,9 +244,9 @@ estimates.
 3.1 Clock inputs
 ----------------
 
-The clock inputs are listed below. Setup uncertainty is 30 ps and hold
-uncertainty 10 ps on every clock, and they must cover each clock's jitter
-at the pin.
+The clock inputs are listed below, with the pin positions of top-route-09.
+Setup uncertainty is 30 ps and hold uncertainty 10 ps on every clock, and
+they must cover each clock's jitter at the pin.
 
 ========= ========================= ======= ================================ =====
 Clock     Pin                       Period  Source                           Mode
@@ -254,19 +255,20 @@ core_clk  north, x = 412.140 um     937 ps  instrument PLL                   fun
 rx_clk[i] south, lane i's rx group  937 ps  PHY, forwarded with lane i's     func
                                             data, mesochronous and timed as
                                             asynchronous to core_clk
-apb_clk   north, x = 386.940 um     10 ns   instrument fabric, asynchronous  func
-scan_clk  north, x = 713.100 um     10 ns   tester                           shift
+apb_clk   north, x = 396.876 um     10 ns   instrument fabric, asynchronous  func
+scan_clk  north, x = 712.668 um     10 ns   tester                           shift
 ========= ========================= ======= ================================ =====
 
-tx_clk[i] is an output, generated from core_clk inside lane i (section
-3.3). The functional constraints hold scan_clk at 0, so the chip must keep
-it low outside test. In shift, core_clk, apb_clk and every rx_clk must be
-held low.
+tx_clk[i] is an output, generated from core_clk, which reaches lane i's tx
+clock gate through the lane's core_clk_tx pin (sections 3.3 and 3.4). The
+functional constraints hold scan_clk at 0, so the chip must keep it low
+outside test. In shift, core_clk, apb_clk and every rx_clk must be held
+low.
 
 The constraints drive every input, core_clk included, from a
 BUFx4_ASAP7_75t_R and load every output with 5 fF. They set no input
 transition of their own. With the routed top's load on the core_clk pin
-this gives the transitions below (sign-off timing of top-route-08), which
+this gives the transitions below (sign-off timing of top-route-09), which
 every clock figure of this section assumes.
 
 ====== =============== ========== ===================
@@ -285,36 +287,55 @@ adds to every insertion figure below.
 ----------------------
 
 The core_clk insertion limit of 595 ps is shared between the levels, 330 ps
-from the pin to each lane's clock pin and 265 ps inside the lane. The
-figures as delivered are listed below in ps (clock report, flat timing of
-top-route-08).
+from the pin to each lane's core_clk pin and 265 ps inside the lane. The
+tx group is counted on a line of its own, from the core_clk pin to its
+clock pins against the whole 595 ps, and from the lane's core_clk_tx pin
+to its tx_clk pin against 265 ps. For skew the tx group counts among the
+lane's core_clk sinks, and among its scan_clk sinks in shift. The offset
+of core_clk_tx is taken between the midpoints of the early and late
+arrivals at the two lane pins. It must lie within 15 ps of the plan of
+section 3.4 in functional mode, and within 25 ps in shift, where the top
+slows the branch of a lane whose scan_clk pin its tree reaches early. The
+tx group's mean arrival must lie within 46.9 ps (5% of the period) of the
+mean of the lane's other sinks. The figures as delivered are listed below
+in ps (clock report, flat timing of top-route-09).
 
-==================================== ===== ================ ================
-Figure                               Limit SS               FF
-==================================== ===== ================ ================
-core_clk pin to any sink             595   443.7            270.6
-core_clk pin to each lane's pin      330   256.2 to 266.5   157.1 to 165.8
-lane pin to its sinks                265   173.8 to 177.2   104.2 to 105.3
-lane pin to its tx_clk pin           265   247.3 to 249.6   145.1 to 146.2
-core_clk skew, whole hierarchy       100   55.0             32.0
-core_clk skew, the top's own sinks   80    53.6             32.0
-core_clk skew inside each lane       80    31.2 to 32.6     18.9
-rx_clk skew inside each lane         80    5.2              5.4
-apb_clk skew                         80    10.5             6.2
-scan_clk skew, whole hierarchy       80    77.8             42.8
-==================================== ===== ================ ================
+========================================= ========= ================ ================
+Figure                                    Limit     SS               FF
+========================================= ========= ================ ================
+core_clk pin to any sink                  595       473.0            286.3
+core_clk pin to each lane's core_clk pin  330       250.8 to 257.9   153.1 to 162.9
+lane core_clk pin to its other sinks      265       211.3 to 218.2   123.2 to 123.7
+core_clk pin to each lane's tx group      595       447.2 to 451.7   270.9 to 280.3
+lane core_clk_tx pin to its tx_clk pin    265       108.2 to 108.9   62.2 to 62.4
+core_clk_tx after core_clk, func          plan +-15 148.4 to 153.1   83.6 to 89.2
+core_clk_tx after scan_clk, shift         plan +-25 162.6 to 179.9   89.4 to 98.1
+tx group mean after the other sinks       +-46.9    -4.8 to +0.9     -4.2 to +1.3
+core_clk skew, whole hierarchy            100       92.6             48.8
+core_clk skew, the top's own sinks        80        53.2             37.3
+core_clk skew inside each lane            80        39.5 to 43.2     19.9 to 21.1
+rx_clk skew inside each lane              80        3.2              3.3
+apb_clk skew                              80        11.9             7.6
+scan_clk skew, whole hierarchy            80        77.7             52.5
+========================================= ========= ================ ================
+
+The latest pin of each tx group is its tx clock gate, which tx_clock_leaf
+clocks together with the launch registers. Clock gates are not counted as
+sinks, so the first row covers the launch registers but not the gate. The
+highest shift offset is that of lane 5 (section 3.4). The clock report
+covers SS and FF only, so the offsets at TT are not measured.
 
 The command, response, APB and scan budgets of section 4, and every port
 budget in shift, count from the mean clock arrival at the port registers. Those arrivals are listed below
 in ps from the edge at the clock pin, with the largest distance of a port
-register from the mean (sign-off of top-route-08).
+register from the mean (sign-off of top-route-09).
 
 ================ ===== ===== ===== ======================== =====
 Clock            SS    TT    FF    Distance, SS / TT / FF   Limit
 ================ ===== ===== ===== ======================== =====
-core_clk         399.5 301.1 246.2 34.7 / 25.4 / 20.7       46.85
-apb_clk          100.6 75.5  61.8  5.0 / 3.2 / 2.2          500
-scan_clk (shift) 568.9 425.8 344.3 24.1 / 17.4 / 14.4       500
+core_clk         387.0 293.9 241.9 26.8 / 23.3 / 21.9       46.85
+apb_clk          94.7  70.3  57.0  7.9 / 5.7 / 4.5          500
+scan_clk (shift) 484.8 373.3 310.2 31.8 / 18.9 / 14.1       500
 ================ ===== ===== ===== ======================== =====
 
 The chip's registers on these interfaces should therefore be clocked in
@@ -325,17 +346,17 @@ balance with these arrivals.
 
 Each lane's rx clock enters at its own south pin and each tx clock leaves
 from one. The figures at the pins are listed below in ps (flat timing of
-top-route-08).
+top-route-09).
 
 ====================================== ===== ================ ================
 Figure                                 Limit SS               FF
 ====================================== ===== ================ ================
-rx_clk[i] pin to lane i's rx_clk pin         28.2 to 28.3     15.9
-lane rx_clk pin to its sinks           350   132.9 to 133.0   82.3 to 82.5
-core_clk pin to tx_clk[i] pin, late          527.5 to 539.5   316.5 to 324.6
-core_clk pin to tx_clk[i] pin, early         452.2 to 464.3   275.2 to 281.5
-tx_clk spread over the eight pins      100   12.1             8.2
-tx data to tx_clk at the pins          +-40  -15.3 to -5.7    -5.9 to -0.6
+rx_clk[i] pin to lane i's rx_clk pin         28.3 to 28.4     15.9 to 16.0
+lane rx_clk pin to its sinks           350   131.5 to 131.7   81.1 to 81.3
+core_clk pin to tx_clk[i] pin, late          546.6 to 551.0   323.2 to 332.5
+core_clk pin to tx_clk[i] pin, early         473.7 to 480.9   282.8 to 291.2
+tx_clk spread over the eight pins      100   7.2              9.3
+tx data to tx_clk at the pins          +-40  -13.9 to -6.9    -5.8 to -0.4
 ====================================== ===== ================ ================
 
 A negative skew means that the data change before the clock edge. The PHY
@@ -344,16 +365,92 @@ first core_clk edge of a core reset until three edges after its release,
 and it follows scan_clk in shift.
 
 The specification limits the tx clock spread across the eight lanes to
-100 ps, to match the PHY's byte-lane clock paths. The block delivers 12.1 ps
-at SS and 8.2 ps at FF, which leaves 87.9 ps of that spread for the chip's
-routes from the eight tx_clk pins to the PHY. Within a lane, the tx window
-is specified at the block's pins. With the LVT and SLVT cells of the tx
-path and the per-bit deskew of release 1.1, the block meets it with +4.1 ps
-of setup and +3.7 ps of hold at SS, and +4.1 and +18.1 ps at FF (section
-8). Little of the window is left, so the chip's routes of a lane's 32 data
-bits, 4 DBI bits and tx_valid must match that lane's tx_clk route. The rx
-window is also specified at the pins, against each lane's own rx_clk, so
-the same holds on the way in for a lane's 44 rx data pins and its rx_clk.
+100 ps, to match the PHY's byte-lane clock paths. The block's own spread
+leaves at least 90.7 ps of it for the chip's routes from the eight tx_clk
+pins to the PHY. Within a lane, the tx window is specified at the block's
+pins. Flat timing meets it with +5.1 ps of setup and +4.9 ps of hold at
+SS, and +3.5 and +18.3 ps at FF, at the worst bits of all eight lanes
+(top-route-09). Little of the window is left, so the chip's routes of a
+lane's 32 data bits, 4 DBI bits and tx_valid must match that lane's tx_clk
+route. The rx window is also specified at the pins, against each lane's
+own rx_clk, so the same holds on the way in for a lane's 44 rx data pins
+and its rx_clk.
+
+3.4 Tx launch clock pin of the lane
+-----------------------------------
+
+The tx group of each lane contains its 37 tx launch registers (tx_dq,
+tx_dbi_n and tx_valid) and the tx clock gate that gives tx_clk. It takes
+its clock from a lane pin of its own, core_clk_tx, which clocks nothing
+else in the lane. The pin is on the lane's south edge in the middle of the
+tx pin group, between tx_dq[14] and tx_dq[13], on M5 at x = 68.124 um from
+the lane's origin (lane-route-10). Inside the lane it drives one
+BUFx16f_ASAP7_75t_SL (tx_clock_leaf), which clocks the launch registers
+and the tx clock gate directly. The buffer is needed because the port
+driver of the lane's constraints (BUFx4_ASAP7_75t_R) cannot give the
+group's load of about 32 fF at SS an edge within sign-off's slew limit.
+The lane has no clock mux on the pin.
+
+A stage after routing gives the tx clock gate and the tx_clk port buffer
+the flavours that leave the larger of the tx window's two smaller slacks
+at SS, without touching the routing. In lane-route-10 it chose LVT for
+both (ICGx1_ASAP7_75t_L and BUFx4_ASAP7_75t_L). The launch registers and
+the tx data port buffers are SLVT cells.
+
+The top drives each lane's core_clk_tx from a branch of its core_clk tree.
+The branch leaves the leaf buffer that drives the lane's core_clk pin,
+passes the lane's tx clock mux (u_tx_clock_mux0 to u_tx_clock_mux7), runs
+through five buffers down the channel east of the lane and reaches the pin
+from the last of them in the south strip. In shift the mux gives the
+branch scan_clk through a buffer of its own (tx_branch_shift_0 to
+tx_branch_shift_7), which stands beside the leaf that drives the lane's
+scan_clk pin. It is a BUFx12f_ASAP7_75t_L in every lane but lane 5
+(top-route-09). The scan_clk tree reaches lane 5's scan_clk pin early, so
+its buffer is a slower BUFx4_ASAP7_75t_L, which holds the lane's
+core_clk_tx pin no more than 25 ps ahead of the median of the eight lanes
+in shift. Its tx outputs then keep their hold against the die's one shift
+reference (section 7), and its shift offset lies above the plan within
+the 25 ps of section 3.2. The pin lies inside the block, so the chip
+never drives it. The conditions below are those under which the lane views
+hold, and a top timed through the views must meet them.
+
+The lane's constraints plan the arrival of core_clk_tx after the lane's
+core_clk pin (after its scan_clk pin in shift) at each corner, as listed
+below. The offsets that the top delivers are given in section 3.2 with
+their tolerance.
+
+====== ========================== ==========================
+Corner Func, after core_clk       Shift, after scan_clk
+====== ========================== ==========================
+SS     149 ps                     161 ps
+TT     111 ps                     118 ps
+FF     91 ps                      95 ps
+====== ========================== ==========================
+
+The pin's load and transition are listed below, with the lane's other
+clock and tx pin conditions. The pin capacitance is that of the lane's
+Liberty view of the corner (lane-route-10). The other figures come from
+the lane conditions table of top-route-09, in which the load on the
+core_clk_tx net counts the lane's pin and the top's wire from its last
+branch buffer, and a tx output pin's load is that of the top's port
+buffer and wire.
+
+=============================== ======== ================ ================
+Figure                          Limit    SS               FF
+=============================== ======== ================ ================
+pin capacitance, lane view               2.54 fF          3.03 fF
+load on the net at the pin               2.78 to 2.94 fF  3.27 to 3.44 fF
+transition at the pin           35 ps    9.0 to 11.3 ps   5.3 to 6.4 ps
+transition at the core_clk pin  35 ps    12.8 to 25.3 ps  8.6 to 16.0 ps
+load on a tx output pin, most   2.0 fF   1.19 fF          1.30 fF
+=============================== ======== ================ ================
+
+By edge and state the SS view's capacitance ranges from 1.92 to 2.54 fF,
+and the TT view gives 2.74 fF. The 35 ps limit is the same on both clock
+pins. The project's timing of the lane alone drives both clock pins with
+a 35 ps transition and loads every tx output pin with 2.0 fF, and passes
+in both modes at SS and FF, with at least +5.6 ps of setup and +5.5 ps of
+hold (lane-route-10).
 
 
 4 Port budgets
@@ -412,24 +509,24 @@ core_rst_n, apb_rst_n, rx_rst_n             held at 1
 
 The mean arrival in shift is that of scan_clk over the top's own
 registers (section 7). The worst slack at each interface is listed below,
-setup at SS and hold at FF (sign-off of top-route-08, through the lane
+setup at SS and hold at FF (sign-off of top-route-09, through the lane
 views, unless the row says flat).
 
 =============================== ============ ==================================
 Interface                       Setup at SS  Hold at FF
 =============================== ============ ==================================
-command                         +147.5 ps    +21.5 ps
-response and pwr_flush_done     +238.3 ps    +75.3 ps
-APB3                            +4,536.9 ps  +44.6 ps
-lane rx                         +371.2 ps    +30.7 ps
-lane tx, flat                   +4.1 ps      +18.1 ps, and +3.7 ps at SS
-lane tx, through the lane views -24.5 ps     +2.5 ps, and -24.8 ps at SS
-scan in func                    +110.5 ps    +21.2 ps
-pwr_fail bound                  +585.0 ps
-reset bounds                    +533.2 ps
-scan in shift                   +5,213.5 ps  +11.0 ps
-lane tx in shift                +5,854.5 ps  +22.4 ps
-lane tx in shift, flat                       +1.0 ps
+command                         +134.5 ps    +33.9 ps
+response and pwr_flush_done     +193.9 ps    +73.7 ps
+APB3                            +4,412.1 ps  +65.3 ps
+lane rx                         +368.2 ps    +30.2 ps
+lane tx, flat                   +5.1 ps      +18.3 ps, and +4.9 ps at SS
+lane tx, through the lane views +0.8 ps      +15.9 ps, and +0.5 ps at SS
+scan in func                    +61.7 ps     +21.3 ps
+pwr_fail bound                  +637.7 ps
+reset bounds                    +194.0 ps
+scan in shift                   +5,217.3 ps  +22.5 ps
+lane tx in shift                +5,825.0 ps  +32.5 ps
+lane tx in shift, flat                       +2.6 ps
 =============================== ============ ==================================
 
 
@@ -494,7 +591,7 @@ shift 1         1       scan_clk replaces every clock through the clock muxes,
 
 The block has 40 chains, none of which leaves its partition. Their lengths
 come from the scan shift simulation through every chain of the routed
-netlists (top-route-08), and are listed below.
+netlists (lane-route-10 and top-route-09), and are listed below.
 
 ========== ========= ================== ============== =====================
 Chains     Partition Flops a chain      Inverted       Scan pins, north edge
@@ -558,11 +655,28 @@ project's constraints count a budget from the mean clock arrival at the
 port registers, the delivered ones count it from the clock pin of the
 one register nearest that mean at SS and FF.
 
+The lane's Liberty views are written with core_clk_tx as a clock of its
+own and without its offset. The arcs of tx_dq, tx_dbi_n, tx_valid and
+tx_clk start at core_clk_tx and those of the north data ports at
+core_clk, so a top timed through the views must deliver the offset of
+section 3.4 with its own tree, as pmr_top does. The lane's delivered
+constraints give core_clk_tx the planned offset of the corner as a source
+latency instead, and add 5% of it to the setup and hold uncertainty of the
+paths from core_clk into the tx group, which covers the top's derates on
+its branch. In shift they do the same for scan_clk, with the clock on the
+pin named scan_clk_tx. They take the corner from SIGNOFF_CORNER (a Tcl or
+environment variable) or from CORNER, and use SS when neither is set or
+when a session times several corners.
+
 The chip places pmr_top from its LEF and GDS and times it from its Liberty
-views, except for the tx window. A Liberty view cannot credit the clock
-path that tx data and tx_clk share inside the lane, so the window must be
-timed flat, with both levels' netlists and extractions read as the
-project's flat timing does. A session at SS runs as below.
+views, except for the tx window. The top's own view cannot credit the
+core_clk tree that tx data and tx_clk share up to each lane's
+tx_clock_leaf, so the window must be timed with the top's netlist and
+extraction. With the lane's views in place of the lane netlist, as the
+top's sign-off reads them, the window is met with the margins of section
+9.2. Flat timing, with both levels' netlists and extractions read as the
+project's flat timing does, also credits the shared tx_clock_leaf and
+leaves the margins of section 3.3. A flat session at SS runs as below.
 
 ::
 
@@ -595,7 +709,7 @@ are read, or they add the 110 ps tx clock latency that only serves
 placement. Common-path pessimism removal must stay on, since the window
 rests on the credit of the shared clock path. Read this way in functional
 mode, the hand-off's flat constraints give exactly the figures of the
-project's own flat timing of top-route-08 at SS and FF, every tx bit's
+project's own flat timing of top-route-09 at SS and FF, every tx bit's
 slacks included.
 
 In shift the tx outputs count, like every port, from the mean arrival of
@@ -603,20 +717,18 @@ scan_clk at the registers, with 40% of the period for the tester on each
 side and 0 ps of hold. The reference is the mean over the top's own
 registers. Sign-off takes it, and the delivered shift constraints carry it,
 resolved as a reference pin in the hand-off SDC
-(u_wpq_tags.g_entry[9].entry_reported[0]$_DFF_P_/CLK). A budget against
+(u_tracker.state[19][2]$_DFFE_PP_/CLK for top-route-09). A budget against
 each lane's forwarded tx_clk was tried and dropped, because the sign-off
 command accepts a port budget from a pin's edge only in the locked limits,
 and these give the tx window in functional mode alone.
 
 Against this reference the tx outputs meet the budget through the lane
-views, with +22.4 ps of hold at FF, and every endpoint of the mode holds by
-at least +9.4 ps (top-route-08). They also meet it in the project's flat
-timing, whose mean covers the registers of the lanes too, with +1.0 ps at
-FF. Flat timing with the delivered, resolved shift constraints misses it.
-The lanes' tx launch registers see scan_clk about 60 ps before the top's
-reference register (303.7 against 363.7 ps at FF), and 148 tx outputs miss
-hold at FF by up to 9.0 ps (run record top-shift-01). This is open
-(section 9.5).
+views, with +32.5 ps of hold at FF, and every endpoint of the mode holds by
+at least +6.0 ps (top-route-09). They also meet it in the project's flat
+timing, whose mean covers the registers of the lanes too, with +2.6 ps at
+FF, and in flat timing with the delivered, resolved shift constraints,
+with +5.4 ps at FF. The closest output in both is a tx bit of lane 5,
+whose branch is held near the other lanes in shift (section 3.4).
 
 
 8 Lane windows
@@ -624,33 +736,33 @@ hold at FF by up to 9.0 ps (run record top-shift-01). This is open
 
 Every lane's rx capture slack, tx data-to-clock skew and tx setup and hold
 margin are listed below in ps at SS and FF, from flat timing of
-top-route-08. The tx margins include the clock uncertainty and the 5%
+top-route-09. The tx margins include the clock uncertainty and the 5%
 derates. ``make lane-report`` writes this table, and a lane that misses
-fails it. The release run's output is ``runs/top-route-08.lanes.txt``.
+fails it.
 
 ==== ====== ======== ======= ============== ======== =======
 Lane Corner rx setup rx hold tx skew        tx setup tx hold
 ==== ====== ======== ======= ============== ======== =======
-0    SS     +372.3   +68.6   -15.0 to -5.7  +4.1     +3.8
-1    SS     +383.3   +58.5   -15.2 to -5.7  +4.1     +3.8
-2    SS     +400.5   +46.5   -15.2 to -5.7  +4.1     +3.8
-3    SS     +386.4   +48.9   -15.2 to -5.7  +4.1     +3.7
-4    SS     +400.5   +46.5   -15.2 to -5.7  +4.2     +3.8
-5    SS     +393.5   +46.4   -15.2 to -5.7  +4.1     +3.8
-6    SS     +400.4   +46.5   -15.3 to -5.8  +4.2     +3.8
-7    SS     +400.4   +46.5   -15.3 to -5.7  +4.1     +3.8
-0    FF     +455.6   +43.8   -5.5 to -0.9   +4.5     +18.3
-1    FF     +459.7   +37.0   -5.9 to -0.6   +4.1     +18.1
-2    FF     +467.8   +32.3   -5.9 to -0.9   +4.5     +18.1
-3    FF     +461.9   +33.1   -5.9 to -0.9   +4.5     +18.1
-4    FF     +467.8   +32.3   -5.9 to -0.8   +4.5     +18.1
-5    FF     +464.0   +32.2   -5.9 to -0.9   +4.5     +18.1
-6    FF     +467.8   +32.3   -5.9 to -0.9   +4.5     +18.1
-7    FF     +467.8   +32.3   -5.9 to -0.8   +4.5     +18.1
+0    SS     +380.8   +66.8   -13.9 to -6.9  +5.2     +5.0
+1    SS     +369.4   +68.1   -13.9 to -7.4  +5.8     +4.9
+2    SS     +386.7   +47.3   -13.9 to -7.0  +5.3     +4.9
+3    SS     +376.2   +62.2   -13.9 to -6.9  +5.1     +4.9
+4    SS     +380.4   +53.3   -13.8 to -7.0  +5.2     +5.0
+5    SS     +404.6   +45.6   -13.8 to -7.0  +5.2     +5.0
+6    SS     +404.3   +45.7   -13.9 to -6.9  +5.1     +5.0
+7    SS     +369.3   +68.7   -13.9 to -6.9  +5.2     +4.9
+0    FF     +457.7   +42.2   -5.5 to -0.4   +3.6     +18.5
+1    FF     +452.1   +42.9   -5.8 to -0.9   +4.1     +18.3
+2    FF     +460.4   +33.6   -5.8 to -0.5   +3.7     +18.3
+3    FF     +455.9   +39.8   -5.5 to -0.4   +3.5     +18.5
+4    FF     +457.4   +34.9   -5.5 to -0.5   +3.7     +18.5
+5    FF     +467.6   +31.7   -5.8 to -0.4   +3.6     +18.3
+6    FF     +467.4   +31.9   -5.5 to -0.4   +3.5     +18.5
+7    FF     +452.1   +43.0   -5.5 to -0.4   +3.6     +18.4
 ==== ====== ======== ======= ============== ======== =======
 
 With the worst slacks added to the budget, the lanes would still capture
-rx data that arrive from about 38 ps to 792 ps after the rx clock edge at
+rx data that arrive from about 38 ps to 789 ps after the rx clock edge at
 the pins, against the budget's 70 to 420 ps.
 
 
@@ -660,33 +772,43 @@ the pins, against the budget's 70 to 420 ps.
 9.1 Status
 ----------
 
-The lane is signed off. Its whole run ends in SIGNOFF PASS with 27 checks
-passed (lane-route-09). The top is not signed off. Its whole run passes 29
-checks and is open on slack (top-route-08).
+Both levels are signed off with the tx launch clock pin. The verdicts of
+the sign-off runs are listed below, and no check failed in either.
 
-9.2 The top's slack row
------------------------
+===== ============= ============ ====== =======================================
+Level Run           Verdict      Passed Not applicable
+===== ============= ============ ====== =======================================
+lane  lane-route-10 SIGNOFF PASS 27     frozen, macros, antenna, rebuilt,
+                                        levels, faults, record
+top   top-route-09  SIGNOFF PASS 30     frozen, antenna, rebuilt, record
+===== ============= ============ ====== =======================================
 
-The top's slack row is a tool row of the project's list of open items. The
-sign-off command times the top through the lane's Liberty views, which
-cannot credit the clock path that tx data and tx_clk share inside the
-lane, so the tx window misses on both sides at once in all eight lanes.
-Every other slack item passes. The misses are listed below (top-route-08).
+The project's flat timing, clock report, lane conditions and timing of the
+lane alone also pass at SS and FF (top-route-09, lane-route-10).
 
-====== ============== ============== ==================================
-Corner Output setup   Output hold    Endpoints
-====== ============== ============== ==================================
-SS     -24.5 ps       -24.8 ps       296 of 382 miss setup, 296 of 381
-                                     hold
-TT     -15.4 ps       -7.5 ps
-FF     -11.4 ps       +2.5 ps
-====== ============== ============== ==================================
+9.2 The top's slack through the lane views
+------------------------------------------
 
-Flat timing of the same layout credits the shared path and stands in. It
-meets the window with +4.1 ps of setup and +3.7 ps of hold at SS and +4.1
-and +18.1 ps at FF (section 8), and it meets every other path of both modes
-at both corners with the project's flat constraints. Flat timing was not
-run at TT.
+The sign-off command times the top through the lane's Liberty views. Each
+lane's tx group is clocked from its own pin, so the clock path that tx
+data and tx_clk share ahead of that pin is credited, and the tx window is
+met at every corner. The worst tx outputs are listed below (top-route-09).
+
+====== ============ ============ ==============================================
+Corner Output setup Output hold  Endpoints
+====== ============ ============ ==============================================
+SS     +0.8 ps      +0.5 ps      tx_dq[126] (setup), tx_dq[121] (hold)
+TT     +1.7 ps      +10.7 ps     tx_dq[126] (setup), tx_dq[170] (hold)
+FF     +1.1 ps      +15.9 ps     tx_dq[126] (setup), tx_dq[170] (hold)
+====== ============ ============ ==============================================
+
+The views still cannot credit the lane's tx_clock_leaf, which data and
+tx_clk share inside the lane, so setup and hold read 4.3 and 4.4 ps below
+flat timing at SS and 2.4 ps each at FF (section 3.3). The deskew of the
+top's tx port buffers takes this difference off the flat slacks before it
+picks a bit's buffer. Every other slack item of both modes passes, the
+closest being hold in shift at FF with +6.0 ps (rx_dq[26] to
+u_lane0/rx_dq[26]). Flat timing was not run at TT.
 
 9.3 Typical-only SRAM views
 ---------------------------
@@ -697,8 +819,8 @@ estimates:
 
 * setup and hold of every path to and from the nine SRAMs at SS and FF,
   in sign-off and in flat timing
-* the power of section 2.4, 97.9 mW a copy
-* the IR drops of section 2.3, 1.63% at the top and 2.14% in all
+* the power of section 2.4, 97.6 mW a copy
+* the IR drops of section 2.3, 1.54% at the top and 1.95% in all
 
 9.4 What sign-off samples or leaves out
 ---------------------------------------
@@ -709,14 +831,14 @@ as below. The notes are quoted from its reports.
 ======================= =============================================== ===============
 Check                   Scope                                           Run
 ======================= =============================================== ===============
-DRC of the top          "the deck ran on 332 of the die's 1660          top-route-08
+DRC of the top          "the deck ran on 332 of the die's 1660          top-route-09
                         windows; --seed draws others", a fifth of the
                         die
-DRC of the lane         "the deck ran on 36 of the die's 50 windows"    lane-route-09
-DRC markers             164,303 markers at the top in 15 rules that     top-route-08,
-                        stock blocks break too, and 15,047 in 10 rules  lane-route-09
+DRC of the lane         "the deck ran on 36 of the die's 50 windows"    lane-route-10
+DRC markers             166,420 markers at the top in 15 rules that     top-route-09,
+                        stock blocks break too, and 14,880 in 13 rules  lane-route-10
                         in the lane, are not judged
-DRC and LVS of the      black boxes taken as their LEF pins             top-route-08
+DRC and LVS of the      black boxes taken as their LEF pins             top-route-09
 SRAMs
 LVS                     no device is extracted in ASAP7. Metal and      both runs
                         vias are traced to the cells' pins, and the
@@ -735,15 +857,10 @@ power                   activity without cell delays, so no glitch      both run
 
 * The bump map of section 2.2 is the project's own, since the
   specification gives none.
-* The tx outputs in shift count from the mean arrival of scan_clk over the
-  top's own registers (section 7). They meet their hold budget through the
-  lane views and in the project's flat timing, but flat timing with the
-  delivered, resolved shift constraints misses it at 148 tx outputs by up
-  to 9.0 ps at FF (run record top-shift-01).
 * A burst displaced on one lane by exactly the distance to another write's
   due cycle is paired with that write without an alert (Ariege-PMR design
   review, W1). The host must not send such a burst.
 * The following figures were not found and are not given here: flat
-  timing at TT, a dynamic or package IR figure, the delays of the PHY's
-  own byte-lane clock paths, and a halo that the chip requires around the
-  block.
+  timing at TT, the core_clk_tx offsets at TT, a dynamic or package IR
+  figure, the delays of the PHY's own byte-lane clock paths, and a halo
+  that the chip requires around the block.

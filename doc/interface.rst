@@ -350,7 +350,8 @@ Address     Name         Type Fields                                       Reset
 ======================
 
 The lane's south ports carry the names of the top's lane ports without
-the lane index. Its north ports face the top and are all on core_clk.
+the lane index, except core_clk_tx, which has no top port. Its north ports
+face the top and are all on core_clk.
 Every north input is captured by the lane's input register, and every
 north output comes from a lane register; the top registers them again.
 Below, "lane cycle n" is the cycle in which the lane's input register
@@ -360,6 +361,8 @@ holds a value.
 Port          Dir   Width Function
 ============= ===== ===== ===================================================
 core_clk      in    1     core clock
+core_clk_tx   in    1     core clock of the tx group only (the tx launch
+                          registers and the tx clock gate)
 core_rst_n    in    1     core reset, raw, active low
 rx_clk        in    1     forwarded rx clock
 rx_rst_n      in    1     rx reset, raw, active low
@@ -367,7 +370,8 @@ rx_dq         in    32    as at the top
 rx_dbi_n      in    4
 rx_crc        in    4
 rx_frame      in    4
-tx_clk        out   1     forwarded tx clock, from the lane's core_clk tree
+tx_clk        out   1     forwarded tx clock, core_clk_tx through the tx
+                          clock gate
 tx_dq         out   32
 tx_dbi_n      out   4
 tx_valid      out   1
@@ -405,6 +409,13 @@ scan_en       in    1
 scan_in       in    4
 scan_out      out   4
 ============= ===== ===== ===================================================
+
+core_clk_tx is a south port in the middle of the tx pin group. The top
+drives it from its core_clk tree, and with scan_clk in shift, so that it
+arrives a planned offset after the lane's core_clk pin, or after its
+scan_clk pin in shift (Ariege-PMR integration notes, section 3.4). Its
+edge n is core_clk's edge n, so tx data and tx_clk follow the lane cycles
+below like every other lane port.
 
 3.1 Pairing in the lane
 -----------------------

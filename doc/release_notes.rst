@@ -1,10 +1,153 @@
 .. ==========================================================================
-.. release_notes.rst : Ariege-PMR releases 1.1 and 1.0
+.. release_notes.rst : Ariege-PMR releases 1.2, 1.1 and 1.0
 .. ==========================================================================
 
 ==========================
 Ariege-PMR release notes
 ==========================
+
+Release 1.2
+===========
+
+1 What changed and why
+----------------------
+
+Release 1.2 is the design of commit 5c8cac2. It builds step B of the tx
+launch clock plan, which release 1.1 derived to close (run record
+top-budget-01) but left unbuilt, so that the top is signed off through the
+lane views. The reason for the RTL change is the views' report of release
+1.1: timed through the lane's Liberty views, the top missed the tx window
+by 24.5 ps (setup) and 24.8 ps (hold) at SS in every lane (top-route-08),
+because a view cannot credit the core_clk tree that tx data and tx_clk
+shared inside the lane. Function and cycle behaviour are those of 1.1 (SEND
+to the first tx word in 6 cycles), and the locked testbench passes
+unchanged.
+
+* Each lane has a clock input of its own, core_clk_tx, in the middle of its
+  tx pin group. It clocks only the 37 tx launch registers and the tx clock
+  gate, through one BUFx16f SLVT inside the lane and no mux. The plan asked
+  for no buffer at all; the specification's BUFx4 driver on every lane
+  input cannot give the group's 28 fF a clock edge within the slew limit.
+* The top drives each pin from the leaf buffer of the lane's core_clk pin,
+  through a per-lane pmr_clock_mux (scan_clk in shift, from the leaf of the
+  lane's scan_clk pin) and a buffer chain down the channel east of the
+  lane, sized for the planned offset (149 ps at SS and 91 ps at FF after
+  core_clk, section 5.5 of the specification).
+* The lane's constraints name the new clock apart (core_clk_tx, and
+  scan_clk_tx in shift), give it the offset as source latency for each
+  corner, and add the top's 5% derates on the offset to the uncertainty of
+  the paths into the tx group. Sign-off accepts a source latency only on a
+  clock, and the timer credits no common path on a latency's early and late
+  bounds, which would have cost the window 29 ps. The views are written
+  without the offset, with the functional clocks and scan_clk logically
+  exclusive.
+* A stage after routing gives the lane's tx clock gate and tx_clk port
+  buffer the flavours that balance the lane's window (both LVT here), and
+  the top's per-bit deskew is judged by what the views will read.
+* The clock report checks each lane's offset, the tx group against the
+  lane's mean, the tx group among the skew and insertion sinks, and the lane
+  conditions add the new pin's transition and load.
+* The lane outline is held at its frozen 90.342 x 46.440 um, which the
+  synthesized area alone no longer gave.
+
+2 Sign-off result
+-----------------
+
+The release run is one ``make signoff THREADS=8 SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--record`` from a clean checkout of commit 5c8cac2, recorded
+as runs lane-route-10 and top-route-09. Three earlier starts of the release
+were stopped or failed, and each cause was fixed before the next (run
+record top-route-09).
+
+Both levels are signed off, and the pending list of sign-off is empty.
+
+======== ============================ =====================================
+Level    Verdict                      Figures
+======== ============================ =====================================
+pmr_lane SIGNOFF PASS (lane-route-10) setup +4.4 ps (FF), hold +6.6 ps
+                                      (SS), 3.73 mW, IR drop 0.45%
+pmr_top  SIGNOFF PASS (top-route-09)  tx window through the views +0.8 /
+                                      +0.5 ps at SS; IR drop 1.54%,
+                                      97.6 mW with lanes and memories
+======== ============================ =====================================
+
+Every one of the project's checks and the hand-off passed in the same run.
+The CRPR comparison now places flat timing without common-path pessimism
+removal, given back the spread at each lane's tx launch clock pin, within
+0.1 ps of the views.
+
+3 Figures before and after
+--------------------------
+
+================================== ==================== ====================
+Figure                             1.1 (top-route-08,   1.2 (top-route-09,
+                                   lane-route-09)       lane-route-10)
+================================== ==================== ====================
+tx window through the views, SS    -24.5 / -24.8 ps     +0.8 / +0.5 ps
+tx window through the views, FF    -11.4 ps setup       +1.1 / +15.9 ps
+tx window, flat, SS                +4.1 / +3.7 ps       +5.1 / +4.9 ps
+tx window, flat, FF                +4.1 / +18.1 ps      +3.5 / +18.3 ps
+lane sign-off, setup / hold        +5.5 / +4.9 ps       +4.4 / +6.6 ps
+core_clk insertion, SS             443.7 ps             473.0 ps
+core_clk skew, hierarchy, SS       55.0 ps              92.6 ps
+scan_clk skew, hierarchy, SS       77.8 ps              77.7 ps
+tx clock spread, SS                12.1 ps              7.2 ps
+flat hold in shift at FF           +1.0 ps              +2.6 ps
+IR drop, VDD, lane + top            0.52% + 1.63%        0.41% + 1.54%
+power, lane / top                  3.73 / 97.9 mW       3.73 / 97.6 mW
+placed cells, lane / top's own     11,667 / 30,196      11,640 / 31,488
+lane mutants, all / control        96.7% / 90%          93.3% / 90%
+================================== ==================== ====================
+
+The core_clk skew across the hierarchy grew because the top's earliest
+sinks (the media read-word registers behind their clock gates) now arrive
+about 90 ps before the latest lane sinks. It stays within the 100 ps limit.
+
+4 Thin margins and weaknesses
+-----------------------------
+
+=========================================== ====================== ==================
+Figure                                      Margin                 Run
+=========================================== ====================== ==================
+tx window through the views, SS             +0.8 ps setup,         top-route-09
+                                            +0.5 ps hold
+tx window through the views, FF             +1.1 ps setup          top-route-09
+scan_clk skew across the hierarchy, SS      2.3 ps under 80 ps     top-route-09,
+                                                                   checks
+flat hold in shift at FF (tx outputs)       +2.6 ps                top-route-09,
+                                                                   checks
+core_clk skew across the hierarchy, SS      7.4 ps under 100 ps    top-route-09,
+                                                                   checks
+=========================================== ====================== ==================
+
+The views read each side of the tx window 4.3 to 4.5 ps below flat timing
+at SS: the view model takes 1.2 to 1.5 ps, and no view credits the buffer
+on the tx launch clock pin's net, which both branches share inside the
+lane. The derivation of top-budget-01 had taken 1.5 ps and no buffer, and
+promised 2.2 ps a side; the built window keeps less than 1 ps a side at SS.
+
+Lane mutant 9 (the lane core_clk mux's scan input stuck at 0) survives: the
+locked testbench's scan-mode check follows each tx_clk, which now comes
+from the top's tx mux, and nothing else observes the lane mux in scan mode.
+A lane-level scan capture test would kill it; the testbench is locked for
+this release, so the mutant stands as a listed weakness. The scan shift
+simulation, which shifts every lane chain through that mux, is not run on
+mutants.
+
+5 Open items
+------------
+
+No sign-off item is open. Still open: the bump map (the project's own),
+weakness W1 (design review, section 4), lane mutant 9 (section 4 above),
+and the TT corner, at which the project's flat timing and the offset rows
+of the clock report are not measured.
+
+The shift-mode tx outputs keep the reference chosen in release 1.1 (the
+mean arrival of scan_clk at the top's own registers). Flat timing with the
+delivered, resolved shift constraints, which missed hold at FF by 9.0 ps in
+release 1.1 (run record top-shift-01), was timed again on this layout with
+the hand-off's constraints and meets it with +5.4 ps (integration notes,
+section 7).
 
 Release 1.1
 ===========
