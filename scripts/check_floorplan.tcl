@@ -38,7 +38,7 @@ set chain_offset(top)    32
 
 # Port groups and the die edge that each must lie on
 set sides(lane) {
-  south {rx_* tx_*}
+  south {rx_* tx_* core_clk_tx}
   north {wr_* dr_* rd_* fw_* sd_* tr_* core_clk core_rst_n scan_*}
 }
 set sides(top) {
@@ -312,7 +312,7 @@ proc span_of {patterns} {
 
 if {$level eq "lane"} {
   set rx [span_of {rx_*}]
-  set tx [span_of {tx_*}]
+  set tx [span_of {tx_* core_clk_tx}]
   set apart [expr {[llength $rx] && [llength $tx] && ([lindex $rx 1] < [lindex $tx 0] || [lindex $tx 1] < [lindex $rx 0])}]
   verdict pins/groups $apart "rx pins span [lmap x $rx {microns $x}] um, tx pins [lmap x $tx {microns $x}] um"
 } else {
