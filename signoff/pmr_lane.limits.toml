@@ -24,6 +24,11 @@ modes     = ["func"]
 period_ns = 0.937
 
 [[timing.clock]]
+name      = "core_clk_tx"
+modes     = ["func"]
+period_ns = 0.937
+
+[[timing.clock]]
 name      = "rx_clk*"
 modes     = ["func"]
 period_ns = 0.937
