@@ -1,0 +1,141 @@
+{
+  "top": "pmr_top",
+  "files": [
+    "build/eco1/src/rtl/pmr_pkg.sv",
+    "build/eco1/src/rtl/pmr_sync.sv",
+    "build/eco1/src/rtl/pmr_reset_sync.sv",
+    "build/eco1/src/rtl/pmr_clock_gate.sv",
+    "build/eco1/src/rtl/pmr_clock_mux.sv",
+    "build/eco1/src/rtl/pmr_lane_rx.sv",
+    "build/eco1/src/rtl/pmr_lane_fifo.sv",
+    "build/eco1/src/rtl/pmr_lane_wpq.sv",
+    "build/eco1/src/rtl/pmr_lane_rrb.sv",
+    "build/eco1/src/rtl/pmr_lane_tx.sv",
+    "build/eco1/src/rtl/pmr_lane.sv",
+    "build/eco1/src/rtl/pmr_sram_256x128.sv",
+    "build/eco1/src/rtl/pmr_sram_256x32.sv",
+    "build/eco1/src/rtl/pmr_cmd.sv",
+    "build/eco1/src/rtl/pmr_tracker.sv",
+    "build/eco1/src/rtl/pmr_wpq_tags.sv",
+    "build/eco1/src/rtl/pmr_stage.sv",
+    "build/eco1/src/rtl/pmr_release.sv",
+    "build/eco1/src/rtl/pmr_media.sv",
+    "build/eco1/src/rtl/pmr_drain.sv",
+    "build/eco1/src/rtl/pmr_csr.sv",
+    "build/eco1/src/rtl/pmr_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.937,
+      "target_ns": 0.937
+    },
+    {
+      "port": "rx_clk[0]",
+      "period_ns": 0.937,
+      "target_ns": 0.937
+    },
+    {
+      "port": "rx_clk[1]",
+      "period_ns": 0.937,
+      "target_ns": 0.937
+    },
+    {
+      "port": "rx_clk[2]",
+      "period_ns": 0.937,
+      "target_ns": 0.937
+    },
+    {
+      "port": "rx_clk[3]",
+      "period_ns": 0.937,
+      "target_ns": 0.937
+    },
+    {
+      "port": "rx_clk[4]",
+      "period_ns": 0.937,
+      "target_ns": 0.937
+    },
+    {
+      "port": "rx_clk[5]",
+      "period_ns": 0.937,
+      "target_ns": 0.937
+    },
+    {
+      "port": "rx_clk[6]",
+      "period_ns": 0.937,
+      "target_ns": 0.937
+    },
+    {
+      "port": "rx_clk[7]",
+      "period_ns": 0.937,
+      "target_ns": 0.937
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pmr_tb",
+    "files": [
+      "build/eco1/src/tb/cells/*.sv",
+      "build/eco1/src/model/macros/*.sv",
+      "build/eco1/src/tb/pmr_tb_pkg.sv",
+      "build/eco1/src/model/pmr_ref_model.sv",
+      "build/eco1/src/tb/pmr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=training",
+      "+test=errors",
+      "+test=powerfail",
+      "+test=reset_alone",
+      "+test=reset_min",
+      "+test=apb_table",
+      "+test=ordering"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/eco1/src/model/pmr_ref_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "pmr_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings/top.tcl",
+    "sdc": [
+      "constraints/pmr_top.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
