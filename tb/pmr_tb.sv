@@ -1181,9 +1181,9 @@ module pmr_tb;
     wlat = 16;
   endtask
 
-  // Scan mode with core_clk held low: every tx_clk must follow scan_clk through
-  // its open clock gate. The hold lasts whole core periods, so the host's rx
-  // cycles stay in step with the core cycles.
+  // Scan mode with core_clk held low, called in core reset. The hold lasts
+  // whole core periods, so the host's rx cycles stay in step with the core
+  // cycles.
   task automatic scan_segment();
     realtime hold_start;
     realtime held;
@@ -1192,6 +1192,25 @@ module pmr_tb;
     core_held = 1'b1;
     #(SCAN_PERIOD / 2.0);
     scan_mode = 1'b1;
+    #(SCAN_PERIOD / 2.0);
+
+    // Capture pulses
+    // With scan_en low a tx clock gate opens only after its lane's enable
+    // register has been clocked out of reset, and in scan mode that register
+    // sees scan_clk alone. core_rst_n is released for the pulses, so the check
+    // holds whether or not scan mode keeps the resets inactive in capture.
+    core_rst_n = 1'b1;
+    for (int pulse = 0; pulse < 6; pulse++) begin
+      if (tx_clk !== '0) fail($sformatf("tx_clk reads %b in capture with scan_clk low", tx_clk));
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD / 2.0);
+      if (pulse >= 3 && tx_clk !== '1) fail($sformatf("tx_clk reads %b on capture pulse %0d", tx_clk, pulse));
+      scan_clk = 1'b0;
+      #(SCAN_PERIOD / 2.0);
+    end
+    core_rst_n = 1'b0;
+
+    // Shift pulses, every tx clock gate open
     scan_en = 1'b1;
     #(SCAN_PERIOD / 2.0);
     for (int pulse = 0; pulse < 4; pulse++) begin
