@@ -75,7 +75,8 @@ while {[gets $stream line] >= 0} {
   switch [lindex $words 0] {
     inst {
       set master [$db findMaster [lindex $words 2]]
-      set inst [odb::dbInst_create $block $master [lindex $words 1]]
+      set name [string map {[ \\[ ] \\]} [lindex $words 1]]
+      set inst [odb::dbInst_create $block $master $name]
       lappend new_insts $inst
     }
     net {

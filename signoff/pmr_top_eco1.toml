@@ -32,9 +32,10 @@ gds   = "build/eco1/final.gds"
 # ===========================================================================
 
 # The hold flags and the settling count are new registers on the core_clk
-# tree's leaves. The cells removed are the old cones of trained_q and of
-# bits 23 to 16 of the APB read data, which the copied cones replace, and
-# two hold buffers that only those cones read (the ECO stage's list).
+# tree's leaves. The cells removed are the old reset gates of trained_q and
+# the old cones of bits 23 to 16 of the APB read data, with two hold buffers
+# that only those cones read, which the copied cones replace (the list of
+# the ECO stage's cone copy).
 [frozen]
 start  = "build/top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -44,20 +45,20 @@ except = [
   "_34552_", "_34553_", "_34554_", "_34555_", "_34556_", "_34557_",
   "_34558_", "_34559_", "_34560_", "_34561_", "_34562_", "_34563_",
   "_34564_", "_34565_", "_34566_", "_34567_", "_34594_", "_34595_",
-  "_34596_", "_34597_", "_34598_", "_34599_", "_34600_", "_34601_",
-  "hold5238", "hold5244",
+  "_34596_", "_34598_", "_34599_", "_34600_", "_34601_", "hold5238",
+  "hold5244",
 ]
-reason = "new registers of the lane hold, and the old cones that the copied cones replace"
+reason = "new registers of the lane hold, and the old gates that the copied cones replace"
 
 # ===========================================================================
 # Goals of the ECO
 # ===========================================================================
 
-# Estimate: 201 cells in the copied cones of the patched netlist, and about
-# a third more for repair of the new paths, 260 in all
+# Estimate: 165 cells in the copied cones of the patched netlist, and about
+# a third more for repair of the new paths, 220 in all
 [[goal]]
 figure = "cells_added"
-max    = 520
+max    = 440
 
 [[goal]]
 figure = "cells_moved"

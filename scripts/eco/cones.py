@@ -7,14 +7,17 @@ netlist into the routed netlist, as a list of database edits.
 
 usage: cones.py NEW.v OLD.v REGISTERS LIBERTY... > edits.txt
 
-A cone is cut at registers, ports, memory and lane pins. Each leaf is taken
-from the routed netlist by name. Where a changed register's old cone already
-carried a leaf through buffers (hold and slew repair), the copied gate reads
-the last of those buffers, so that they keep serving the path. Old cone
-cells that nothing reads any more are removed.
+A cone is cut at registers, ports, memory and lane pins, each taken from
+the routed netlist by name. A net of a copied cone is taken from the old
+cones of the changed registers instead where one of their nets computes the
+same function, so that the old logic and its repair buffers keep serving.
+Random simulation proposes such a pair and the truth tables over both
+cones' leaves decide it. Old cone cells that nothing reads any more are
+removed.
 """
 
 import gzip
+import random
 import re
 import sys
 
@@ -33,6 +36,7 @@ def fail(message):
 
 def read_directions(paths):
     directions = {}
+    functions.clear()
     cell = None
     pin = None
     for path in paths:
@@ -55,7 +59,28 @@ def read_directions(paths):
                 match = re.match(r"\s*direction\s*:\s*\"?(\w+)\"?", line)
                 if match and cell and pin:
                     directions[cell][pin] = match.group(1)
+                    continue
+                match = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
+                if match and cell and pin:
+                    text = match.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+                    functions.setdefault(cell, {})[pin] = text
     return directions
+
+
+functions = {}
+compiled = {}
+
+
+def evaluator(master, pin):
+    """The output pin's Liberty function as a callable on a dict of words."""
+    key = (master, pin)
+    if key not in compiled:
+        function = functions.get(master, {}).get(pin)
+        if function is None:
+            fail("no function for %s/%s" % (master, pin))
+        expression = re.sub(r"\b([A-Za-z_]\w*)\b", lambda match: "v[%r]" % match.group(1), function)
+        compiled[key] = eval("lambda v: " + expression)
+    return compiled[key]
 
 
 # ---------------------------------------------------------------------------
@@ -217,6 +242,133 @@ def old_cone(old, directions, net, limit=12):
     return depth
 
 
+# ---------------------------------------------------------------------------
+# Signatures by random simulation
+# ---------------------------------------------------------------------------
+
+WIDTH = 256
+MASK = (1 << WIDTH) - 1
+SUPPORT_LIMIT = 16
+
+
+def leaf_word(key):
+    return random.Random(repr(key)).getrandbits(WIDTH)
+
+
+projection_cache = {}
+
+
+def projections(count):
+    """Truth tables of the variables of a table over count leaves."""
+    if count not in projection_cache:
+        size = 1 << count
+        words = []
+        for index in range(count):
+            block = (1 << (1 << index)) - 1
+            period = ((1 << (2 << index)) - 1) ^ block
+            word = period
+            length = 2 << index
+            while length < size:
+                word |= word << length
+                length *= 2
+            words.append(word)
+        projection_cache[count] = words
+    return projection_cache[count]
+
+
+class Signatures:
+    """Words of random simulation for the nets of one netlist, with the same
+    word on leaves of the same name in both netlists."""
+
+    def __init__(self, netlist, directions):
+        self.netlist = netlist
+        self.directions = directions
+        self.words = {}
+        self.supports = {}
+
+    def leaf_key(self, net):
+        netlist = self.netlist
+        if net in netlist.drivers:
+            cell, pin = netlist.drivers[net]
+            master = netlist.cells[cell]["master"]
+            if SEQUENTIAL.match(master):
+                return ("register", base_name(cell), pin)
+            if netlist.is_boundary(cell):
+                return ("pin", cell, pin)
+            return None
+        return ("port", net)
+
+    def support(self, net, limit):
+        """Leaf keys of a net's cone, or None beyond the limit."""
+        if net in self.supports:
+            return self.supports[net]
+        key = self.leaf_key(net)
+        if key is not None:
+            result = frozenset([key])
+        else:
+            cell, _ = self.netlist.drivers[net]
+            result = frozenset()
+            for _, source in self.netlist.inputs(cell, self.directions):
+                part = self.support(source, limit)
+                if part is None:
+                    result = None
+                    break
+                result = result | part
+                if len(result) > limit:
+                    result = None
+                    break
+        self.supports[net] = result
+        return result
+
+    def table(self, net, leaves):
+        """The net's truth table over the given leaves, as one integer."""
+        size = 1 << len(leaves)
+        projection = {key: projections(len(leaves))[index] for index, key in enumerate(leaves)}
+        mask = (1 << size) - 1
+        values = {}
+
+        def value(current):
+            if current in values:
+                return values[current]
+            key = self.leaf_key(current)
+            if key is not None:
+                result = projection[key]
+            else:
+                cell, pin = self.netlist.drivers[current]
+                inputs = {name: value(source) for name, source in self.netlist.inputs(cell, self.directions)}
+                result = evaluator(self.netlist.cells[cell]["master"], pin)(inputs) & mask
+            values[current] = result
+            return result
+
+        return value(net)
+
+    def word(self, net):
+        if net in self.words:
+            return self.words[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.words:
+                stack.pop()
+                continue
+            key = self.leaf_key(current)
+            if key is not None:
+                self.words[current] = leaf_word(key)
+                stack.pop()
+                continue
+            cell, pin = self.netlist.drivers[current]
+            inputs = self.netlist.inputs(cell, self.directions)
+            waiting = [source for _, source in inputs if source not in self.words]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            values = {name: self.words[source] for name, source in inputs}
+            master = self.netlist.cells[cell]["master"]
+            self.words[current] = evaluator(master, pin)(values) & MASK
+            stack.pop()
+        return self.words[net]
+
+
 def main():
     if len(sys.argv) < 5:
         fail("usage: cones.py NEW.v OLD.v REGISTERS LIBERTY...")
@@ -296,9 +448,55 @@ def main():
         cell, pin = old.drivers[net]
         return ("inst", cell, pin)
 
+    # Nets of the old cones of the changed registers, by their simulated
+    # word: a copied net whose word one of them carries is taken from it
+    old_words = Signatures(old, directions)
+    new_words = Signatures(new, directions)
+    pool = {}
+    for base in targets:
+        if base in old_registers:
+            depths = old_cone(old, directions, old.cells[old_registers[base]]["pins"]["D"])
+            for candidate, depth in depths.items():
+                if candidate in old.drivers or candidate in old.ports:
+                    word = old_words.word(candidate)
+                    pool.setdefault(word, []).append((depth, base, candidate))
+    for word in pool:
+        pool[word].sort()
+
+    # Random words only propose a match: it is taken when the truth tables
+    # over the union of both cones' leaves agree, and never for a cone of
+    # more than SUPPORT_LIMIT leaves
+    def match(net, register):
+        entries = pool.get(new_words.word(net))
+        if not entries:
+            return None
+        new_support = new_words.support(net, SUPPORT_LIMIT)
+        if new_support is None:
+            return None
+        own = [entry for entry in entries if entry[1] == register]
+        others = [entry for entry in entries if entry[1] != register]
+        for depth, _, candidate in own + others:
+            old_support = old_words.support(candidate, SUPPORT_LIMIT)
+            if old_support is None:
+                continue
+            leaves = sorted(new_support | old_support)
+            if len(leaves) > SUPPORT_LIMIT:
+                continue
+            if new_words.table(net, leaves) != old_words.table(candidate, leaves):
+                continue
+            if candidate in old.ports:
+                return ("port", candidate)
+            return reference_of_old(candidate)
+        return None
+
     copied = {}
+    matched = [0]
 
     def copy(net, register, cone_depths):
+        found = match(net, register)
+        if found is not None:
+            matched[0] += 1
+            return found
         reference = leaf(net, register)
         if reference is not None:
             source = old_net(reference)
@@ -406,8 +604,8 @@ def main():
         elif edit[0] == "remove":
             print("remove {%s}" % edit[1])
     cells = sum(1 for edit in edits if edit[0] == "inst")
-    sys.stderr.write("cones: %d registers, %d cells added, %d removed\n"
-                     % (len(targets), cells, len(removed)))
+    sys.stderr.write("cones: %d registers, %d cells added, %d removed, %d nets taken from old cones\n"
+                     % (len(targets), cells, len(removed), matched[0]))
 
 
 if __name__ == "__main__":
