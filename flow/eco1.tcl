@@ -197,6 +197,94 @@ foreach flop $new_flops {
   dict set touched [$clock getName] $clock
 }
 
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+# New registers take the scan enable of the nearest changed register and
+# join, in order of distance, the end of the top chain whose last register
+# is nearest to them on the same clock tree
+proc tree_of {net} {
+  regsub {^clknet_leaf_[0-9]+_} [$net getName] {} tree
+  return $tree
+}
+
+proc nearest {inst candidates} {
+  lassign [$inst getLocation] x y
+  set best {}
+  set best_distance 0
+  foreach candidate $candidates {
+    lassign [$candidate getLocation] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# The scan enable tree is held against repair: it is let go for the join
+foreach flop $new_flops {
+  set register [nearest $flop $changed_registers]
+  set enable [[$register findITerm SE] getNet]
+  set held [$enable isDoNotTouch]
+  $enable setDoNotTouch 0
+  [$flop findITerm SE] connect $enable
+  $enable setDoNotTouch $held
+  dict set touched [$enable getName] $enable
+}
+
+set tree [tree_of [[[lindex $new_flops 0] findITerm CLK] getNet]]
+set sum_x 0
+set sum_y 0
+foreach flop $new_flops {
+  lassign [$flop getLocation] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set center_x [expr {$sum_x / [llength $new_flops]}]
+set center_y [expr {$sum_y / [llength $new_flops]}]
+set chain_end {}
+set chain_distance 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set buffer [eco_inst "scan_out_buffer_$chain"]
+  set last {}
+  foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set last [$iterm getInst]
+    }
+  }
+  if {![string match SDF* [[$last getMaster] getName]] || [tree_of [[$last findITerm CLK] getNet]] ne $tree} {
+    continue
+  }
+  lassign [$last getLocation] x y
+  set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+  if {$chain_end eq {} || $distance < $chain_distance} {
+    set chain_end [list $chain $buffer $last]
+    set chain_distance $distance
+  }
+}
+if {$chain_end eq {}} {
+  error "eco1: no top chain ends on the clock tree $tree"
+}
+lassign $chain_end chain buffer previous
+set remaining $new_flops
+set order {}
+while {[llength $remaining] > 0} {
+  set next [nearest $previous $remaining]
+  set remaining [lsearch -all -inline -not -exact $remaining $next]
+  set link [[$previous findITerm QN] getNet]
+  [$next findITerm SI] connect $link
+  dict set touched [$link getName] $link
+  lappend order [$next getName]
+  set previous $next
+}
+set buffer_input [$buffer findITerm A]
+$buffer_input disconnect
+$buffer_input connect [[$previous findITerm QN] getNet]
+puts "eco1: [llength $order] registers join top chain $chain after its last register"
+
 # Only the new cells move: every other cell stays locked until the stage
 # is routed, since repair legalizes what it adds too
 set locked {}

@@ -395,12 +395,14 @@ def main():
     created = {}
     counter = [0]
 
-    # New registers keep the patched netlist's names
+    # New registers keep the patched netlist's names and take the scan twin
+    # of their flop, as every flop of the top did after its floorplan
     for base in targets:
         if base not in old_registers:
             name = new_registers[base]
             output = "eco1_q_%d" % len(edits)
-            edits.append(("inst", name, new.cells[name]["master"]))
+            master = re.sub(r"^DFF([HL])QNx([123])_", r"SDF\1x\2_", new.cells[name]["master"])
+            edits.append(("inst", name, master))
             edits.append(("net", output))
             edits.append(("connect", name, "QN", ("net", output)))
 
