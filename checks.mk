@@ -12,9 +12,14 @@ LANE_NETLIST ?= $(BUILD)/lane/final.v
 LANE_SPEF    ?= $(BUILD)/lane/final.spef
 TOP_NETLIST  ?= $(BUILD)/top/final.v
 TOP_SPEF     ?= $(BUILD)/top/final.spef
+TOP_DEF      ?= $(BUILD)/top/final.def
 
 LANE_REPORT ?= $(SIGNOFF_OUT)/pmr_lane/report.json
 TOP_REPORT  ?= $(SIGNOFF_OUT)/pmr_top/report.json
+
+# The name of the top's rows in runs/signoff.csv, read when its report holds
+# no IR drop
+TOP_RECORD_NAME ?= pmr_top
 
 .PHONY: checks flat-timing lane-report clock-report lane-timing lane-clock-report targets crpr-report tx-budget checks-selftest clean-checks
 
@@ -105,8 +110,9 @@ lane_clock_report_table = $(PYTHON) scripts/timing/clock_report.py --level lane 
   --corners $(CHECK_CORNERS) --limits $(CHECK_LIMITS) $(lane_offsets) --out $(CHECKS)/lane_clock_report
 
 targets_table = $(PYTHON) scripts/timing/targets.py --lane-netlist $(LANE_NETLIST) --top-netlist $(TOP_NETLIST) \
-  --lane-placed-def $(BUILD)/lane/place.def --lane-def $(BUILD)/lane/final.def --top-def $(BUILD)/top/final.def \
-  --lefs $(LEF_FILES) --lane-report $(LANE_REPORT) --top-report $(TOP_REPORT) --record runs/signoff.csv \
+  --lane-placed-def $(BUILD)/lane/place.def --lane-def $(BUILD)/lane/final.def --top-def $(TOP_DEF) \
+  --lefs $(LEF_FILES) --lane-report $(LANE_REPORT) --top-report $(TOP_REPORT) \
+  --record runs/signoff.csv --top-name $(TOP_RECORD_NAME) \
   --limits $(CHECK_LIMITS) --out $(CHECKS)/targets
 
 flat-timing: $(top_sessions)

@@ -12,6 +12,11 @@ PYTHON          ?= python3 -B
 lane_VIEW = pmr_lane
 top_VIEW  = pmr_top
 
+# Routed database of each level. An ECO's top is delivered under the same
+# names from its own build folder.
+lane_LAYOUT ?= $(BUILD)/lane
+top_LAYOUT  ?= $(BUILD)/top
+
 # The top was built on the lane's own abstract, so that one is delivered
 lane_VIEW_LEF = $(LANE_LEF)
 top_VIEW_LEF  = $(HANDOFF_WORK)/top/pmr_top.lef
@@ -50,7 +55,7 @@ top_sessions_handoff  = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/top/cons
 handoff_step     = $(word 1,$(subst _, ,$(1)))
 handoff_argument = $(word 2,$(subst _, ,$(1)))
 
-handoff_inputs = $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef \
+handoff_inputs = $($(1)_LAYOUT)/final.odb $($(1)_LAYOUT)/final.spef \
   flow/handoff.tcl flow/load.tcl flow/checks.tcl flow/reports.tcl flow/settings/$(1).tcl \
   $(foreach mode,$(HANDOFF_MODES),constraints/pmr_$(1).$(mode).sdc) $(SIGNOFF_HOME)/sdc.tcl \
   $(foreach corner,$(HANDOFF_CORNERS),$(LIB_FILES_$(corner)) $($(1)_EXTRA_LIBS_$(corner))) $($(1)_EXTRA_LEFS)
@@ -82,7 +87,7 @@ define handoff_session
 	LEVEL=$(1) OUT=$(HANDOFF_WORK)/$(1) FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) \
 	LEF_FILES='$(LEF_FILES) $($(1)_EXTRA_LEFS)' PLATFORM_DIR='$(PLATFORM_DIR)' DONT_USE='$(DONT_USE)' \
 	VIEW_NAME=$($(1)_VIEW) VIEW_STEP=$(call handoff_step,$(2)) $(call handoff_settings,$(1),$(2)) \
-	DESIGN_DB=$(BUILD)/$(1)/final.odb DESIGN_SPEF=$(BUILD)/$(1)/final.spef \
+	DESIGN_DB=$($(1)_LAYOUT)/final.odb DESIGN_SPEF=$($(1)_LAYOUT)/final.spef \
 	LIB_FILES='$(LIB_FILES_$(call handoff_corner,$(2))) $($(1)_EXTRA_LIBS_$(call handoff_corner,$(2)))' \
 	LIB_FILES_ss='$(LIB_FILES_ss) $($(1)_EXTRA_LIBS_ss)' LIB_FILES_ff='$(LIB_FILES_ff) $($(1)_EXTRA_LIBS_ff)' \
 	$(PNR_CMD) flow/handoff.tcl > $(HANDOFF_WORK)/$(1)/logs/$(2).log 2>&1 \
@@ -111,12 +116,12 @@ $(filter %/views_ss.done %/views_tt.done %/views_ff.done,$(top_sessions_handoff)
 # handoff_collect,LEVEL
 define handoff_collect
 	@mkdir -p $(HANDOFF)/$($(1)_VIEW)
-	@cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$($(1)_VIEW)/$($(1)_VIEW).gds
-	@cp $(BUILD)/$(1)/final.odb $(HANDOFF)/$($(1)_VIEW)/$($(1)_VIEW).odb
+	@cp $($(1)_LAYOUT)/final.gds $(HANDOFF)/$($(1)_VIEW)/$($(1)_VIEW).gds
+	@cp $($(1)_LAYOUT)/final.odb $(HANDOFF)/$($(1)_VIEW)/$($(1)_VIEW).odb
 	@cp $($(1)_VIEW_LEF) $(HANDOFF)/$($(1)_VIEW)/$($(1)_VIEW).lef
 	@cp $(addprefix $(HANDOFF_WORK)/$(1)/,$(call view_session_files,$($(1)_VIEW))) $(HANDOFF)/$($(1)_VIEW)/
 	@for corner in $(HANDOFF_CORNERS); do \
-	  cp $(BUILD)/$(1)/final.spef $(HANDOFF)/$($(1)_VIEW)/$($(1)_VIEW)_$$corner.spef; \
+	  cp $($(1)_LAYOUT)/final.spef $(HANDOFF)/$($(1)_VIEW)/$($(1)_VIEW)_$$corner.spef; \
 	done
 endef
 

@@ -207,7 +207,7 @@ def record_drop(record, name):
     return None
 
 
-def level_drops(table, name, report, record, layout):
+def level_drops(table, name, report, record, record_name, layout):
     row = f"ir/{name}"
     if report and Path(report).is_file():
         try:
@@ -219,18 +219,18 @@ def level_drops(table, name, report, record, layout):
             table.judge(f"{row}/source", report, f"judged {layout}", fresh,
                         "" if fresh else "the run judged another layout, or the layout is missing")
             return drops
-    value = record_drop(record, f"pmr_{name}")
+    value = record_drop(record, record_name)
     if value is not None:
         return {"worst rail": value}
     table.fail(row, f"no ir drop in {report} or {record}")
     return None
 
 
-def ir_rows(table, limits, reports, record, layouts):
+def ir_rows(table, limits, reports, record, record_names, layouts):
     drops = {}
     for name in ("lane", "top"):
         bound = limit(limits, f"{name}_ir_drop_pct")
-        found = level_drops(table, name, reports[name], record, layouts[name])
+        found = level_drops(table, name, reports[name], record, record_names[name], layouts[name])
         if found is None:
             continue
         drops[name] = found
@@ -263,6 +263,7 @@ def main():
     parser.add_argument("--lane-report", required=True)
     parser.add_argument("--top-report", required=True)
     parser.add_argument("--record", required=True, help="the runs' figure table")
+    parser.add_argument("--top-name", default="pmr_top", help="the top's name in the figure table")
     parser.add_argument("--limits", required=True)
     parser.add_argument("--out", required=True, help="table path without suffix")
     args = parser.parse_args()
@@ -276,7 +277,7 @@ def main():
     slvt_rows(table, limits, args.lane_netlist, args.top_netlist)
     utilization_rows(table, limits, args.lane_placed_def, args.lane_def, args.lefs)
     ir_rows(table, limits, {"lane": args.lane_report, "top": args.top_report}, args.record,
-            {"lane": args.lane_def, "top": args.top_def})
+            {"lane": "pmr_lane", "top": args.top_name}, {"lane": args.lane_def, "top": args.top_def})
     sys.exit(table.finish(args.out))
 
 
