@@ -20,7 +20,9 @@ Every figure below names its run. The figures are those of release 1.2,
 from its runs lane-route-10 for the lane and top-route-09 for the top.
 Top figures marked as flat timing come from the project's own timing of
 top-route-09, which times the top with every lane copy and its own
-extraction. Both copies in the chip use the same views.
+extraction. Both copies in the chip use the same views. Release 1.3 adds
+the lane hold of the Ariege-PMR interface datasheet, section 1.6, to the
+top's logic, and leaves the lanes and their views unchanged.
 
 Each lane's tx group (its 37 tx launch registers and its tx clock gate)
 is clocked from a lane pin of its own, core_clk_tx, which the top drives
@@ -567,13 +569,25 @@ After release the following hold.
   the core's reset level has reached the APB side, at most about 2 core
   and 3 apb_clk cycles after core_rst_n rises, is answered normally.
   Earlier ones may end with pslverr.
-* After a core reset or lane i's rx reset the lane is untrained. Its slip
-  search restarts by itself, and software repeats the latency step
-  (Ariege-PMR interface datasheet, section 1.6).
+* After a core reset or lane i's rx reset the lane is untrained and no
+  longer held. Its slip search restarts by itself, and software repeats
+  the latency step (Ariege-PMR interface datasheet, section 1.6).
 * After power-fail, pwr_flush_done stays high and the block takes no
   command until core reset.
 
 In shift, scan_mode holds every reset inactive.
+
+The host and its software must keep the training rules of the Ariege-PMR
+interface datasheet, section 1.6. Apart from the training write, the host
+must send no XWRITE until TRAIN.TRAINED reads all ones. TRAIN.HELD
+([23:16], bit 16+i for lane i) shows each lane that the top holds after a
+missing or extra burst. A held lane reads TRAINED = 0, and every XWRITE
+is dropped with ALERT.LANE while any lane is held. Software releases a
+held lane only with TRAIN.START or with the lane's rx reset, followed in
+either case by both training steps. The latency step alone leaves it
+held. An XWRITE ignored for lack of credit whose burst the host
+still sends holds every lane, and a frame bit error in word 0 holds its
+lane.
 
 
 6 Scan and test
@@ -857,9 +871,12 @@ power                   activity without cell delays, so no glitch      both run
 
 * The bump map of section 2.2 is the project's own, since the
   specification gives none.
-* A burst displaced on one lane by exactly the distance to another write's
-  due cycle is paired with that write without an alert (Ariege-PMR design
-  review, W1). The host must not send such a burst.
+* A burst moved earlier on one lane, into the due cycle of a write whose
+  own burst is absent, is paired with that write without an alert, and
+  cannot be told from wrong data sent for that write (Ariege-PMR design
+  review, W1). Outside the settling window after training, every other
+  displaced burst holds its lane before it can land in another write. The
+  host must not send a displaced burst.
 * The following figures were not found and are not given here: flat
   timing at TT, the core_clk_tx offsets at TT, a dynamic or package IR
   figure, the delays of the PHY's own byte-lane clock paths, and a halo

@@ -167,11 +167,32 @@ on any lane:
   XWRITE is sampled (ALERT.LANE).
 
 A word 0 in a cycle in which no burst is expected is discarded with one
-rsp_alert pulse (ALERT.EXTRA). A misplaced burst therefore gives a
-MISSING drop and an EXTRA alert, unless its word 0 falls exactly in the
-cycle in which another write's burst is due on that lane. It is then
-paired with that write without an alert, because the CRC covers the data
-and not the entry. The host must not send such a burst.
+rsp_alert pulse (ALERT.EXTRA). A word counts as word 0 only when rx_frame
+is high in all four UI. A bit error in rx_frame during word 0 therefore
+hides the burst, so its write is dropped with ALERT.MISSING and the lane
+is held (section 1.6).
+
+A burst is paired with whichever write is due on its lane in the cycle in
+which its word 0 arrives, and the CRC covers the data but not the entry.
+The top therefore holds a lane once it has reported a missing burst or
+an extra one (section 1.6), and from then on every write that expects a
+burst on that lane is dropped with ALERT.LANE. In the two cases below a
+misplaced burst is caught in this way before it can land in another
+write.
+
+* A burst that arrives late leaves its own write with a MISSING drop. The
+  hold takes effect before the lane reports the later write in whose due
+  cycle the burst arrives, so that write is dropped with ALERT.LANE.
+* When the bursts of a lane all arrive early, the first of them comes with
+  no burst due and gives an EXTRA alert. The hold takes effect before the
+  lane reports the earlier write in whose due cycle the next one arrives.
+
+One case is not detected. A burst that arrives early, in the due cycle of
+an earlier write whose own burst is absent on that lane, is paired with
+that write with a good CRC and no alert, and that write lands with the
+wrong bytes on the lane. It cannot be told from wrong data sent for that
+write. The MISSING drop of the burst's own write then holds the lane. The
+host must not send a misplaced burst.
 
 A dropped entry stays allocated, and its credit is held, until its
 expected burst cycle has passed on every lane. Landed and error reports
@@ -191,6 +212,10 @@ XWRITE with no free WPQ entry (no credit)        CREDIT
 XREAD with 32 reads outstanding                  TRACKER
 SEND with the release queue empty                SEND
 =============================================== ===========================
+
+An XWRITE that is ignored for lack of credit is not pushed to the lanes.
+If the host still sends its burst, every lane sees a word 0 with no burst
+due and raises ALERT.EXTRA, so every lane is held (section 1.6).
 
 1.6 Training
 ------------
@@ -221,6 +246,55 @@ A lane that is not trained discards its rx words. A lane loses training at
 its rx reset, at core reset, at TRAIN.START, and when its FIFO loses its
 fill level (an rx clock that stops, for example).
 
+Apart from the training write, the host must send no XWRITE until TRAINED
+reads all ones.
+
+A trained lane is held when it reports a missing burst (MISSING) or
+raises an extra one (EXTRA), because such a lane may pair a misplaced
+burst with the wrong write (section 1.4). A CRC error or a LANE report
+does not hold a lane. The events that set and release the hold of lane i
+are listed below.
+
+================================================= ========================
+Event                                             Hold of lane i
+================================================= ========================
+MISSING report or EXTRA alert from lane i, after  set
+the settling window
+the same event inside the settling window         unchanged
+latency step (CTRL.MEASURE and a training write)  unchanged
+TRAIN.START                                       released, on every lane
+rx reset of lane i                                released
+core reset                                        released, on every lane
+lane i's FIFO loses its fill level                released
+================================================= ========================
+
+The settling window covers writes that were pushed to a lane before it
+had measured its delay. On every lane such a write reports MISSING once
+training has ended, and its burst then raises ALERT.EXTRA. The window
+ends 128 core cycles after the last lane is trained, and it starts again
+whenever any lane loses training. A held lane counts as trained here.
+While any lane is untrained, and for 128 cycles after, no event holds a
+lane.
+
+A held lane behaves as follows.
+
+* Every write report from the lane counts as a LANE report, whether the
+  burst landed, had a CRC error or was missing. The write is dropped with
+  one rsp_alert pulse and ALERT.LANE, and its credit is held until its
+  burst cycle has passed on every lane, as for an untrained lane.
+* TRAIN.TRAINED(i) reads 0 and TRAIN.HELD(i) reads 1. An XWRITE sampled
+  while any lane is held is therefore dropped with ALERT.LANE.
+* The lane is still trained inside. It keeps its rx words, pairs bursts,
+  and raises ALERT.EXTRA for a word 0 with no burst due.
+* Reads and SENDs are not affected.
+
+A held lane is released only when it loses training. Software releases it
+with TRAIN.START or with the lane's rx reset, followed in either case by
+both training steps. The latency step alone leaves it held, because a
+held lane is trained inside and does not measure its delay again. In
+release 1.2 no lane was held. A MISSING report cost only its own write,
+and an EXTRA alert none.
+
 1.7 Power fail
 --------------
 
@@ -250,15 +324,19 @@ logic behind it is in reset.
 Reset       Minimum     Effect of this reset alone
 =========== =========== ================================================
 core_rst_n  48 core     commands ignored, tracker, WPQ, RR and credits
-            cycles and  cleared, every lane's training lost and rx words
-            4 apb_clk   discarded, pending APB access ended with
-            cycles      pslverr; the media keep their contents
+            cycles and  cleared, every lane's training lost, its hold
+            4 apb_clk   released and its rx words discarded, pending APB
+            cycles      access ended with pslverr; the media keep their
+                        contents
 apb_rst_n   4 apb_clk   APB slave and the APB side of the handshake
             cycles      cleared; a pending core-side access completes
-                        and its answer is discarded; registers are kept
+                        and its answer is discarded; registers and lane
+                        holds are kept
 rx_rst_n[i] 16 core     lane i's rx logic and FIFO cleared, its training
-            cycles      lost; writes that expect a burst on lane i are
-                        dropped with ALERT.LANE; other lanes run on
+            cycles      lost and its hold released; writes that expect a
+                        burst on lane i are dropped with ALERT.LANE;
+                        other lanes run on, and the settling window of
+                        section 1.6 starts again
 =========== =========== ================================================
 
 A logic path that spans two domains (lane FIFO, training status, APB to
@@ -334,7 +412,8 @@ Address     Name         Type Fields                                       Reset
 0x000       ID           RO   [31:8] 0x504D52, [7:0] WPQ_DEPTH             0x504D521A
 0x004       CTRL         RW   [5:0] WL (4 to 47), [8] MEASURE              0x00000010
 0x008       TRAIN        RW   write [0] START (self-clearing);             0
-                              read [7:0] LOCKED, [15:8] TRAINED
+                              read [7:0] LOCKED, [15:8] TRAINED,
+                              [23:16] HELD
 0x00C       LANE_SLIP    RO   [2i+1:2i] slip of lane i, in UI              0
 0x010       LANE_DELAY0  RO   [8i+5:8i] delay beyond WL, lanes 0 to 3      0
 0x014       LANE_DELAY1  RO   the same for lanes 4 to 7                    0
@@ -345,6 +424,9 @@ Address     Name         Type Fields                                       Reset
 0x400-0x7FC LAT_TABLE    RW   word cmd_addr[8:1] = paddr[9:2];             none
                               [7:0] L in cycles, [31:8] kept
 =========== ============ ==== ============================================ ==========
+
+In TRAIN, bits i, 8+i and 16+i belong to lane i. TRAINED reads 0 for a
+lane that is held (section 1.6).
 
 3 Lane partition ports
 ======================
