@@ -156,12 +156,20 @@ measuring the routed levels and by the four-state simulation.
 ==== ======== ================================== ================================== ====================
 No.  Severity Failing case                       Fix or reason for none             Covered by
 ==== ======== ================================== ================================== ====================
-W1   moderate A burst on one lane is displaced   None. The CRC covers the data and  not covered
-              by exactly the distance to another not the entry, so the pairing
-              write's due cycle. It pairs with   cannot tell. A displacement onto a
-              that write with a good CRC, and    cycle with no burst due is still
-              that write takes the wrong bytes   detected as a missing and an extra
-              on that lane without an alert.     burst.
+W1   moderate A burst on one lane is displaced   Release 1.3 (ECO 1) holds a lane   hold_late,
+              by exactly the distance to another once it reports a missing burst or hold_early; the
+              write's due cycle. It pairs with   raises an extra one, and every     early case into an
+              that write with a good CRC, and    report of a held lane counts as    absent burst is not
+              that write takes the wrong bytes   LANE. A burst moved late leaves    covered
+              on that lane without an alert.     its own write MISSING first, and a
+                                                 lane whose bursts all come early
+                                                 gives EXTRA first, so both are
+                                                 dropped before the wrong pairing.
+                                                 A burst moved early into the due
+                                                 cycle of an earlier write whose
+                                                 own burst is absent on that lane
+                                                 stays undetected, as the interface
+                                                 datasheet states in section 1.4.
 W2   serious  On the routed lane the tx setup    The tx launch registers hold the   lane sign-off timing
               and hold slacks add up to about    complement of their outputs, so    of the tx ports
               0 ps. Sign-off misses the tx       that the scan flop's QN drives the
@@ -251,4 +259,49 @@ R17  moderate One offset for both corners puts   The offset is planned for each 
                                                                                     15 ps of its plan at
                                                                                     SS and FF (25 ps in
                                                                                     shift)
+==== ======== ================================== ================================== ====================
+
+6 Review of ECO 1
+=================
+
+The change of release 1.3 (a lane that shows a displaced burst is held,
+section 1.6 of the interface datasheet) was reviewed before its RTL was
+written. The cases below were found. The runs hold_late to hold_resets
+are testbench runs of the ECO's configuration, and each of them fails on
+the release 1.2 design.
+
+==== ======== ================================== ================================== ====================
+No.  Severity Failing case                       Fix                                Covered by
+==== ======== ================================== ================================== ====================
+R18  serious  WL 16, D about 8. A second XWRITE  Events set no flag until 128 core  hold_training: the
+              two cycles after the training      cycles after the last lane's own   sequence on all
+              write is pushed before the lanes   tr_trained rose, and the window    lanes and on one
+              know their delay. It reports       starts again whenever a lane loses lane after its rx
+              MISSING once they are trained and  training. The host sends no XWRITE reset, then traffic;
+              its burst gives EXTRA, on every    until TRAINED reads all ones       a MISSING inside the
+              lane, so with the flag as first    (interface datasheet, section      window holds
+              planned every lane is held and     1.6).                              nothing, one after
+              TRAINED reads 0.                                                      it holds
+R19  serious  With the hold folded into TRAINED, The flags are a field of their own hold_retrain,
+              a held lane reads LOCKED=1,        (TRAIN.HELD, bits 23 to 16),       hold_resets
+              TRAINED=0, which the datasheet     released only by the lane's own
+              answers with the latency step      loss of training: TRAIN.START or
+              alone. The lane's own tr_trained   its rx reset, then both training
+              is still high, so it never         steps. Core reset releases every
+              measures again and stays held.     lane and an APB reset keeps the
+                                                 flags.
+R20  moderate The burst of an XWRITE ignored for Accepted as the rule: any MISSING  hold_events: both
+              lack of credit gives EXTRA on      or EXTRA holds the lane, and a CRC cases with their
+              every lane, and a frame bit error  error holds none. Both outcomes    ALERT bits, the hold
+              in word 0 gives MISSING on one     are stated in sections 1.4 and 1.5 and its release by
+              lane. Each now holds lanes where   of the interface datasheet.        TRAIN.START
+              release 1.2 lost one write.
+R21  moderate Applied after the top's report     The flag acts at the D pins of the ECO sign-off:
+              registers, the flag changes the    existing report and trained input  frozen, equiv and
+              function of every register a stage registers and is cleared from the  the cells-added
+              later (208 landed bits, dropped_q, raw tr_trained. rpt_crc is masked  goal; hold_retrain
+              owed_q, alert_set and the APB read too, so that the reason logic      (a CRC error on a
+              data), and copying their fan-in    gives LANE.                        held lane reads as
+              cones fails the ECO's cells-added                                     LANE)
+              goal.
 ==== ======== ================================== ================================== ====================
