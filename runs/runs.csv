@@ -33,3 +33,6 @@ lane-route-09,2026-12-23,0b55b1f,lane,signoff,5.5,0.0,4.9,,0,2370.2,11667
 top-route-08,2026-12-23,0b55b1f,top,signoff,-24.5,,-24.8,,0,4477.6,30196
 lane-route-10,2026-12-24,5c8cac2,lane,signoff,4.4,0.0,6.6,,0,2374.3,11640
 top-route-09,2026-12-24,5c8cac2,top,signoff,0.8,0.0,0.5,,0,4571.6,31488
+top-eco1-01,2026-12-24,535bf6c,top,eco1 layout (checks with --only),0.8,0.0,0.5,,0,4589.1,31640
+lane-route-11,2026-12-24,2efce8b,lane,signoff,4.4,0.0,6.6,,0,2374.3,11640
+top-eco1-02,2026-12-24,2efce8b,top,signoff eco1,0.8,0.0,0.5,,0,4589.1,31640

@@ -35,3 +35,21 @@ pmr_top,setup_slack_ns,0.000785
 pmr_top,synth_cells,23858
 pmr_top,timed_endpoints,33777
 pmr_top,wire_length_um,404029
+pmr_top_eco1,bench_flush_cycles,59
+pmr_top_eco1,bench_read_burst_cycles,2
+pmr_top_eco1,bench_send_cycles,6
+pmr_top_eco1,bench_write_burst_cycles,2
+pmr_top_eco1,cell_area_um2,4589.06
+pmr_top_eco1,core_area_um2,154488
+pmr_top_eco1,die_area_um2,156675
+pmr_top_eco1,excepted_endpoints,1088
+pmr_top_eco1,exceptions,19
+pmr_top_eco1,hold_slack_ns,0.000537
+pmr_top_eco1,max_delays_ns,10.937
+pmr_top_eco1,multicycles,-1
+pmr_top_eco1,period_ns,0.937
+pmr_top_eco1,power_mw,97.4565
+pmr_top_eco1,setup_slack_ns,0.000785
+pmr_top_eco1,synth_cells,23952
+pmr_top_eco1,timed_endpoints,33857
+pmr_top_eco1,wire_length_um,410771
