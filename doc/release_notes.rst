@@ -1,10 +1,149 @@
 .. ==========================================================================
-.. release_notes.rst : Ariege-PMR releases 1.2, 1.1 and 1.0
+.. release_notes.rst : Ariege-PMR releases 1.3 to 1.0
 .. ==========================================================================
 
 ==========================
 Ariege-PMR release notes
 ==========================
+
+Release 1.3
+===========
+
+1 What changed and why
+----------------------
+
+Release 1.3 is release 1.2 with ECO 1 on its top, built and signed off at
+commit 2efce8b. It closes weakness W1: a burst displaced by exactly the
+distance to another write's due cycle landed in that write with a good CRC
+and no alert. In most displacements the lane has already shown the fault
+(a late burst leaves its own write MISSING first, and a lane whose stream
+comes early gives an EXTRA first), so the top now holds a lane that has
+shown a MISSING or an EXTRA.
+
+* Function (interface datasheet, sections 1.4 to 1.6 and 2). The top keeps
+  a held flag for each lane, set by a MISSING report or an EXTRA from the
+  lane once the settling window has passed (128 cycles after the last lane
+  is trained), and released only while the lane's own trained bit is low
+  (TRAIN.START, its rx reset, core reset, FIFO loss). A held lane's reports
+  count as LANE reports, the lane reads TRAINED 0, and an XWRITE sampled
+  while any lane is held is dropped with ALERT.LANE. TRAIN reads the flags
+  at bits 23 to 16 (HELD). The host sends no XWRITE until TRAINED reads all
+  ones. An XWRITE ignored for lack of credit whose burst still arrives now
+  holds every lane, and a frame bit error at word 0 holds its lane. A burst
+  moved early into the slot of a write whose own burst is absent is still
+  not detected.
+* RTL. The change is a patch, ``eco/rtl.patch``, on the top only: the flag
+  acts at the D pins of the top's existing input registers of the lanes'
+  reports and trained bits, so no register further on changes its
+  function (design review R18 to R21). rtl/, tb/ and model/ stay those of
+  release 1.2, and make applies the patches to a copy.
+* Layout. A scripted stage on the routed top of release 1.2 copies the
+  fan-in cones of the 16 new and 40 changed registers from the patched
+  netlist, takes a net from the old cones where truth tables prove the same
+  function, places only the new cells with every other cell locked, joins
+  the new registers to a top scan chain, repairs the new paths, routes
+  incrementally, fills and streams the GDS (run record top-eco1-01). The
+  lane, its layout and its views are those of release 1.2.
+* Verification. The test and model patch, ``eco/bench.patch``, adds six
+  tests (hold_late, hold_early, hold_training, hold_retrain, hold_events,
+  hold_resets), each failing on the 1.2 design, and teaches the reference
+  model the hold. The 1.2 testbench gained one check of the lane's core
+  clock mux in scan mode, which catches lane mutant 9.
+* Sign-off. The ECO has its own configuration,
+  ``signoff/pmr_top_eco1.toml``, with the top's locked limits, a frozen
+  table that starts from the routed top of release 1.2, and goals on the
+  cells added and moved. ``make signoff`` holds the rebuilt 1.2 top to its
+  checksums before the ECO's sign-off, and builds the hand-off from the
+  ECO's top.
+
+2 Sign-off result
+-----------------
+
+The release run is one ``make signoff THREADS=8 SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--record HANDOFF_RUN=top-eco1-02`` from a clean checkout of
+commit 2efce8b, recorded as runs lane-route-11 and top-eco1-02. It ended
+with exit status 0 in 55.9 minutes. The rebuilt top of release 1.2 had the
+DEF and GDS checksums of top-route-09 (8aec8fd6, 7d1e90bd), so the ECO
+started from the released database.
+
+======== ============================== ====================================
+Level    Verdict                        Figures
+======== ============================== ====================================
+pmr_lane SIGNOFF PASS (lane-route-11)   the layout of release 1.2; setup
+                                        +4.4 ps (FF), hold +6.6 ps (SS);
+                                        mutants 96.7% / 90%
+pmr_top  SIGNOFF PASS (top-eco1-02),    tx window through the views +0.8 /
+with     31 passed                      +0.5 ps at SS; 183 cells added, 31
+ECO 1                                   removed, none moved or resized;
+                                        IR drop 1.54%, 97.5 mW
+======== ============================== ====================================
+
+Every one of the project's checks passed on the ECO's top in the same run,
+and the hand-off was built from it. The pending list of sign-off is empty.
+
+3 Figures before and after
+--------------------------
+
+The figures of release 1.2 and of release 1.3 are compared below.
+
+================================== ==================== ====================
+Figure                             1.2 (top-route-09,   1.3 (top-eco1-02,
+                                   lane-route-10)       lane-route-11)
+================================== ==================== ====================
+tx window through the views, SS    +0.8 / +0.5 ps       +0.8 / +0.5 ps
+tx window through the views, FF    +1.1 / +15.9 ps      +1.1 / +15.9 ps
+hold through the views, FF         +7.4 ps (func),      +7.4 ps (func),
+                                   +6.0 ps (shift)      +6.6 ps (shift)
+tx window, flat, SS                +5.1 / +4.9 ps       +5.1 / +4.9 ps
+tx window, flat, FF                +3.5 / +18.3 ps      +3.5 / +18.3 ps
+flat hold in shift at FF           +2.6 ps              +2.3 ps
+core_clk insertion, SS             473.0 ps             474.2 ps
+core_clk skew, hierarchy, SS       92.6 ps              93.5 ps
+scan_clk skew, hierarchy, SS       77.7 ps              77.7 ps
+tx clock spread, SS                7.2 ps               7.6 ps
+IR drop, VDD, lane + top           0.41% + 1.54%        0.41% + 1.54%
+power, lane / top                  3.73 / 97.6 mW       3.73 / 97.5 mW
+placed cells, lane / top's own     11,640 / 31,488      11,640 / 31,640
+cells added / removed / moved      (none)               183 / 31 / 0
+nets rerouted by the ECO           (none)               435
+lane mutants, all / control        93.3% / 90%          96.7% / 90%
+top mutants, all / control         90% / 85%            90% / 85%
+bench runs of the top              10                   12
+W1 (displaced burst)               open                 closed but for one
+                                                        case
+================================== ==================== ====================
+
+4 Thin margins and weaknesses
+-----------------------------
+
+The margins of release 1.2 stand (section 4 of its notes): the tx window
+through the views keeps less than 1 ps a side at SS, scan_clk skew across
+the hierarchy is 2.3 ps under its 80 ps limit, and core_clk skew across
+the hierarchy is now 6.5 ps under its 100 ps. The ECO's own paths have
+room (+120.6 ps of setup at SS and +14.5 ps of hold at FF at the worst).
+
+* A burst moved early into the slot of a write whose own burst is absent
+  is paired with that write without an alert. It cannot be told from wrong
+  data sent for that write (interface datasheet, section 1.4).
+* The release of a held lane by the loss of its FIFO's fill level is not
+  tested.
+* The settling window is shared by the lanes: while any lane is untrained,
+  and for 128 cycles after, no lane is held.
+* Six mutants of the top survive, all in logic of release 1.2, where they
+  survived too (run record top-eco1-02). Lane mutants 25, 94 and 104
+  survive as before.
+* In a make call that builds a level from nothing, each stage's content
+  stamp is taken before the stage ahead of it has written its output, so
+  the next make call in that build folder rebuilds every stage once. The
+  results are byte-identical (run record top-eco1-02), but the second call
+  costs a full rebuild.
+
+5 Open items
+------------
+
+No sign-off item is open. Still open: the bump map (the project's own), the
+undetected displacement above, and the TT corner, at which the project's
+flat timing and clock report are not measured.
 
 Release 1.2
 ===========
