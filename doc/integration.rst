@@ -16,13 +16,16 @@ on the west edge and APB3 on the north edge. Ports, registers and cycle
 relations are given in the Ariege-PMR interface datasheet, and the design
 in the Ariege-PMR specification.
 
-Every figure below names its run. The figures are those of release 1.2,
-from its runs lane-route-10 for the lane and top-route-09 for the top.
+Every figure below names its run. The figures are those of release 1.3,
+from its runs lane-route-11 for the lane and top-eco1-02 for the top.
 Top figures marked as flat timing come from the project's own timing of
-top-route-09, which times the top with every lane copy and its own
+top-eco1-02, which times the top with every lane copy and its own
 extraction. Both copies in the chip use the same views. Release 1.3 adds
 the lane hold of the Ariege-PMR interface datasheet, section 1.6, to the
-top's logic, and leaves the lanes and their views unchanged.
+top's logic, and leaves the lanes and their views unchanged. The top's
+layout is that of release 1.2 with ECO 1, which adds 183 cells, removes 31
+and moves none. The pins, the outline, the supply grid and the placement
+of every cell that the ECO kept are therefore those of release 1.2.
 
 Each lane's tx group (its 37 tx launch registers and its tx clock gate)
 is clocked from a lane pin of its own, core_clk_tx, which the top drives
@@ -41,7 +44,7 @@ times the top (section 9.2).
 1.1 Outline and orientation
 ---------------------------
 
-Each copy has the outline below (top-route-09).
+Each copy has the outline below (top-eco1-02).
 
 =================== ============================================================
 Item                Value
@@ -71,7 +74,7 @@ tracks.
 1.2 Pins
 --------
 
-The pins are counted from the routed top's DEF (top-route-09). The east
+The pins are counted from the routed top's DEF (top-eco1-02). The east
 edge has none.
 
 ====== ===== ==== ==== =========================================================
@@ -101,7 +104,7 @@ The supply pins are the M9 straps of section 2.1.
 Each lane's south pins lie straight under the lane pins that they feed, in
 an rx group and a tx group. rx_clk[i] is the westmost pin of its group with
 rx_rst_n[i] beside it, and tx_clk[i] is the westmost of its group. The x
-spans in R0 are listed below (top-route-09).
+spans in R0 are listed below (top-eco1-02).
 
 ==== ============ ================== ================== ==================
 Lane Lane origin  rx group, 46 pins  tx group, 38 pins  scan pins (north)
@@ -125,7 +128,7 @@ buffer of every south port under its pin, and every port of the block meets
 a buffer inside it, so the chip drives and loads the pins directly. The
 specification sets no halo around the block in the chip.
 
-The layers inside the outline are used as below (top-route-09).
+The layers inside the outline are used as below (top-eco1-02).
 
 ========== ==============================================================
 Layers     Use inside the outline
@@ -146,8 +149,8 @@ the outline and connects its supply to the M9 straps from above.
 2.1 Grid
 --------
 
-The supply grids of both levels are listed below, in um (lane-route-10
-and top-route-09).
+The supply grids of both levels are listed below, in um (lane-route-11
+and top-eco1-02).
 
 ===== ========== ========== ===== ===== ======= ===================
 Level Layer      Direction  Width Pitch Spacing Joins
@@ -198,8 +201,8 @@ shares and the drops are listed below, with ideal supplies at 0.7 V.
 ====== ===== ================ ================ =============
 Level  Share VDD              VSS              Run
 ====== ===== ================ ================ =============
-lane   1.0%  0.41% (2.89 mV)  0.45% (3.13 mV)  lane-route-10
-top    2.0%  1.54% (10.8 mV)  1.28% (8.95 mV)  top-route-09
+lane   1.0%  0.41% (2.89 mV)  0.45% (3.13 mV)  lane-route-11
+top    2.0%  1.54% (10.8 mV)  1.28% (8.95 mV)  top-eco1-02
 both   3.0%  1.95%            1.73%            both runs
 ====== ===== ================ ================ =============
 
@@ -216,22 +219,23 @@ estimates, because the SRAM power rests on typical-only views.
 2.4 Power at the workload
 -------------------------
 
-Power is measured at TT with the activity of the testbench's workload run
-(3,327.5 ns of sustained writes and reads at bus rate). The specification
-counts each fakeram_256x128 at 4 mW and the fakeram7_256x32 at 1.5 mW. The
-sign-off sum adds these figures to the 3.0 mW that each SRAM's typical
-Liberty view gives, which errs on the safe side. The parts are listed
-below.
+Power is measured at TT with the activity of the testbench's workload run,
+which moves sustained writes and reads at bus rate for 3,667.5 ns at the
+top. Each lane copy counts with the power of the lane's own workload run
+(3,327.5 ns). The specification counts each fakeram_256x128 at 4 mW and the
+fakeram7_256x32 at 1.5 mW. The sign-off sum adds these figures to the
+3.0 mW that each SRAM's typical Liberty view gives, which errs on the safe
+side. The parts are listed below.
 
 ================================== ======== =============
 Part                               Power    Run
 ================================== ======== =============
-top's own cells                    7.2 mW   top-route-09
-eight lanes at 3.73 mW             29.9 mW  lane-route-10
-nine SRAMs, from their views       27.0 mW  top-route-09
-nine SRAMs, counted power          33.5 mW  top-route-09
-one copy                           97.6 mW  top-route-09
-two copies                         195.1 mW top-route-09
+top's own cells                    7.1 mW   top-eco1-02
+eight lanes at 3.73 mW             29.9 mW  lane-route-11
+nine SRAMs, from their views       27.0 mW  top-eco1-02
+nine SRAMs, counted power          33.5 mW  top-eco1-02
+one copy                           97.5 mW  top-eco1-02
+two copies                         194.9 mW top-eco1-02
 ================================== ======== =============
 
 The IR analysis takes the same figures, so each fakeram_256x128 draws
@@ -246,7 +250,7 @@ estimates.
 3.1 Clock inputs
 ----------------
 
-The clock inputs are listed below, with the pin positions of top-route-09.
+The clock inputs are listed below, with the pin positions of top-eco1-02.
 Setup uncertainty is 30 ps and hold uncertainty 10 ps on every clock, and
 they must cover each clock's jitter at the pin.
 
@@ -270,7 +274,7 @@ low.
 The constraints drive every input, core_clk included, from a
 BUFx4_ASAP7_75t_R and load every output with 5 fF. They set no input
 transition of their own. With the routed top's load on the core_clk pin
-this gives the transitions below (sign-off timing of top-route-09), which
+this gives the transitions below (sign-off timing of top-eco1-02), which
 every clock figure of this section assumes.
 
 ====== =============== ========== ===================
@@ -300,25 +304,25 @@ section 3.4 in functional mode, and within 25 ps in shift, where the top
 slows the branch of a lane whose scan_clk pin its tree reaches early. The
 tx group's mean arrival must lie within 46.9 ps (5% of the period) of the
 mean of the lane's other sinks. The figures as delivered are listed below
-in ps (clock report, flat timing of top-route-09).
+in ps (clock report, flat timing of top-eco1-02).
 
 ========================================= ========= ================ ================
 Figure                                    Limit     SS               FF
 ========================================= ========= ================ ================
-core_clk pin to any sink                  595       473.0            286.3
-core_clk pin to each lane's core_clk pin  330       250.8 to 257.9   153.1 to 162.9
+core_clk pin to any sink                  595       474.2            286.5
+core_clk pin to each lane's core_clk pin  330       251.5 to 259.0   153.4 to 163.1
 lane core_clk pin to its other sinks      265       211.3 to 218.2   123.2 to 123.7
-core_clk pin to each lane's tx group      595       447.2 to 451.7   270.9 to 280.3
+core_clk pin to each lane's tx group      595       447.5 to 452.4   271.1 to 280.4
 lane core_clk_tx pin to its tx_clk pin    265       108.2 to 108.9   62.2 to 62.4
-core_clk_tx after core_clk, func          plan +-15 148.4 to 153.1   83.6 to 89.2
+core_clk_tx after core_clk, func          plan +-15 148.5 to 152.8   83.6 to 89.2
 core_clk_tx after scan_clk, shift         plan +-25 162.6 to 179.9   89.4 to 98.1
-tx group mean after the other sinks       +-46.9    -4.8 to +0.9     -4.2 to +1.3
-core_clk skew, whole hierarchy            100       92.6             48.8
-core_clk skew, the top's own sinks        80        53.2             37.3
-core_clk skew inside each lane            80        39.5 to 43.2     19.9 to 21.1
+tx group mean after the other sinks       +-46.9    -4.7 to +0.9     -4.2 to +1.3
+core_clk skew, whole hierarchy            100       93.5             48.9
+core_clk skew, the top's own sinks        80        53.3             37.4
+core_clk skew inside each lane            80        39.5 to 43.1     19.9 to 21.1
 rx_clk skew inside each lane              80        3.2              3.3
-apb_clk skew                              80        11.9             7.6
-scan_clk skew, whole hierarchy            80        77.7             52.5
+apb_clk skew                              80        11.9             7.7
+scan_clk skew, whole hierarchy            80        77.7             52.7
 ========================================= ========= ================ ================
 
 The latest pin of each tx group is its tx clock gate, which tx_clock_leaf
@@ -328,16 +332,17 @@ highest shift offset is that of lane 5 (section 3.4). The clock report
 covers SS and FF only, so the offsets at TT are not measured.
 
 The command, response, APB and scan budgets of section 4, and every port
-budget in shift, count from the mean clock arrival at the port registers. Those arrivals are listed below
-in ps from the edge at the clock pin, with the largest distance of a port
-register from the mean (sign-off of top-route-09).
+budget in shift, count from the mean clock arrival at the port registers.
+Those arrivals are listed below in ps from the edge at the clock pin, with
+the largest distance of a port register from the mean (sign-off of
+top-eco1-02).
 
 ================ ===== ===== ===== ======================== =====
 Clock            SS    TT    FF    Distance, SS / TT / FF   Limit
 ================ ===== ===== ===== ======================== =====
-core_clk         387.0 293.9 241.9 26.8 / 23.3 / 21.9       46.85
-apb_clk          94.7  70.3  57.0  7.9 / 5.7 / 4.5          500
-scan_clk (shift) 484.8 373.3 310.2 31.8 / 18.9 / 14.1       500
+core_clk         388.1 294.6 242.5 27.0 / 23.3 / 22.0       46.85
+apb_clk          94.7  70.4  57.0  7.9 / 5.7 / 4.6          500
+scan_clk (shift) 486.0 374.1 310.8 32.0 / 19.0 / 13.8       500
 ================ ===== ===== ===== ======================== =====
 
 The chip's registers on these interfaces should therefore be clocked in
@@ -348,16 +353,16 @@ balance with these arrivals.
 
 Each lane's rx clock enters at its own south pin and each tx clock leaves
 from one. The figures at the pins are listed below in ps (flat timing of
-top-route-09).
+top-eco1-02).
 
 ====================================== ===== ================ ================
 Figure                                 Limit SS               FF
 ====================================== ===== ================ ================
 rx_clk[i] pin to lane i's rx_clk pin         28.3 to 28.4     15.9 to 16.0
 lane rx_clk pin to its sinks           350   131.5 to 131.7   81.1 to 81.3
-core_clk pin to tx_clk[i] pin, late          546.6 to 551.0   323.2 to 332.5
-core_clk pin to tx_clk[i] pin, early         473.7 to 480.9   282.8 to 291.2
-tx_clk spread over the eight pins      100   7.2              9.3
+core_clk pin to tx_clk[i] pin, late          546.9 to 551.8   323.3 to 332.6
+core_clk pin to tx_clk[i] pin, early         474.0 to 481.6   282.9 to 291.4
+tx_clk spread over the eight pins      100   7.6              9.4
 tx data to tx_clk at the pins          +-40  -13.9 to -6.9    -5.8 to -0.4
 ====================================== ===== ================ ================
 
@@ -368,11 +373,11 @@ and it follows scan_clk in shift.
 
 The specification limits the tx clock spread across the eight lanes to
 100 ps, to match the PHY's byte-lane clock paths. The block's own spread
-leaves at least 90.7 ps of it for the chip's routes from the eight tx_clk
+leaves at least 90.6 ps of it for the chip's routes from the eight tx_clk
 pins to the PHY. Within a lane, the tx window is specified at the block's
 pins. Flat timing meets it with +5.1 ps of setup and +4.9 ps of hold at
 SS, and +3.5 and +18.3 ps at FF, at the worst bits of all eight lanes
-(top-route-09). Little of the window is left, so the chip's routes of a
+(top-eco1-02). Little of the window is left, so the chip's routes of a
 lane's 32 data bits, 4 DBI bits and tx_valid must match that lane's tx_clk
 route. The rx window is also specified at the pins, against each lane's
 own rx_clk, so the same holds on the way in for a lane's 44 rx data pins
@@ -386,7 +391,7 @@ tx_dbi_n and tx_valid) and the tx clock gate that gives tx_clk. It takes
 its clock from a lane pin of its own, core_clk_tx, which clocks nothing
 else in the lane. The pin is on the lane's south edge in the middle of the
 tx pin group, between tx_dq[14] and tx_dq[13], on M5 at x = 68.124 um from
-the lane's origin (lane-route-10). Inside the lane it drives one
+the lane's origin (lane-route-11). Inside the lane it drives one
 BUFx16f_ASAP7_75t_SL (tx_clock_leaf), which clocks the launch registers
 and the tx clock gate directly. The buffer is needed because the port
 driver of the lane's constraints (BUFx4_ASAP7_75t_R) cannot give the
@@ -395,7 +400,7 @@ The lane has no clock mux on the pin.
 
 A stage after routing gives the tx clock gate and the tx_clk port buffer
 the flavours that leave the larger of the tx window's two smaller slacks
-at SS, without touching the routing. In lane-route-10 it chose LVT for
+at SS, without touching the routing. In lane-route-11 it chose LVT for
 both (ICGx1_ASAP7_75t_L and BUFx4_ASAP7_75t_L). The launch registers and
 the tx data port buffers are SLVT cells.
 
@@ -407,7 +412,7 @@ from the last of them in the south strip. In shift the mux gives the
 branch scan_clk through a buffer of its own (tx_branch_shift_0 to
 tx_branch_shift_7), which stands beside the leaf that drives the lane's
 scan_clk pin. It is a BUFx12f_ASAP7_75t_L in every lane but lane 5
-(top-route-09). The scan_clk tree reaches lane 5's scan_clk pin early, so
+(top-eco1-02). The scan_clk tree reaches lane 5's scan_clk pin early, so
 its buffer is a slower BUFx4_ASAP7_75t_L, which holds the lane's
 core_clk_tx pin no more than 25 ps ahead of the median of the eight lanes
 in shift. Its tx outputs then keep their hold against the die's one shift
@@ -431,8 +436,8 @@ FF     91 ps                      95 ps
 
 The pin's load and transition are listed below, with the lane's other
 clock and tx pin conditions. The pin capacitance is that of the lane's
-Liberty view of the corner (lane-route-10). The other figures come from
-the lane conditions table of top-route-09, in which the load on the
+Liberty view of the corner (lane-route-11). The other figures come from
+the lane conditions table of top-eco1-02, in which the load on the
 core_clk_tx net counts the lane's pin and the top's wire from its last
 branch buffer, and a tx output pin's load is that of the top's port
 buffer and wire.
@@ -452,7 +457,7 @@ and the TT view gives 2.74 fF. The 35 ps limit is the same on both clock
 pins. The project's timing of the lane alone drives both clock pins with
 a 35 ps transition and loads every tx output pin with 2.0 fF, and passes
 in both modes at SS and FF, with at least +5.6 ps of setup and +5.5 ps of
-hold (lane-route-10).
+hold (lane-route-11).
 
 
 4 Port budgets
@@ -511,24 +516,24 @@ core_rst_n, apb_rst_n, rx_rst_n             held at 1
 
 The mean arrival in shift is that of scan_clk over the top's own
 registers (section 7). The worst slack at each interface is listed below,
-setup at SS and hold at FF (sign-off of top-route-09, through the lane
+setup at SS and hold at FF (sign-off of top-eco1-02, through the lane
 views, unless the row says flat).
 
 =============================== ============ ==================================
 Interface                       Setup at SS  Hold at FF
 =============================== ============ ==================================
-command                         +134.5 ps    +33.9 ps
-response and pwr_flush_done     +193.9 ps    +73.7 ps
-APB3                            +4,412.1 ps  +65.3 ps
+command                         +130.6 ps    +34.2 ps
+response and pwr_flush_done     +194.8 ps    +73.5 ps
+APB3                            +4,412.4 ps  +65.3 ps
 lane rx                         +368.2 ps    +30.2 ps
 lane tx, flat                   +5.1 ps      +18.3 ps, and +4.9 ps at SS
 lane tx, through the lane views +0.8 ps      +15.9 ps, and +0.5 ps at SS
-scan in func                    +61.7 ps     +21.3 ps
+scan in func                    +59.9 ps     +21.3 ps
 pwr_fail bound                  +637.7 ps
-reset bounds                    +194.0 ps
-scan in shift                   +5,217.3 ps  +22.5 ps
-lane tx in shift                +5,825.0 ps  +32.5 ps
-lane tx in shift, flat                       +2.6 ps
+reset bounds                    +193.2 ps
+scan in shift                   +5,219.1 ps  +22.7 ps
+lane tx in shift                +5,825.9 ps  +32.5 ps
+lane tx in shift, flat                       +2.3 ps
 =============================== ============ ==================================
 
 
@@ -605,14 +610,15 @@ shift 1         1       scan_clk replaces every clock through the clock muxes,
 
 The block has 40 chains, none of which leaves its partition. Their lengths
 come from the scan shift simulation through every chain of the routed
-netlists (lane-route-10 and top-route-09), and are listed below.
+netlists (lane-route-11 and top-eco1-02), and are listed below.
 
 ========== ========= ================== ============== =====================
 Chains     Partition Flops a chain      Inverted       Scan pins, north edge
 ========== ========= ================== ============== =====================
 4i to 4i+3 lane i    984, 985, 984, 985 4i+1 and 4i+3  above lane i
-32 to 39   top       713 in 32, 714 in  32             x = 288.9 to 505.3 um
-                     the others
+32 to 39   top       713 in 32, 730 in  32             x = 288.9 to 505.3 um
+                     36, 714 in the
+                     others
 ========== ========= ================== ============== =====================
 
 An inverted chain gives the complement of its scan_in data at scan_out.
@@ -632,8 +638,10 @@ scan_en low) is neither timed nor simulated. The two copies give the chip
 their final databases into ``build/handoff/pmr_lane/`` and
 ``build/handoff/pmr_top/``. It ends by checking every file against
 ``build/handoff/manifest.tsv``, which holds each file's checksum and size,
-the commit, whether the tree was clean, and the run that it names. The
-files are listed below, with NAME for pmr_lane or pmr_top.
+the commit, whether the tree was clean, and the run that it names. In
+release 1.3 ``make signoff`` takes the top's views from the database of
+ECO 1 (``build/eco1/``). The files are listed below, with NAME for
+pmr_lane or pmr_top.
 
 =================================== ==========================================
 File                                Contents
@@ -722,27 +730,29 @@ rx_clk and core_clk. ::clock_tree_built must be set before the constraints
 are read, or they add the 110 ps tx clock latency that only serves
 placement. Common-path pessimism removal must stay on, since the window
 rests on the credit of the shared clock path. Read this way in functional
-mode, the hand-off's flat constraints give exactly the figures of the
+mode, the hand-off's flat constraints gave exactly the figures of the
 project's own flat timing of top-route-09 at SS and FF, every tx bit's
-slacks included.
+slacks included. That comparison was not repeated on top-eco1-02.
 
 In shift the tx outputs count, like every port, from the mean arrival of
 scan_clk at the registers, with 40% of the period for the tester on each
 side and 0 ps of hold. The reference is the mean over the top's own
 registers. Sign-off takes it, and the delivered shift constraints carry it,
 resolved as a reference pin in the hand-off SDC
-(u_tracker.state[19][2]$_DFFE_PP_/CLK for top-route-09). A budget against
+(u_tracker.state[23][2]$_DFFE_PP_/CLK for top-eco1-02). A budget against
 each lane's forwarded tx_clk was tried and dropped, because the sign-off
 command accepts a port budget from a pin's edge only in the locked limits,
 and these give the tx window in functional mode alone.
 
 Against this reference the tx outputs meet the budget through the lane
 views, with +32.5 ps of hold at FF, and every endpoint of the mode holds by
-at least +6.0 ps (top-route-09). They also meet it in the project's flat
-timing, whose mean covers the registers of the lanes too, with +2.6 ps at
-FF, and in flat timing with the delivered, resolved shift constraints,
-with +5.4 ps at FF. The closest output in both is a tx bit of lane 5,
-whose branch is held near the other lanes in shift (section 3.4).
+at least +6.6 ps (top-eco1-02). They also meet it in the project's flat
+timing, whose mean covers the registers of the lanes too, with +2.3 ps at
+FF (top-eco1-02). The closest output there is a tx bit of lane 5, whose
+branch is held near the other lanes in shift (section 3.4). Flat timing
+with the delivered, resolved shift constraints was not run on
+top-eco1-02, so no figure of release 1.3 is given for it (the figure of
+release 1.2 is in the Ariege-PMR release notes, release 1.2, section 5).
 
 
 8 Lane windows
@@ -750,7 +760,7 @@ whose branch is held near the other lanes in shift (section 3.4).
 
 Every lane's rx capture slack, tx data-to-clock skew and tx setup and hold
 margin are listed below in ps at SS and FF, from flat timing of
-top-route-09. The tx margins include the clock uncertainty and the 5%
+top-eco1-02. The tx margins include the clock uncertainty and the 5%
 derates. ``make lane-report`` writes this table, and a lane that misses
 fails it.
 
@@ -770,7 +780,7 @@ Lane Corner rx setup rx hold tx skew        tx setup tx hold
 2    FF     +460.4   +33.6   -5.8 to -0.5   +3.7     +18.3
 3    FF     +455.9   +39.8   -5.5 to -0.4   +3.5     +18.5
 4    FF     +457.4   +34.9   -5.5 to -0.5   +3.7     +18.5
-5    FF     +467.6   +31.7   -5.8 to -0.4   +3.6     +18.3
+5    FF     +467.6   +31.7   -5.7 to -0.4   +3.6     +18.3
 6    FF     +467.4   +31.9   -5.5 to -0.4   +3.5     +18.5
 7    FF     +452.1   +43.0   -5.5 to -0.4   +3.6     +18.4
 ==== ====== ======== ======= ============== ======== =======
@@ -786,19 +796,21 @@ the pins, against the budget's 70 to 420 ps.
 9.1 Status
 ----------
 
-Both levels are signed off with the tx launch clock pin. The verdicts of
+Both levels are signed off with the tx launch clock pin. The top is
+signed off with the ECO's own configuration (pmr_top_eco1), whose frozen
+check holds the layout to the routed top of release 1.2. The verdicts of
 the sign-off runs are listed below, and no check failed in either.
 
 ===== ============= ============ ====== =======================================
 Level Run           Verdict      Passed Not applicable
 ===== ============= ============ ====== =======================================
-lane  lane-route-10 SIGNOFF PASS 27     frozen, macros, antenna, rebuilt,
+lane  lane-route-11 SIGNOFF PASS 27     frozen, macros, antenna, rebuilt,
                                         levels, faults, record
-top   top-route-09  SIGNOFF PASS 30     frozen, antenna, rebuilt, record
+top   top-eco1-02   SIGNOFF PASS 31     antenna, rebuilt, record
 ===== ============= ============ ====== =======================================
 
 The project's flat timing, clock report, lane conditions and timing of the
-lane alone also pass at SS and FF (top-route-09, lane-route-10).
+lane alone also pass at SS and FF (top-eco1-02, lane-route-11).
 
 9.2 The top's slack through the lane views
 ------------------------------------------
@@ -806,7 +818,7 @@ lane alone also pass at SS and FF (top-route-09, lane-route-10).
 The sign-off command times the top through the lane's Liberty views. Each
 lane's tx group is clocked from its own pin, so the clock path that tx
 data and tx_clk share ahead of that pin is credited, and the tx window is
-met at every corner. The worst tx outputs are listed below (top-route-09).
+met at every corner. The worst tx outputs are listed below (top-eco1-02).
 
 ====== ============ ============ ==============================================
 Corner Output setup Output hold  Endpoints
@@ -821,7 +833,7 @@ tx_clk share inside the lane, so setup and hold read 4.3 and 4.4 ps below
 flat timing at SS and 2.4 ps each at FF (section 3.3). The deskew of the
 top's tx port buffers takes this difference off the flat slacks before it
 picks a bit's buffer. Every other slack item of both modes passes, the
-closest being hold in shift at FF with +6.0 ps (rx_dq[26] to
+closest being hold in shift at FF with +6.6 ps (rx_dq[26] to
 u_lane0/rx_dq[26]). Flat timing was not run at TT.
 
 9.3 Typical-only SRAM views
@@ -833,7 +845,7 @@ estimates:
 
 * setup and hold of every path to and from the nine SRAMs at SS and FF,
   in sign-off and in flat timing
-* the power of section 2.4, 97.6 mW a copy
+* the power of section 2.4, 97.5 mW a copy
 * the IR drops of section 2.3, 1.54% at the top and 1.95% in all
 
 9.4 What sign-off samples or leaves out
@@ -845,14 +857,14 @@ as below. The notes are quoted from its reports.
 ======================= =============================================== ===============
 Check                   Scope                                           Run
 ======================= =============================================== ===============
-DRC of the top          "the deck ran on 332 of the die's 1660          top-route-09
+DRC of the top          "the deck ran on 332 of the die's 1660          top-eco1-02
                         windows; --seed draws others", a fifth of the
                         die
-DRC of the lane         "the deck ran on 36 of the die's 50 windows"    lane-route-10
-DRC markers             166,420 markers at the top in 15 rules that     top-route-09,
-                        stock blocks break too, and 14,880 in 13 rules  lane-route-10
+DRC of the lane         "the deck ran on 36 of the die's 50 windows"    lane-route-11
+DRC markers             166,462 markers at the top in 15 rules that     top-eco1-02,
+                        stock blocks break too, and 14,880 in 13 rules  lane-route-11
                         in the lane, are not judged
-DRC and LVS of the      black boxes taken as their LEF pins             top-route-09
+DRC and LVS of the      black boxes taken as their LEF pins             top-eco1-02
 SRAMs
 LVS                     no device is extracted in ASAP7. Metal and      both runs
                         vias are traced to the cells' pins, and the
@@ -878,6 +890,7 @@ power                   activity without cell delays, so no glitch      both run
   displaced burst holds its lane before it can land in another write. The
   host must not send a displaced burst.
 * The following figures were not found and are not given here: flat
-  timing at TT, the core_clk_tx offsets at TT, a dynamic or package IR
+  timing at TT, the core_clk_tx offsets at TT, flat timing of top-eco1-02
+  with the delivered constraints (section 7), a dynamic or package IR
   figure, the delays of the PHY's own byte-lane clock paths, and a halo
   that the chip requires around the block.
