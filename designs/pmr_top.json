@@ -116,7 +116,9 @@
       "+test=reset_alone",
       "+test=reset_min",
       "+test=apb_table",
-      "+test=ordering"
+      "+test=ordering",
+      "+test=hold_late,hold_early,hold_training",
+      "+test=hold_retrain,hold_events,hold_resets"
     ]
   },
   "spec": "doc/spec.rst",

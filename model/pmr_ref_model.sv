@@ -18,6 +18,7 @@ module pmr_ref_model;
     int           line;
     logic [511:0] data;
     int           status;
+    logic [7:0]   holding;
   } write_t;
 
   write_t writes[$];
@@ -64,6 +65,31 @@ module pmr_ref_model;
   logic [6:0] alert_bits_sure;
   logic [6:0] alert_bits_maybe;
 
+  // ALERT register bits
+  localparam int ALERT_CRC     = 0;
+  localparam int ALERT_MISSING = 1;
+  localparam int ALERT_EXTRA   = 2;
+  localparam int ALERT_LANE    = 3;
+
+  // ---------------------------------------------------------------------------
+  // Lane hold
+  // ---------------------------------------------------------------------------
+
+  // One lane's burst of a write, as the host sends it
+  localparam int BURST_GOOD   = 0;
+  localparam int BURST_BAD    = 1;
+  localparam int BURST_ABSENT = 2;
+  localparam int BURST_EARLY  = 3;
+
+  // A flag counts as set from the issue of the write or stray burst that
+  // sets it, because every later report of that lane follows the event.
+  // held_edge is the edge by which TRAIN surely shows it. A flag whose event
+  // may have met another lane's training loss is unsure: it may never be set.
+  logic [7:0] held;
+  logic [7:0] held_unsure;
+  int         held_edge[8];
+  bit         settled;
+
   int errors;
 
   function automatic void fail(input string text);
@@ -86,6 +112,9 @@ module pmr_ref_model;
     end
     unsettled_from = 0;
     errors = 0;
+    held = '0;
+    held_unsure = '0;
+    settled = 1'b0;
     clear_reads();
     clear_alerts();
   endfunction
@@ -128,6 +157,7 @@ module pmr_ref_model;
     entry.line = line;
     entry.data = data;
     entry.status = status;
+    entry.holding = '0;
     writes.push_back(entry);
     line_writes[line].push_back(writes.size() - 1);
     return writes.size() - 1;
@@ -135,6 +165,113 @@ module pmr_ref_model;
 
   function automatic void set_status(input int index, input int status);
     writes[index].status = status;
+  endfunction
+
+  // An accepted XWRITE, with the lanes trained when it is sampled and each
+  // lane's burst. A write sampled while any lane is held is dropped with
+  // ALERT.LANE, and so is every report of a held lane.
+  function automatic int xwrite(input int pin, input int line, input logic [511:0] data,
+                                input logic [7:0] trained, input int burst[8], input int visible);
+    logic [6:0] causes;
+    logic [7:0] holding;
+    int         index;
+    causes = '0;
+    holding = held;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!trained[lane]) begin
+        causes[ALERT_LANE] = 1'b1;
+      end else if (!held[lane]) begin
+        case (burst[lane])
+          BURST_BAD:    causes[ALERT_CRC] = 1'b1;
+          BURST_ABSENT: causes[ALERT_MISSING] = 1'b1;
+          BURST_EARLY:  causes[settled ? ALERT_LANE : ALERT_MISSING] = 1'b1;
+          default:      ;
+        endcase
+      end
+    end
+
+    // Its own events hold lanes for every later write
+    for (int lane = 0; lane < 8; lane++) begin
+      if (trained[lane] && (burst[lane] == BURST_ABSENT || burst[lane] == BURST_EARLY)) hold(lane, visible);
+    end
+
+    if (causes != '0 || (holding & ~held_unsure) != '0) begin
+      index = write(pin, line, data, WRITE_DROPPED);
+      if (causes == '0) writes[index].holding = holding;
+      if ((holding & ~held_unsure) != '0) causes[ALERT_LANE] = 1'b1;
+      alert_min++;
+      alert_max++;
+      alert_bits_sure = alert_bits_sure | causes;
+      alert_bits_maybe = alert_bits_maybe | causes;
+    end else if (holding != '0) begin
+      index = write(pin, line, data, WRITE_MAYBE);
+      expect_alert(ALERT_LANE, 1'b0);
+    end else begin
+      index = write(pin, line, data, WRITE_GOOD);
+    end
+    if ((holding & held_unsure) != '0) alert_bits_maybe[ALERT_LANE] = 1'b1;
+    return index;
+  endfunction
+
+  // A MISSING or EXTRA event from a trained lane
+  function automatic void hold(input int lane, input int visible);
+    if (!settled || held[lane]) return;
+    held[lane] = 1'b1;
+    held_unsure[lane] = 1'b0;
+    held_edge[lane] = visible;
+  endfunction
+
+  // Bursts that arrive on the lanes in mask with nothing due. Lanes that see
+  // theirs in one cycle share one alert pulse.
+  function automatic void stray_bursts(input logic [7:0] mask, input int visible);
+    if (mask == '0) return;
+    expect_alert(ALERT_EXTRA, 1'b1);
+    alert_max = alert_max + $countones(mask) - 1;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (mask[lane]) hold(lane, visible);
+    end
+  endfunction
+
+  // Every lane trained and the settling window after the last one passed
+  function automatic void settle();
+    settled = 1'b1;
+  endfunction
+
+  // Lanes lose training: their flags clear and the window starts again. A
+  // flag of another lane whose event may come after this edge may now never
+  // be set, and the writes that it alone dropped may land.
+  function automatic void lanes_untrained(input logic [7:0] mask, input int edge_index);
+    logic [7:0] late;
+    held = held & ~mask;
+    held_unsure = held_unsure & ~mask;
+    late = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (held[lane] && !held_unsure[lane] && held_edge[lane] > edge_index) late[lane] = 1'b1;
+    end
+    settled = 1'b0;
+    if (late == '0) return;
+    held_unsure = held_unsure | late;
+    for (int w = unsettled_from; w < writes.size(); w++) begin
+      if (writes[w].status != WRITE_DROPPED || writes[w].holding == '0) continue;
+      if ((writes[w].holding & ~held_unsure) != '0) continue;
+      writes[w].status = WRITE_MAYBE;
+      alert_min--;
+      alert_bits_sure[ALERT_LANE] = 1'b0;
+    end
+  endfunction
+
+  // TRAIN.HELD at an edge: set lanes and lanes that may read either way
+  function automatic logic [7:0] held_shown(input int edge_index);
+    logic [7:0] shown;
+    shown = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (held[lane] && !held_unsure[lane] && held_edge[lane] <= edge_index) shown[lane] = 1'b1;
+    end
+    return shown;
+  endfunction
+
+  function automatic logic [7:0] held_open(input int edge_index);
+    return held & ~held_shown(edge_index);
   endfunction
 
   // Every issued write has drained or been dropped (all credits are home)
@@ -287,7 +424,8 @@ module pmr_ref_model;
   // Core reset
   // ---------------------------------------------------------------------------
 
-  function automatic void core_reset();
+  function automatic void core_reset(input int edge_index);
+    lanes_untrained('1, edge_index);
     queue_lost();
     clear_reads();
   endfunction

@@ -29,6 +29,7 @@ module pmr_csr
   input  logic                      flush_done,
   input  logic [LANES-1:0]          lane_locked,
   input  logic [LANES-1:0]          lane_trained,
+  input  logic [LANES-1:0]          lane_held,
   input  logic [2*LANES-1:0]        lane_slip,
   input  logic [WLAT_W*LANES-1:0]   lane_delay,
 
@@ -228,7 +229,7 @@ module pmr_csr
     case (word_addr)
       ADDR_ID:     reg_rdata = {24'h504D52, 8'(WPQ_DEPTH)};
       ADDR_CTRL:   reg_rdata = {23'd0, ctrl_measure, 2'd0, ctrl_wl};
-      ADDR_TRAIN:  reg_rdata = {16'd0, lane_trained, lane_locked};
+      ADDR_TRAIN:  reg_rdata = {8'd0, lane_held, lane_trained, lane_locked};
       ADDR_SLIP:   reg_rdata = {16'd0, lane_slip};
       ADDR_DELAY0: reg_rdata = lane_delay_word[0];
       ADDR_DELAY1: reg_rdata = lane_delay_word[1];

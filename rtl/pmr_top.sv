@@ -146,6 +146,10 @@ module pmr_top
   logic [2*LANES-1:0]       slip_q;
   logic [WLAT_W*LANES-1:0]  delay_q;
 
+  // A held lane's reports count as LANE reports and its trained bit reads
+  // low, so the flag acts at the input registers and nothing later changes
+  logic [LANES-1:0]         held_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rpt_valid_q <= '0;
@@ -156,18 +160,53 @@ module pmr_top
       rpt_valid_q <= lane_rpt_valid;
       extra_q     <= lane_extra;
       locked_q    <= lane_locked;
-      trained_q   <= lane_trained;
+      trained_q   <= lane_trained & ~held_q;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       rpt_entry_q[l]                <= lane_rpt_entry[l];
-      rpt_ok_q[l]                   <= lane_rpt_ok[l];
-      rpt_crc_q[l]                  <= lane_rpt_crc[l];
-      rpt_lane_q[l]                 <= lane_rpt_lane[l];
+      rpt_ok_q[l]                   <= lane_rpt_ok[l] & ~held_q[l];
+      rpt_crc_q[l]                  <= lane_rpt_crc[l] & ~held_q[l];
+      rpt_lane_q[l]                 <= lane_rpt_lane[l] | held_q[l];
       slip_q[2*l +: 2]              <= lane_slip[l];
       delay_q[WLAT_W*l +: WLAT_W]   <= lane_delay[l];
+    end
+  end
+
+  // =========================================================================
+  // Lane hold
+  // =========================================================================
+
+  // Writes pushed before a lane knew its delay fire unpaired after training,
+  // so events set no flag until 128 cycles after the last lane is trained.
+  // That covers the largest WL (47) and measured delay (62) with the command,
+  // pairing and report pipelines.
+  localparam int SETTLE_W = 7;
+
+  logic [SETTLE_W:0]        settle_count;
+  logic                     settled;
+  logic [LANES-1:0]         missing;
+
+  assign settled = settle_count[SETTLE_W];
+  assign missing = rpt_valid_q & ~rpt_ok_q & ~rpt_crc_q & ~rpt_lane_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !(&lane_trained)) begin
+      settle_count <= '0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 1'b1;
+    end
+  end
+
+  // Only the lane's own trained low (rx reset, core reset, TRAIN.START, FIFO
+  // loss) releases its flag
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_q <= '0;
+    end else begin
+      held_q <= lane_trained & (held_q | ({LANES{settled}} & (missing | extra_q)));
     end
   end
 
@@ -500,6 +539,7 @@ module pmr_top
     .flush_done   (flush_done),
     .lane_locked  (locked_q),
     .lane_trained (trained_q),
+    .lane_held    (held_q),
     .lane_slip    (slip_q),
     .lane_delay   (delay_q),
     .table_free   (!xread_pending),
