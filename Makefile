@@ -117,7 +117,9 @@ top_FLOW_INPUTS  = $(top_SDC) flow/settings/top.tcl $(FLOW_COMMON)
 # ---------------------------------------------------------------------------
 
 # A stage runs again when the content of its inputs changes, not their dates:
-# each stamp is rewritten only when the hash of its inputs differs.
+# each stamp is rewritten only when the hash of its inputs differs. A stamp
+# waits for the stage ahead, so that it hashes that stage's new output and
+# a second make call finds nothing to do.
 define stamp
 	@mkdir -p $(dir $@)
 	@{ echo '$(2)'; cat $(1); } | sha256sum > $@.new
@@ -152,25 +154,25 @@ $(BUILD)/lane/synth.stamp: FORCE
 $(BUILD)/lane/synth.v: $(BUILD)/lane/synth.stamp
 	$(call synth_run,lane,pmr_lane,$(LANE_RTL),$(lane_SDC),)
 
-$(BUILD)/lane/floorplan.stamp: FORCE
+$(BUILD)/lane/floorplan.stamp: FORCE $(BUILD)/lane/synth.v
 	$(call stamp,$(BUILD)/lane/synth.v flow/floorplan_lane.tcl flow/pdn_lane.tcl flow/scan_swap.tcl $(lane_FLOW_INPUTS),$(LAYOUT_SETTINGS))
 
 $(BUILD)/lane/floorplan.odb: $(BUILD)/lane/floorplan.stamp $(BUILD)/lane/synth.v
 	$(call pnr_run,lane,floorplan_lane)
 
-$(BUILD)/lane/gplace.stamp: FORCE
-	$(call stamp,$(BUILD)/lane/floorplan.odb flow/gplace.tcl flow/scan_stitch.tcl $(lane_FLOW_INPUTS),$(LAYOUT_SETTINGS))
+$(BUILD)/lane/gplace.stamp: FORCE $(BUILD)/lane/floorplan.odb
+	$(call stamp,$(BUILD)/lane/floorplan.odb flow/gplace.tcl flow/scan_stitch.tcl flow/spares.tcl $(lane_FLOW_INPUTS),$(LAYOUT_SETTINGS))
 
 $(BUILD)/lane/gplace.odb: $(BUILD)/lane/gplace.stamp $(BUILD)/lane/floorplan.odb
 	$(call pnr_run,lane,gplace)
 
-$(BUILD)/lane/place.stamp: FORCE
+$(BUILD)/lane/place.stamp: FORCE $(BUILD)/lane/gplace.odb
 	$(call stamp,$(BUILD)/lane/gplace.odb flow/place.tcl $(lane_FLOW_INPUTS),$(LAYOUT_SETTINGS))
 
 $(BUILD)/lane/place.odb: $(BUILD)/lane/place.stamp $(BUILD)/lane/gplace.odb
 	$(call pnr_run,lane,place)
 
-$(BUILD)/lane/cts.stamp: FORCE
+$(BUILD)/lane/cts.stamp: FORCE $(BUILD)/lane/place.odb
 	$(call stamp,$(BUILD)/lane/place.odb $(lane_SHIFT_SDC) flow/cts.tcl flow/tx_leaf.tcl flow/scan_clock.tcl flow/cts_repair.tcl flow/cts_shift.tcl $(lane_FLOW_INPUTS),$(LAYOUT_SETTINGS))
 
 # The tree is built at the slow corner and repaired at both, in functional
@@ -180,7 +182,7 @@ $(BUILD)/lane/cts.odb: $(BUILD)/lane/cts.stamp $(BUILD)/lane/place.odb
 	$(call pnr_run,lane,cts_repair,,ss ff)
 	$(call pnr_run,lane,cts_shift,,ss ff)
 
-$(BUILD)/lane/route.stamp: FORCE
+$(BUILD)/lane/route.stamp: FORCE $(BUILD)/lane/cts.odb
 	$(call stamp,$(BUILD)/lane/cts.odb flow/route.tcl flow/tx_balance.tcl $(lane_FLOW_INPUTS),$(LAYOUT_SETTINGS))
 
 # The routed lane's tx clock branch takes its flavours at SS alone, since
@@ -232,7 +234,7 @@ $(BUILD)/top/synth.stamp: $(LANE_VIEW_SS)
 $(BUILD)/top/synth.v: $(BUILD)/top/synth.stamp
 	$(call synth_run,top,pmr_top,$(TOP_RTL),$(top_SDC),pmr_lane,$(top_EXTRA_LIBS_ss))
 
-$(BUILD)/top/floorplan.stamp: FORCE
+$(BUILD)/top/floorplan.stamp: FORCE $(BUILD)/top/synth.v
 	$(call stamp,$(BUILD)/top/synth.v $(top_EXTRA_LEFS) flow/floorplan_top.tcl flow/pdn_top.tcl flow/scan_swap.tcl $(top_FLOW_INPUTS),$(LAYOUT_SETTINGS))
 
 $(BUILD)/top/floorplan.stamp: $(LANE_LEF)
@@ -243,19 +245,19 @@ $(BUILD)/top/gplace.stamp $(BUILD)/top/place.stamp $(BUILD)/top/cts.stamp $(BUIL
 $(BUILD)/top/floorplan.odb: $(BUILD)/top/floorplan.stamp $(BUILD)/top/synth.v
 	$(call pnr_run,top,floorplan_top)
 
-$(BUILD)/top/gplace.stamp: FORCE
-	$(call stamp,$(BUILD)/top/floorplan.odb $(LANE_VIEWS) flow/gplace.tcl flow/scan_stitch.tcl $(top_FLOW_INPUTS),$(LAYOUT_SETTINGS))
+$(BUILD)/top/gplace.stamp: FORCE $(BUILD)/top/floorplan.odb
+	$(call stamp,$(BUILD)/top/floorplan.odb $(LANE_VIEWS) flow/gplace.tcl flow/scan_stitch.tcl flow/spares.tcl $(top_FLOW_INPUTS),$(LAYOUT_SETTINGS))
 
 $(BUILD)/top/gplace.odb: $(BUILD)/top/gplace.stamp $(BUILD)/top/floorplan.odb
 	$(call pnr_run,top,gplace)
 
-$(BUILD)/top/place.stamp: FORCE
+$(BUILD)/top/place.stamp: FORCE $(BUILD)/top/gplace.odb
 	$(call stamp,$(BUILD)/top/gplace.odb $(LANE_VIEWS) flow/place.tcl $(top_FLOW_INPUTS),$(LAYOUT_SETTINGS))
 
 $(BUILD)/top/place.odb: $(BUILD)/top/place.stamp $(BUILD)/top/gplace.odb
 	$(call pnr_run,top,place)
 
-$(BUILD)/top/cts.stamp: FORCE
+$(BUILD)/top/cts.stamp: FORCE $(BUILD)/top/place.odb
 	$(call stamp,$(BUILD)/top/place.odb $(LANE_VIEWS) $(top_SHIFT_SDC) flow/cts_top.tcl flow/tx_branch.tcl flow/scan_clock.tcl flow/cts_repair.tcl flow/cts_shift.tcl $(top_FLOW_INPUTS),$(LAYOUT_SETTINGS))
 
 $(BUILD)/top/cts.odb: $(BUILD)/top/cts.stamp $(BUILD)/top/place.odb
@@ -263,7 +265,7 @@ $(BUILD)/top/cts.odb: $(BUILD)/top/cts.stamp $(BUILD)/top/place.odb
 	$(call pnr_run,top,cts_repair,,ss ff)
 	$(call pnr_run,top,cts_shift,,ss ff)
 
-$(BUILD)/top/route.stamp: FORCE
+$(BUILD)/top/route.stamp: FORCE $(BUILD)/top/cts.odb $(BUILD)/lane/final.odb
 	$(call stamp,$(BUILD)/top/cts.odb $(LANE_VIEWS) flow/route.tcl flow/eco_shift.tcl flow/eco.tcl flow/tx_deskew.tcl $(top_SHIFT_SDC) constraints/pmr_top_flat.func.sdc scripts/timing/measure.tcl $(BUILD)/lane/final.v $(BUILD)/lane/final.spef $(top_FLOW_INPUTS),$(LAYOUT_SETTINGS))
 
 # The routed top is repaired once more on its extraction, in shift and then

@@ -42,7 +42,8 @@ proc read_constraints {sdc_file} {
 # Unconstrained endpoints
 # ---------------------------------------------------------------------------
 
-# A port that is the source of a clock is no endpoint, as at sign-off. An
+# A port that is the source of a clock is no endpoint, as at sign-off, and
+# neither is an unused spare flop. An
 # endpoint that check_setup lists but to which a path with a requirement
 # runs (a set_max_delay into a hardened block's pin) counts as constrained.
 proc check_endpoints {report_file} {
@@ -60,6 +61,9 @@ proc check_endpoints {report_file} {
     if {[regexp {unconstrained endpoint} $line]} {
       set listing 1
     } elseif {$listing && [regexp {^\s+(\S+)} $line -> name]} {
+      if {[string match spare_* $name]} {
+        continue
+      }
       if {[lsearch -exact $sources $name] < 0 && ![has_requirement $name]} {
         incr count
       }
@@ -164,4 +168,70 @@ proc check_supplies {} {
   if {$faults > 0} {
     error "$faults unconnected supply pins"
   }
+}
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Every spare of spares.tcl must still be there, at its master, with its
+# inputs on its group's tie nets, its output open and, for gates, kept from
+# repair. Returns the spare count and area.
+proc check_spares {} {
+  if {![info exists ::spare_mix]} {
+    return {0 0.0}
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set per_group 2
+  foreach {master count} $::spare_mix {
+    incr per_group $count
+  }
+  set expected [expr {($::spare_core_groups + $::spare_spread_groups) * $per_group}]
+  set found 0
+  set area 0.0
+  set faults 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^spare_([cs][0-9]+)_} $name -> group]} {
+      continue
+    }
+    incr found
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set flop [regexp {^SDF} [$master getName]]
+    if {!$flop && ![$inst isDoNotTouch]} {
+      puts "Error: spare $name is not dont_touch"
+      incr faults
+    }
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type eq "POWER" || $type eq "GROUND"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {[regexp {_tie_(low|high)$} $name]} {
+          if {$net eq "NULL" || ![string match "spare_${group}_tie_*" [$net getName]]} {
+            puts "Error: spare tie $name lost its net"
+            incr faults
+          }
+        } elseif {$net ne "NULL"} {
+          puts "Error: spare $name drives [$net getName]"
+          incr faults
+        }
+      } elseif {$net eq "NULL" || ![string match "spare_${group}_tie_*" [$net getName]]} {
+        puts "Error: spare $name/[[$iterm getMTerm] getName] is off its tie nets"
+        incr faults
+      }
+    }
+  }
+  if {$found != $expected} {
+    puts "Error: $found spare cells, $expected inserted"
+    incr faults
+  }
+  if {$faults > 0} {
+    error "$faults faults in the spare cells"
+  }
+  return [list $found $area]
 }

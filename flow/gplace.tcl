@@ -1,5 +1,5 @@
 # ===========================================================================
-# gplace.tcl : global placement and scan stitching
+# gplace.tcl : global placement, scan chains and spare cells
 # ===========================================================================
 
 source $::env(FLOW_DIR)/load.tcl
@@ -20,6 +20,13 @@ global_placement -timing_driven -density $place_density
 # ---------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# After the chains, so that no chain takes a spare flop
+source $::env(FLOW_DIR)/spares.tcl
 
 # ---------------------------------------------------------------------------
 # Checks, reports and database

@@ -36,6 +36,11 @@ proc report_stage {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/${stage}_limits.txt
 
   lassign [cell_summary] cells flops slvt area
+  set spares 0
+  set spare_area 0.0
+  if {![info exists ::spare_check] || $::spare_check} {
+    lassign [check_spares] spares spare_area
+  }
   set wns [worst_slack -max]
   set tns [total_negative_slack -max]
   set hold [worst_slack -min]
@@ -61,6 +66,10 @@ proc report_stage {stage} {
   puts $stream [format "cell_um2     %.1f" $area]
   puts $stream [format "core_um2     %.1f" $core_area]
   puts $stream [format "util_pct     %.1f" [expr {100.0 * ($area + $macro_area) / $core_area}]]
+  puts $stream [format "spare_cells  %d" $spares]
+  puts $stream [format "spare_um2    %.1f" $spare_area]
+  puts $stream [format "cells_function %d" [expr {$cells - $spares}]]
+  puts $stream [format "util_function_pct %.1f" [expr {100.0 * ($area - $spare_area + $macro_area) / $core_area}]]
   close $stream
   puts [exec cat $dir/${stage}_summary.txt]
 }

@@ -109,6 +109,9 @@ close $report
 puts [format "tx balance: %s, setup %.1f ps, hold %.1f ps at SS" \
   [lmap inst $branch {[$inst getMaster] getName}] $setup $hold]
 
+lassign [check_spares] spares
+puts "spares: $spares spare cells as inserted"
+
 write_db $::env(OUT)/final.odb
 write_def $::env(OUT)/final.def
 write_verilog $::env(OUT)/final.v

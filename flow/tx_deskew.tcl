@@ -106,6 +106,8 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 check_supplies
+lassign [check_spares] spares
+puts "spares: $spares spare cells as inserted"
 
 write_db $::env(OUT)/final.odb
 write_def $::env(OUT)/final.def

@@ -108,3 +108,39 @@ foreach vt {R L SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# One group: two scan flops of the design's own master, the hold buffer of
+# repair (BUFx2), gates for small cones, and AO22 as the two-input mux
+# (with a spare inverter on its select), since the kit's mux is xp only
+set spare_mix {
+  SDFHx1_ASAP7_75t_R  2
+  NAND2x1_ASAP7_75t_R 3
+  NOR2x1_ASAP7_75t_R  3
+  INVx1_ASAP7_75t_R   3
+  AND2x2_ASAP7_75t_R  1
+  OR2x2_ASAP7_75t_R   1
+  AO21x1_ASAP7_75t_R  1
+  OA21x2_ASAP7_75t_R  1
+  XOR2x1_ASAP7_75t_R  1
+  AO22x1_ASAP7_75t_R  1
+  BUFx2_ASAP7_75t_R   2
+  BUFx4_ASAP7_75t_R   1
+}
+set spare_tie_low          TIELOx1_ASAP7_75t_R
+set spare_tie_high         TIEHIx1_ASAP7_75t_R
+set spare_tie_high_masters {NAND2x1_ASAP7_75t_R AND2x2_ASAP7_75t_R}
+set spare_core_groups      0
+set spare_core_cells       {}
+set spare_clock_source     u_core_clock_mux.u_select
+set spare_spread_groups    5
+set spare_band             10.8
+
+# Clear of the tx launch flops, the tx ports and what tx_leaf and
+# tx_balance build between them
+set spare_keepout_cells    {}
+set spare_keepout_ports    {^(tx_dq|tx_dbi_n|tx_valid|tx_clk)}
+set spare_keepout_margin   3.0

@@ -187,3 +187,39 @@ set tx_deskew_least 0.3
 # the first layout with the pin (views +1.2 / +0.3 and +2.6 / +14.8 ps
 # against flat +5.5 / +4.7 and +5.0 / +17.3 ps).
 set tx_deskew_view_model {4.3 4.4 2.4 2.5}
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# The lane's group (see lane.tcl). Ten groups sit in the control core, at
+# its flops on ungated leaves behind the core clock mux, which is where a
+# change of ECO 1's size (16 flops, about 165 gates) would take them.
+set spare_mix {
+  SDFHx1_ASAP7_75t_R  2
+  NAND2x1_ASAP7_75t_R 3
+  NOR2x1_ASAP7_75t_R  3
+  INVx1_ASAP7_75t_R   3
+  AND2x2_ASAP7_75t_R  1
+  OR2x2_ASAP7_75t_R   1
+  AO21x1_ASAP7_75t_R  1
+  OA21x2_ASAP7_75t_R  1
+  XOR2x1_ASAP7_75t_R  1
+  AO22x1_ASAP7_75t_R  1
+  BUFx2_ASAP7_75t_R   2
+  BUFx4_ASAP7_75t_R   1
+}
+set spare_tie_low          TIELOx1_ASAP7_75t_R
+set spare_tie_high         TIEHIx1_ASAP7_75t_R
+set spare_tie_high_masters {NAND2x1_ASAP7_75t_R AND2x2_ASAP7_75t_R}
+set spare_core_groups      10
+set spare_core_cells       {u_csr.* u_tracker.* u_wpq_tags.* rpt_* held_q* trained_q* locked_q* extra_q* settle_count*}
+set spare_clock_source     u_core_clock_mux.u_select
+set spare_spread_groups    6
+set spare_band             21.6
+
+# Clear of the lane row, its channels and the tx port strip under it, where
+# the tx branches and the deskew stage build
+set spare_keepout_cells    {u_lane*}
+set spare_keepout_ports    {}
+set spare_keepout_margin   2.0

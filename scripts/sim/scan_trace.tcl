@@ -208,6 +208,7 @@ set expect [open $out_dir/expect.hex w]
 puts $summary [format "%-6s %-7s %-8s %-10s %-9s %-7s %s" chain length lockups inversion scan_out status note]
 set failed 0
 set chained 0
+set on_chain [dict create]
 for {set bit $lsb} {$bit <= $msb} {incr bit} {
   lassign [trace_chain $bit] length lockups inversion out status note
   puts $summary [format "%-6d %-7d %-8d %-10d %-9s %-7s %s" $bit $length $lockups $inversion $out $status $note]
@@ -224,24 +225,43 @@ for {set bit $lsb} {$bit <= $msb} {incr bit} {
   foreach name $members {
     if {[string first / $name] < 0} {
       incr chained
+      dict set on_chain $name 1
     }
   }
 }
 
-# Every scan flop of the module must lie on a chain
+# Every scan flop of the module must lie on a chain, except an unused spare
+# flop: one of the layout's spare groups with its scan input still on the
+# group's tie net. Those are listed by name.
 set flops 0
+set spares {}
+set loose {}
 dict for {inst cell} $cells {
-  if {[regexp {^SDF} $cell]} {
-    incr flops
+  if {![regexp {^SDF} $cell]} {
+    continue
+  }
+  incr flops
+  if {[dict exists $on_chain $inst]} {
+    continue
+  }
+  set scan_in ""
+  if {[dict exists $pins $inst SI]} {
+    set scan_in [dict get $pins $inst SI]
+  }
+  if {[regexp {^\\?spare_} $inst] && [regexp {^\\?spare_\S+_tie_(low|high)_net$} $scan_in]} {
+    lappend spares $inst
+  } else {
+    lappend loose $inst
   }
 }
-if {$chained != $flops} {
-  puts $summary "[expr {$flops - $chained}] scan flops lie on no chain"
+if {[llength $loose] > 0} {
+  puts $summary "[llength $loose] scan flops lie on no chain: [join [lrange [lsort $loose] 0 19] {, }]"
   incr failed
 }
+puts $summary "[llength $spares] unused spare flops, on no chain: [join [lsort $spares] {, }]"
 close $summary
 close $order
 close $expect
 
-puts "scan_trace: $top, [expr {$msb - $lsb + 1}] chains, $chained of $flops scan flops chained, $failed faults"
+puts "scan_trace: $top, [expr {$msb - $lsb + 1}] chains, $chained of $flops scan flops chained, [llength $spares] unused spare flops, $failed faults"
 exit [expr {$failed > 0}]
