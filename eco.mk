@@ -1,45 +1,45 @@
 # ===========================================================================
-# eco.mk : ECO 1, the lane hold, on the routed top of release 1.2
+# eco.mk : ECO 2, the per-lane settled flags, in metal only
 # ===========================================================================
 
-ECO1         = $(BUILD)/eco1
-ECO1_SRC     = $(ECO1)/src
-ECO1_PATCHES = eco/rtl.patch eco/bench.patch
-ECO1_RTL     = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(TOP_RTL))
+ECO         = $(BUILD)/eco2
+ECO_SRC     = $(ECO)/src
+ECO_PATCHES ?= eco/rtl.patch eco/bench.patch
+ECO_RTL     = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
 
 # The ECO's layout stages take the top's constraints, views and cells
-eco1_SDC           = $(top_SDC)
-eco1_SHIFT_SDC     = $(top_SHIFT_SDC)
-eco1_EXTRA_LIBS_ss = $(top_EXTRA_LIBS_ss)
-eco1_EXTRA_LIBS_ff = $(top_EXTRA_LIBS_ff)
-eco1_EXTRA_LIBS_tt = $(top_EXTRA_LIBS_tt)
-eco1_EXTRA_LEFS    = $(top_EXTRA_LEFS)
-eco1_EXTRA_GDS     = $(top_EXTRA_GDS)
-eco1_IMAGE_RESOLUTION = $(top_IMAGE_RESOLUTION)
+eco2_SDC           = $(top_SDC)
+eco2_SHIFT_SDC     = $(top_SHIFT_SDC)
+eco2_EXTRA_LIBS_ss = $(top_EXTRA_LIBS_ss)
+eco2_EXTRA_LIBS_ff = $(top_EXTRA_LIBS_ff)
+eco2_EXTRA_LIBS_tt = $(top_EXTRA_LIBS_tt)
+eco2_EXTRA_LEFS    = $(top_EXTRA_LEFS)
+eco2_EXTRA_GDS     = $(top_EXTRA_GDS)
+eco2_IMAGE_RESOLUTION = $(top_IMAGE_RESOLUTION)
 
-.PHONY: eco1-source synth-eco1 eco1 gds-eco1 image-eco1
+.PHONY: eco2-source synth-eco2 eco2 gds-eco2 image-eco2
 
-eco1-source: $(ECO1_SRC)/applied
-synth-eco1:  $(ECO1)/synth.v
-eco1:        $(ECO1)/final.odb
-gds-eco1:    $(ECO1)/final.gds
-image-eco1:  $(ECO1)/final.png
+eco2-source: $(ECO_SRC)/applied
+synth-eco2:  $(ECO)/synth.v
+eco2:        $(ECO)/final.odb
+gds-eco2:    $(ECO)/final.gds
+image-eco2:  $(ECO)/final.png
 
 # ---------------------------------------------------------------------------
 # Patched copy of the sources
 # ---------------------------------------------------------------------------
 
-# rtl/, tb/ and model/ stay those of release 1.2. The patches apply to a
-# copy, which the ECO's synthesis, sign-off and checks read.
-$(ECO1)/source.stamp: FORCE
-	$(call stamp,$(sort $(wildcard rtl/*.sv tb/*.sv tb/cells/*.sv model/*.sv model/macros/*.sv)) $(ECO1_PATCHES),eco1)
+# rtl/, tb/ and model/ stay those of the base. The patches apply to a copy,
+# which the ECO's synthesis, sign-off and checks read.
+$(ECO)/source.stamp: FORCE
+	$(call stamp,$(sort $(wildcard rtl/*.sv tb/*.sv tb/cells/*.sv model/*.sv model/macros/*.sv)) $(ECO_PATCHES),eco2)
 
-$(ECO1_SRC)/applied: $(ECO1)/source.stamp
+$(ECO_SRC)/applied: $(ECO)/source.stamp
 	@echo "patched copy of the sources"
-	@rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	@cp -r rtl tb model $(ECO1_SRC)/
-	@for patch in $(ECO1_PATCHES); do \
-	  patch -p1 -s -d $(ECO1_SRC) --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl tb model $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
 	@touch $@
 
@@ -47,46 +47,60 @@ $(ECO1_SRC)/applied: $(ECO1)/source.stamp
 # Synthesis of the patched copy
 # ---------------------------------------------------------------------------
 
-$(ECO1)/synth.stamp: FORCE
-	$(call stamp,$(ECO1_RTL) $(top_SDC) $(top_EXTRA_LIBS_ss) tools/synth.tcl tools/tools.mk,$(VT_LIST) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
+# The netlist that equivalence compares the ECO's layout with
+$(ECO)/synth.stamp: FORCE $(ECO_SRC)/applied $(LANE_VIEW_SS)
+	$(call stamp,$(ECO_RTL) $(top_SDC) $(top_EXTRA_LIBS_ss) tools/synth.tcl tools/tools.mk,$(VT_LIST) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
 
-$(ECO1)/synth.stamp: $(ECO1_SRC)/applied $(LANE_VIEW_SS)
+$(ECO)/synth.v: $(ECO)/synth.stamp
+	$(call synth_run,eco2,pmr_top,$(ECO_RTL),$(top_SDC),pmr_lane,$(top_EXTRA_LIBS_ss))
 
-$(ECO1)/synth.v: $(ECO1)/synth.stamp
-	$(call synth_run,eco1,pmr_top,$(ECO1_RTL),$(top_SDC),pmr_lane,$(top_EXTRA_LIBS_ss))
+# The same copy mapped onto the spare groups' masters alone, with the flop
+# flops and clock gate that the RTL needs, as the source of the changed cones
+ECO_SPARE_KEEP = DFFHQNx1_ASAP7_75t_R,DFFASRHQNx1_ASAP7_75t_R,ICGx1_ASAP7_75t_R,TIEHIx1_ASAP7_75t_R,TIELOx1_ASAP7_75t_R
+
+$(ECO)/spares/synth.stamp: FORCE $(ECO_SRC)/applied $(LANE_VIEW_SS)
+	$(call stamp,$(ECO_RTL) $(top_SDC) $(top_EXTRA_LIBS_ss) tools/synth.tcl tools/tools.mk flow/settings/top.tcl scripts/eco/spare_dont_use.py,$(VT_LIST) $(ECO_SPARE_KEEP) $(SYNTH_EFFORT))
+
+$(ECO)/spares/synth.v: private SYNTH_DONT_USE = $(shell $(PYTHON) scripts/eco/spare_dont_use.py flow/settings/top.tcl $(ECO_SPARE_KEEP) $(SYNTH_LIBS) || echo FAILED)
+$(ECO)/spares/synth.v: $(ECO)/spares/synth.stamp
+	@case '$(SYNTH_DONT_USE)' in *FAILED*) echo "no list of cells outside the spare mix"; exit 1;; esac
+	$(call synth_run,eco2/spares,pmr_top,$(ECO_RTL),$(top_SDC),pmr_lane,$(top_EXTRA_LIBS_ss))
 
 # ---------------------------------------------------------------------------
-# Layout on the routed top
+# Metal-only layout on the routed base top
 # ---------------------------------------------------------------------------
 
-# The cones of the registers that eco/eco1.registers names are copied from
-# the patched netlist into the routed top of release 1.2
-ECO1_LIBS = $(LIB_FILES_ss) $(LANE_VIEW_SS)
+# The cones of the registers that eco/eco2.registers names are copied from
+# the spare-only netlist. The old cells that they no longer read stay.
+ECO_LIBS = $(LIB_FILES_ss) $(LANE_VIEW_SS)
 
-$(ECO1)/edits.stamp: FORCE
-	$(call stamp,$(ECO1)/synth.v $(BUILD)/top/final.v eco/eco1.registers scripts/eco/cones.py,eco1)
+$(ECO)/edits.stamp: FORCE $(ECO)/spares/synth.v $(BUILD)/top/final.odb
+	$(call stamp,$(ECO)/spares/synth.v $(BUILD)/top/final.v eco/eco2.registers scripts/eco/cones.py,eco2)
 
-$(ECO1)/edits.stamp: $(ECO1)/synth.v
-
-$(ECO1)/edits.txt: $(ECO1)/edits.stamp $(ECO1)/synth.v $(BUILD)/top/final.odb
+$(ECO)/edits.txt: $(ECO)/edits.stamp
 	@echo "cones of the ECO's registers"
-	@$(PYTHON) scripts/eco/cones.py $(ECO1)/synth.v $(BUILD)/top/final.v eco/eco1.registers $(ECO1_LIBS) \
-	  > $@.new 2> $(ECO1)/logs/cones.log || { cat $(ECO1)/logs/cones.log; exit 1; }
-	@cat $(ECO1)/logs/cones.log
+	@mkdir -p $(ECO)/logs
+	@$(PYTHON) scripts/eco/cones.py --name eco2 --keep $(ECO)/spares/synth.v $(BUILD)/top/final.v eco/eco2.registers $(ECO_LIBS) \
+	  > $@.new 2> $(ECO)/logs/cones.log || { cat $(ECO)/logs/cones.log; exit 1; }
+	@cat $(ECO)/logs/cones.log
 	@mv $@.new $@
 
-$(ECO1)/layout.stamp: FORCE
-	$(call stamp,$(ECO1)/edits.txt $(BUILD)/top/final.odb flow/eco1.tcl flow/settings/eco1.tcl $(top_FLOW_INPUTS),$(LAYOUT_SETTINGS))
+# Spares are chosen and wired with the functional constraints, checked
+# for hold in shift, and the touched nets are then routed
+ECO_FLOW = flow/eco2_map.tcl flow/eco2_shift.tcl flow/eco2_route.tcl flow/eco2_edits.tcl
 
-$(ECO1)/layout.stamp: $(ECO1)/edits.txt
+$(ECO)/layout.stamp: FORCE $(ECO)/edits.txt $(BUILD)/top/final.odb
+	$(call stamp,$(ECO)/edits.txt $(BUILD)/top/final.odb $(top_SHIFT_SDC) $(ECO_FLOW) flow/settings/eco2.tcl $(top_FLOW_INPUTS),$(LAYOUT_SETTINGS))
 
-$(ECO1)/final.odb: export ECO_START = $(BUILD)/top/final.odb
-$(ECO1)/final.odb: export ECO_EDITS = $(ECO1)/edits.txt
-$(ECO1)/final.odb: $(ECO1)/layout.stamp $(ECO1)/edits.txt
-	$(call pnr_run,eco1,eco1,,ss ff)
+$(ECO)/final.odb: export ECO_START = $(BUILD)/top/final.odb
+$(ECO)/final.odb: export ECO_EDITS = $(ECO)/edits.txt
+$(ECO)/final.odb: $(ECO)/layout.stamp
+	$(call pnr_run,eco2,eco2_map,,ss ff)
+	$(call pnr_run,eco2,eco2_shift,,ss ff)
+	$(call pnr_run,eco2,eco2_route,,ss ff)
 
-$(ECO1)/final.gds: $(ECO1)/final.odb $(BUILD)/lane/final.gds
-	$(call gds_merge,eco1,pmr_top)
+$(ECO)/final.gds: $(ECO)/final.odb $(BUILD)/lane/final.gds
+	$(call gds_merge,eco2,pmr_top)
 
-$(ECO1)/final.png: $(ECO1)/final.odb flow/image.tcl
-	$(call image_run,eco1,final)
+$(ECO)/final.png: $(ECO)/final.odb flow/image.tcl
+	$(call image_run,eco2,final)

@@ -16,7 +16,7 @@ EARLY_TOP  ?= $(BUILD)/top/synth.v
 
 .PHONY: bench bench-lane bench-top early early-lane early-top \
         check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-selftest \
-        signoff signoff-lane signoff-top signoff-eco1
+        signoff signoff-lane signoff-top signoff-eco2
 
 # ---------------------------------------------------------------------------
 # Description and testbench
@@ -82,17 +82,17 @@ check-floorplan-selftest:
 # Whole sign-off, lane first
 # ---------------------------------------------------------------------------
 
-# Every level is built to GDS first, and ECO 1 on the rebuilt top of
-# release 1.2, which is then held to that release's checksums. The lane and
-# the ECO's top are signed off, and their checks and the hand-off views
-# follow. Each step runs even when one before it fails, and the target fails
-# if any of them did. The ECO's checks time the lane alone too.
-signoff: gds-lane abstract-lane gds-top gds-eco1
+# Every level is built to GDS first: the lane, the base top and ECO 2 on
+# it. The three are signed off, the base top's checks measure its margins,
+# the ECO top's checks follow, and the hand-off views are built from the
+# ECO top. Each step runs even when one before it fails, and the target
+# fails if any of them did. The ECO's checks time the lane alone too.
+signoff: gds-lane abstract-lane gds-top gds-eco2
 	@status=0; \
-	make --no-print-directory BUILD=$(BUILD) eco1-start || status=1; \
 	$(SIGNOFF) run signoff/pmr_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/pmr_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	for target in scan-shift-lane eco1-checks four-state-lane-rtl four-state-lane-netlist handoff-eco1; do \
+	$(SIGNOFF) run signoff/pmr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/pmr_top_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for target in scan-shift-lane scan-shift-top checks eco2-checks four-state-lane-rtl four-state-lane-netlist handoff-eco2; do \
 	  make --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) HANDOFF_RUN='$(HANDOFF_RUN)' $$target || status=1; \
 	done; \
 	exit $$status
@@ -103,14 +103,12 @@ signoff-lane: gds-lane
 signoff-top: gds-lane abstract-lane gds-top
 	$(SIGNOFF) run signoff/pmr_top.toml -j $(SIGNOFF_JOBS)
 
-signoff-eco1: gds-lane abstract-lane gds-eco1
-	$(SIGNOFF) run signoff/pmr_top_eco1.toml -j $(SIGNOFF_JOBS)
+signoff-eco2: gds-lane abstract-lane gds-eco2
+	$(SIGNOFF) run signoff/pmr_top_eco2.toml -j $(SIGNOFF_JOBS)
 
 # ---------------------------------------------------------------------------
-# ECO 1
+# ECO 2
 # ---------------------------------------------------------------------------
 
-# The ECO's targets are read here, because the Makefile's own text is an
-# input of every layout stage of release 1.2
 include eco.mk
 include eco_checks.mk

@@ -5,7 +5,7 @@
 """Copy the fan-in cones of the new and changed registers from the patched
 netlist into the routed netlist, as a list of database edits.
 
-usage: cones.py NEW.v OLD.v REGISTERS LIBERTY... > edits.txt
+usage: cones.py [--name NAME] [--keep] NEW.v OLD.v REGISTERS LIBERTY... > edits.txt
 
 A cone is cut at registers, ports, memory and lane pins, each taken from
 the routed netlist by name. A net of a copied cone is taken from the old
@@ -13,7 +13,11 @@ cones of the changed registers instead where one of their nets computes the
 same function, so that the old logic and its repair buffers keep serving.
 Random simulation proposes such a pair and the truth tables over both
 cones' leaves decide it. Old cone cells that nothing reads any more are
-removed.
+removed, unless --keep is given (a metal-only change removes no cell): they
+are then listed as unread. A line "tap PATTERN" of REGISTERS names old
+registers whose input cones offer their nets too: a copied net of the same
+function is taken from them, and a cone that reads a net which such a cone
+buffers reads it after those buffers.
 """
 
 import gzip
@@ -370,15 +374,29 @@ class Signatures:
 
 
 def main():
-    if len(sys.argv) < 5:
-        fail("usage: cones.py NEW.v OLD.v REGISTERS LIBERTY...")
-    new_path, old_path, register_path = sys.argv[1:4]
-    directions = read_directions(sys.argv[4:])
+    arguments = sys.argv[1:]
+    prefix = "eco"
+    keep = False
+    while arguments and arguments[0].startswith("--"):
+        option = arguments.pop(0)
+        if option == "--name" and arguments:
+            prefix = arguments.pop(0)
+        elif option == "--keep":
+            keep = True
+        else:
+            fail("unknown option " + option)
+    if len(arguments) < 4:
+        fail("usage: cones.py [--name NAME] [--keep] NEW.v OLD.v REGISTERS LIBERTY...")
+    new_path, old_path, register_path = arguments[:3]
+    directions = read_directions(arguments[3:])
     new = Netlist(new_path, directions)
     old = Netlist(old_path, directions)
 
     patterns = [line.split("#")[0].strip() for line in open(register_path)]
     patterns = [pattern for pattern in patterns if pattern]
+    tap_patterns = [pattern.split(None, 1)[1] for pattern in patterns if pattern.startswith("tap ")]
+    patterns = [pattern for pattern in patterns if not pattern.startswith("tap ")]
+    tap_expressions = [re.compile(re.escape(pattern).replace(r"\*", ".*") + "$") for pattern in tap_patterns]
     expressions = [re.compile(re.escape(pattern).replace(r"\*", ".*") + "$") for pattern in patterns]
 
     new_registers = {base_name(name): name for name in new.cells if new.is_boundary(name)
@@ -400,7 +418,7 @@ def main():
     for base in targets:
         if base not in old_registers:
             name = new_registers[base]
-            output = "eco1_q_%d" % len(edits)
+            output = "%s_q_%d" % (prefix, len(edits))
             master = re.sub(r"^DFF([HL])QNx([123])_", r"SDF\1x\2_", new.cells[name]["master"])
             edits.append(("inst", name, master))
             edits.append(("net", output))
@@ -462,6 +480,14 @@ def main():
                 if candidate in old.drivers or candidate in old.ports:
                     word = old_words.word(candidate)
                     pool.setdefault(word, []).append((depth, base, candidate))
+    for base in sorted(old_registers):
+        if base in targets or not any(expression.match(base) for expression in tap_expressions):
+            continue
+        depths = old_cone(old, directions, old.cells[old_registers[base]]["pins"]["D"])
+        for candidate, depth in depths.items():
+            if candidate in old.drivers or candidate in old.ports:
+                word = old_words.word(candidate)
+                pool.setdefault(word, []).append((depth, base, candidate))
     for word in pool:
         pool[word].sort()
 
@@ -518,8 +544,8 @@ def main():
             return copied[net]
         cell, pin = new.drivers[net]
         counter[0] += 1
-        instance = "eco1_cell_%d" % counter[0]
-        output = "eco1_net_%d" % counter[0]
+        instance = "%s_cell_%d" % (prefix, counter[0])
+        output = "%s_net_%d" % (prefix, counter[0])
         copied[net] = ("net", output)
         edits.append(("inst", instance, new.cells[cell]["master"]))
         edits.append(("net", output))
@@ -528,15 +554,26 @@ def main():
             edits.append(("connect", instance, input_pin, copy(source, register, cone_depths)))
         return copied[net]
 
+    # Buffered nets of the tap registers' cones, at any depth
+    tap_depths = {}
+    taps = sorted(base for base in old_registers if any(expression.match(base) for expression in tap_expressions))
+    for pattern, expression in zip(tap_patterns, tap_expressions):
+        if not any(expression.match(base) for base in taps):
+            fail("no register of the routed netlist matches tap " + pattern)
+    for base in taps:
+        for candidate, depth in old_cone(old, directions, old.cells[old_registers[base]]["pins"]["D"]).items():
+            if candidate not in tap_depths or depth < tap_depths[candidate]:
+                tap_depths[candidate] = depth
+
     removed_loads = set()
     clock_of = {}
     for base in targets:
         name = new_registers[base]
         cell = new.cells[name]
-        cone_depths = {}
+        cone_depths = dict(tap_depths)
         if base in old_registers:
             old_cell = old.cells[old_registers[base]]
-            cone_depths = old_cone(old, directions, old_cell["pins"]["D"])
+            cone_depths.update(old_cone(old, directions, old_cell["pins"]["D"]))
             removed_loads.add((old_registers[base], "D"))
         root = copy(cell["pins"]["D"], base, cone_depths)
         if base in old_registers:
@@ -579,7 +616,7 @@ def main():
                 changed = True
             del loads[net]
     for cell in removed:
-        edits.append(("remove", cell))
+        edits.append(("unread" if keep else "remove", cell))
 
     def text(reference):
         if reference[0] == "net":
@@ -603,11 +640,11 @@ def main():
             print("disconnect {%s} %s" % (edit[1], edit[2]))
         elif edit[0] == "clock":
             print("clock {%s}" % edit[1])
-        elif edit[0] == "remove":
-            print("remove {%s}" % edit[1])
+        elif edit[0] in ("remove", "unread"):
+            print("%s {%s}" % edit)
     cells = sum(1 for edit in edits if edit[0] == "inst")
-    sys.stderr.write("cones: %d registers, %d cells added, %d removed, %d nets taken from old cones\n"
-                     % (len(targets), cells, len(removed), matched[0]))
+    sys.stderr.write("cones: %d registers, %d cells added, %d %s, %d nets taken from old cones\n"
+                     % (len(targets), cells, len(removed), "left unread" if keep else "removed", matched[0]))
 
 
 if __name__ == "__main__":

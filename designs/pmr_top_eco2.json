@@ -1,28 +1,28 @@
 {
   "top": "pmr_top",
   "files": [
-    "build/eco1/src/rtl/pmr_pkg.sv",
-    "build/eco1/src/rtl/pmr_sync.sv",
-    "build/eco1/src/rtl/pmr_reset_sync.sv",
-    "build/eco1/src/rtl/pmr_clock_gate.sv",
-    "build/eco1/src/rtl/pmr_clock_mux.sv",
-    "build/eco1/src/rtl/pmr_lane_rx.sv",
-    "build/eco1/src/rtl/pmr_lane_fifo.sv",
-    "build/eco1/src/rtl/pmr_lane_wpq.sv",
-    "build/eco1/src/rtl/pmr_lane_rrb.sv",
-    "build/eco1/src/rtl/pmr_lane_tx.sv",
-    "build/eco1/src/rtl/pmr_lane.sv",
-    "build/eco1/src/rtl/pmr_sram_256x128.sv",
-    "build/eco1/src/rtl/pmr_sram_256x32.sv",
-    "build/eco1/src/rtl/pmr_cmd.sv",
-    "build/eco1/src/rtl/pmr_tracker.sv",
-    "build/eco1/src/rtl/pmr_wpq_tags.sv",
-    "build/eco1/src/rtl/pmr_stage.sv",
-    "build/eco1/src/rtl/pmr_release.sv",
-    "build/eco1/src/rtl/pmr_media.sv",
-    "build/eco1/src/rtl/pmr_drain.sv",
-    "build/eco1/src/rtl/pmr_csr.sv",
-    "build/eco1/src/rtl/pmr_top.sv"
+    "build/eco2/src/rtl/pmr_pkg.sv",
+    "build/eco2/src/rtl/pmr_sync.sv",
+    "build/eco2/src/rtl/pmr_reset_sync.sv",
+    "build/eco2/src/rtl/pmr_clock_gate.sv",
+    "build/eco2/src/rtl/pmr_clock_mux.sv",
+    "build/eco2/src/rtl/pmr_lane_rx.sv",
+    "build/eco2/src/rtl/pmr_lane_fifo.sv",
+    "build/eco2/src/rtl/pmr_lane_wpq.sv",
+    "build/eco2/src/rtl/pmr_lane_rrb.sv",
+    "build/eco2/src/rtl/pmr_lane_tx.sv",
+    "build/eco2/src/rtl/pmr_lane.sv",
+    "build/eco2/src/rtl/pmr_sram_256x128.sv",
+    "build/eco2/src/rtl/pmr_sram_256x32.sv",
+    "build/eco2/src/rtl/pmr_cmd.sv",
+    "build/eco2/src/rtl/pmr_tracker.sv",
+    "build/eco2/src/rtl/pmr_wpq_tags.sv",
+    "build/eco2/src/rtl/pmr_stage.sv",
+    "build/eco2/src/rtl/pmr_release.sv",
+    "build/eco2/src/rtl/pmr_media.sv",
+    "build/eco2/src/rtl/pmr_drain.sv",
+    "build/eco2/src/rtl/pmr_csr.sv",
+    "build/eco2/src/rtl/pmr_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -97,11 +97,11 @@
   "bench": {
     "top": "pmr_tb",
     "files": [
-      "build/eco1/src/tb/cells/*.sv",
-      "build/eco1/src/model/macros/*.sv",
-      "build/eco1/src/tb/pmr_tb_pkg.sv",
-      "build/eco1/src/model/pmr_ref_model.sv",
-      "build/eco1/src/tb/pmr_tb.sv"
+      "build/eco2/src/tb/cells/*.sv",
+      "build/eco2/src/model/macros/*.sv",
+      "build/eco2/src/tb/pmr_tb_pkg.sv",
+      "build/eco2/src/model/pmr_ref_model.sv",
+      "build/eco2/src/tb/pmr_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -117,12 +117,12 @@
       "+test=reset_min",
       "+test=apb_table",
       "+test=ordering",
-      "+test=hold_late,hold_early,hold_training",
-      "+test=hold_retrain,hold_events,hold_resets"
+      "+test=hold_late,hold_early,hold_training,hold_retrain,hold_events,hold_resets",
+      "+test=hold_lane_retrain,hold_pattern,hold_window,hold_rearm"
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/eco1/src/model/pmr_ref_model.sv",
+  "model": "build/eco2/src/model/pmr_ref_model.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram7_256x32",

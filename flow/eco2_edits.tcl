@@ -1,0 +1,348 @@
+# ===========================================================================
+# eco2_edits.tcl : wiring edits of ECO 2 on the routed base top
+# ===========================================================================
+
+# Names with a hierarchy separator keep their brackets escaped in the database
+proc eco_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco2: no instance $name"
+  }
+  return $inst
+}
+
+proc eco_iterm {name pin} {
+  set iterm [[eco_inst $name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco2: no pin $pin on $name"
+  }
+  return $iterm
+}
+
+proc eco_find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "eco2: no net $name"
+  }
+  return $net
+}
+
+# Spare gates, tie nets and the scan enable tree are held against repair:
+# each is let go only while a pin joins or leaves it
+proc eco_detach {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return
+  }
+  set inst [$iterm getInst]
+  set held_inst [$inst isDoNotTouch]
+  set held [$net isDoNotTouch]
+  $inst setDoNotTouch 0
+  $net setDoNotTouch 0
+  $iterm disconnect
+  $net setDoNotTouch $held
+  $inst setDoNotTouch $held_inst
+  dict set ::eco_touched [$net getName] 1
+}
+
+proc eco_attach {iterm net} {
+  eco_detach $iterm
+  set inst [$iterm getInst]
+  set held_inst [$inst isDoNotTouch]
+  set held [$net isDoNotTouch]
+  $inst setDoNotTouch 0
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $held
+  $inst setDoNotTouch $held_inst
+  dict set ::eco_touched [$net getName] 1
+}
+
+# ---------------------------------------------------------------------------
+# Resolved edits
+# ---------------------------------------------------------------------------
+
+# One edit a line: "net NAME", "connect INSTANCE PIN NET" or
+# "disconnect INSTANCE PIN", with names in braces
+set eco_touched [dict create]
+set eco_lines {}
+
+proc eco_apply {line} {
+  set block [ord::get_db_block]
+  switch [lindex $line 0] {
+    net {
+      if {[$block findNet [lindex $line 1]] eq "NULL"} {
+        odb::dbNet_create $block [lindex $line 1]
+      }
+      dict set ::eco_touched [lindex $line 1] 1
+    }
+    connect {
+      eco_attach [eco_iterm [lindex $line 1] [lindex $line 2]] [eco_find_net [lindex $line 3]]
+    }
+    disconnect {
+      eco_detach [eco_iterm [lindex $line 1] [lindex $line 2]]
+    }
+    default {
+      error "eco2: unread resolved edit: $line"
+    }
+  }
+  lappend ::eco_lines $line
+}
+
+proc eco_replay {path} {
+  set stream [open $path]
+  while {[gets $stream line] >= 0} {
+    if {[string trim $line] ne ""} {
+      eco_apply $line
+    }
+  }
+  close $stream
+}
+
+proc eco_write {path} {
+  set stream [open $path w]
+  foreach line $::eco_lines {
+    puts $stream $line
+  }
+  close $stream
+}
+
+# ---------------------------------------------------------------------------
+# Spares
+# ---------------------------------------------------------------------------
+
+proc eco_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A spare is free while every input is on its group's tie nets
+proc eco_spare_free {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![regexp {^spare_[cs][0-9]+_tie_(low|high)_net$} [$net getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The free spare of a master nearest to a point
+proc eco_nearest_spare {master x y {skip {}}} {
+  set best ""
+  set best_distance 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name] || [[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    if {[lsearch -exact $skip $name] >= 0 || ![eco_spare_free $inst]} {
+      continue
+    }
+    lassign [eco_center $inst] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco2: no free spare $master"
+  }
+  return $best
+}
+
+# ---------------------------------------------------------------------------
+# Hold of the new paths
+# ---------------------------------------------------------------------------
+
+# Each endpoint pin whose worst hold slack at the fast corner lies below the
+# margin gets a spare hold buffer ahead of it, nearest to its cell, until it
+# meets the margin or the limit of buffers is reached
+proc eco_hold_slack {pin_name} {
+  set pin [get_pins $pin_name]
+  set slack [get_property $pin slack_min]
+  if {$slack eq "" || $slack eq "INF"} {
+    return 1e9
+  }
+  return [expr {$slack * 1.0}]
+}
+
+proc eco_pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc eco_mend_hold {endpoints margin limit master report} {
+  set added 0
+  foreach iterm $endpoints {
+    set name [eco_pin_name $iterm]
+    for {set round 0} {$round < $limit} {incr round} {
+      estimate_parasitics -placement
+      set slack [eco_hold_slack $name]
+      puts $report [format "%-48s round %d hold %8.1f ps" $name $round $slack]
+      if {$slack >= $margin} {
+        break
+      }
+      lassign [eco_center [$iterm getInst]] x y
+      set buffer [eco_nearest_spare $master $x $y]
+      set source [[$iterm getNet] getName]
+      set net "eco2_hold_[incr ::eco_hold_count]"
+      eco_apply [list net $net]
+      eco_apply [list connect [$buffer getName] A $source]
+      eco_apply [list connect [$buffer getName] Y $net]
+      eco_apply [list connect [[$iterm getInst] getName] [[$iterm getMTerm] getName] $net]
+      incr added
+    }
+    if {$slack < $margin} {
+      puts $report "$name: hold $slack ps after $limit spare buffers"
+    }
+  }
+  return $added
+}
+set eco_hold_count 0
+
+# ---------------------------------------------------------------------------
+# Tap points and fanout
+# ---------------------------------------------------------------------------
+
+# The nets that carry the same value as a net, back through buffers and
+# inverter pairs to the first other driver, latest first
+proc eco_equal_nets {net} {
+  set result [list $net]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[regexp {^INV} $master]} {
+      set first [[$driver findITerm A] getNet]
+      set before ""
+      foreach iterm [$first getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set before [$iterm getInst]
+        }
+      }
+      if {$before eq "" || ![regexp {^INV} [[$before getMaster] getName]]} {
+        break
+      }
+      set net [[$before findITerm A] getNet]
+    } else {
+      break
+    }
+    if {$net eq "NULL"} {
+      break
+    }
+    lappend result $net
+  }
+  return $result
+}
+
+# Each input of a used spare that reads a buffered net moves to an earlier
+# net of the same value while that wins setup at the pin, costs no other
+# path below the worst, and leaves the pin's hold slack above the margin.
+# The move is a later connect of the same pin, which the replay applies in
+# order.
+proc eco_setup_slack {pin_name} {
+  set slack [get_property [get_pins $pin_name] slack_max]
+  if {$slack eq "" || $slack eq "INF"} {
+    return 1e9
+  }
+  return [expr {$slack * 1.0}]
+}
+
+proc eco_retap {pins margin report} {
+  set moved 0
+  foreach iterm $pins {
+    set name [eco_pin_name $iterm]
+    set nets [eco_equal_nets [$iterm getNet]]
+    set best [lindex $nets 0]
+    estimate_parasitics -placement
+    set best_setup [eco_setup_slack $name]
+    set worst [worst_slack -max]
+    foreach net [lrange $nets 1 end] {
+      eco_attach $iterm $net
+      estimate_parasitics -placement
+      set hold [eco_hold_slack $name]
+      set setup [eco_setup_slack $name]
+      set new_worst [worst_slack -max]
+      if {$hold < $margin || $setup < $best_setup + 1.0 || $new_worst < min($worst, $setup) - 0.5} {
+        puts $report [format "%-48s tap %s: setup %.1f ps against %.1f, hold %.1f, worst %.1f" \
+          $name [$net getName] $setup $best_setup $hold $new_worst]
+        break
+      }
+      set best $net
+      set best_setup $setup
+    }
+    eco_attach $iterm $best
+    if {$best ne [lindex $nets 0]} {
+      puts $report [format "%-48s tap %s, %d nets earlier, setup %.1f ps" $name [$best getName] \
+        [lsearch -exact $nets $best] $best_setup]
+      lappend ::eco_lines [list connect [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName]]
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# A new net that drives more than eco_fanout pins from a spare gate has its
+# loads split by location into shares of at most eco_fanout, each behind a
+# spare buffer at the middle of its share
+proc eco_split_fanout {nets limit master report} {
+  set added 0
+  foreach net $nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lassign [eco_center [$iterm getInst]] x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= $limit} {
+      continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set shares [expr {([llength $loads] + $limit - 1) / $limit}]
+    for {set share 0} {$share < $shares} {incr share} {
+      set first [expr {$share * [llength $loads] / $shares}]
+      set last [expr {($share + 1) * [llength $loads] / $shares - 1}]
+      set members [lrange $loads $first $last]
+      set sum_x 0
+      set sum_y 0
+      foreach item $members {
+        incr sum_x [lindex $item 0]
+        incr sum_y [lindex $item 1]
+      }
+      set buffer [eco_nearest_spare $master [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+      set split "eco2_fanout_[incr ::eco_fanout_count]"
+      eco_apply [list net $split]
+      eco_apply [list connect [$buffer getName] A [$net getName]]
+      eco_apply [list connect [$buffer getName] Y $split]
+      foreach item $members {
+        set iterm [lindex $item 2]
+        eco_apply [list connect [[$iterm getInst] getName] [[$iterm getMTerm] getName] $split]
+      }
+      puts $report "[$net getName]: [llength $members] of [llength $loads] loads behind [$buffer getName]"
+      incr added
+    }
+  }
+  return $added
+}
+set eco_fanout_count 0

@@ -1,0 +1,392 @@
+# ===========================================================================
+# eco2_map.tcl : ECO 2's cones mapped onto free spare cells
+# ===========================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/eco2_edits.tcl
+
+read_db $::env(ECO_START)
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set report [open $::env(OUT)/reports/eco2_map.txt w]
+
+# ---------------------------------------------------------------------------
+# Edits of the cone copy
+# ---------------------------------------------------------------------------
+
+# New cells are not made: each takes a free spare of its master. Old cells
+# that the copied cones no longer read stay in place, since no cell may go.
+set cells {}
+set masters [dict create]
+set new_nets {}
+set connects {}
+set disconnects {}
+set new_flops {}
+set unread 0
+set stream [open $::env(ECO_EDITS)]
+while {[gets $stream line] >= 0} {
+  switch [lindex $line 0] {
+    inst {
+      lappend cells [lindex $line 1]
+      dict set masters [lindex $line 1] [lindex $line 2]
+    }
+    net {
+      lappend new_nets [lindex $line 1]
+    }
+    connect {
+      lappend connects [lrange $line 1 end]
+    }
+    disconnect {
+      lappend disconnects [lrange $line 1 end]
+    }
+    clock {
+      lappend new_flops [lindex $line 1]
+    }
+    unread {
+      incr unread
+    }
+    default {
+      if {[string trim $line] ne ""} {
+        error "eco2: unread edit: $line"
+      }
+    }
+  }
+}
+close $stream
+puts "eco2: [llength $cells] cells to map onto spares, [llength $new_flops] of them registers, $unread old cells left unread"
+
+# A reference of the cone copy as a net of the database
+proc reference_net {reference} {
+  lassign $reference kind name pin
+  set block [ord::get_db_block]
+  switch $kind {
+    net {
+      return $name
+    }
+    port {
+      return [[[$block findBTerm $name] getNet] getName]
+    }
+    pin {
+      set net [[eco_iterm $name $pin] getNet]
+      if {$net eq "NULL"} {
+        error "eco2: $name/$pin has no net"
+      }
+      return [$net getName]
+    }
+  }
+  error "eco2: unread reference $reference"
+}
+
+# ---------------------------------------------------------------------------
+# Places wanted
+# ---------------------------------------------------------------------------
+
+# Each new cell wants the mean of the pins that it connects, taken from
+# placed cells, ports and new cells already given a place
+set net_pins [dict create]
+foreach item $connects {
+  lassign $item cell pin kind name reference_pin
+  dict lappend net_pins [reference_net [list $kind $name $reference_pin]] $cell
+}
+proc fixed_points {net_name} {
+  set net [[ord::get_db_block] findNet $net_name]
+  set points {}
+  if {$net eq "NULL"} {
+    return $points
+  }
+  foreach iterm [$net getITerms] {
+    lappend points [eco_center [$iterm getInst]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list [$box xMin] [$box yMin]]
+  }
+  return $points
+}
+
+set wanted [dict create]
+set spare_of [dict create]
+proc place_rounds {cells rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    foreach cell $cells {
+      if {[dict exists $::spare_of $cell]} {
+        continue
+      }
+      set points {}
+      dict for {net members} $::net_pins {
+        if {[lsearch -exact $members $cell] < 0} {
+          continue
+        }
+        lappend points {*}[fixed_points $net]
+        foreach other $members {
+          if {$other eq $cell} {
+            continue
+          }
+          if {[dict exists $::spare_of $other]} {
+            lappend points [eco_center [dict get $::spare_of $other]]
+          } elseif {[dict exists $::wanted $other]} {
+            lappend points [dict get $::wanted $other]
+          }
+        }
+      }
+      if {[llength $points] > 0} {
+        set sum_x 0
+        set sum_y 0
+        foreach point $points {
+          incr sum_x [lindex $point 0]
+          incr sum_y [lindex $point 1]
+        }
+        dict set ::wanted $cell [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+      }
+    }
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Spares
+# ---------------------------------------------------------------------------
+
+# Registers first, then the gates with their places taken again around
+# the registers' spares
+place_rounds $cells 4
+puts $report [format "%-28s %-24s %-28s %9s %9s" cell master spare x_um y_um]
+set dbu [$block getDefUnits]
+set taken {}
+proc take_spares {cells} {
+  foreach cell $cells {
+    if {[dict exists $::spare_of $cell]} {
+      continue
+    }
+    if {![dict exists $::wanted $cell]} {
+      error "eco2: no place for $cell"
+    }
+    lassign [dict get $::wanted $cell] x y
+    set spare [eco_nearest_spare [dict get $::masters $cell] $x $y $::taken]
+    lappend ::taken [$spare getName]
+    dict set ::spare_of $cell $spare
+    lassign [eco_center $spare] sx sy
+    puts $::report [format "%-28s %-24s %-28s %9.2f %9.2f" $cell [dict get $::masters $cell] [$spare getName] \
+      [expr {double($sx) / $::dbu}] [expr {double($sy) / $::dbu}]]
+  }
+}
+take_spares $new_flops
+place_rounds $cells 4
+take_spares $cells
+
+proc target_inst {cell} {
+  if {[dict exists $::spare_of $cell]} {
+    return [[dict get $::spare_of $cell] getName]
+  }
+  return [[eco_inst $cell] getName]
+}
+
+# ---------------------------------------------------------------------------
+# Wiring
+# ---------------------------------------------------------------------------
+
+foreach net $new_nets {
+  eco_apply [list net $net]
+}
+foreach item $disconnects {
+  lassign $item cell pin
+  eco_apply [list disconnect [target_inst $cell] $pin]
+}
+foreach item $connects {
+  lassign $item cell pin kind name reference_pin
+  eco_apply [list connect [target_inst $cell] $pin [reference_net [list $kind $name $reference_pin]]]
+}
+
+# ---------------------------------------------------------------------------
+# Clock leaves
+# ---------------------------------------------------------------------------
+
+# Leaves of the core clock that reach the core clock mux through buffers
+# alone, never a lane's pin or a clock gate's output
+proc ungated_core_leaf {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[$driver getName] eq $::spare_clock_source} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^SDF} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [dict exists $leaves [$net getName]]} {
+    continue
+  }
+  if {[ungated_core_leaf $net]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set leaves [$net getName] [eco_center [$iterm getInst]]
+      }
+    }
+  }
+}
+puts "eco2: [dict size $leaves] ungated leaves of the core clock"
+
+# Each new register takes the leaf whose buffer is nearest; a leaf with a
+# register of its own cone is preferred within eco_leaf_slack of distance
+set flop_spares {}
+foreach flop $new_flops {
+  set spare [dict get $spare_of $flop]
+  lappend flop_spares $spare
+  lassign [eco_center $spare] x y
+  set best ""
+  set best_distance 0
+  dict for {net point} $leaves {
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  eco_apply [list connect [$spare getName] CLK $best]
+  puts $report [format "%-28s clock leaf %-28s at %.2f um" [$spare getName] $best [expr {double($best_distance) / $dbu}]]
+}
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+# The new registers take the scan enable of the nearest chained register and
+# join the end of the top chain whose last register is nearest to them on
+# the core clock mux's tree, so that no lockup latch is needed
+proc nearest_inst {point candidates} {
+  lassign $point x y
+  set best ""
+  set best_distance 0
+  foreach candidate $candidates {
+    lassign [eco_center $candidate] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set chained {}
+foreach inst [$block getInsts] {
+  if {[regexp {^SDF} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    lappend chained $inst
+  }
+}
+foreach spare $flop_spares {
+  set register [nearest_inst [eco_center $spare] $chained]
+  eco_apply [list connect [$spare getName] SE [[[$register findITerm SE] getNet] getName]]
+}
+
+set sum_x 0
+set sum_y 0
+foreach spare $flop_spares {
+  lassign [eco_center $spare] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set center [list [expr {$sum_x / [llength $flop_spares]}] [expr {$sum_y / [llength $flop_spares]}]]
+set chain_end {}
+set chain_distance 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set buffer [eco_inst "scan_out_buffer_$chain"]
+  set last ""
+  foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set last [$iterm getInst]
+    }
+  }
+  if {$last eq "" || ![regexp {^SDF} [[$last getMaster] getName]] || ![ungated_core_leaf [[$last findITerm CLK] getNet]]} {
+    continue
+  }
+  lassign [eco_center $last] x y
+  set distance [expr {abs($x - [lindex $center 0]) + abs($y - [lindex $center 1])}]
+  if {$chain_end eq {} || $distance < $chain_distance} {
+    set chain_end [list $chain $buffer $last]
+    set chain_distance $distance
+  }
+}
+if {$chain_end eq {}} {
+  error "eco2: no top chain ends on an ungated leaf of the core clock"
+}
+lassign $chain_end chain buffer previous
+set remaining $flop_spares
+set order {}
+while {[llength $remaining] > 0} {
+  set next [nearest_inst [eco_center $previous] $remaining]
+  set remaining [lsearch -all -inline -not -exact $remaining $next]
+  eco_apply [list connect [$next getName] SI [[[$previous findITerm QN] getNet] getName]]
+  lappend order [$next getName]
+  set previous $next
+}
+eco_apply [list connect [$buffer getName] A [[[$previous findITerm QN] getNet] getName]]
+puts "eco2: [llength $order] registers join top chain $chain after its last register"
+puts $report "chain $chain: [join $order { }]"
+
+# ---------------------------------------------------------------------------
+# Hold at the fast corner, functional mode
+# ---------------------------------------------------------------------------
+
+set new_net_names {}
+foreach net [$block getNets] {
+  if {[string match eco2_* [$net getName]]} {
+    lappend new_net_names $net
+  }
+}
+set added [eco_split_fanout $new_net_names $eco_fanout $eco_fanout_buffer $report]
+puts "eco2: $added spare buffers split new nets of more than $eco_fanout loads"
+
+set inputs {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [eco_spare_free $inst] || [regexp {^TIE} [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact {CLK SE SI} [[$iterm getMTerm] getName]] < 0} {
+      lappend inputs $iterm
+    }
+  }
+}
+set moved [eco_retap $inputs $eco_tap_margin $report]
+puts "eco2: $moved inputs tapped earlier on their buffered nets"
+
+set endpoints {}
+foreach spare $flop_spares {
+  lappend endpoints [$spare findITerm D]
+}
+set added [eco_mend_hold $endpoints $eco_hold_target $eco_hold_buffers $eco_hold_buffer $report]
+puts "eco2: $added spare hold buffers in functional mode"
+
+estimate_parasitics -placement
+report_checks -path_delay min -through [get_pins -of_objects [get_cells [lmap s $flop_spares {$s getName}]]] \
+  -group_path_count 20 -digits 1 > $::env(OUT)/reports/eco2_map_hold.txt
+report_checks -path_delay max -through [get_pins -of_objects [get_cells [lmap s $flop_spares {$s getName}]]] \
+  -group_path_count 20 -digits 1 > $::env(OUT)/reports/eco2_map_setup.txt
+close $report
+
+eco_write $::env(OUT)/eco2_resolved.txt
+puts "eco2: [llength $eco_lines] resolved edits, [dict size $spare_of] spares taken"

@@ -1,0 +1,33 @@
+# ===========================================================================
+# eco2.tcl : layout settings of ECO 2 on the base top
+# ===========================================================================
+
+source [file dirname [info script]]/top.tcl
+
+# ---------------------------------------------------------------------------
+# Hold of the new paths
+# ---------------------------------------------------------------------------
+
+# Hold is mended with the spare groups' hold buffers alone, at most
+# eco_hold_buffers ahead of one pin
+set eco_hold_buffer  BUFx2_ASAP7_75t_R
+set eco_hold_buffers 4
+set eco_hold_target  8.0
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# The touched nets are guided below M6, so that M6 and M7 keep their masks
+set eco_top_layer    M5
+
+# ---------------------------------------------------------------------------
+# Tap points and fanout
+# ---------------------------------------------------------------------------
+
+# A new input moves up a buffered net while its hold slack at the fast
+# corner stays above eco_tap_margin; a new net of more loads than
+# eco_fanout takes a spare buffer
+set eco_tap_margin     20.0
+set eco_fanout         4
+set eco_fanout_buffer  BUFx4_ASAP7_75t_R
