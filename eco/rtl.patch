@@ -1,6 +1,6 @@
 --- a/rtl/pmr_top.sv
 +++ b/rtl/pmr_top.sv
-@@ -200,13 +200,34 @@
+@@ -200,13 +200,37 @@
      end
    end
  
@@ -12,9 +12,12 @@
 +  // trains again, since the writes pushed to it meanwhile are due in the
 +  // usual cycles.
 +  logic [LANES-1:0]         lane_settled_q;
-+  logic                     all_trained;
 +
-+  assign all_trained = &lane_trained;
++  // Out of reset with every lane trained: the settling count's restart term,
++  // kept as a net so that a change in the metal layers can take it from there
++  (* keep *) logic          all_trained;
++
++  assign all_trained = rst_n && (&lane_trained);
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin

@@ -299,10 +299,14 @@ proc eco_retap {pins margin report} {
   return $moved
 }
 
-# A new net that drives more than eco_fanout pins from a spare gate has its
-# loads split by location into shares of at most eco_fanout, each behind a
-# spare buffer at the middle of its share
-proc eco_split_fanout {nets limit master report} {
+# A net that drives more than `least` of the pins in question has them split
+# by location into shares of at most `limit`, each behind a spare buffer at
+# the middle of its share. On a new net every load is in question, and on a
+# net of the base only the spare cells that the ECO hung on it.
+proc eco_split_fanout {nets limit master report {spare_loads 0} {least ""}} {
+  if {$least eq ""} {
+    set least $limit
+  }
   set added 0
   foreach net $nets {
     set driver ""
@@ -310,12 +314,12 @@ proc eco_split_fanout {nets limit master report} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
-      } else {
+      } elseif {!$spare_loads || [string match spare_* [[$iterm getInst] getName]]} {
         lassign [eco_center [$iterm getInst]] x y
         lappend loads [list $x $y $iterm]
       }
     }
-    if {$driver eq "" || [llength $loads] <= $limit} {
+    if {$driver eq "" || [llength $loads] <= $least} {
       continue
     }
     set loads [lsort -integer -index 0 $loads]

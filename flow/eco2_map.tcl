@@ -87,27 +87,79 @@ proc reference_net {reference} {
 # Places wanted
 # ---------------------------------------------------------------------------
 
-# Each new cell wants the mean of the pins that it connects, taken from
-# placed cells, ports and new cells already given a place
+# Each new cell wants the mean of its inputs' drivers and its output's
+# loads: placed cells, ports, and new cells already given a spare or a place
 set net_pins [dict create]
 foreach item $connects {
   lassign $item cell pin kind name reference_pin
-  dict lappend net_pins [reference_net [list $kind $name $reference_pin]] $cell
+  dict lappend net_pins [reference_net [list $kind $name $reference_pin]] [list $cell $pin $kind $name]
 }
-proc fixed_points {net_name} {
-  set net [[ord::get_db_block] findNet $net_name]
+proc output_pin {pin} {
+  return [expr {$pin in {Y QN Q}}]
+}
+
+proc cell_point {cell} {
+  if {[dict exists $::spare_of $cell]} {
+    return [eco_center [dict get $::spare_of $cell]]
+  }
+  if {[dict exists $::wanted $cell]} {
+    return [dict get $::wanted $cell]
+  }
+  if {[lsearch -exact $::cells $cell] < 0} {
+    return [eco_center [eco_inst $cell]]
+  }
+  return {}
+}
+
+proc driver_point {members kind name} {
+  set block [ord::get_db_block]
+  switch $kind {
+    pin {
+      return [eco_center [eco_inst $name]]
+    }
+    port {
+      set box [[$block findBTerm $name] getBBox]
+      return [list [$box xMin] [$box yMin]]
+    }
+  }
+  foreach member $members {
+    lassign $member other pin
+    if {[output_pin $pin]} {
+      return [cell_point $other]
+    }
+  }
+  return {}
+}
+
+proc wanted_point {cell} {
   set points {}
-  if {$net eq "NULL"} {
-    return $points
+  dict for {net members} $::net_pins {
+    foreach member $members {
+      lassign $member member_cell pin kind name
+      if {$member_cell ne $cell} {
+        continue
+      }
+      if {[output_pin $pin]} {
+        foreach other $members {
+          if {[lindex $other 0] ne $cell && [llength [set point [cell_point [lindex $other 0]]]] > 0} {
+            lappend points $point
+          }
+        }
+      } elseif {[llength [set point [driver_point $members $kind $name]]] > 0} {
+        lappend points $point
+      }
+    }
   }
-  foreach iterm [$net getITerms] {
-    lappend points [eco_center [$iterm getInst]]
+  if {[llength $points] == 0} {
+    return {}
   }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend points [list [$box xMin] [$box yMin]]
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
   }
-  return $points
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
 
 set wanted [dict create]
@@ -115,35 +167,43 @@ set spare_of [dict create]
 proc place_rounds {cells rounds} {
   for {set round 0} {$round < $rounds} {incr round} {
     foreach cell $cells {
-      if {[dict exists $::spare_of $cell]} {
-        continue
+      if {![dict exists $::spare_of $cell] && [llength [set point [wanted_point $cell]]] > 0} {
+        dict set ::wanted $cell $point
       }
-      set points {}
-      dict for {net members} $::net_pins {
-        if {[lsearch -exact $members $cell] < 0} {
+    }
+  }
+}
+
+# Levels from the registers back: a gate that drives a register's pin is at
+# level 0, and its drivers at level 1
+set level [dict create]
+set changed 1
+while {$changed} {
+  set changed 0
+  dict for {net members} $net_pins {
+    set driver ""
+    set load_level ""
+    foreach member $members {
+      lassign $member cell pin
+      if {[output_pin $pin] && [lsearch -exact $cells $cell] >= 0 && [lsearch -exact $new_flops $cell] < 0} {
+        set driver $cell
+      } elseif {![output_pin $pin]} {
+        if {[lsearch -exact $cells $cell] < 0 || [lsearch -exact $new_flops $cell] >= 0} {
+          set here 0
+        } elseif {[dict exists $level $cell]} {
+          set here [expr {[dict get $level $cell] + 1}]
+        } else {
           continue
         }
-        lappend points {*}[fixed_points $net]
-        foreach other $members {
-          if {$other eq $cell} {
-            continue
-          }
-          if {[dict exists $::spare_of $other]} {
-            lappend points [eco_center [dict get $::spare_of $other]]
-          } elseif {[dict exists $::wanted $other]} {
-            lappend points [dict get $::wanted $other]
-          }
+        if {$load_level eq "" || $here < $load_level} {
+          set load_level $here
         }
       }
-      if {[llength $points] > 0} {
-        set sum_x 0
-        set sum_y 0
-        foreach point $points {
-          incr sum_x [lindex $point 0]
-          incr sum_y [lindex $point 1]
-        }
-        dict set ::wanted $cell [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
-      }
+    }
+    if {$driver ne "" && $load_level ne ""
+        && (![dict exists $level $driver] || [dict get $level $driver] > $load_level)} {
+      dict set level $driver $load_level
+      set changed 1
     }
   }
 }
@@ -152,9 +212,8 @@ proc place_rounds {cells rounds} {
 # Spares
 # ---------------------------------------------------------------------------
 
-# Registers first, then the gates with their places taken again around
-# the registers' spares
-place_rounds $cells 4
+# Registers first, then the gates level by level back from the registers,
+# each level placed again around the spares already taken
 puts $report [format "%-28s %-24s %-28s %9s %9s" cell master spare x_um y_um]
 set dbu [$block getDefUnits]
 set taken {}
@@ -175,9 +234,20 @@ proc take_spares {cells} {
       [expr {double($sx) / $::dbu}] [expr {double($sy) / $::dbu}]]
   }
 }
-take_spares $new_flops
 place_rounds $cells 4
-take_spares $cells
+take_spares $new_flops
+set gates [lmap cell $cells {expr {[lsearch -exact $new_flops $cell] < 0 ? $cell : [continue]}}]
+set deepest 0
+foreach cell $gates {
+  if {![dict exists $level $cell]} {
+    error "eco2: $cell reaches no register"
+  }
+  set deepest [expr {max($deepest, [dict get $level $cell])}]
+}
+for {set depth 0} {$depth <= $deepest} {incr depth} {
+  place_rounds $gates 4
+  take_spares [lmap cell $gates {expr {[dict get $level $cell] == $depth ? $cell : [continue]}}]
+}
 
 proc target_inst {cell} {
   if {[dict exists $::spare_of $cell]} {
@@ -359,6 +429,25 @@ foreach net [$block getNets] {
 }
 set added [eco_split_fanout $new_net_names $eco_fanout $eco_fanout_buffer $report]
 puts "eco2: $added spare buffers split new nets of more than $eco_fanout loads"
+
+# A net of the base that was sized for its own loads takes the spare loads
+# behind buffers of their own
+set base_nets {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [eco_spare_free $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && ![string match eco2_* [$net getName]]
+        && ![string match spare_* [$net getName]] && [lsearch -exact $base_nets $net] < 0
+        && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
+      lappend base_nets $net
+    }
+  }
+}
+set added [eco_split_fanout $base_nets $eco_fanout $eco_fanout_buffer $report 1 $eco_base_loads]
+puts "eco2: $added spare buffers take the spare loads of base nets with more than $eco_base_loads"
 
 set inputs {}
 foreach inst [$block getInsts] {

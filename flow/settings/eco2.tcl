@@ -31,3 +31,6 @@ set eco_top_layer    M5
 set eco_tap_margin     20.0
 set eco_fanout         4
 set eco_fanout_buffer  BUFx4_ASAP7_75t_R
+
+# A net of the base keeps at most eco_base_loads spare loads of its own
+set eco_base_loads     2
