@@ -82,6 +82,16 @@ define image_run
 	openroad -threads $(THREADS) -exit flow/image.tcl > $(BUILD)/$(1)/logs/image_$(2).log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/image_$(2).log; exit 1; }
 endef
+# spare_image,LEVEL: the routed level's cells with its spare cells marked,
+# unused in yellow and used in red, drawn by KLayout's Python module
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+define spare_image
+	@echo "picture of $(1) with its spare cells"
+	@$(KLAYOUT_PYTHON) scripts/image_spares.py --def $(BUILD)/$(1)/final.def \
+	  --lefs '$(LEF_FILES) $($(1)_EXTRA_LEFS)' --out $@ $(2) > $(BUILD)/$(1)/logs/image_spares.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/image_spares.log; exit 1; }
+	@cat $(BUILD)/$(1)/logs/image_spares.log
+endef
 # gds_merge,LEVEL,TOP: the layout's DEF and the kit's cell GDS streamed into
 # one file by KLayout, with a run-time technology file in the build folder
 GDS_FILES = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
@@ -104,6 +114,9 @@ endef
 
 lane_IMAGE_RESOLUTION = 0.08
 top_IMAGE_RESOLUTION  = 0.25
+
+# The control core and the spread groups around it, in um
+top_SPARE_WINDOW = 290,40,430,130
 
 # Layout repeats exactly only at a fixed thread count, so the count is part
 # of every layout stage's inputs
@@ -135,7 +148,7 @@ FORCE:
 # Lane
 # ---------------------------------------------------------------------------
 
-.PHONY: synth-lane floorplan-lane gplace-lane place-lane cts-lane route-lane gds-lane equiv-lane abstract-lane image-lane image-lane-final
+.PHONY: synth-lane floorplan-lane gplace-lane place-lane cts-lane route-lane gds-lane equiv-lane abstract-lane image-lane image-lane-final image-lane-spares
 
 synth-lane:     $(BUILD)/lane/synth.v
 floorplan-lane: $(BUILD)/lane/floorplan.odb
@@ -147,6 +160,7 @@ gds-lane:       $(BUILD)/lane/final.gds
 abstract-lane:  $(LANE_VIEW_SS) $(LANE_VIEW_FF) $(LANE_VIEW_TT) $(LANE_LEF)
 image-lane:     $(BUILD)/lane/place.png
 image-lane-final: $(BUILD)/lane/final.png
+image-lane-spares: $(BUILD)/lane/spares.png
 
 $(BUILD)/lane/synth.stamp: FORCE
 	$(call stamp,$(LANE_RTL) $(lane_SDC) tools/synth.tcl tools/tools.mk,$(VT_LIST) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
@@ -210,11 +224,14 @@ $(BUILD)/lane/place.png: $(BUILD)/lane/place.odb flow/image.tcl
 $(BUILD)/lane/final.png: $(BUILD)/lane/final.odb flow/image.tcl
 	$(call image_run,lane,final)
 
+$(BUILD)/lane/spares.png: $(BUILD)/lane/final.odb scripts/image_spares.py
+	$(call spare_image,lane,--width 1400 --grow 0.5)
+
 # ---------------------------------------------------------------------------
 # Top
 # ---------------------------------------------------------------------------
 
-.PHONY: synth-top floorplan-top gplace-top place-top cts-top route-top gds-top image-top image-top-final
+.PHONY: synth-top floorplan-top gplace-top place-top cts-top route-top gds-top image-top image-top-final image-top-spares
 
 synth-top:     $(BUILD)/top/synth.v
 floorplan-top: $(BUILD)/top/floorplan.odb
@@ -225,6 +242,7 @@ route-top:     $(BUILD)/top/final.odb
 gds-top:       $(BUILD)/top/final.gds
 image-top:     $(BUILD)/top/place.png
 image-top-final: $(BUILD)/top/final.png
+image-top-spares: $(BUILD)/top/spares.png
 
 $(BUILD)/top/synth.stamp: FORCE
 	$(call stamp,$(TOP_RTL) $(top_SDC) $(top_EXTRA_LIBS_ss) tools/synth.tcl tools/tools.mk,$(VT_LIST) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
@@ -302,6 +320,9 @@ $(BUILD)/top/place.png: $(BUILD)/top/place.odb flow/image.tcl
 
 $(BUILD)/top/final.png: $(BUILD)/top/final.odb flow/image.tcl
 	$(call image_run,top,final)
+
+$(BUILD)/top/spares.png: $(BUILD)/top/final.odb scripts/image_spares.py
+	$(call spare_image,top,--width 1600 --grow 0.6 --window $(top_SPARE_WINDOW))
 
 # ---------------------------------------------------------------------------
 # Protocol models and sign-off

@@ -17,13 +17,14 @@ eco2_EXTRA_LEFS    = $(top_EXTRA_LEFS)
 eco2_EXTRA_GDS     = $(top_EXTRA_GDS)
 eco2_IMAGE_RESOLUTION = $(top_IMAGE_RESOLUTION)
 
-.PHONY: eco2-source synth-eco2 eco2 gds-eco2 image-eco2
+.PHONY: eco2-source synth-eco2 eco2 gds-eco2 image-eco2 image-eco2-spares
 
 eco2-source: $(ECO_SRC)/applied
 synth-eco2:  $(ECO)/synth.v
 eco2:        $(ECO)/final.odb
 gds-eco2:    $(ECO)/final.gds
 image-eco2:  $(ECO)/final.png
+image-eco2-spares: $(ECO)/spares.png
 
 # ---------------------------------------------------------------------------
 # Patched copy of the sources
@@ -104,3 +105,6 @@ $(ECO)/final.gds: $(ECO)/final.odb $(BUILD)/lane/final.gds
 
 $(ECO)/final.png: $(ECO)/final.odb flow/image.tcl
 	$(call image_run,eco2,final)
+
+$(ECO)/spares.png: $(ECO)/final.odb scripts/image_spares.py
+	$(call spare_image,eco2,--width 1600 --grow 0.6 --window $(top_SPARE_WINDOW))
