@@ -148,7 +148,7 @@ FORCE:
 # Lane
 # ---------------------------------------------------------------------------
 
-.PHONY: synth-lane floorplan-lane gplace-lane place-lane cts-lane route-lane gds-lane equiv-lane abstract-lane image-lane image-lane-final image-lane-spares
+.PHONY: synth-lane floorplan-lane gplace-lane place-lane cts-lane route-lane gds-lane equiv-lane spares-selftest abstract-lane image-lane image-lane-final image-lane-spares
 
 synth-lane:     $(BUILD)/lane/synth.v
 floorplan-lane: $(BUILD)/lane/floorplan.odb
@@ -210,6 +210,29 @@ $(BUILD)/lane/final.gds: $(BUILD)/lane/final.odb
 
 equiv-lane: $(BUILD)/lane/gplace.odb
 	$(equiv_lane)
+
+# The spare check must reject each fault of tests/cases/spares_*.expect on
+# the placed lane, on the line that the case names
+spares-selftest: $(BUILD)/lane/gplace.odb
+	@mkdir -p $(BUILD)/lane/selftest
+	@for case in tests/cases/spares_*.expect; do \
+	  name=$$(basename $${case%.expect}); \
+	  fault=$$(sed -n 's/^# fault: //p' $$case); \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  text=$$(sed -n 's/^# text: //p' $$case); \
+	  log=$(BUILD)/lane/selftest/$$name.log; \
+	  if LEVEL=lane OUT=$(BUILD)/lane FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) SPARE_FAULT=$$fault \
+	     LEF_FILES='$(LEF_FILES)' LIB_FILES='$(LIB_FILES_ss)' DONT_USE='$(DONT_USE)' PLATFORM_DIR='$(PLATFORM_DIR)' \
+	     $(PNR_CMD) flow/spares_selftest.tcl > $$log 2>&1; then accepted=1; else accepted=0; fi; \
+	  if [ "$$expected" = none ]; then \
+	    [ $$accepted = 1 ] || { echo "$$case: rejected, but it must pass"; tail -5 $$log; exit 1; }; \
+	    echo "$$case: accepted"; continue; \
+	  fi; \
+	  [ $$accepted = 0 ] || { echo "$$case: accepted, but it must be rejected"; exit 1; }; \
+	  grep -q "^FAIL  $$expected:" $$log && grep -qF "$$text" $$log \
+	    || { echo "$$case: rejected, but not on $$expected ($$text)"; tail -5 $$log; exit 1; }; \
+	  echo "$$case: rejected on $$expected ($$text)"; \
+	done
 
 # Each corner's view is written in a session of its own, from the routed
 # lane and its extraction
