@@ -35,7 +35,7 @@ top's tx port buffers picks among seven measured buffers (run record
 top-deskew-01), and judges each bit by the slacks that the lane views
 will read, which lie below those of flat timing. The tx window is met in
 flat timing (section 3.3) and also through the lane views, as sign-off
-times the top (section 9.2).
+times the top (section 10.2).
 
 
 1 Placement
@@ -695,8 +695,8 @@ views, except for the tx window. The top's own view cannot credit the
 core_clk tree that tx data and tx_clk share up to each lane's
 tx_clock_leaf, so the window must be timed with the top's netlist and
 extraction. With the lane's views in place of the lane netlist, as the
-top's sign-off reads them, the window is met with the margins of section
-9.2. Flat timing, with both levels' netlists and extractions read as the
+top's sign-off reads them, the window is met with the margins of section 10.2.
+Flat timing, with both levels' netlists and extractions read as the
 project's flat timing does, also credits the shared tx_clock_leaf and
 leaves the margins of section 3.3. A flat session at SS runs as below.
 
@@ -790,11 +790,73 @@ rx data that arrive from about 38 ps to 789 ps after the rx clock edge at
 the pins, against the budget's 70 to 420 ps.
 
 
-9 What is not signed off
-========================
+9 Changes in the metal layers
+=============================
 
-9.1 Status
-----------
+The base layout of each level carries spare cells (Ariege-PMR
+specification, section 7.7), so that a small change can be made after
+masks in the metal and via layers alone. ECO 2 of release 1.4 was made so,
+and its stage serves as the pattern for a later change. The steps are
+listed below.
+
+==== =================================================================
+Step Action
+==== =================================================================
+1    Write the change as a patch of rtl/ in eco/, with a patch of the
+     testbench and reference model whose new tests fail on the base.
+     make applies both to a copy (``make eco2-source``), so rtl/, tb/
+     and model/ keep the base.
+2    List the changed registers, and the base registers whose cones may
+     serve as taps, in eco/eco2.registers.
+3    Synthesize the patched copy twice: as usual, for equivalence, and
+     onto the spare groups' masters alone, as the source of the new
+     cones.
+4    Copy the changed registers' cones from the second netlist
+     (``scripts/eco/cones.py``). A net whose function the base already
+     has, in the old cone or in a tap register's cone, is taken from the
+     base. Old cells that the new cones no longer read stay in place.
+5    Map each new cell onto the nearest free spare of its master, flops
+     first, then the gates level by level back from the registers. A new
+     flop joins the nearest ungated core_clk leaf behind the core clock
+     mux and is stitched at the end of a chain on that root. Spare loads
+     on base nets go behind spare BUFx4 cells, inputs move up buffered
+     nets where setup gains and hold at FF keeps its margin, and hold is
+     mended with spare BUFx2 cells in both modes.
+6    Route only the touched nets, between M2 and M5, and check that no
+     cell of the base moved, changed or went.
+7    Sign off with a configuration whose frozen table keeps ports, pins,
+     pin order, outline, base layers and clock tree against the base's
+     DEF, and allows no added, removed, moved or resized cell
+     (signoff/pmr_top_eco2.toml).
+==== =================================================================
+
+ECO 2 took 94 of the top's 352 spare cells. The spares left in the
+control core after it are listed below. Every AND2, OR2 and AO21 of the
+control core is used, so a later change there maps those functions onto
+NAND2, NOR2 and inverters.
+
+================== ================ ==============
+Master             Control core     Whole top
+================== ================ ==============
+SDFHx1             12               24
+NAND2x1            22               40
+NOR2x1             30               48
+INVx1              14               31
+AND2x2             0                1
+OR2x2              0                0
+AO21x1             0                0
+OA21x2             3                8
+XOR2x1             10               16
+AO22x1             10               16
+BUFx2              20               32
+BUFx4              4                10
+================== ================ ==============
+
+10 What is not signed off
+=========================
+
+10.1 Status
+-----------
 
 Both levels are signed off with the tx launch clock pin. The top is
 signed off with the ECO's own configuration (pmr_top_eco1), whose frozen
@@ -812,8 +874,8 @@ top   top-eco1-02   SIGNOFF PASS 31     antenna, rebuilt, record
 The project's flat timing, clock report, lane conditions and timing of the
 lane alone also pass at SS and FF (top-eco1-02, lane-route-11).
 
-9.2 The top's slack through the lane views
-------------------------------------------
+10.2 The top's slack through the lane views
+-------------------------------------------
 
 The sign-off command times the top through the lane's Liberty views. Each
 lane's tx group is clocked from its own pin, so the clock path that tx
@@ -836,8 +898,8 @@ picks a bit's buffer. Every other slack item of both modes passes, the
 closest being hold in shift at FF with +6.6 ps (rx_dq[26] to
 u_lane0/rx_dq[26]). Flat timing was not run at TT.
 
-9.3 Typical-only SRAM views
----------------------------
+10.3 Typical-only SRAM views
+----------------------------
 
 Both SRAMs have only a typical timing view, which is used at every corner
 with a 10% derate. The figures below rest on these views and are
@@ -848,8 +910,8 @@ estimates:
 * the power of section 2.4, 97.5 mW a copy
 * the IR drops of section 2.3, 1.54% at the top and 1.95% in all
 
-9.4 What sign-off samples or leaves out
----------------------------------------
+10.4 What sign-off samples or leaves out
+----------------------------------------
 
 The sign-off command checks some items on a sample or with a reduced scope,
 as below. The notes are quoted from its reports.
@@ -878,8 +940,8 @@ power                   activity without cell delays, so no glitch      both run
                         power
 ======================= =============================================== ===============
 
-9.5 Other open items
---------------------
+10.5 Other open items
+---------------------
 
 * The bump map of section 2.2 is the project's own, since the
   specification gives none.
