@@ -77,7 +77,8 @@
       "+test=reset_alone",
       "+test=reset_min",
       "+test=apb_table",
-      "+test=ordering"
+      "+test=ordering",
+      "+test=hold_fifo_loss,fifo_loss"
     ]
   },
   "spec": "doc/spec.rst",

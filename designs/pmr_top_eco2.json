@@ -110,15 +110,15 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=training",
+      "+test=training,fifo_loss",
       "+test=errors",
       "+test=powerfail",
       "+test=reset_alone",
       "+test=reset_min",
-      "+test=apb_table",
-      "+test=ordering",
-      "+test=hold_late,hold_early,hold_training,hold_retrain,hold_events,hold_resets",
-      "+test=hold_lane_retrain,hold_pattern,hold_window,hold_rearm"
+      "+test=apb_table,scan_rx",
+      "+test=ordering,forward_ready",
+      "+test=hold_late,hold_early,hold_training,hold_lane_retrain,hold_pattern",
+      "+test=hold_retrain,hold_events,hold_resets,hold_fifo_loss,hold_window,hold_rearm"
     ]
   },
   "spec": "doc/spec.rst",

@@ -157,19 +157,26 @@ measuring the routed levels and by the four-state simulation.
 No.  Severity Failing case                       Fix or reason for none             Covered by
 ==== ======== ================================== ================================== ====================
 W1   moderate A burst on one lane is displaced   Release 1.3 (ECO 1) holds a lane   hold_late,
-              by exactly the distance to another once it reports a missing burst or hold_early; the
-              write's due cycle. It pairs with   raises an extra one, and every     early case into an
-              that write with a good CRC, and    report of a held lane counts as    absent burst is not
-              that write takes the wrong bytes   LANE. A burst moved late leaves    covered
-              on that lane without an alert.     its own write MISSING first, and a
-                                                 lane whose bursts all come early
-                                                 gives EXTRA first, so both are
+              by exactly the distance to another once it reports a missing burst or hold_early; with
+              write's due cycle. It pairs with   raises an extra one, and every     ECO 2
+              that write with a good CRC, and    report of a held lane counts as    hold_lane_retrain
+              that write takes the wrong bytes   LANE. A burst moved late leaves    and hold_pattern;
+              on that lane without an alert.     its own write MISSING first, and a the early case into
+                                                 lane whose bursts all come early   an absent burst is
+                                                 gives EXTRA first, so both are     not covered
                                                  dropped before the wrong pairing.
                                                  A burst moved early into the due
                                                  cycle of an earlier write whose
                                                  own burst is absent on that lane
                                                  stays undetected, as the interface
                                                  datasheet states in section 1.4.
+                                                 In release 1.3 one settling window
+                                                 served every lane, so while one
+                                                 lane trained again, and for 128
+                                                 cycles after, no other lane was
+                                                 held. ECO 2 of release 1.4 closes
+                                                 that item with a settled flag for
+                                                 each lane (R22).
 W2   serious  On the routed lane the tx setup    The tx launch registers hold the   lane sign-off timing
               and hold slacks add up to about    complement of their outputs, so    of the tx ports
               0 ps. Sign-off misses the tx       that the scan flop's QN drives the
@@ -304,4 +311,63 @@ R21  moderate Applied after the top's report     The flag acts at the D pins of 
               data), and copying their fan-in    gives LANE.                        held lane reads as
               cones fails the ECO's cells-added                                     LANE)
               goal.
+==== ======== ================================== ================================== ====================
+
+7 Review of ECO 2
+=================
+
+The change of release 1.4 (a settled flag for each lane, section 1.6 of
+the interface datasheet, made in the metal layers with spare cells) was
+reviewed before its RTL was written. The cases below were found. The
+tests hold_lane_retrain, hold_pattern, hold_window and hold_rearm are
+testbench tests of the ECO's configuration, and each of them fails on the
+base of release 1.4. R23 and R24 are covered by checks of the ECO's
+layout in the release run.
+
+==== ======== ================================== ================================== ====================
+No.  Severity Failing case                       Fix                                Covered by
+==== ======== ================================== ================================== ====================
+R22  serious  Lane 5 is held and released by its A MISSING or EXTRA sets a lane's   hold_pattern: the
+              rx reset. During its slip search   held flag only while its own       pattern on every
+              the host sends the training        settled flag is set and every      lane holds no other
+              pattern on all eight lanes, as     lane's raw tr_trained is high. No  lane, and an early
+              sections 1.6 and 1.8 of the        XWRITE lands while a lane is       stream on another
+              interface datasheet allow. On each untrained, so nothing is lost.     lane right after the
+              of the seven trained lanes every                                      training holds that
+              pattern burst is a word 0 with                                        lane;
+              nothing due, an EXTRA. With a                                         hold_lane_retrain,
+              settled flag for each lane alone                                      hold_window and
+              those lanes are all held, TRAINED                                     hold_rearm
+              never reads all ones, and every
+              XWRITE is dropped until
+              TRAIN.START.
+R23  serious  A spare flop in the control core   Every spare group holds the        flat timing of the
+              takes lane 4's tr_trained. In      hold-buffer master of the repair.  ECO 2 top at FF in
+              shift at FF the lane's registers   The ECO stage chooses each spare,  both modes with the
+              see scan_clk about 60 ps ahead of  tap point and clock leaf by a hold clock report
+              the top's (run top-shift-01), and  and skew check at FF in both modes
+              the base meets such paths only     before routing, and takes a lane's
+              with hold buffers from routed      trained output after the base's
+              repair. A metal-only change can    existing hold buffers where it
+              add or resize no cell, and a spare can.
+              group as first planned had no hold
+              buffer. A new clock stub also
+              delays the other sinks of its
+              leaf, where scan_clk skew and flat
+              shift hold keep 2.3 ps.
+R24  serious  core_clk feeds the lanes' core_clk A spare flop that ECO 2 uses joins scan shift
+              pins and the tx muxes ahead of the an ungated leaf behind the core    simulation of the
+              top's core clock mux, and those    clock mux and is stitched in metal ECO 2 top through
+              leaves end below the control core, into a chain segment on that       every chain, its
+              beside 58 gated leaves of the      leaf's root, so no lockup latch is equivalence and the
+              tracker and tag entries. A spare   needed. The control core's spare   clock report
+              flop on the nearest leaf that      groups sit within a few
+              feeds lane 3 still gets core_clk   micrometres of such leaves.
+              in shift, so its chain stops
+              shifting. On a tracker entry's
+              gated leaf the flag is clocked
+              only while that entry is enabled,
+              misses the cycle in which
+              tr_trained falls, and equivalence
+              fails.
 ==== ======== ================================== ================================== ====================

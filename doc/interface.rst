@@ -259,22 +259,41 @@ are listed below.
 Event                                             Hold of lane i
 ================================================= ========================
 MISSING report or EXTRA alert from lane i, after  set
-the settling window
-the same event inside the settling window         unchanged
+lane i's settling window, with every lane trained
+the same event inside lane i's settling window    unchanged
+the same event while any lane is untrained        unchanged
 latency step (CTRL.MEASURE and a training write)  unchanged
 TRAIN.START                                       released, on every lane
 rx reset of lane i                                released
 core reset                                        released, on every lane
 lane i's FIFO loses its fill level                released
+rx reset or FIFO loss of another lane             unchanged
 ================================================= ========================
 
-The settling window covers writes that were pushed to a lane before it
-had measured its delay. On every lane such a write reports MISSING once
-training has ended, and its burst then raises ALERT.EXTRA. The window
-ends 128 core cycles after the last lane is trained, and it starts again
-whenever any lane loses training. A held lane counts as trained here.
-While any lane is untrained, and for 128 cycles after, no event holds a
-lane.
+Each lane has a settling window, which covers writes that were pushed to
+the lane before it had measured its delay. Such a write reports MISSING
+once the lane is trained, and its burst then raises ALERT.EXTRA. The
+window of lane i opens when lane i loses training and ends 128 core
+cycles after the last lane is trained. A lane that stays trained while
+another lane trains again keeps its window closed, because the writes
+pushed to it meanwhile are due in the usual cycles. A held lane counts as
+trained here.
+
+While any lane is untrained no event holds a lane. During one lane's slip
+search the host may send the training pattern on every lane, and each
+pattern burst raises ALERT.EXTRA on every trained lane. No XWRITE lands
+while a lane is untrained, so no misplaced burst can land then either.
+
+After TRAIN.START or core reset every window is open, so no lane is held
+until 128 cycles after the last lane is trained. After the rx reset or
+FIFO loss of lane i, the other lanes can be held again as soon as lane i
+is trained, and lane i itself 128 cycles later.
+
+The base of release 1.4 has the shared window of release 1.3 and not the
+rule above. Its window ends 128 cycles after the last lane is trained
+and opens again on every lane whenever any lane loses training, so after
+one lane's rx reset or FIFO loss no lane is held until 128 cycles after
+that lane is trained again. ECO 2 of release 1.4 applies the rule above.
 
 A held lane behaves as follows.
 
@@ -335,8 +354,8 @@ apb_rst_n   4 apb_clk   APB slave and the APB side of the handshake
 rx_rst_n[i] 16 core     lane i's rx logic and FIFO cleared, its training
             cycles      lost and its hold released; writes that expect a
                         burst on lane i are dropped with ALERT.LANE;
-                        other lanes run on, and the settling window of
-                        section 1.6 starts again
+                        other lanes run on, and lane i's settling
+                        window of section 1.6 opens
 =========== =========== ================================================
 
 A logic path that spans two domains (lane FIFO, training status, APB to

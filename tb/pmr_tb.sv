@@ -2766,6 +2766,232 @@ module pmr_tb;
   endtask
 
   // ===========================================================================
+  // FIFO loss, forwarding and scan runs
+  // ===========================================================================
+
+  task automatic read_delays(output logic [47:0] delays);
+    logic [31:0] low;
+    logic [31:0] high;
+    apb_read(DELAY0_REG, low);
+    apb_read(DELAY1_REG, high);
+    for (int lane = 0; lane < 4; lane++) begin
+      delays[6*lane +: 6] = low[8*lane +: 6];
+      delays[6*(lane+4) +: 6] = high[8*lane +: 6];
+    end
+  endtask
+
+  // The same rx clock phase must give the same lane delay after every priming
+  task automatic expect_delays(input logic [47:0] expected, input logic [7:0] mask, input string label);
+    logic [47:0] delays;
+    read_delays(delays);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (mask[lane] && delays[6*lane +: 6] != expected[6*lane +: 6]) begin
+        fail($sformatf("%s: lane %0d delay %0d, %0d after reset", label, lane, delays[6*lane +: 6],
+                       expected[6*lane +: 6]));
+      end
+    end
+  endtask
+
+  // Lanes whose rx clock stops for a while lose their FIFO's fill level
+  task automatic stop_rx_clocks(input logic [7:0] mask, input int cycles);
+    @(negedge core_clk);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (mask[lane]) begin
+        rx_stopped[lane] = 1'b1;
+        lane_trained[lane] = 1'b0;
+      end
+    end
+    model.lanes_untrained(mask, cycle);
+    step(cycles);
+    for (int lane = 0; lane < LANES; lane++) rx_stopped[lane] = 1'b0;
+  endtask
+
+  // Extra rx clock pulses, all in one low phase, fill a lane's FIFO past its
+  // level at once. Pulses spread over several cycles would go on after the
+  // FIFO has primed again and leave it at another level.
+  task automatic rush_rx_clock(input int lane, input int pulses);
+    real width;
+    lane_trained[lane] = 1'b0;
+    model.lanes_untrained(8'(1 << lane), cycle);
+    width = core_low * 0.8 / real'(2 * pulses);
+    @(negedge rx_clk[lane]);
+    #(core_low * 0.1);
+    for (int pulse = 0; pulse < pulses; pulse++) begin
+      rx_clk[lane] = 1'b1;
+      #(width);
+      rx_clk[lane] = 1'b0;
+      #(width);
+    end
+  endtask
+
+  // TRAIN after a FIFO loss: the lanes of the mask read neither TRAINED nor HELD
+  task automatic expect_lost(input logic [7:0] mask, input string label);
+    logic [31:0] value;
+    read_train(label, value);
+    if ((value[15:8] & mask) != '0 || (value[23:16] & mask) != '0) begin
+      fail($sformatf("%s: TRAIN reads %h, lanes %b still trained or held", label, value, mask));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // hold_fifo_loss
+  // ---------------------------------------------------------------------------
+
+  task automatic run_hold_fifo_loss();
+    logic [7:0]  pair;
+    logic [47:0] delays;
+    int          other = 0;
+    setup(8);
+    keep_held = 1'b1;
+    read_delays(delays);
+    other = seed % (LANES - 1) + 1;
+    pair = 8'h01 | 8'(1 << other);
+
+    // A stopped rx clock releases its own held lane only
+    hold_lanes(pair, 12);
+    expect_held(pair, "before the FIFO loss");
+    stop_rx_clocks(8'h01, 12);
+    step(20);
+    expect_lost(8'h01, "after the FIFO loss");
+    expect_held(8'(1 << other), "after the FIFO loss");
+
+    // The lane is still locked, so the latency step retrains it, unheld
+    train(8'h01, 1'b0);
+    expect_held(8'(1 << other), "lane 0 retrained");
+    expect_delays(delays, 8'h01, "lane 0 retrained");
+    queue_write(14);
+    wait_queue(20);
+    step(wlat + 20);
+    read_back(14, 1);
+    checkpoint("FIFO loss of a held lane");
+
+    keep_held = 1'b0;
+    train('1, 1'b1);
+    expect_held('0, "TRAIN.START after the FIFO loss");
+    plain_traffic(200, "traffic after the FIFO loss");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // fifo_loss
+  // ---------------------------------------------------------------------------
+
+  // The FIFO primes two words behind the synchronized write pointer after a
+  // reset and after each loss, so the retrained delay must not change
+  task automatic run_fifo_loss();
+    logic [47:0] delays;
+    logic [7:0]  mask;
+    int          lane = 0;
+    setup(8);
+    read_delays(delays);
+    lane = seed % (LANES - 1) + 1;
+    mask = 8'h01 | 8'(1 << lane);
+
+    // Overflow: a fast rx clock on two lanes
+    fork
+      rush_rx_clock(0, 7);
+      rush_rx_clock(lane, 7);
+    join
+    step(20);
+    expect_lost(mask, "after a fast rx clock");
+    train(mask, 1'b0);
+    expect_delays(delays, '1, "after a fast rx clock");
+    plain_traffic(200, "traffic after a fast rx clock");
+
+    // Underflow: a stopped rx clock
+    stop_rx_clocks(mask, 12);
+    step(20);
+    expect_lost(mask, "after a stopped rx clock");
+    train(mask, 1'b0);
+    expect_delays(delays, '1, "after a stopped rx clock");
+    plain_traffic(200, "traffic after a stopped rx clock");
+
+    // TRAIN.START and an rx reset prime from empty again
+    train('1, 1'b1);
+    expect_delays(delays, '1, "after TRAIN.START");
+    rx_reset(mask, 16);
+    step(2);
+    train(mask, 1'b0);
+    expect_delays(delays, '1, "after an rx reset");
+    plain_traffic(200, "traffic after the rx reset");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // forward_ready
+  // ---------------------------------------------------------------------------
+
+  // A lone read whose newest write has landed is READY within the bound of
+  // its order point, also while that write still waits to drain or drains.
+  // With no lane skew a burst has landed WL + 12 cycles after its pin cycle,
+  // so order points from WL + 13 on are judged.
+  task automatic run_forward_ready();
+    int pin = 0;
+    int id = 0;
+    int latency = 0;
+    for (int lane = 0; lane < LANES; lane++) lane_skew[lane] = 0;
+    setup(8);
+    table_write(12, 8'd4);
+    for (int offset = 13; offset <= 22; offset++) begin
+      pin = cycle + 3;
+      queue_write_at(24 + offset % 2, pin);
+      queue_read_at(24 + offset % 2, pin + wlat + offset - 4);
+      wait_queue(60);
+      id = last_read_id;
+      wait_ready(1, "forward_ready");
+      latency = model.reads[id].ready_edge - model.reads[id].order_min;
+      if (latency > READY_BOUND) begin
+        fail($sformatf("read of a line written %0d cycles before its order point: READY after %0d cycles",
+                       wlat + offset, latency));
+      end
+      step(30);
+    end
+    checkpoint("READY of reads that meet a landed write");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // scan_rx
+  // ---------------------------------------------------------------------------
+
+  // In scan mode scan_clk replaces the rx clocks as well. Capture pulses with
+  // every rx clock held high must clock the rx side and the core side alike,
+  // so that each FIFO keeps its fill level and every lane stays trained.
+  task automatic run_scan_rx();
+    realtime hold_start;
+    realtime held;
+    setup(8);
+    plain_traffic(100, "traffic before scan mode");
+
+    @(negedge core_clk);
+    hold_start = $realtime;
+    core_held = 1'b1;
+    #(SCAN_PERIOD / 2.0);
+    scan_mode = 1'b1;
+    #(SCAN_PERIOD / 2.0);
+    force rx_clk = '1;
+    #(SCAN_PERIOD / 2.0);
+    for (int pulse = 0; pulse < 8; pulse++) begin
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = 1'b0;
+      #(SCAN_PERIOD / 2.0);
+    end
+    release rx_clk;
+    #(SCAN_PERIOD / 2.0);
+    scan_mode = 1'b0;
+    #(SCAN_PERIOD / 2.0);
+    held = $realtime - hold_start;
+    #(core_period * $ceil(held / core_period) - held);
+    core_held = 1'b0;
+
+    step(10);
+    begin
+      logic [31:0] value;
+      read_train("after capture pulses", value);
+      if (value[15:8] != '1) fail($sformatf("TRAIN reads %h after capture pulses in scan mode", value));
+    end
+    plain_traffic(200, "traffic after capture pulses");
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
 
@@ -2836,6 +3062,10 @@ module pmr_tb;
         "hold_retrain": run_hold_retrain();
         "hold_events":  run_hold_events();
         "hold_resets":  run_hold_resets();
+        "hold_fifo_loss": run_hold_fifo_loss();
+        "fifo_loss":    run_fifo_loss();
+        "forward_ready": run_forward_ready();
+        "scan_rx":      run_scan_rx();
         default:        fail($sformatf("unknown run %s", test_names[k]));
       endcase
     end
