@@ -6,7 +6,7 @@ ECO_SIM_OUT  ?= $(BUILD)/sim_eco2
 ECO_CHECKS   ?= $(BUILD)/checks_eco2
 ECO_REPORT   ?= $(SIGNOFF_OUT)/pmr_top_eco2/report.json
 
-.PHONY: eco2-checks scan-shift-eco2 four-state-eco2-rtl four-state-eco2-netlist checks-eco2 handoff-eco2
+.PHONY: eco2-checks eco2-layers scan-shift-eco2 four-state-eco2-rtl four-state-eco2-netlist checks-eco2 handoff-eco2
 
 # ---------------------------------------------------------------------------
 # Simulations
@@ -35,10 +35,14 @@ checks-eco2:
 	  TOP_NETLIST=$(ECO)/final.v TOP_SPEF=$(ECO)/final.spef TOP_DEF=$(ECO)/final.def \
 	  TOP_REPORT=$(ECO_REPORT) TOP_RECORD_NAME=pmr_top_eco2 checks
 
+# Routing layers whose wires differ between the base top and the ECO top
+eco2-layers:
+	@$(PYTHON) scripts/eco/layers_changed.py $(BUILD)/top/final.def $(ECO)/final.def | tee $(ECO)/reports/eco2_layers.txt
+
 # Every check runs even when one before it fails
 eco2-checks:
 	@status=0; \
-	for target in scan-shift-eco2 four-state-eco2-rtl four-state-eco2-netlist checks-eco2; do \
+	for target in eco2-layers scan-shift-eco2 four-state-eco2-rtl four-state-eco2-netlist checks-eco2; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
