@@ -78,7 +78,7 @@
       "+test=reset_min",
       "+test=apb_table",
       "+test=ordering",
-      "+test=hold_fifo_loss,fifo_loss"
+      "+test=fifo_loss,scan_rx"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2919,28 +2919,34 @@ module pmr_tb;
   // forward_ready
   // ---------------------------------------------------------------------------
 
-  // A lone read whose newest write has landed is READY within the bound of
-  // its order point, also while that write still waits to drain or drains.
-  // With no lane skew a burst has landed WL + 12 cycles after its pin cycle,
-  // so order points from WL + 13 on are judged.
+  // A lone read whose newest write has landed is READY within READY_BOUND
+  // cycles of its order point, also while that write waits to drain or
+  // drains. The burst of pin cycle c lands in lane cycle c + 4 + WL + D.
   task automatic run_forward_ready();
-    int pin = 0;
-    int id = 0;
-    int latency = 0;
-    for (int lane = 0; lane < LANES; lane++) lane_skew[lane] = 0;
+    logic [47:0] delays;
+    int          landing = 0;
+    int          pin = 0;
+    int          id = 0;
+    int          latency = 0;
     setup(8);
     table_write(12, 8'd4);
-    for (int offset = 13; offset <= 22; offset++) begin
+    read_delays(delays);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (delays[6*lane +: 6] > landing) landing = delays[6*lane +: 6];
+    end
+    landing = landing + 4 + wlat;
+
+    for (int offset = 1; offset <= 10; offset++) begin
       pin = cycle + 3;
       queue_write_at(24 + offset % 2, pin);
-      queue_read_at(24 + offset % 2, pin + wlat + offset - 4);
-      wait_queue(60);
+      queue_read_at(24 + offset % 2, pin + landing + offset - 4);
+      wait_queue(80);
       id = last_read_id;
       wait_ready(1, "forward_ready");
       latency = model.reads[id].ready_edge - model.reads[id].order_min;
       if (latency > READY_BOUND) begin
-        fail($sformatf("read of a line written %0d cycles before its order point: READY after %0d cycles",
-                       wlat + offset, latency));
+        fail($sformatf("read with its order point %0d cycles after the landing: READY after %0d cycles",
+                       offset, latency));
       end
       step(30);
     end
