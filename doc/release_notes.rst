@@ -1,10 +1,55 @@
 .. ==========================================================================
-.. release_notes.rst : Ariege-PMR releases 1.3 to 1.0
+.. release_notes.rst : Ariege-PMR releases 1.4 to 1.0
 .. ==========================================================================
 
 ==========================
 Ariege-PMR release notes
 ==========================
+
+Release 1.4
+===========
+
+1 What changed and why
+----------------------
+
+Release 1.3 placed 183 new cells, so after masks it would have been a
+full respin, and its base carried no spare cells. Release 1.4 builds a
+new base with spare cells at both levels and proves them with ECO 2, a
+change made in the metal and via layers alone. ECO 2 closes the open item
+of 1.3 that one settling window served every lane.
+
+* Base RTL. rtl/ is that of release 1.3 (release 1.2 with ECO 1's RTL
+  patch folded in), and ECO 1's test and model patch is folded into tb/
+  and model/. ECO 1's stage and configuration leave the build: release 1.2
+  is rebuilt from commit 5c8cac2 and release 1.3 from commit 2efce8b. The
+  testbench gained hold_fifo_loss (a held lane whose FIFO loses its fill
+  level is released) and the runs scan_rx and forward_ready.
+* Spare cells (specification, section 7.7). A flow stage inserts spare
+  groups after the scan chains are stitched: 5 in the lane (110 cells) and
+  16 at the top (352 cells), 10 of them in the control core on ungated
+  leaves behind the core clock mux. A group holds 2 scan flops, 14 gates
+  of 10 kinds, the repair's hold buffer (2 x BUFx2), a BUFx4 and its tie
+  cells. The flow checks the spares at every stage, the scan check lists
+  the unused spare flops by name, and the pictures mark them.
+* ECO 2 (interface datasheet, section 1.6; design review, R22 to R24).
+  Each lane has its own settled flag, cleared while its raw tr_trained is
+  low, and set once the shared count has reached 128. A lane's MISSING or
+  EXTRA holds it only while its own flag is set and every lane's raw
+  tr_trained is high. A lane that stays trained through another lane's
+  retraining keeps its flag, and the training pattern that the host may
+  send on every lane during one lane's slip search holds no lane. The RTL
+  patch adds 8 flops and changes the set cones of the 8 held flags.
+* ECO 2's layout. A scripted stage on the routed base top synthesizes the
+  patched copy onto the spare masters, copies the changed cones, takes the
+  all-trained term from the settling count's restart net of the base, maps
+  each cell onto a free spare chosen level by level back from the
+  registers, joins the 8 new flops to ungated core_clk leaves behind the
+  core clock mux and to the end of a top chain, puts spare loads of base
+  nets behind spare BUFx4 cells, and reroutes only the touched nets. No
+  cell is added, removed, moved or resized.
+* Make. A layout stage's content stamp now waits for the stage ahead, so
+  it hashes that stage's new output, and a second make call in the same
+  build folder rebuilds nothing.
 
 Release 1.3
 ===========

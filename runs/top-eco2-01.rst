@@ -1,0 +1,113 @@
+.. ==========================================================================
+.. top-eco2-01.rst : top with ECO 2 in the release 1.4 run
+.. ==========================================================================
+
+==============================================================
+top-eco2-01: top with ECO 2 in metal only, release 1.4 run
+==============================================================
+
+1 Run
+=====
+
+The release run of lane-route-12 and top-route-10 made ECO 2 on the routed
+base top (DEF b162b83c, GDS 4454232b), signed it off with ``signoff run
+signoff/pmr_top_eco2.toml --record``, ran the project's checks on it
+(``make eco2-checks``) and built the hand-off views from it. @RUN_END@
+
+The ECO's synthesis and cone copy (``eco.mk``, ``scripts/eco/cones.py``)
+and its stage (``flow/eco2_map.tcl``, ``eco2_shift.tcl``,
+``eco2_route.tcl``) logged::
+
+  cones: 16 registers, 88 cells added, 23 left unread, 80 nets taken from old cones
+  eco2: 88 cells to map onto spares, 8 of them registers, 23 old cells left unread
+  eco2: 163 ungated leaves of the core clock
+  eco2: 8 registers join top chain 4 after its last register
+  eco2: 6 spare buffers take the spare loads of base nets with more than 2
+  eco2: 22 inputs tapped earlier on their buffered nets
+  eco2: 0 spare hold buffers in functional mode
+  eco2: 0 spare hold buffers in shift, 8 registers checked
+  eco2: 455 resolved edits, 88 spares taken
+
+The 88 cells of the copied cones and the 6 fanout buffers take 94 spares:
+8 scan flops, 16 AO21, 16 OR2, 15 AND2, 17 inverters, 8 NAND2, 8 OA21 and
+6 BUFx4. The all-trained term is the base's own net, the output of the
+settling count's restart gate, so no new tree of the eight lanes' trained
+bits is built. The 23 old cells that the new cones no longer read stay in
+place, with their outputs still wired, since no cell may go. The ECO's
+top is DEF 96a9b072 and GDS d7885f1d, equal to those of the working build
+in which the stage was developed. The picture with the used spares marked
+in red is ``top-eco2-01.png``; the whole routed top is
+``top-eco2-01-layout.png``.
+
+2 Result
+========
+
+@ECO_VERDICT@
+
+=================== ========= ======== ====================================
+Frozen figure       Value     Goal     Note
+=================== ========= ======== ====================================
+cells_added         0         0
+cells_removed       0         0
+cells_moved         0         0
+cells_resized       0         0
+nets_rerouted       218
+=================== ========= ======== ====================================
+
+Ports, pins, pin order, outline, the base layers and the clock tree are
+kept; the 8 spare flops that join core_clk leaves are the clock tree's
+listed exceptions, and every listed name matched a change. The routing
+layers changed are listed below (``make eco2-layers``, which compares the
+wires of each net in the two DEFs).
+
+======== ============ ==============
+Layer    Nets changed Pieces changed
+======== ============ ==============
+M1       207          1,006
+M2       211          3,759
+M3       208          2,690
+M4       164          1,790
+M5       131          1,600
+M6       103          1,280
+M7       81           348
+======== ============ ==============
+
+The touched nets were routed globally within M2 to M5, but the detailed
+router moved other nets' wires on M6 and M7 too, so the change is not
+confined to the lower masks (``signoff/pending``).
+
+3 Figures
+=========
+
+ECO 2's figures are given beside the base's below.
+
+=================================== ================ ================
+Figure                              top-route-10     top-eco2-01
+=================================== ================ ================
+setup, flat, SS, func               +5.3 ps          +3.9 ps
+hold, flat, SS, func                +5.1 ps          +5.1 ps
+setup, flat, FF, func               +3.6 ps          +3.6 ps
+hold, flat, FF, func                +7.1 ps          +7.1 ps
+hold, flat, FF, shift               +7.1 ps          +5.1 ps
+worst new path, setup, SS           (none)           +1.3 ps (lane 0's
+                                                     tr_trained to
+                                                     held_q[6])
+core_clk skew, top's own, SS        39.5 ps          40.2 ps
+core_clk skew, hierarchy, SS        120.3 ps         120.2 ps (miss)
+scan_clk skew, top's own, SS        42.4 ps          43.2 ps
+scan_clk skew, hierarchy, SS        85.6 ps          85.2 ps (miss)
+core_clk sinks                      32,857           32,865
+top chain 4 (chain 36 of the scan   716              724
+check)
+unused spare flops                  32               24
+spares used                         0 of 352         94 of 352
+=================================== ================ ================
+
+The new paths keep their setup at SS within the 937 ps cycle: the worst,
+from lane 0's trained output through the base's restart gate and a spare
+buffer to held_q[6], has +1.3 ps in the stage's own timing. Lane 0's
+tr_trained leaves its lane 379 ps after the clock, and the base's buffer
+chain brings it to the control core, so the spares nearest the held flags
+were taken level by level back from them. The first mapping, which placed
+every new gate at the mean of all its nets' pins and copied a fresh
+all-trained tree, missed by 130 ps.
