@@ -83,11 +83,11 @@ check-floorplan-selftest:
 # ---------------------------------------------------------------------------
 
 # Every level is built to GDS first: the lane, the base top and ECO 2 on
-# it. The three are signed off, the base top's checks measure its margins,
+# it, with the patched RTL's netlist that ECO 2's equivalence reads. The three are signed off, the base top's checks measure its margins,
 # the ECO top's checks follow, and the hand-off views are built from the
 # ECO top. Each step runs even when one before it fails, and the target
 # fails if any of them did. The ECO's checks time the lane alone too.
-signoff: gds-lane abstract-lane gds-top gds-eco2
+signoff: gds-lane abstract-lane gds-top gds-eco2 synth-eco2
 	@status=0; \
 	$(SIGNOFF) run signoff/pmr_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/pmr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
@@ -103,7 +103,7 @@ signoff-lane: gds-lane
 signoff-top: gds-lane abstract-lane gds-top
 	$(SIGNOFF) run signoff/pmr_top.toml -j $(SIGNOFF_JOBS)
 
-signoff-eco2: gds-lane abstract-lane gds-eco2
+signoff-eco2: gds-lane abstract-lane gds-eco2 synth-eco2
 	$(SIGNOFF) run signoff/pmr_top_eco2.toml -j $(SIGNOFF_JOBS)
 
 # ---------------------------------------------------------------------------
