@@ -265,6 +265,16 @@ proc eco_setup_slack {pin_name} {
   return [expr {$slack * 1.0}]
 }
 
+proc eco_spare_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match spare_* [[$iterm getInst] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc eco_retap {pins margin report} {
   set moved 0
   foreach iterm $pins {
@@ -275,6 +285,11 @@ proc eco_retap {pins margin report} {
     set best_setup [eco_setup_slack $name]
     set worst [worst_slack -max]
     foreach net [lrange $nets 1 end] {
+      # A net of the base takes few spare loads, so a tap never undoes
+      # the fanout buffers or overloads a driver sized for the base
+      if {![string match eco2_* [$net getName]] && [eco_spare_loads $net] >= $::eco_base_loads} {
+        break
+      }
       eco_attach $iterm $net
       estimate_parasitics -placement
       set hold [eco_hold_slack $name]
