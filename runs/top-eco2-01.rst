@@ -9,10 +9,27 @@ top-eco2-01: top with ECO 2 in metal only, release 1.4 run
 1 Run
 =====
 
-The release run of lane-route-12 and top-route-10 made ECO 2 on the routed
-base top (DEF b162b83c, GDS 4454232b), signed it off with ``signoff run
-signoff/pmr_top_eco2.toml --record``, ran the project's checks on it
-(``make eco2-checks``) and built the hand-off views from it. @RUN_END@
+The release run of lane-route-12 and top-route-10, one ``make signoff``
+from a clean checkout of commit 8ed1f36, made ECO 2 on the routed base top
+(DEF b162b83c, GDS 4454232b) but stopped short of its sign-off: that
+commit's ``make signoff`` did not build ``build/eco2/synth.v``, the
+patched RTL's netlist that the size and equivalence checks read, and both
+reported the file missing. The sign-off was stopped there. A first
+sign-off after ``make synth-eco2`` then failed on 22 slew misses, one
+capacitance miss and -8.9 ps of setup to held_q[6]: the stage's retap had
+moved spare inputs from behind the spare fanout buffers back onto the base
+nets. Commit 0868f92 bounds the retap, and commit 6314457 makes ``make
+signoff`` build the netlist.
+
+The ECO was then completed in the same build folder at commit 0868f92, by
+``make THREADS=8 gds-lane abstract-lane gds-top gds-eco2 synth-eco2``,
+``signoff run signoff/pmr_top_eco2.toml -j 12 --record`` and the targets
+that the interrupted ``make signoff`` had left (scan-shift-lane,
+scan-shift-top, checks, eco2-checks, four-state-lane-rtl,
+four-state-lane-netlist and handoff-eco2 with HANDOFF_RUN=top-eco2-01).
+The layouts of the lane and the base top were not rebuilt
+(``make`` found their stamps unchanged), and only ECO 2's stages ran
+again. @RUN_END@
 
 The ECO's synthesis and cone copy (``eco.mk``, ``scripts/eco/cones.py``)
 and its stage (``flow/eco2_map.tcl``, ``eco2_shift.tcl``,
@@ -23,10 +40,10 @@ and its stage (``flow/eco2_map.tcl``, ``eco2_shift.tcl``,
   eco2: 163 ungated leaves of the core clock
   eco2: 8 registers join top chain 4 after its last register
   eco2: 6 spare buffers take the spare loads of base nets with more than 2
-  eco2: 22 inputs tapped earlier on their buffered nets
+  eco2: 7 inputs tapped earlier on their buffered nets
   eco2: 0 spare hold buffers in functional mode
   eco2: 0 spare hold buffers in shift, 8 registers checked
-  eco2: 455 resolved edits, 88 spares taken
+  eco2: 440 resolved edits, 88 spares taken
 
 The 88 cells of the copied cones and the 6 fanout buffers take 94 spares:
 8 scan flops, 16 AO21, 16 OR2, 15 AND2, 17 inverters, 8 NAND2, 8 OA21 and
@@ -34,7 +51,7 @@ The 88 cells of the copied cones and the 6 fanout buffers take 94 spares:
 settling count's restart gate, so no new tree of the eight lanes' trained
 bits is built. The 23 old cells that the new cones no longer read stay in
 place, with their outputs still wired, since no cell may go. The ECO's
-top is DEF 96a9b072 and GDS d7885f1d, equal to those of the working build
+top is DEF 54b3ed02 and GDS 73d99898, equal to those of the working build
 in which the stage was developed. The picture with the used spares marked
 in red is ``top-eco2-01.png``; the whole routed top is
 ``top-eco2-01-layout.png``.
@@ -63,17 +80,17 @@ wires of each net in the two DEFs).
 ======== ============ ==============
 Layer    Nets changed Pieces changed
 ======== ============ ==============
-M1       207          1,006
-M2       211          3,759
-M3       208          2,690
-M4       164          1,790
-M5       131          1,600
-M6       103          1,280
-M7       81           348
+M1       210          1,012
+M2       211          3,769
+M3       208          2,712
+M4       157          1,804
+M5       128          1,652
+M6       108          1,261
+M7       84           338
 ======== ============ ==============
 
 The touched nets were routed globally within M2 to M5, but the detailed
-router moved other nets' wires on M6 and M7 too, so the change is not
+router moved other nets' wires on M6 and M7 too (108 and 84 nets), so the change is not
 confined to the lower masks (``signoff/pending``).
 
 3 Figures
@@ -89,7 +106,7 @@ hold, flat, SS, func                +5.1 ps          +5.1 ps
 setup, flat, FF, func               +3.6 ps          +3.6 ps
 hold, flat, FF, func                +7.1 ps          +7.1 ps
 hold, flat, FF, shift               +7.1 ps          +5.1 ps
-worst new path, setup, SS           (none)           +1.3 ps (lane 0's
+worst new path, setup, SS           (none)           +6.0 ps (lane 0's
                                                      tr_trained to
                                                      held_q[6])
 core_clk skew, top's own, SS        39.5 ps          40.2 ps
@@ -105,7 +122,7 @@ spares used                         0 of 352         94 of 352
 
 The new paths keep their setup at SS within the 937 ps cycle: the worst,
 from lane 0's trained output through the base's restart gate and a spare
-buffer to held_q[6], has +1.3 ps in the stage's own timing. Lane 0's
+buffer to held_q[6], has +6.0 ps in the stage's own timing. Lane 0's
 tr_trained leaves its lane 379 ps after the clock, and the base's buffer
 chain brings it to the control core, so the spares nearest the held flags
 were taken level by level back from them. The first mapping, which placed
