@@ -51,6 +51,95 @@ of 1.3 that one settling window served every lane.
   it hashes that stage's new output, and a second make call in the same
   build folder rebuilds nothing.
 
+2 Sign-off result
+-----------------
+
+The release run is one ``make signoff THREADS=8 SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--record HANDOFF_RUN=top-eco2-01`` from a clean checkout of
+commit 8ed1f36, recorded as lane-route-12, top-route-10 and top-eco2-01. It
+built the lane, the base top and ECO 2 from nothing in 6 minutes and
+signed off the lane and the base top. It stopped at ECO 2's sign-off,
+because that commit's ``make signoff`` did not build the patched RTL's
+netlist that equivalence reads. A second sign-off then showed 22 slew
+misses on spare inputs that the retap had moved back onto base nets.
+ECO 2 was completed in the same build folder at commit 0868f92, which bounds
+the retap (commit 6314457 adds the netlist to ``make signoff``): make
+rebuilt only ECO 2's stages, the ECO top was signed off, and the project's
+checks and the hand-off followed (run record top-eco2-01). The base top's
+checksums are DEF b162b83c and GDS 4454232b.
+
+======== ============================== ====================================
+Level    Verdict                        Figures
+======== ============================== ====================================
+pmr_lane SIGNOFF PASS (lane-route-12),  setup +5.3 ps (FF), hold +5.9 ps
+         27 passed                      (SS); 110 spares; mutants 96.7% /
+                                        95%
+pmr_top  SIGNOFF PASS (top-route-10),   tx window through the views +1.2 /
+(base)   30 passed                      +0.9 ps at SS; 352 spares; IR drop
+                                        1.44%, 97.1 mW
+pmr_top  @ECO_ROW@
+with
+ECO 2
+======== ============================== ====================================
+
+3 Figures before and after
+--------------------------
+
+The figures of release 1.3 and of release 1.4 are compared below.
+
+================================== ==================== ====================
+Figure                             1.3 (top-eco1-02,    1.4 (top-route-10,
+                                   lane-route-11)       top-eco2-01,
+                                                        lane-route-12)
+================================== ==================== ====================
+tx window through the views, SS    +0.8 / +0.5 ps       +1.2 / +0.9 ps
+tx window through the views, FF    +1.1 / +15.9 ps      +1.2 / +16.2 ps
+tx window, flat, SS                +5.1 / +4.9 ps       +5.3 / +5.1 ps
+flat hold in shift at FF           +2.3 ps              +7.1 ps (base)
+core_clk skew, hierarchy, SS       93.5 ps              120.3 ps (miss)
+scan_clk skew, hierarchy, SS       77.7 ps              85.6 ps (miss)
+tx clock spread, SS                7.6 ps               26.9 ps
+IR drop, VDD, lane + top           0.41% + 1.54%        0.40% + 1.44%
+power, lane / top                  3.73 / 97.5 mW       3.65 / 97.1 mW
+placed cells, lane / top's own     11,640 / 31,640      11,790 / 31,156
+spare cells, lane / top            none                 110 / 352
+ECO cells added / removed / moved  183 / 31 / 0         0 / 0 / 0 (ECO 2)
+nets rerouted by the ECO           435                  @NETS@
+lane mutants, all / control        96.7% / 90%          96.7% / 95%
+top mutants, all / control         90% / 85%            96.7% / 85%
+second make call                   rebuilds every stage rebuilds nothing
+================================== ==================== ====================
+
+4 Thin margins and weaknesses
+-----------------------------
+
+* core_clk skew across the hierarchy is 120.3 ps at SS against 100 ps,
+  and scan_clk skew 85.6 ps against 80 ps, on both tops. The rebuilt trees
+  moved apart: the lane's own skew rose by 11 to 14 ps, and the top reaches
+  the eight lane pins over 29 ps where release 1.3 had 8 ps (run record
+  top-route-10, section 4).
+* ECO 2's worst new path, from lane 0's trained output to held_q[6], misses
+  setup at SS by 2.6 ps at sign-off. Each control-core group holds one
+  AND-OR and one AND gate, and ECO 2 uses every AO21, OR2 and all but one
+  AND2 of the top, so the set cones of the flags at the east end took
+  spares up to 48 um away.
+* ECO 2 changed wires on M6 and M7 as well as M1 to M5. The touched nets
+  were routed within M2 to M5, but the detailed router moved neighbours.
+* The tx window through the views keeps about 1 ps a side at SS.
+* A burst moved early into the slot of a write whose own burst is absent
+  is paired with that write without an alert (interface datasheet,
+  section 1.4).
+* Top mutants 34, 96 and 108 and lane mutant 104 survive; top mutant 94
+  is proved equal to the design (specification, section 10.6).
+
+5 Open items
+------------
+
+The pending list holds the two hierarchy skews of both tops, ECO 2's
+setup miss and its upper-layer changes. Still open besides: the bump map
+(the project's own), the undetected displacement above, and the TT corner,
+at which the project's flat timing and clock report are not measured.
+
 Release 1.3
 ===========
 
