@@ -30,7 +30,30 @@ because the top's logic does. The tables of the project's checks are in
 2 Result
 ========
 
-@TOP_VERDICT@
+The verdict is ``SIGNOFF PASS pmr_top: 30 passed``::
+
+  PASS  lock         2 of 2 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  slack        39 of 39 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  clocks       13 of 13 items passed
+  PASS  mutants      2 of 2 items passed
+          note: survivor 34 (all): 'pipe_beat[s-1]' inverted in 'memwr_v2', in the logic of u_drain.pipe_beat
+          note: survivor 94 (control): rtl/pmr_release.sv:102: u_csr.u_apb_up_sync.rst_n stuck at 1
+          note: survivor 96 (control): rtl/pmr_wpq_tags.sv:276: '!rst_n' inverted in 'entry_enable[e] = !rst_n'
+          note: survivor 108 (control): rtl/pmr_drain.sv:156: 'pipe_valid[s] <= 1'b0' inverted
+  PASS  drc          3 of 3 items passed
+          note: the deck ran on 332 of the die's 1660 windows; --seed draws others
+  PASS  levels       1 of 1 items passed
+  PASS  goals        5 of 5 items passed
+  PASS  faults       1 of 1 items passed
+  SIGNOFF PASS pmr_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+The worst paths through the lane views are the tx outputs: +1.2 ps of
+setup (u_lane1/tx_dq[23] to tx_dq[55]) and +0.9 ps of hold (u_lane2/tx_dq[28]
+to tx_dq[92]) at SS, +1.2 and +16.2 ps at FF. Inside the top the worst
+setup is +101.9 ps at SS (a WPQ tag's landed flag to the drain select) and
+the worst hold +11.0 ps at FF (a scan hop in u_media).
 
 The hierarchy skews of the project's clock report fail (section 4).
 
