@@ -16,16 +16,18 @@ on the west edge and APB3 on the north edge. Ports, registers and cycle
 relations are given in the Ariege-PMR interface datasheet, and the design
 in the Ariege-PMR specification.
 
-Every figure below names its run. The figures are those of release 1.3,
-from its runs lane-route-11 for the lane and top-eco1-02 for the top.
-Top figures marked as flat timing come from the project's own timing of
-top-eco1-02, which times the top with every lane copy and its own
-extraction. Both copies in the chip use the same views. Release 1.3 adds
-the lane hold of the Ariege-PMR interface datasheet, section 1.6, to the
-top's logic, and leaves the lanes and their views unchanged. The top's
-layout is that of release 1.2 with ECO 1, which adds 183 cells, removes 31
-and moves none. The pins, the outline, the supply grid and the placement
-of every cell that the ECO kept are therefore those of release 1.2.
+Every figure below names its run. The figures are those of release 1.4,
+from its runs lane-route-12 for the lane, top-route-10 for the base top and
+top-eco2-01 for the top with ECO 2, which is the delivered top and the one
+that the views are built from. Top figures marked as flat timing come from
+the project's own timing of top-eco2-01, which times the top with every
+lane copy and its own extraction. Both copies in the chip use the same
+views. Release 1.4 keeps the function of release 1.3 and rebuilds both
+levels with spare cells (section 9). ECO 2 then changes the top in the
+metal and via layers alone, and adds, removes, moves and resizes no cell.
+The pins, the outline, the supply grid and the placement of the delivered
+top are therefore those of top-route-10. A figure marked TODO-ECO is read
+from the sign-off report of top-eco2-01, which is not yet available.
 
 Each lane's tx group (its 37 tx launch registers and its tx clock gate)
 is clocked from a lane pin of its own, core_clk_tx, which the top drives
@@ -44,7 +46,7 @@ times the top (section 10.2).
 1.1 Outline and orientation
 ---------------------------
 
-Each copy has the outline below (top-eco1-02).
+Each copy has the outline below (top-eco2-01).
 
 =================== ============================================================
 Item                Value
@@ -74,7 +76,7 @@ tracks.
 1.2 Pins
 --------
 
-The pins are counted from the routed top's DEF (top-eco1-02). The east
+The pins are counted from the routed top's DEF (top-eco2-01). The east
 edge has none.
 
 ====== ===== ==== ==== =========================================================
@@ -95,16 +97,16 @@ all          483  390  873 signal pins, and VDD and VSS on M9
 The south pins are 0.024 x 0.384 um and fixed under the lanes. The north
 pins are 0.024 x 0.084 um, except core_clk and scan_en, which are fixed
 pins of 0.024 x 0.384 um. The west pins are 0.084 x 0.024 um and lie
-between y = 54.3 and 113.1 um. On the north edge core_clk is at the centre
+between y = 57.8 and 97.1 um. On the north edge core_clk is at the centre
 (x = 412.140 um) with scan_en beside it (413.868 um), and the APB3 ports
-with apb_clk and apb_rst_n lie between x = 386.5 and 423.7 um. scan_clk is
+with apb_clk and apb_rst_n lie between x = 386.9 and 424.1 um. scan_clk is
 at 712.668 um, and core_rst_n and scan_mode are at 62.076 and 62.508 um.
 The supply pins are the M9 straps of section 2.1.
 
 Each lane's south pins lie straight under the lane pins that they feed, in
 an rx group and a tx group. rx_clk[i] is the westmost pin of its group with
 rx_rst_n[i] beside it, and tx_clk[i] is the westmost of its group. The x
-spans in R0 are listed below (top-eco1-02).
+spans in R0 are listed below (top-eco2-01).
 
 ==== ============ ================== ================== ==================
 Lane Lane origin  rx group, 46 pins  tx group, 38 pins  scan pins (north)
@@ -112,8 +114,8 @@ Lane Lane origin  rx group, 46 pins  tx group, 38 pins  scan pins (north)
 0    12.960 um    20.604 to 40.044   72.876 to 89.292   13.692 to 100.956
 1    114.144 um   121.788 to 141.228 174.060 to 190.476 114.780 to 202.044
 2    215.280 um   222.924 to 242.364 275.196 to 291.612 215.868 to 303.132
-3    316.416 um   324.060 to 343.500 376.332 to 392.748 316.956 to 387.372
-4    417.552 um   425.196 to 444.636 477.468 to 493.884 422.364 to 505.740
+3    316.416 um   324.060 to 343.500 376.332 to 392.748 316.956 to 387.804
+4    417.552 um   425.196 to 444.636 477.468 to 493.884 422.796 to 505.740
 5    518.688 um   526.332 to 545.772 578.604 to 595.020 519.564 to 606.828
 6    619.824 um   627.468 to 646.908 679.740 to 696.156 620.652 to 707.916
 7    720.960 um   728.604 to 748.044 780.876 to 797.292 721.740 to 809.004
@@ -128,7 +130,7 @@ buffer of every south port under its pin, and every port of the block meets
 a buffer inside it, so the chip drives and loads the pins directly. The
 specification sets no halo around the block in the chip.
 
-The layers inside the outline are used as below (top-eco1-02).
+The layers inside the outline are used as below (top-eco2-01).
 
 ========== ==============================================================
 Layers     Use inside the outline
@@ -149,8 +151,8 @@ the outline and connects its supply to the M9 straps from above.
 2.1 Grid
 --------
 
-The supply grids of both levels are listed below, in um (lane-route-11
-and top-eco1-02).
+The supply grids of both levels are listed below, in um (lane-route-12
+and top-eco2-01).
 
 ===== ========== ========== ===== ===== ======= ===================
 Level Layer      Direction  Width Pitch Spacing Joins
@@ -201,47 +203,50 @@ shares and the drops are listed below, with ideal supplies at 0.7 V.
 ====== ===== ================ ================ =============
 Level  Share VDD              VSS              Run
 ====== ===== ================ ================ =============
-lane   1.0%  0.41% (2.89 mV)  0.45% (3.13 mV)  lane-route-11
-top    2.0%  1.54% (10.8 mV)  1.28% (8.95 mV)  top-eco1-02
-both   3.0%  1.95%            1.73%            both runs
+lane   1.0%  0.40% (2.79 mV)  0.38% (2.68 mV)  lane-route-12
+top    2.0%  TODO-ECO         TODO-ECO         top-eco2-01
+both   3.0%  TODO-ECO         TODO-ECO         both runs
 ====== ===== ================ ================ =============
 
 The lane is fed at its nine M6 pin shapes of each net, and the top at the
-feed points of section 2.2. The worst point of the top is a clock buffer at
-(636.1, 129.9) um, between two media macros of half 1.
+feed points of section 2.2. The worst point of the lane is a clock buffer
+at (15.9, 12.7) um. The worst point of the top is TODO-ECO. The base top,
+top-route-10, drops 1.44% (10.1 mV) on VDD and 1.29% (9.0 mV) on VSS, with
+its worst point at a clock buffer at (188.4, 92.1) um.
 
 The two shares use the whole 3%, so the specification sets none aside for
 the chip. As measured, the chip's grid, bumps and package between its
-supply and the top's M9 straps may add 1.05% on VDD (7.3 mV) and 1.27% on
-VSS (8.9 mV) before a rail reaches 3%. The top's drops and the sums are
-estimates, because the SRAM power rests on typical-only views.
+supply and the top's M9 straps may add TODO-ECO on VDD and TODO-ECO on VSS
+before a rail reaches 3%. The top's drops and the sums are estimates,
+because the SRAM power rests on typical-only views.
 
 2.4 Power at the workload
 -------------------------
 
 Power is measured at TT with the activity of the testbench's workload run,
-which moves sustained writes and reads at bus rate for 3,667.5 ns at the
+which moves sustained writes and reads at bus rate for TODO-ECO ns at the
 top. Each lane copy counts with the power of the lane's own workload run
-(3,327.5 ns). The specification counts each fakeram_256x128 at 4 mW and the
-fakeram7_256x32 at 1.5 mW. The sign-off sum adds these figures to the
-3.0 mW that each SRAM's typical Liberty view gives, which errs on the safe
-side. The parts are listed below.
+(3,667.5 ns, lane-route-12). The specification counts each
+fakeram_256x128 at 4 mW and the fakeram7_256x32 at 1.5 mW. The sign-off
+sum adds these figures to the 3.0 mW that each SRAM's typical Liberty
+view gives, which errs on the safe side. The parts are listed below.
 
 ================================== ======== =============
 Part                               Power    Run
 ================================== ======== =============
-top's own cells                    7.1 mW   top-eco1-02
-eight lanes at 3.73 mW             29.9 mW  lane-route-11
-nine SRAMs, from their views       27.0 mW  top-eco1-02
-nine SRAMs, counted power          33.5 mW  top-eco1-02
-one copy                           97.5 mW  top-eco1-02
-two copies                         194.9 mW top-eco1-02
+top's own cells                    TODO-ECO top-eco2-01
+eight lanes at 3.65 mW             29.2 mW  lane-route-12
+nine SRAMs, from their views       27.0 mW  top-route-10
+nine SRAMs, counted power          33.5 mW  top-route-10
+one copy                           TODO-ECO top-eco2-01
+two copies                         TODO-ECO top-eco2-01
 ================================== ======== =============
 
 The IR analysis takes the same figures, so each fakeram_256x128 draws
 7.0 mW in it and the fakeram7_256x32 4.5 mW. The activity comes from a run
 without cell delays, so glitch power is not included. The figures are
-estimates.
+estimates. The base top, top-route-10, draws 7.4 mW in its own cells and
+97.1 mW a copy.
 
 
 3 Clocks
@@ -250,7 +255,7 @@ estimates.
 3.1 Clock inputs
 ----------------
 
-The clock inputs are listed below, with the pin positions of top-eco1-02.
+The clock inputs are listed below, with the pin positions of top-eco2-01.
 Setup uncertainty is 30 ps and hold uncertainty 10 ps on every clock, and
 they must cover each clock's jitter at the pin.
 
@@ -261,7 +266,7 @@ core_clk  north, x = 412.140 um     937 ps  instrument PLL                   fun
 rx_clk[i] south, lane i's rx group  937 ps  PHY, forwarded with lane i's     func
                                             data, mesochronous and timed as
                                             asynchronous to core_clk
-apb_clk   north, x = 396.876 um     10 ns   instrument fabric, asynchronous  func
+apb_clk   north, x = 402.060 um     10 ns   instrument fabric, asynchronous  func
 scan_clk  north, x = 712.668 um     10 ns   tester                           shift
 ========= ========================= ======= ================================ =====
 
@@ -274,16 +279,19 @@ low.
 The constraints drive every input, core_clk included, from a
 BUFx4_ASAP7_75t_R and load every output with 5 fF. They set no input
 transition of their own. With the routed top's load on the core_clk pin
-this gives the transitions below (sign-off timing of top-eco1-02), which
+this gives the transitions below (sign-off timing of top-eco2-01), which
 every clock figure of this section assumes.
 
 ====== =============== ========== ===================
 Corner Load at the pin Transition Driving cell delay
 ====== =============== ========== ===================
-SS     2.48 fF         19.4 ps    5.6 ps
-TT     2.66 fF         13.1 ps    3.8 ps
-FF     2.93 fF         9.9 ps     3.1 ps
+SS     TODO-ECO        TODO-ECO   TODO-ECO
+TT     TODO-ECO        TODO-ECO   TODO-ECO
+FF     TODO-ECO        TODO-ECO   TODO-ECO
 ====== =============== ========== ===================
+
+In the base top, top-route-10, the pin's load is 2.47, 2.66 and 2.93 fF
+at SS, TT and FF, which gives transitions of 19.4, 13.1 and 9.9 ps.
 
 The pin drives a BUFx16f_ASAP7_75t_L at the root of the tree. The chip's
 core_clk driver should give an edge at least as fast, because a slower edge
@@ -304,46 +312,62 @@ section 3.4 in functional mode, and within 25 ps in shift, where the top
 slows the branch of a lane whose scan_clk pin its tree reaches early. The
 tx group's mean arrival must lie within 46.9 ps (5% of the period) of the
 mean of the lane's other sinks. The figures as delivered are listed below
-in ps (clock report, flat timing of top-eco1-02).
+in ps (clock report, flat timing of top-eco2-01).
 
 ========================================= ========= ================ ================
 Figure                                    Limit     SS               FF
 ========================================= ========= ================ ================
-core_clk pin to any sink                  595       474.2            286.5
-core_clk pin to each lane's core_clk pin  330       251.5 to 259.0   153.4 to 163.1
-lane core_clk pin to its other sinks      265       211.3 to 218.2   123.2 to 123.7
-core_clk pin to each lane's tx group      595       447.5 to 452.4   271.1 to 280.4
-lane core_clk_tx pin to its tx_clk pin    265       108.2 to 108.9   62.2 to 62.4
-core_clk_tx after core_clk, func          plan +-15 148.5 to 152.8   83.6 to 89.2
-core_clk_tx after scan_clk, shift         plan +-25 162.6 to 179.9   89.4 to 98.1
-tx group mean after the other sinks       +-46.9    -4.7 to +0.9     -4.2 to +1.3
-core_clk skew, whole hierarchy            100       93.5             48.9
-core_clk skew, the top's own sinks        80        53.3             37.4
-core_clk skew inside each lane            80        39.5 to 43.1     19.9 to 21.1
-rx_clk skew inside each lane              80        3.2              3.3
-apb_clk skew                              80        11.9             7.7
-scan_clk skew, whole hierarchy            80        77.7             52.7
+core_clk pin to any sink                  595       516.7            303.7
+core_clk pin to each lane's core_clk pin  330       261.3 to 290.7   161.6 to 174.2
+lane core_clk pin to its other sinks      265       218.2 to 227.3   128.0 to 129.7
+core_clk pin to each lane's tx group      595       456.8 to 483.7   279.9 to 293.3
+lane core_clk_tx pin to its tx_clk pin    265       108.1 to 108.3   61.9 to 62.0
+core_clk_tx after core_clk, func          plan +-15 148.1 to 154.1   86.3 to 90.0
+core_clk_tx after scan_clk, shift         plan +-25 161.0 to 167.1   90.5 to 94.9
+tx group mean after the other sinks       +-46.9    -6.6 to -0.5     -2.8 to +0.3
+core_clk skew, whole hierarchy            100       120.2 (miss)     60.3
+core_clk skew, the top's own sinks        80        40.2             30.0
+core_clk skew inside each lane            80        52.9 to 59.5     29.4 to 31.7
+rx_clk skew inside each lane              80        2.9              3.2
+apb_clk skew                              80        12.4             7.9
+scan_clk skew, the top's own sinks        80        43.2             25.5
+scan_clk skew inside each lane            80        56.7 to 59.2     35.1 to 37.8
+scan_clk skew, whole hierarchy            80        85.2 (miss)      47.4
 ========================================= ========= ================ ================
+
+The core_clk and scan_clk skews across the hierarchy miss their limits at
+SS. Both trees were rebuilt on the placements with spare cells. The
+lane's own core_clk skew is 46.2 ps when the lane is timed alone
+(lane-route-12), and the top's insertion to the eight lane core_clk pins
+spans 29.4 ps at SS. The spare cells are not clock sinks and act only
+through the placement. ECO 2 adds 8 sinks on ungated core_clk leaves of
+the top and leaves the base's tree unchanged, and the base top
+(top-route-10) reads 120.3 and 85.6 ps. Flat timing meets every path of
+both modes at SS and FF despite these skews (section 10.1). Both misses
+are open items of release 1.4 (section 10.5).
 
 The latest pin of each tx group is its tx clock gate, which tx_clock_leaf
 clocks together with the launch registers. Clock gates are not counted as
 sinks, so the first row covers the launch registers but not the gate. The
-highest shift offset is that of lane 5 (section 3.4). The clock report
-covers SS and FF only, so the offsets at TT are not measured.
+highest shift offset is that of lane 2, 167.1 ps at SS (section 3.4). The
+clock report covers SS and FF only, so the offsets at TT are not measured.
 
 The command, response, APB and scan budgets of section 4, and every port
 budget in shift, count from the mean clock arrival at the port registers.
 Those arrivals are listed below in ps from the edge at the clock pin, with
 the largest distance of a port register from the mean (sign-off of
-top-eco1-02).
+top-eco2-01).
 
-================ ===== ===== ===== ======================== =====
-Clock            SS    TT    FF    Distance, SS / TT / FF   Limit
-================ ===== ===== ===== ======================== =====
-core_clk         388.1 294.6 242.5 27.0 / 23.3 / 22.0       46.85
-apb_clk          94.7  70.4  57.0  7.9 / 5.7 / 4.6          500
-scan_clk (shift) 486.0 374.1 310.8 32.0 / 19.0 / 13.8       500
-================ ===== ===== ===== ======================== =====
+================ ======== ======== ======== ============================ =====
+Clock            SS       TT       FF       Distance, SS / TT / FF       Limit
+================ ======== ======== ======== ============================ =====
+core_clk         TODO-ECO TODO-ECO TODO-ECO TODO-ECO                     46.85
+apb_clk          TODO-ECO TODO-ECO TODO-ECO TODO-ECO                     500
+scan_clk (shift) TODO-ECO TODO-ECO TODO-ECO TODO-ECO                     500
+================ ======== ======== ======== ============================ =====
+
+In the base top, top-route-10, the core_clk arrival is 394.8, 299.0 and
+245.8 ps at SS, TT and FF, with every port register within 20.7 ps of it.
 
 The chip's registers on these interfaces should therefore be clocked in
 balance with these arrivals.
@@ -353,17 +377,17 @@ balance with these arrivals.
 
 Each lane's rx clock enters at its own south pin and each tx clock leaves
 from one. The figures at the pins are listed below in ps (flat timing of
-top-eco1-02).
+top-eco2-01).
 
 ====================================== ===== ================ ================
 Figure                                 Limit SS               FF
 ====================================== ===== ================ ================
-rx_clk[i] pin to lane i's rx_clk pin         28.3 to 28.4     15.9 to 16.0
-lane rx_clk pin to its sinks           350   131.5 to 131.7   81.1 to 81.3
-core_clk pin to tx_clk[i] pin, late          546.9 to 551.8   323.3 to 332.6
-core_clk pin to tx_clk[i] pin, early         474.0 to 481.6   282.9 to 291.4
-tx_clk spread over the eight pins      100   7.6              9.4
-tx data to tx_clk at the pins          +-40  -13.9 to -6.9    -5.8 to -0.4
+rx_clk[i] pin to lane i's rx_clk pin         28.2 to 29.7     15.9 to 16.6
+lane rx_clk pin to its sinks           350   131.9 to 132.1   81.6 to 81.8
+core_clk pin to tx_clk[i] pin, late          556.5 to 583.3   332.2 to 345.6
+core_clk pin to tx_clk[i] pin, early         484.6 to 509.7   291.0 to 303.2
+tx_clk spread over the eight pins      100   26.9             13.4
+tx data to tx_clk at the pins          +-40  -13.8 to -7.0    -5.4 to -0.4
 ====================================== ===== ================ ================
 
 A negative skew means that the data change before the clock edge. The PHY
@@ -373,11 +397,12 @@ and it follows scan_clk in shift.
 
 The specification limits the tx clock spread across the eight lanes to
 100 ps, to match the PHY's byte-lane clock paths. The block's own spread
-leaves at least 90.6 ps of it for the chip's routes from the eight tx_clk
-pins to the PHY. Within a lane, the tx window is specified at the block's
-pins. Flat timing meets it with +5.1 ps of setup and +4.9 ps of hold at
-SS, and +3.5 and +18.3 ps at FF, at the worst bits of all eight lanes
-(top-eco1-02). Little of the window is left, so the chip's routes of a
+follows the top's insertion to the lane pins (section 3.2) and leaves at
+least 73.1 ps of it for the chip's routes from the eight tx_clk pins to
+the PHY. Within a lane, the tx window is specified at the block's pins.
+Flat timing meets it with +5.3 ps of setup and +5.1 ps of hold at SS, and
++3.6 and +18.6 ps at FF, at the worst bits of all eight lanes
+(top-eco2-01). Little of the window is left, so the chip's routes of a
 lane's 32 data bits, 4 DBI bits and tx_valid must match that lane's tx_clk
 route. The rx window is also specified at the pins, against each lane's
 own rx_clk, so the same holds on the way in for a lane's 44 rx data pins
@@ -391,7 +416,7 @@ tx_dbi_n and tx_valid) and the tx clock gate that gives tx_clk. It takes
 its clock from a lane pin of its own, core_clk_tx, which clocks nothing
 else in the lane. The pin is on the lane's south edge in the middle of the
 tx pin group, between tx_dq[14] and tx_dq[13], on M5 at x = 68.124 um from
-the lane's origin (lane-route-11). Inside the lane it drives one
+the lane's origin (lane-route-12). Inside the lane it drives one
 BUFx16f_ASAP7_75t_SL (tx_clock_leaf), which clocks the launch registers
 and the tx clock gate directly. The buffer is needed because the port
 driver of the lane's constraints (BUFx4_ASAP7_75t_R) cannot give the
@@ -400,7 +425,7 @@ The lane has no clock mux on the pin.
 
 A stage after routing gives the tx clock gate and the tx_clk port buffer
 the flavours that leave the larger of the tx window's two smaller slacks
-at SS, without touching the routing. In lane-route-11 it chose LVT for
+at SS, without touching the routing. In lane-route-12 it chose LVT for
 both (ICGx1_ASAP7_75t_L and BUFx4_ASAP7_75t_L). The launch registers and
 the tx data port buffers are SLVT cells.
 
@@ -411,15 +436,16 @@ through five buffers down the channel east of the lane and reaches the pin
 from the last of them in the south strip. In shift the mux gives the
 branch scan_clk through a buffer of its own (tx_branch_shift_0 to
 tx_branch_shift_7), which stands beside the leaf that drives the lane's
-scan_clk pin. It is a BUFx12f_ASAP7_75t_L in every lane but lane 5
-(top-eco1-02). The scan_clk tree reaches lane 5's scan_clk pin early, so
-its buffer is a slower BUFx4_ASAP7_75t_L, which holds the lane's
-core_clk_tx pin no more than 25 ps ahead of the median of the eight lanes
-in shift. Its tx outputs then keep their hold against the die's one shift
-reference (section 7), and its shift offset lies above the plan within
-the 25 ps of section 3.2. The pin lies inside the block, so the chip
-never drives it. The conditions below are those under which the lane views
-hold, and a top timed through the views must meet them.
+scan_clk pin. Its size is the one that brings the lane's shift offset
+nearest the plan, a BUFx6f_ASAP7_75t_L in lanes 0, 1 and 3 to 6 and a
+BUFx2_ASAP7_75t_L in lanes 2 and 7 (top-route-10, kept by ECO 2). A lane
+whose core_clk_tx pin would then lie more than 25 ps ahead of the median
+of the eight lanes in shift is given a slower buffer, so that its tx
+outputs keep their hold against the die's one shift reference (section 7).
+No lane needed it in top-route-10. Lane 4's pin is the earliest in shift,
+about 9 ps ahead of the median at FF. The pin lies inside the block, so
+the chip never drives it. The conditions below are those under which the
+lane views hold, and a top timed through the views must meet them.
 
 The lane's constraints plan the arrival of core_clk_tx after the lane's
 core_clk pin (after its scan_clk pin in shift) at each corner, as listed
@@ -436,8 +462,8 @@ FF     91 ps                      95 ps
 
 The pin's load and transition are listed below, with the lane's other
 clock and tx pin conditions. The pin capacitance is that of the lane's
-Liberty view of the corner (lane-route-11). The other figures come from
-the lane conditions table of top-eco1-02, in which the load on the
+Liberty view of the corner (lane-route-12). The other figures come from
+the lane conditions table of top-eco2-01, in which the load on the
 core_clk_tx net counts the lane's pin and the top's wire from its last
 branch buffer, and a tx output pin's load is that of the top's port
 buffer and wire.
@@ -445,19 +471,19 @@ buffer and wire.
 =============================== ======== ================ ================
 Figure                          Limit    SS               FF
 =============================== ======== ================ ================
-pin capacitance, lane view               2.54 fF          3.03 fF
-load on the net at the pin               2.78 to 2.94 fF  3.27 to 3.44 fF
-transition at the pin           35 ps    9.0 to 11.3 ps   5.3 to 6.4 ps
-transition at the core_clk pin  35 ps    12.8 to 25.3 ps  8.6 to 16.0 ps
-load on a tx output pin, most   2.0 fF   1.19 fF          1.30 fF
+pin capacitance, lane view               2.62 fF          3.11 fF
+load on the net at the pin               2.88 to 3.02 fF  3.38 to 3.51 fF
+transition at the pin           35 ps    9.0 to 9.2 ps    5.3 to 5.4 ps
+transition at the core_clk pin  35 ps    10.2 to 20.3 ps  6.3 to 11.4 ps
+load on a tx output pin, most   2.0 fF   1.14 fF          1.25 fF
 =============================== ======== ================ ================
 
-By edge and state the SS view's capacitance ranges from 1.92 to 2.54 fF,
-and the TT view gives 2.74 fF. The 35 ps limit is the same on both clock
+By edge and state the SS view's capacitance ranges from 2.00 to 2.62 fF,
+and the TT view gives 2.81 fF. The 35 ps limit is the same on both clock
 pins. The project's timing of the lane alone drives both clock pins with
 a 35 ps transition and loads every tx output pin with 2.0 fF, and passes
-in both modes at SS and FF, with at least +5.6 ps of setup and +5.5 ps of
-hold (lane-route-11).
+in both modes at SS and FF, with at least +6.1 ps of setup and +6.0 ps of
+hold (lane-route-12).
 
 
 4 Port budgets
@@ -516,24 +542,24 @@ core_rst_n, apb_rst_n, rx_rst_n             held at 1
 
 The mean arrival in shift is that of scan_clk over the top's own
 registers (section 7). The worst slack at each interface is listed below,
-setup at SS and hold at FF (sign-off of top-eco1-02, through the lane
+setup at SS and hold at FF (sign-off of top-eco2-01, through the lane
 views, unless the row says flat).
 
 =============================== ============ ==================================
 Interface                       Setup at SS  Hold at FF
 =============================== ============ ==================================
-command                         +130.6 ps    +34.2 ps
-response and pwr_flush_done     +194.8 ps    +73.5 ps
-APB3                            +4,412.4 ps  +65.3 ps
-lane rx                         +368.2 ps    +30.2 ps
-lane tx, flat                   +5.1 ps      +18.3 ps, and +4.9 ps at SS
-lane tx, through the lane views +0.8 ps      +15.9 ps, and +0.5 ps at SS
-scan in func                    +59.9 ps     +21.3 ps
-pwr_fail bound                  +637.7 ps
-reset bounds                    +193.2 ps
-scan in shift                   +5,219.1 ps  +22.7 ps
-lane tx in shift                +5,825.9 ps  +32.5 ps
-lane tx in shift, flat                       +2.3 ps
+command                         TODO-ECO     TODO-ECO
+response and pwr_flush_done     TODO-ECO     TODO-ECO
+APB3                            TODO-ECO     TODO-ECO
+lane rx                         TODO-ECO     TODO-ECO
+lane tx, flat                   +5.3 ps      +18.6 ps, and +5.1 ps at SS
+lane tx, through the lane views TODO-ECO     TODO-ECO, and TODO-ECO at SS
+scan in func                    TODO-ECO     TODO-ECO
+pwr_fail bound                  TODO-ECO
+reset bounds                    TODO-ECO
+scan in shift                   TODO-ECO     TODO-ECO
+lane tx in shift                TODO-ECO     TODO-ECO
+lane tx in shift, flat                       +5.1 ps
 =============================== ============ ==================================
 
 
@@ -610,19 +636,21 @@ shift 1         1       scan_clk replaces every clock through the clock muxes,
 
 The block has 40 chains, none of which leaves its partition. Their lengths
 come from the scan shift simulation through every chain of the routed
-netlists (lane-route-11 and top-eco1-02), and are listed below.
+netlists (lane-route-12 and top-eco2-01), and are listed below.
 
 ========== ========= ================== ============== =====================
 Chains     Partition Flops a chain      Inverted       Scan pins, north edge
 ========== ========= ================== ============== =====================
 4i to 4i+3 lane i    984, 985, 984, 985 4i+1 and 4i+3  above lane i
-32 to 39   top       713 in 32, 730 in  32             x = 288.9 to 505.3 um
-                     36, 714 in the
+32 to 39   top       715 in 32, 724 in  32             x = 288.9 to 505.3 um
+                     36, 716 in the
                      others
 ========== ========= ================== ============== =====================
 
 An inverted chain gives the complement of its scan_in data at scan_out.
-The lane chains' pins lie above their lane (section 1.2).
+The lane chains' pins lie above their lane (section 1.2). Unused spare
+flops are outside the chains, 10 in each lane and 24 in the top. The 8
+spare flops that ECO 2 uses are stitched at the end of chain 36.
 Lockup latches join segments of different clocks. The longest chain takes
 985 shift cycles, and the simulation shifts 1,285 cycles through all 40
 chains and passes. scan_out is defined only while scan_mode is high. Only
@@ -639,9 +667,9 @@ their final databases into ``build/handoff/pmr_lane/`` and
 ``build/handoff/pmr_top/``. It ends by checking every file against
 ``build/handoff/manifest.tsv``, which holds each file's checksum and size,
 the commit, whether the tree was clean, and the run that it names. In
-release 1.3 ``make signoff`` takes the top's views from the database of
-ECO 1 (``build/eco1/``). The files are listed below, with NAME for
-pmr_lane or pmr_top.
+release 1.4 ``make signoff`` takes the top's views from the database of
+ECO 2 (``build/eco2/``) through ``make handoff-eco2``. The files are
+listed below, with NAME for pmr_lane or pmr_top.
 
 =================================== ==========================================
 File                                Contents
@@ -732,27 +760,30 @@ placement. Common-path pessimism removal must stay on, since the window
 rests on the credit of the shared clock path. Read this way in functional
 mode, the hand-off's flat constraints gave exactly the figures of the
 project's own flat timing of top-route-09 at SS and FF, every tx bit's
-slacks included. That comparison was not repeated on top-eco1-02.
+slacks included. That comparison was not repeated on top-route-10 or
+top-eco2-01.
 
 In shift the tx outputs count, like every port, from the mean arrival of
 scan_clk at the registers, with 40% of the period for the tester on each
 side and 0 ps of hold. The reference is the mean over the top's own
 registers. Sign-off takes it, and the delivered shift constraints carry it,
-resolved as a reference pin in the hand-off SDC
-(u_tracker.state[23][2]$_DFFE_PP_/CLK for top-eco1-02). A budget against
-each lane's forwarded tx_clk was tried and dropped, because the sign-off
-command accepts a port budget from a pin's edge only in the locked limits,
-and these give the tx window in functional mode alone.
+resolved as a reference pin in the hand-off SDC (TODO-ECO for
+top-eco2-01). A budget against each lane's forwarded tx_clk was tried and
+dropped, because the sign-off command accepts a port budget from a pin's
+edge only in the locked limits, and these give the tx window in
+functional mode alone.
 
 Against this reference the tx outputs meet the budget through the lane
-views, with +32.5 ps of hold at FF, and every endpoint of the mode holds by
-at least +6.6 ps (top-eco1-02). They also meet it in the project's flat
-timing, whose mean covers the registers of the lanes too, with +2.3 ps at
-FF (top-eco1-02). The closest output there is a tx bit of lane 5, whose
-branch is held near the other lanes in shift (section 3.4). Flat timing
-with the delivered, resolved shift constraints was not run on
-top-eco1-02, so no figure of release 1.3 is given for it (the figure of
-release 1.2 is in the Ariege-PMR release notes, release 1.2, section 5).
+views, with TODO-ECO of hold at FF, and every endpoint of the mode holds by
+at least TODO-ECO (top-eco2-01). They also meet it in the project's flat
+timing, whose mean covers the registers of the lanes too, with +5.1 ps at
+FF (top-eco2-01, tx_dq[139]). The closest output there is a tx bit of
+lane 4, whose core_clk_tx pin is the earliest in shift (section 3.4). In
+the base top, top-route-10, every endpoint of flat timing in shift holds
+by at least +7.1 ps at FF. Flat timing with the delivered, resolved shift
+constraints was not run on top-route-10 or top-eco2-01, so no figure of
+release 1.4 is given for it (the figure of release 1.2 is in the
+Ariege-PMR release notes, release 1.2, section 5).
 
 
 8 Lane windows
@@ -760,33 +791,33 @@ release 1.2 is in the Ariege-PMR release notes, release 1.2, section 5).
 
 Every lane's rx capture slack, tx data-to-clock skew and tx setup and hold
 margin are listed below in ps at SS and FF, from flat timing of
-top-eco1-02. The tx margins include the clock uncertainty and the 5%
+top-eco2-01. The tx margins include the clock uncertainty and the 5%
 derates. ``make lane-report`` writes this table, and a lane that misses
 fails it.
 
 ==== ====== ======== ======= ============== ======== =======
 Lane Corner rx setup rx hold tx skew        tx setup tx hold
 ==== ====== ======== ======= ============== ======== =======
-0    SS     +380.8   +66.8   -13.9 to -6.9  +5.2     +5.0
-1    SS     +369.4   +68.1   -13.9 to -7.4  +5.8     +4.9
-2    SS     +386.7   +47.3   -13.9 to -7.0  +5.3     +4.9
-3    SS     +376.2   +62.2   -13.9 to -6.9  +5.1     +4.9
-4    SS     +380.4   +53.3   -13.8 to -7.0  +5.2     +5.0
-5    SS     +404.6   +45.6   -13.8 to -7.0  +5.2     +5.0
-6    SS     +404.3   +45.7   -13.9 to -6.9  +5.1     +5.0
-7    SS     +369.3   +68.7   -13.9 to -6.9  +5.2     +4.9
-0    FF     +457.7   +42.2   -5.5 to -0.4   +3.6     +18.5
-1    FF     +452.1   +42.9   -5.8 to -0.9   +4.1     +18.3
-2    FF     +460.4   +33.6   -5.8 to -0.5   +3.7     +18.3
-3    FF     +455.9   +39.8   -5.5 to -0.4   +3.5     +18.5
-4    FF     +457.4   +34.9   -5.5 to -0.5   +3.7     +18.5
-5    FF     +467.6   +31.7   -5.7 to -0.4   +3.6     +18.3
-6    FF     +467.4   +31.9   -5.5 to -0.4   +3.5     +18.5
-7    FF     +452.1   +43.0   -5.5 to -0.4   +3.6     +18.4
+0    SS     +355.1   +84.6   -13.8 to -7.1  +5.4     +5.2
+1    SS     +358.8   +82.6   -13.5 to -7.0  +5.4     +5.4
+2    SS     +359.4   +76.3   -13.8 to -7.0  +5.4     +5.2
+3    SS     +348.0   +76.2   -13.7 to -7.0  +5.4     +5.2
+4    SS     +374.7   +66.6   -13.6 to -7.0  +5.3     +5.3
+5    SS     +343.4   +78.6   -13.7 to -7.0  +5.4     +5.2
+6    SS     +341.2   +80.2   -13.7 to -7.0  +5.4     +5.2
+7    SS     +358.8   +81.9   -13.8 to -7.1  +5.4     +5.1
+0    FF     +445.9   +52.4   -5.4 to -0.5   +3.7     +18.6
+1    FF     +447.8   +50.5   -5.3 to -0.4   +3.7     +18.7
+2    FF     +448.2   +49.0   -5.3 to -0.4   +3.7     +18.7
+3    FF     +443.2   +49.0   -5.4 to -0.4   +3.7     +18.7
+4    FF     +455.1   +43.2   -5.4 to -0.4   +3.6     +18.7
+5    FF     +440.7   +51.0   -5.3 to -0.5   +3.7     +18.7
+6    FF     +439.6   +51.6   -5.4 to -0.4   +3.7     +18.7
+7    FF     +447.8   +50.6   -5.4 to -0.5   +3.7     +18.6
 ==== ====== ======== ======= ============== ======== =======
 
 With the worst slacks added to the budget, the lanes would still capture
-rx data that arrive from about 38 ps to 789 ps after the rx clock edge at
+rx data that arrive from about 27 ps to 761 ps after the rx clock edge at
 the pins, against the budget's 70 to 420 ps.
 
 
@@ -858,21 +889,38 @@ BUFx4              4                10
 10.1 Status
 -----------
 
-Both levels are signed off with the tx launch clock pin. The top is
-signed off with the ECO's own configuration (pmr_top_eco1), whose frozen
-check holds the layout to the routed top of release 1.2. The verdicts of
-the sign-off runs are listed below, and no check failed in either.
+Both levels are signed off with the tx launch clock pin. The base top is
+signed off with its own configuration (pmr_top), and the top with ECO 2
+with the ECO's configuration (pmr_top_eco2), whose frozen check holds the
+layout to the base top of top-route-10. The verdicts of the sign-off runs
+are listed below.
 
-===== ============= ============ ====== =======================================
-Level Run           Verdict      Passed Not applicable
-===== ============= ============ ====== =======================================
-lane  lane-route-11 SIGNOFF PASS 27     frozen, macros, antenna, rebuilt,
-                                        levels, faults, record
-top   top-eco1-02   SIGNOFF PASS 31     antenna, rebuilt, record
-===== ============= ============ ====== =======================================
+========= ============= ============ ======== =================================
+Level     Run           Verdict      Passed   Not applicable
+========= ============= ============ ======== =================================
+lane      lane-route-12 SIGNOFF PASS 27       frozen, macros, antenna, rebuilt,
+                                              levels, faults, record
+base top  top-route-10  SIGNOFF PASS 30       frozen, antenna, rebuilt, record
+ECO 2 top top-eco2-01   TODO-ECO     TODO-ECO TODO-ECO
+========= ============= ============ ======== =================================
 
-The project's flat timing, clock report, lane conditions and timing of the
-lane alone also pass at SS and FF (top-eco1-02, lane-route-11).
+The project's flat timing, lane windows, lane conditions and timing of the
+lane alone pass at SS and FF (top-eco2-01, lane-route-12). Every row of
+the project's clock report passes but two, which are misses of release
+1.4 and stand in the pending list of sign-off, as below.
+
+=================================== ===== ======== ============ ============
+Row of the clock report, SS         Limit Value    top-route-10 Release 1.3
+=================================== ===== ======== ============ ============
+core_clk skew, whole hierarchy      100   120.2 ps 120.3 ps     93.5 ps
+scan_clk skew, whole hierarchy      80    85.2 ps  85.6 ps      77.7 ps
+=================================== ===== ======== ============ ============
+
+The values are those of top-eco2-01. Section 3.2 gives their cause. The
+sign-off clock check, which judges the skew at the top's own port
+registers, passes. The IR rows of the targets table and the views row of
+the common-path pessimism table read the sign-off report of top-eco2-01
+(TODO-ECO).
 
 10.2 The top's slack through the lane views
 -------------------------------------------
@@ -880,23 +928,25 @@ lane alone also pass at SS and FF (top-eco1-02, lane-route-11).
 The sign-off command times the top through the lane's Liberty views. Each
 lane's tx group is clocked from its own pin, so the clock path that tx
 data and tx_clk share ahead of that pin is credited, and the tx window is
-met at every corner. The worst tx outputs are listed below (top-eco1-02).
+met at every corner. The worst tx outputs are listed below (top-eco2-01).
 
 ====== ============ ============ ==============================================
 Corner Output setup Output hold  Endpoints
 ====== ============ ============ ==============================================
-SS     +0.8 ps      +0.5 ps      tx_dq[126] (setup), tx_dq[121] (hold)
-TT     +1.7 ps      +10.7 ps     tx_dq[126] (setup), tx_dq[170] (hold)
-FF     +1.1 ps      +15.9 ps     tx_dq[126] (setup), tx_dq[170] (hold)
+SS     TODO-ECO     TODO-ECO     TODO-ECO
+TT     TODO-ECO     TODO-ECO     TODO-ECO
+FF     TODO-ECO     TODO-ECO     TODO-ECO
 ====== ============ ============ ==============================================
 
-The views still cannot credit the lane's tx_clock_leaf, which data and
-tx_clk share inside the lane, so setup and hold read 4.3 and 4.4 ps below
-flat timing at SS and 2.4 ps each at FF (section 3.3). The deskew of the
-top's tx port buffers takes this difference off the flat slacks before it
-picks a bit's buffer. Every other slack item of both modes passes, the
-closest being hold in shift at FF with +6.6 ps (rx_dq[26] to
-u_lane0/rx_dq[26]). Flat timing was not run at TT.
+In the base top, top-route-10, the worst tx outputs read +1.2 ps of setup
+(tx_dq[55]) and +0.9 ps of hold (tx_dq[92]) at SS, and +1.2 ps of setup
+(tx_dq[62]) and +16.2 ps of hold (tx_dq[11]) at FF. The views still
+cannot credit the lane's tx_clock_leaf, which data and tx_clk share
+inside the lane, so setup and hold read about 4.5 ps below flat timing at
+SS and 2.5 ps at FF (tx budget of top-eco2-01, section 3.3). The deskew
+of the top's tx port buffers takes this difference off the flat slacks
+before it picks a bit's buffer. Every other slack item of both modes
+passes, the closest being TODO-ECO. Flat timing was not run at TT.
 
 10.3 Typical-only SRAM views
 ----------------------------
@@ -907,8 +957,8 @@ estimates:
 
 * setup and hold of every path to and from the nine SRAMs at SS and FF,
   in sign-off and in flat timing
-* the power of section 2.4, 97.5 mW a copy
-* the IR drops of section 2.3, 1.54% at the top and 1.95% in all
+* the power of section 2.4, TODO-ECO a copy
+* the IR drops of section 2.3, TODO-ECO at the top and TODO-ECO in all
 
 10.4 What sign-off samples or leaves out
 ----------------------------------------
@@ -919,14 +969,12 @@ as below. The notes are quoted from its reports.
 ======================= =============================================== ===============
 Check                   Scope                                           Run
 ======================= =============================================== ===============
-DRC of the top          "the deck ran on 332 of the die's 1660          top-eco1-02
-                        windows; --seed draws others", a fifth of the
-                        die
-DRC of the lane         "the deck ran on 36 of the die's 50 windows"    lane-route-11
-DRC markers             166,462 markers at the top in 15 rules that     top-eco1-02,
-                        stock blocks break too, and 14,880 in 13 rules  lane-route-11
-                        in the lane, are not judged
-DRC and LVS of the      black boxes taken as their LEF pins             top-eco1-02
+DRC of the top          TODO-ECO                                        top-eco2-01
+DRC of the lane         "the deck ran on 36 of the die's 50 windows"    lane-route-12
+DRC markers             TODO-ECO markers at the top in TODO-ECO rules   top-eco2-01,
+                        that stock blocks break too, and 15,105 in 13   lane-route-12
+                        rules in the lane, are not judged
+DRC and LVS of the      black boxes taken as their LEF pins             top-eco2-01
 SRAMs
 LVS                     no device is extracted in ASAP7. Metal and      both runs
                         vias are traced to the cells' pins, and the
@@ -943,16 +991,26 @@ power                   activity without cell delays, so no glitch      both run
 10.5 Other open items
 ---------------------
 
+* The core_clk skew across the hierarchy (120.2 of 100 ps) and the
+  scan_clk skew across the hierarchy (85.2 of 80 ps) miss their limits
+  at SS (sections 3.2 and 10.1). The fix is to balance the eight lane
+  pins in the top's tree and to recover the lane tree's skew, and it is
+  not made in release 1.4.
+* ECO 2 is not confined to the lower masks. Its touched nets were routed
+  within M2 to M5, but the detailed router also moved other nets' wires
+  on M6 (103 nets) and M7 (81 nets).
 * The bump map of section 2.2 is the project's own, since the
   specification gives none.
 * A burst moved earlier on one lane, into the due cycle of a write whose
   own burst is absent, is paired with that write without an alert, and
   cannot be told from wrong data sent for that write (Ariege-PMR design
-  review, W1). Outside the settling window after training, every other
-  displaced burst holds its lane before it can land in another write. The
-  host must not send a displaced burst.
+  review, W1). Once every lane is trained and a lane's own settling
+  window has ended (Ariege-PMR interface datasheet, section 1.6), every
+  other displaced burst holds that lane before it can land in another
+  write. The host must not send a displaced burst.
 * The following figures were not found and are not given here: flat
-  timing at TT, the core_clk_tx offsets at TT, flat timing of top-eco1-02
-  with the delivered constraints (section 7), a dynamic or package IR
+  timing at TT, the core_clk_tx offsets at TT, flat timing of
+  top-route-10 and top-eco2-01 with the delivered constraints (section
+  7), a dynamic or package IR
   figure, the delays of the PHY's own byte-lane clock paths, and a halo
   that the chip requires around the block.
