@@ -176,7 +176,7 @@ W1   moderate A burst on one lane is displaced   Release 1.3 (ECO 1) holds a lan
                                                  cycles after, no other lane was
                                                  held. ECO 2 of release 1.4 closes
                                                  that item with a settled flag for
-                                                 each lane (R22).
+                                                 each lane (section 7).
 W2   serious  On the routed lane the tx setup    The tx launch registers hold the   lane sign-off timing
               and hold slacks add up to about    complement of their outputs, so    of the tx ports
               0 ps. Sign-off misses the tx       that the scan flop's QN drives the
@@ -331,8 +331,8 @@ R22  serious  Lane 5 is held and released by its A MISSING or EXTRA sets a lane'
               rx reset. During its slip search   held flag only while its own       pattern on every
               the host sends the training        settled flag is set and every      lane holds no other
               pattern on all eight lanes, as     lane's raw tr_trained is high. No  lane, and an early
-              sections 1.6 and 1.8 of the        XWRITE lands while a lane is       stream on another
-              interface datasheet allow. On each untrained, so nothing is lost.     lane right after the
+              section 1.6 of the interface       XWRITE lands while a lane is       stream on another
+              datasheet allows. On each          untrained, so nothing is lost.     lane right after the
               of the seven trained lanes every                                      training holds that
               pattern burst is a word 0 with                                        lane;
               nothing due, an EXTRA. With a                                         hold_lane_retrain,

@@ -162,7 +162,7 @@
    task automatic program_table(input int first_word, input int count, input int low, input int high);
      for (int word = first_word; word < first_word + count; word++) begin
        table_write(word, 8'(random_range(low, high)));
-@@ -2766,6 +2789,219 @@
+@@ -2766,6 +2789,238 @@
    endtask
  
    // ===========================================================================
@@ -175,6 +175,18 @@
 +    window_wait = 1'b0;
 +    train(mask, restart, 0, 0, second);
 +    window_wait = 1'b1;
++  endtask
++
++  // Training of the lanes in mask with the training pattern on every lane.
++  // Each pattern burst may raise an EXTRA alert on every other lane.
++  task automatic train_with_pattern(input logic [7:0] mask, input bit settle);
++    int pattern_start = 0;
++    for (int lane = 0; lane < LANES; lane++) pattern_on[lane] = 1'b1;
++    pattern_start = cycle;
++    if (settle) train(mask, 1'b0);
++    else train_in_window(mask, 1'b0);
++    model.expect_alert(ALERT_EXTRA, 1'b1);
++    model.alert_max = model.alert_max + (LANES - $countones(mask)) * ((cycle - pattern_start) / 2 + 2);
 +  endtask
 +
 +  // An event of a write with this pin cycle reaches the hold before the
@@ -242,20 +254,25 @@
 +    int lane = 0;
 +    int other = 0;
 +    int pin = 0;
-+    int pattern_start = 0;
 +    setup(8);
 +    lane = (seed + 1) % LANES;
 +    other = (seed + 6) % LANES;
 +    write_lines(8, 4);
++
++    // Every other lane in turn, each trained with the pattern on all lanes
++    for (int l = 0; l < LANES; l++) begin
++      if (l == lane) continue;
++      rx_reset(8'(1 << l), 16);
++      step(2);
++      train_with_pattern(8'(1 << l), 1'b1);
++      expect_held('0, $sformatf("pattern on every lane while lane %0d trained", l));
++    end
++
++    // A held lane released by its rx reset, then the early stream
 +    hold_lanes(8'(1 << lane), 12);
 +    rx_reset(8'(1 << lane), 16);
 +    step(2);
-+
-+    for (int l = 0; l < LANES; l++) pattern_on[l] = 1'b1;
-+    pattern_start = cycle;
-+    train_in_window(8'(1 << lane), 1'b0);
-+    model.expect_alert(ALERT_EXTRA, 1'b1);
-+    model.alert_max = model.alert_max + (LANES - 1) * ((cycle - pattern_start) / 2 + 2);
++    train_with_pattern(8'(1 << lane), 1'b0);
 +
 +    pin = cycle + 3;
 +    expect_in_window(pin, "early stream");
@@ -312,8 +329,10 @@
 +  // hold_rearm
 +  // ---------------------------------------------------------------------------
 +
-+  // TRAIN.START and core reset open every lane's window, so a missing burst
-+  // right after the training holds nothing, and one after the window holds.
++  // TRAIN.START and core reset open every lane's window, so neither a second
++  // XWRITE two cycles after the training write nor a missing burst right
++  // after the training holds a lane, and a missing burst after the window
++  // holds.
 +  // The FIFO loss of one lane releases that lane only and opens its window
 +  // alone: another lane is held at once, the lane itself after its window.
 +  task automatic run_hold_rearm();
@@ -329,7 +348,7 @@
 +    // TRAIN.START
 +    hold_lanes(8'(1 << lane), 12);
 +    expect_held(8'(1 << lane), "before TRAIN.START");
-+    train_in_window('1, 1'b1);
++    train_in_window('1, 1'b1, 2);
 +    miss_burst(other, 4, "missing burst after TRAIN.START", 1'b1);
 +    step(wlat + HOLD_VISIBLE);
 +    expect_held('0, "inside the window after TRAIN.START");
@@ -382,7 +401,7 @@
    // FIFO loss, forwarding and scan runs
    // ===========================================================================
  
-@@ -3066,6 +3302,10 @@
+@@ -3072,6 +3327,10 @@
          "fifo_loss":    run_fifo_loss();
          "forward_ready": run_forward_ready();
          "scan_rx":      run_scan_rx();
