@@ -26,8 +26,7 @@ views. Release 1.4 keeps the function of release 1.3 and rebuilds both
 levels with spare cells (section 9). ECO 2 then changes the top in the
 metal and via layers alone, and adds, removes, moves and resizes no cell.
 The pins, the outline, the supply grid and the placement of the delivered
-top are therefore those of top-route-10. A figure marked TODO-ECO is read
-from the sign-off report of top-eco2-01, which is not yet available.
+top are therefore those of top-route-10.
 
 Each lane's tx group (its 37 tx launch registers and its tx clock gate)
 is clocked from a lane pin of its own, core_clk_tx, which the top drives
@@ -204,19 +203,19 @@ shares and the drops are listed below, with ideal supplies at 0.7 V.
 Level  Share VDD              VSS              Run
 ====== ===== ================ ================ =============
 lane   1.0%  0.40% (2.79 mV)  0.38% (2.68 mV)  lane-route-12
-top    2.0%  TODO-ECO         TODO-ECO         top-eco2-01
-both   3.0%  TODO-ECO         TODO-ECO         both runs
+top    2.0%  1.44% (10.1 mV)  1.29% (9.0 mV)   top-eco2-01
+both   3.0%  1.84%            1.67%            both runs
 ====== ===== ================ ================ =============
 
 The lane is fed at its nine M6 pin shapes of each net, and the top at the
 feed points of section 2.2. The worst point of the lane is a clock buffer
-at (15.9, 12.7) um. The worst point of the top is TODO-ECO. The base top,
-top-route-10, drops 1.44% (10.1 mV) on VDD and 1.29% (9.0 mV) on VSS, with
+at (15.9, 12.7) um. The worst point of the top is a clock buffer at
+(188.4, 92.1) um. The base top, top-route-10, drops 1.44% (10.1 mV) on VDD and 1.29% (9.0 mV) on VSS, with
 its worst point at a clock buffer at (188.4, 92.1) um.
 
 The two shares use the whole 3%, so the specification sets none aside for
 the chip. As measured, the chip's grid, bumps and package between its
-supply and the top's M9 straps may add TODO-ECO on VDD and TODO-ECO on VSS
+supply and the top's M9 straps may add 1.16% (8.1 mV) on VDD and 1.33% (9.3 mV) on VSS
 before a rail reaches 3%. The top's drops and the sums are estimates,
 because the SRAM power rests on typical-only views.
 
@@ -224,7 +223,7 @@ because the SRAM power rests on typical-only views.
 -------------------------
 
 Power is measured at TT with the activity of the testbench's workload run,
-which moves sustained writes and reads at bus rate for TODO-ECO ns at the
+which moves sustained writes and reads at bus rate for 3,667.5 ns at the
 top. Each lane copy counts with the power of the lane's own workload run
 (3,667.5 ns, lane-route-12). The specification counts each
 fakeram_256x128 at 4 mW and the fakeram7_256x32 at 1.5 mW. The sign-off
@@ -234,12 +233,12 @@ view gives, which errs on the safe side. The parts are listed below.
 ================================== ======== =============
 Part                               Power    Run
 ================================== ======== =============
-top's own cells                    TODO-ECO top-eco2-01
+top's own cells                    7.4 mW   top-eco2-01
 eight lanes at 3.65 mW             29.2 mW  lane-route-12
 nine SRAMs, from their views       27.0 mW  top-route-10
 nine SRAMs, counted power          33.5 mW  top-route-10
-one copy                           TODO-ECO top-eco2-01
-two copies                         TODO-ECO top-eco2-01
+one copy                           97.1 mW  top-eco2-01
+two copies                         194.2 mW top-eco2-01
 ================================== ======== =============
 
 The IR analysis takes the same figures, so each fakeram_256x128 draws
@@ -285,9 +284,9 @@ every clock figure of this section assumes.
 ====== =============== ========== ===================
 Corner Load at the pin Transition Driving cell delay
 ====== =============== ========== ===================
-SS     TODO-ECO        TODO-ECO   TODO-ECO
-TT     TODO-ECO        TODO-ECO   TODO-ECO
-FF     TODO-ECO        TODO-ECO   TODO-ECO
+SS     2.47 fF         19.4 ps    5.6 ps
+TT     2.66 fF         13.1 ps    3.8 ps
+FF     2.93 fF         9.9 ps     3.0 ps
 ====== =============== ========== ===================
 
 In the base top, top-route-10, the pin's load is 2.47, 2.66 and 2.93 fF
@@ -361,9 +360,9 @@ top-eco2-01).
 ================ ======== ======== ======== ============================ =====
 Clock            SS       TT       FF       Distance, SS / TT / FF       Limit
 ================ ======== ======== ======== ============================ =====
-core_clk         TODO-ECO TODO-ECO TODO-ECO TODO-ECO                     46.85
-apb_clk          TODO-ECO TODO-ECO TODO-ECO TODO-ECO                     500
-scan_clk (shift) TODO-ECO TODO-ECO TODO-ECO TODO-ECO                     500
+core_clk         395.4    299.4    246.2    21.0 / 14.6 / 12.7           46.85
+apb_clk          97.8     73.0     59.4     1.8 / 1.5 / 1.3              500
+scan_clk (shift) 516.5    394.9    326.9    20.5 / 12.7 / 10.5           500
 ================ ======== ======== ======== ============================ =====
 
 In the base top, top-route-10, the core_clk arrival is 394.8, 299.0 and
@@ -548,17 +547,17 @@ views, unless the row says flat).
 =============================== ============ ==================================
 Interface                       Setup at SS  Hold at FF
 =============================== ============ ==================================
-command                         TODO-ECO     TODO-ECO
-response and pwr_flush_done     TODO-ECO     TODO-ECO
-APB3                            TODO-ECO     TODO-ECO
-lane rx                         TODO-ECO     TODO-ECO
+command                         +116.1 ps    +31.0 ps
+response and pwr_flush_done     +152.3 ps    +77.4 ps
+APB3                            +4457.4 ps   +61.1 ps
+lane rx                         +340.1 ps    +41.6 ps
 lane tx, flat                   +5.3 ps      +18.6 ps, and +5.1 ps at SS
-lane tx, through the lane views TODO-ECO     TODO-ECO, and TODO-ECO at SS
-scan in func                    TODO-ECO     TODO-ECO
-pwr_fail bound                  TODO-ECO
-reset bounds                    TODO-ECO
-scan in shift                   TODO-ECO     TODO-ECO
-lane tx in shift                TODO-ECO     TODO-ECO
+lane tx, through the lane views +1.2 ps      +16.2 ps, and +0.9 ps at SS
+scan in func                    +123.0 ps    +18.2 ps
+pwr_fail bound                  +573.6 ps
+reset bounds                    +299.6 ps
+scan in shift                   +5193.6 ps   +22.0 ps
+lane tx in shift                +5827.4 ps   +45.1 ps
 lane tx in shift, flat                       +5.1 ps
 =============================== ============ ==================================
 
@@ -767,15 +766,16 @@ In shift the tx outputs count, like every port, from the mean arrival of
 scan_clk at the registers, with 40% of the period for the tester on each
 side and 0 ps of hold. The reference is the mean over the top's own
 registers. Sign-off takes it, and the delivered shift constraints carry it,
-resolved as a reference pin in the hand-off SDC (TODO-ECO for
+resolved as a reference pin in the hand-off SDC
+(u_tracker.g_entry[10].mask_q[15]$_DFF_P_/CLK at 516.5 ps at SS for
 top-eco2-01). A budget against each lane's forwarded tx_clk was tried and
 dropped, because the sign-off command accepts a port budget from a pin's
 edge only in the locked limits, and these give the tx window in
 functional mode alone.
 
 Against this reference the tx outputs meet the budget through the lane
-views, with TODO-ECO of hold at FF, and every endpoint of the mode holds by
-at least TODO-ECO (top-eco2-01). They also meet it in the project's flat
+views, with +45.1 ps of hold at FF, and every endpoint of the mode holds by
+at least +11.0 ps (top-eco2-01). They also meet it in the project's flat
 timing, whose mean covers the registers of the lanes too, with +5.1 ps at
 FF (top-eco2-01, tx_dq[139]). The closest output there is a tx bit of
 lane 4, whose core_clk_tx pin is the earliest in shift (section 3.4). In
@@ -901,7 +901,8 @@ Level     Run           Verdict      Passed   Not applicable
 lane      lane-route-12 SIGNOFF PASS 27       frozen, macros, antenna, rebuilt,
                                               levels, faults, record
 base top  top-route-10  SIGNOFF PASS 30       frozen, antenna, rebuilt, record
-ECO 2 top top-eco2-01   TODO-ECO     TODO-ECO TODO-ECO
+ECO 2 top top-eco2-01   SIGNOFF FAIL 30       antenna, rebuilt, record; failed:
+                                              slack (section 10.1)
 ========= ============= ============ ======== =================================
 
 The project's flat timing, lane windows, lane conditions and timing of the
@@ -918,9 +919,13 @@ scan_clk skew, whole hierarchy      80    85.2 ps  85.6 ps      77.7 ps
 
 The values are those of top-eco2-01. Section 3.2 gives their cause. The
 sign-off clock check, which judges the skew at the top's own port
-registers, passes. The IR rows of the targets table and the views row of
-the common-path pessimism table read the sign-off report of top-eco2-01
-(TODO-ECO).
+registers, passes.
+
+The ECO 2 top misses setup at SS by 2.6 ps on one path, from lane 0's
+tr_trained to held_q[6], a new path of ECO 2; every other of its 19,474
+endpoints meets it, and the row stands in the pending list. The set cone
+of lane 6's flag took its spare gates up to 48 um away, because each
+control-core group holds one AND-OR and one AND gate.
 
 10.2 The top's slack through the lane views
 -------------------------------------------
@@ -933,9 +938,9 @@ met at every corner. The worst tx outputs are listed below (top-eco2-01).
 ====== ============ ============ ==============================================
 Corner Output setup Output hold  Endpoints
 ====== ============ ============ ==============================================
-SS     TODO-ECO     TODO-ECO     TODO-ECO
-TT     TODO-ECO     TODO-ECO     TODO-ECO
-FF     TODO-ECO     TODO-ECO     TODO-ECO
+SS     +1.2 ps      +0.9 ps      tx_dq[55] (setup), tx_dq[92] (hold)
+TT     +1.9 ps      +11.0 ps     tx_dq[62] (setup), tx_dq[11] (hold)
+FF     +1.2 ps      +16.2 ps     tx_dq[62] (setup), tx_dq[11] (hold)
 ====== ============ ============ ==============================================
 
 In the base top, top-route-10, the worst tx outputs read +1.2 ps of setup
@@ -946,7 +951,9 @@ inside the lane, so setup and hold read about 4.5 ps below flat timing at
 SS and 2.5 ps at FF (tx budget of top-eco2-01, section 3.3). The deskew
 of the top's tx port buffers takes this difference off the flat slacks
 before it picks a bit's buffer. Every other slack item of both modes
-passes, the closest being TODO-ECO. Flat timing was not run at TT.
+passes but the new path of section 10.1, the closest other being the
+hold of a scan hop in u_media, +11.0 ps at FF. Flat timing was not run at
+TT.
 
 10.3 Typical-only SRAM views
 ----------------------------
@@ -957,8 +964,8 @@ estimates:
 
 * setup and hold of every path to and from the nine SRAMs at SS and FF,
   in sign-off and in flat timing
-* the power of section 2.4, TODO-ECO a copy
-* the IR drops of section 2.3, TODO-ECO at the top and TODO-ECO in all
+* the power of section 2.4, 97.1 mW a copy
+* the IR drops of section 2.3, 1.44% at the top and 1.84% in all
 
 10.4 What sign-off samples or leaves out
 ----------------------------------------
@@ -969,9 +976,9 @@ as below. The notes are quoted from its reports.
 ======================= =============================================== ===============
 Check                   Scope                                           Run
 ======================= =============================================== ===============
-DRC of the top          TODO-ECO                                        top-eco2-01
+DRC of the top          "the deck ran on 332 of the die's 1660 windows"  top-eco2-01
 DRC of the lane         "the deck ran on 36 of the die's 50 windows"    lane-route-12
-DRC markers             TODO-ECO markers at the top in TODO-ECO rules   top-eco2-01,
+DRC markers             167,854 markers at the top in 15 rules          top-eco2-01,
                         that stock blocks break too, and 15,105 in 13   lane-route-12
                         rules in the lane, are not judged
 DRC and LVS of the      black boxes taken as their LEF pins             top-eco2-01
