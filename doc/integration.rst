@@ -1005,7 +1005,7 @@ power                   activity without cell delays, so no glitch      both run
   not made in release 1.4.
 * ECO 2 is not confined to the lower masks. Its touched nets were routed
   within M2 to M5, but the detailed router also moved other nets' wires
-  on M6 (103 nets) and M7 (81 nets).
+  on M6 (108 nets) and M7 (84 nets).
 * The bump map of section 2.2 is the project's own, since the
   specification gives none.
 * A burst moved earlier on one lane, into the due cycle of a write whose

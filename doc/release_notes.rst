@@ -77,9 +77,10 @@ pmr_lane SIGNOFF PASS (lane-route-12),  setup +5.3 ps (FF), hold +5.9 ps
 pmr_top  SIGNOFF PASS (top-route-10),   tx window through the views +1.2 /
 (base)   30 passed                      +0.9 ps at SS; 352 spares; IR drop
                                         1.44%, 97.1 mW
-pmr_top  @ECO_ROW@
-with
-ECO 2
+pmr_top  SIGNOFF FAIL (top-eco2-01),   setup -2.6 ps at SS on one new path
+with     30 passed, slack failed    (listed in pending); frozen: 0
+ECO 2                                   added, removed, moved or resized,
+                                        213 nets rerouted; 94 spares used
 ======== ============================== ====================================
 
 3 Figures before and after
@@ -104,7 +105,7 @@ power, lane / top                  3.73 / 97.5 mW       3.65 / 97.1 mW
 placed cells, lane / top's own     11,640 / 31,640      11,790 / 31,156
 spare cells, lane / top            none                 110 / 352
 ECO cells added / removed / moved  183 / 31 / 0         0 / 0 / 0 (ECO 2)
-nets rerouted by the ECO           435                  @NETS@
+nets rerouted by the ECO           435                  213
 lane mutants, all / control        96.7% / 90%          96.7% / 95%
 top mutants, all / control         90% / 85%            96.7% / 85%
 second make call                   rebuilds every stage rebuilds nothing

@@ -68,7 +68,7 @@ cells_added         0         0
 cells_removed       0         0
 cells_moved         0         0
 cells_resized       0         0
-nets_rerouted       218
+nets_rerouted       213
 =================== ========= ======== ====================================
 
 Ports, pins, pin order, outline, the base layers and the clock tree are
