@@ -3,38 +3,38 @@ pmr_lane,bench_flush_cycles,59
 pmr_lane,bench_read_burst_cycles,2
 pmr_lane,bench_send_cycles,6
 pmr_lane,bench_write_burst_cycles,2
-pmr_lane,cell_area_um2,2374.32
+pmr_lane,cell_area_um2,2387.4
 pmr_lane,core_area_um2,3904.7
 pmr_lane,die_area_um2,4195.48
 pmr_lane,excepted_endpoints,1266
 pmr_lane,exceptions,11
-pmr_lane,hold_slack_ns,0.006588
+pmr_lane,hold_slack_ns,0.005861
 pmr_lane,max_delays_ns,0.937
 pmr_lane,multicycles,-1
 pmr_lane,period_ns,0.937
-pmr_lane,power_mw,3.73241
-pmr_lane,setup_slack_ns,0.004419
+pmr_lane,power_mw,3.64814
+pmr_lane,setup_slack_ns,0.005288
 pmr_lane,synth_cells,9996
 pmr_lane,timed_endpoints,20066
-pmr_lane,wire_length_um,68956.2
+pmr_lane,wire_length_um,69480.8
 pmr_top,bench_flush_cycles,59
 pmr_top,bench_read_burst_cycles,2
 pmr_top,bench_send_cycles,6
 pmr_top,bench_write_burst_cycles,2
-pmr_top,cell_area_um2,4571.56
+pmr_top,cell_area_um2,4621.77
 pmr_top,core_area_um2,154488
 pmr_top,die_area_um2,156675
-pmr_top,excepted_endpoints,1086
+pmr_top,excepted_endpoints,1084
 pmr_top,exceptions,19
-pmr_top,hold_slack_ns,0.000537
+pmr_top,hold_slack_ns,0.000905
 pmr_top,max_delays_ns,10.937
 pmr_top,multicycles,-1
 pmr_top,period_ns,0.937
-pmr_top,power_mw,97.5583
-pmr_top,setup_slack_ns,0.000785
-pmr_top,synth_cells,23858
-pmr_top,timed_endpoints,33777
-pmr_top,wire_length_um,404029
+pmr_top,power_mw,97.0707
+pmr_top,setup_slack_ns,0.001155
+pmr_top,synth_cells,23906
+pmr_top,timed_endpoints,33855
+pmr_top,wire_length_um,404599
 pmr_top_eco1,bench_flush_cycles,59
 pmr_top_eco1,bench_read_burst_cycles,2
 pmr_top_eco1,bench_send_cycles,6
@@ -53,3 +53,21 @@ pmr_top_eco1,setup_slack_ns,0.000785
 pmr_top_eco1,synth_cells,23952
 pmr_top_eco1,timed_endpoints,33857
 pmr_top_eco1,wire_length_um,410771
+pmr_top_eco2,bench_flush_cycles,59
+pmr_top_eco2,bench_read_burst_cycles,2
+pmr_top_eco2,bench_send_cycles,6
+pmr_top_eco2,bench_write_burst_cycles,2
+pmr_top_eco2,cell_area_um2,4621.77
+pmr_top_eco2,core_area_um2,154488
+pmr_top_eco2,die_area_um2,156675
+pmr_top_eco2,excepted_endpoints,1084
+pmr_top_eco2,exceptions,19
+pmr_top_eco2,hold_slack_ns,0.000905
+pmr_top_eco2,max_delays_ns,10.937
+pmr_top_eco2,multicycles,-1
+pmr_top_eco2,period_ns,0.937
+pmr_top_eco2,power_mw,97.0913
+pmr_top_eco2,setup_slack_ns,-0.002572
+pmr_top_eco2,synth_cells,23987
+pmr_top_eco2,timed_endpoints,33895
+pmr_top_eco2,wire_length_um,411259

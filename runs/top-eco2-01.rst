@@ -59,7 +59,24 @@ in red is ``top-eco2-01.png``; the whole routed top is
 2 Result
 ========
 
-@ECO_VERDICT@
+The verdict is ``SIGNOFF FAIL pmr_top_eco2: 30 passed; failed: slack``::
+
+  PASS  frozen       7 of 7 items passed
+          note: clock_tree: frozen.except allows 8 changes
+  PASS  electrical   13 of 13 items passed
+  FAIL  slack        38 of 39 items passed
+          fail setup/func/SS: -0.002572 ns (at least 0), u_lane0/tr_trained to held_q[6]$_DFF_P_/D;
+          1 of 19474 endpoints miss, by 0.002572 ns in all
+  PASS  equiv        6 of 6 items passed
+  PASS  drc          3 of 3 items passed
+          note: the deck ran on 332 of the die's 1660 windows; --seed draws others
+  PASS  goals        9 of 9 items passed
+  PASS  faults       1 of 1 items passed
+  SIGNOFF FAIL pmr_top_eco2 (not signed off): 30 passed; failed: slack; not applicable: antenna, rebuilt, record
+
+Equivalence against the resynthesized patched RTL passes, and so does
+every other check. The one setup miss is a new path of ECO 2 (section 3),
+and stands in ``signoff/pending``.
 
 =================== ========= ======== ====================================
 Frozen figure       Value     Goal     Note
