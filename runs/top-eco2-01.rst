@@ -21,6 +21,12 @@ moved spare inputs from behind the spare fanout buffers back onto the base
 nets. Commit 0868f92 bounds the retap, and commit 6314457 makes ``make
 signoff`` build the netlist.
 
+Before that, a second make call in the run's build folder at commit
+8ed1f36, ``make THREADS=8 gds-lane abstract-lane gds-top gds-eco2``,
+rebuilt nothing: it printed only ``make: Nothing to be done for
+'abstract-lane'.`` and took 0.9 s. Release 1.3's stamps would have rebuilt
+every stage there.
+
 The ECO was then completed in the same build folder at commit 0868f92, by
 ``make THREADS=8 gds-lane abstract-lane gds-top gds-eco2 synth-eco2``,
 ``signoff run signoff/pmr_top_eco2.toml -j 12 --record`` and the targets
@@ -29,7 +35,12 @@ scan-shift-top, checks, eco2-checks, four-state-lane-rtl,
 four-state-lane-netlist and handoff-eco2 with HANDOFF_RUN=top-eco2-01).
 The layouts of the lane and the base top were not rebuilt
 (``make`` found their stamps unchanged), and only ECO 2's stages ran
-again. @RUN_END@
+again. The scan shift and four-state simulations, the layer report and
+the hand-off passed; the clock report failed on the two hierarchy skews
+of the base (run record top-route-10). The tables of the checks are in
+``top-eco2-01.checks.txt`` and ``top-eco2-01.lanes.txt``. The hand-off
+manifest names the tree as modified, because the run's own ``--record``
+rewrote ``runs/signoff.csv``, which is committed with this record.
 
 The ECO's synthesis and cone copy (``eco.mk``, ``scripts/eco/cones.py``)
 and its stage (``flow/eco2_map.tcl``, ``eco2_shift.tcl``,
@@ -118,15 +129,15 @@ ECO 2's figures are given beside the base's below.
 =================================== ================ ================
 Figure                              top-route-10     top-eco2-01
 =================================== ================ ================
-setup, flat, SS, func               +5.3 ps          +3.9 ps
+setup, flat, SS, func               +5.3 ps          +5.3 ps
 hold, flat, SS, func                +5.1 ps          +5.1 ps
 setup, flat, FF, func               +3.6 ps          +3.6 ps
 hold, flat, FF, func                +7.1 ps          +7.1 ps
-hold, flat, FF, shift               +7.1 ps          +5.1 ps
-worst new path, setup, SS           (none)           +6.0 ps (lane 0's
+hold, flat, FF, shift               +7.1 ps          +7.1 ps
+worst new path, setup, SS, views    (none)           -2.6 ps (lane 0's
                                                      tr_trained to
-                                                     held_q[6])
-core_clk skew, top's own, SS        39.5 ps          40.2 ps
+                                                     held_q[6]), a miss
+core_clk skew, top's own, SS        39.5 ps          40.5 ps
 core_clk skew, hierarchy, SS        120.3 ps         120.2 ps (miss)
 scan_clk skew, top's own, SS        42.4 ps          43.2 ps
 scan_clk skew, hierarchy, SS        85.6 ps          85.2 ps (miss)
@@ -137,11 +148,17 @@ unused spare flops                  32               24
 spares used                         0 of 352         94 of 352
 =================================== ================ ================
 
-The new paths keep their setup at SS within the 937 ps cycle: the worst,
-from lane 0's trained output through the base's restart gate and a spare
-buffer to held_q[6], has +6.0 ps in the stage's own timing. Lane 0's
-tr_trained leaves its lane 379 ps after the clock, and the base's buffer
-chain brings it to the control core, so the spares nearest the held flags
-were taken level by level back from them. The first mapping, which placed
-every new gate at the mean of all its nets' pins and copied a fresh
-all-trained tree, missed by 130 ps.
+The worst new path runs from lane 0's trained output through the base's
+restart gate and a spare buffer to held_q[6]. Sign-off, which times the
+lane through its views, reads -2.6 ps at SS; the stage's own timing read
++6.0 ps, and the project's flat timing, with the lane's netlist and
+extraction, finds no setup path below +5.3 ps at SS. Lane 0's tr_trained
+leaves its lane 379 ps after the clock, and the base's buffer chain brings
+it to the control core 845 ps after the edge, so little is left for the
+set cone. That cone took its AND-OR and AND gates from a group 48 um away,
+because each control-core group holds one of each and the four flags at
+x = 400 um share one group nearby. The first mapping, which placed every
+new gate at the mean of all its nets' pins and copied a fresh all-trained
+tree, missed by 130 ps; taking the term from the base and the spares level
+by level back from the registers brought it to -8.9 ps, and bounding the
+retap to -2.6 ps. The miss stands in ``signoff/pending``.
