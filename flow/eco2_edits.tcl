@@ -365,3 +365,207 @@ proc eco_split_fanout {nets limit master report {spare_loads 0} {least ""}} {
   return $added
 }
 set eco_fanout_count 0
+
+# ---------------------------------------------------------------------------
+# Exchange of spares by timing
+# ---------------------------------------------------------------------------
+
+# The nets on a cell's signal pins, by pin, with "" for an open pin
+proc eco_pin_nets {inst} {
+  set result {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      lappend result [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+  }
+  return $result
+}
+
+# A spare takes over the nets of another, with tie nets of its own group
+proc eco_give {inst pin_nets} {
+  set block [ord::get_db_block]
+  regexp {^spare_([cs][0-9]+)_} [$inst getName] -> group
+  foreach {pin net} $pin_nets {
+    if {$net eq ""} {
+      eco_apply [list disconnect [$inst getName] $pin]
+      continue
+    }
+    if {[regsub {^spare_[cs][0-9]+_tie_} $net "spare_${group}_tie_" own] && [$block findNet $own] ne "NULL"} {
+      set net $own
+    }
+    eco_apply [list connect [$inst getName] $pin $net]
+  }
+}
+
+proc eco_swap {first second} {
+  set first_nets [eco_pin_nets $first]
+  eco_give $first [eco_pin_nets $second]
+  eco_give $second $first_nets
+}
+
+# Worst setup slack at the outputs of the spare gates in use, and the
+# gates within half a picosecond of it
+proc eco_worst_gates {gates} {
+  estimate_parasitics -placement
+  set slacks {}
+  foreach inst $gates {
+    if {![eco_spare_free $inst]} {
+      lappend slacks [list [eco_setup_slack "[$inst getName]/Y"] $inst]
+    }
+  }
+  set slacks [lsort -real -index 0 $slacks]
+  set worst [lindex $slacks 0 0]
+  set critical {}
+  foreach item $slacks {
+    if {[lindex $item 0] < $worst + 0.5} {
+      lappend critical [lindex $item 1]
+    }
+  }
+  return [list $worst $critical]
+}
+
+# Spares of a gate's master whose place is nearer to the cells it joins
+# than its own, nearest first
+proc eco_swap_candidates {inst gates count} {
+  set ends {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [regexp {_tie_(low|high)_net$} [$net getName]]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} {
+        continue
+      }
+      if {([$iterm isInputSignal] && [$other isOutputSignal]) || ([$iterm isOutputSignal] && [$other isInputSignal])} {
+        lappend ends [eco_center [$other getInst]]
+      }
+    }
+  }
+  set master [$inst getMaster]
+  set ranked {}
+  foreach candidate $gates {
+    if {[$candidate getMaster] ne $master} {
+      continue
+    }
+    lassign [eco_center $candidate] x y
+    set cost 0
+    foreach end $ends {
+      set cost [expr {$cost + abs($x - [lindex $end 0]) + abs($y - [lindex $end 1])}]
+    }
+    lappend ranked [list $cost $candidate]
+  }
+  set ranked [lsort -integer -index 0 $ranked]
+  set own [lsearch -exact -index 1 $ranked $inst]
+  return [lrange [lmap item [lrange $ranked 0 [expr {$own - 1}]] {lindex $item 1}] 0 [expr {$count - 1}]]
+}
+
+# Pairs of a critical gate and the critical gate that it drives, as
+# {driver load pin}, where pin is the load's input on the driver's net
+proc eco_critical_pairs {critical} {
+  set pairs {}
+  foreach load $critical {
+    foreach iterm [$load getITerms] {
+      if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [lsearch -exact $critical [$other getInst]] >= 0} {
+          lappend pairs [list [$other getInst] $load [[$iterm getMTerm] getName]]
+        }
+      }
+    }
+  }
+  return $pairs
+}
+
+# The same pair elsewhere: a spare of the load's master near the load's
+# ends, and the gate of the driver's master that drives its pin, or when
+# it is free, the free spare of the driver's master nearest to it
+proc eco_pair_candidates {pair gates count} {
+  lassign $pair driver load pin
+  set result {}
+  foreach candidate [eco_swap_candidates $load $gates $count] {
+    set partner ""
+    if {[eco_spare_free $candidate]} {
+      set best ""
+      lassign [eco_center $candidate] x y
+      foreach other $gates {
+        if {[$other getMaster] eq [$driver getMaster] && [eco_spare_free $other]} {
+          lassign [eco_center $other] ox oy
+          set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+          if {$best eq "" || $distance < $best} {
+            set best $distance
+            set partner $other
+          }
+        }
+      }
+    } else {
+      set net [[$candidate findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal] && [[$other getInst] getMaster] eq [$driver getMaster]
+              && [lsearch -exact $gates [$other getInst]] >= 0} {
+            set partner [$other getInst]
+          }
+        }
+      }
+    }
+    if {$partner ne "" && $partner ne $driver && $partner ne $load && $candidate ne $driver} {
+      lappend result [list $partner $candidate]
+    }
+  }
+  return $result
+}
+
+# The spare gates on the worst path change places, one at a time or a
+# driving pair together, with spares of their masters, used or free, while
+# that raises the worst slack of the gates in use. The placement estimate
+# reads long nets of the base pessimistically, so only the change between
+# two trials is used.
+proc eco_swap_by_timing {gates rounds count report} {
+  lassign [eco_worst_gates $gates] worst critical
+  puts $report [format "exchange by timing: worst %.1f ps at the start" $worst]
+  set accepted 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set trials {}
+    foreach inst $critical {
+      foreach candidate [eco_swap_candidates $inst $gates $count] {
+        lappend trials [list $inst $candidate]
+      }
+    }
+    foreach pair [eco_critical_pairs $critical] {
+      foreach partners [eco_pair_candidates $pair $gates $count] {
+        lappend trials [list [lindex $pair 0] [lindex $partners 0] [lindex $pair 1] [lindex $partners 1]]
+      }
+    }
+    set improved 0
+    foreach trial $trials {
+      set mark [llength $::eco_lines]
+      foreach {inst candidate} $trial {
+        eco_swap $inst $candidate
+      }
+      lassign [eco_worst_gates $gates] slack trial_critical
+      if {$slack > $worst + 0.5} {
+        set names [lmap {inst candidate} $trial {format "%s <-> %s" [$inst getName] [$candidate getName]}]
+        puts $report [format "%-60s worst %.1f -> %.1f ps" [join $names ", "] $worst $slack]
+        set worst $slack
+        set critical $trial_critical
+        set improved 1
+        incr accepted
+        break
+      }
+      foreach {inst candidate} [lreverse $trial] {
+        eco_swap $candidate $inst
+      }
+      set ::eco_lines [lrange $::eco_lines 0 [expr {$mark - 1}]]
+    }
+    if {!$improved} {
+      break
+    }
+  }
+  lassign [eco_worst_gates $gates] worst critical
+  puts $report [format "exchange by timing: %d exchanges, worst %.1f ps at the end" $accepted $worst]
+  return $accepted
+}

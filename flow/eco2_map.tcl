@@ -418,7 +418,7 @@ puts "eco2: [llength $order] registers join top chain $chain after its last regi
 puts $report "chain $chain: [join $order { }]"
 
 # ---------------------------------------------------------------------------
-# Hold at the fast corner, functional mode
+# Fanout and tap points
 # ---------------------------------------------------------------------------
 
 set new_net_names {}
@@ -462,6 +462,23 @@ foreach inst [$block getInsts] {
 }
 set moved [eco_retap $inputs $eco_tap_margin $report]
 puts "eco2: $moved inputs tapped earlier on their buffered nets"
+
+# ---------------------------------------------------------------------------
+# Exchange by timing
+# ---------------------------------------------------------------------------
+
+set spare_gates {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![regexp {^(SDF|TIE)} [[$inst getMaster] getName]]} {
+    lappend spare_gates $inst
+  }
+}
+set swaps [eco_swap_by_timing $spare_gates $eco_swap_rounds $eco_swap_candidates $report]
+puts "eco2: $swaps exchanges of spares by timing"
+
+# ---------------------------------------------------------------------------
+# Hold at the fast corner, functional mode
+# ---------------------------------------------------------------------------
 
 set endpoints {}
 foreach spare $flop_spares {

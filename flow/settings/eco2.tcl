@@ -34,3 +34,12 @@ set eco_fanout_buffer  BUFx4_ASAP7_75t_R
 
 # A net of the base keeps at most eco_base_loads spare loads of its own
 set eco_base_loads     2
+
+# ---------------------------------------------------------------------------
+# Exchange of spares by timing
+# ---------------------------------------------------------------------------
+
+# At most eco_swap_rounds exchanges, each among the eco_swap_candidates
+# spares nearest to the cells that a gate on the worst path joins
+set eco_swap_rounds     24
+set eco_swap_candidates 6
