@@ -84,19 +84,135 @@ proc reference_net {reference} {
 }
 
 # ---------------------------------------------------------------------------
+# Masters that run out
+# ---------------------------------------------------------------------------
+
+proc build_net_pins {} {
+  set ::net_pins [dict create]
+  foreach item $::connects {
+    lassign $item cell pin kind name reference_pin
+    dict lappend ::net_pins [reference_net [list $kind $name $reference_pin]] [list $cell $pin $kind $name]
+  }
+}
+proc output_pin {pin} {
+  return [expr {$pin in {Y QN Q}}]
+}
+build_net_pins
+
+# Levels from the registers back: a gate that drives a register's pin is at
+# level 0, and its drivers at level 1
+proc cone_levels {} {
+  set level [dict create]
+  set changed 1
+  while {$changed} {
+    set changed 0
+    dict for {net members} $::net_pins {
+      set driver ""
+      set load_level ""
+      foreach member $members {
+        lassign $member cell pin
+        if {[output_pin $pin] && [lsearch -exact $::cells $cell] >= 0 && [lsearch -exact $::new_flops $cell] < 0} {
+          set driver $cell
+        } elseif {![output_pin $pin]} {
+          if {[lsearch -exact $::cells $cell] < 0 || [lsearch -exact $::new_flops $cell] >= 0} {
+            set here 0
+          } elseif {[dict exists $level $cell]} {
+            set here [expr {[dict get $level $cell] + 1}]
+          } else {
+            continue
+          }
+          if {$load_level eq "" || $here < $load_level} {
+            set load_level $here
+          }
+        }
+      }
+      if {$driver ne "" && $load_level ne ""
+          && (![dict exists $level $driver] || [dict get $level $driver] > $load_level)} {
+        dict set level $driver $load_level
+        set changed 1
+      }
+    }
+  }
+  return $level
+}
+
+# A cell whose master has no free spare left is built from NAND2, NOR2 and
+# inverters: its inputs move to the parts named, and the cell keeps its
+# output as the last part
+set decompositions {
+  AND2x2_ASAP7_75t_R {{{nand NAND2x1_ASAP7_75t_R {A A B B}}} {INVx1_ASAP7_75t_R {A nand}}}
+  OR2x2_ASAP7_75t_R  {{{nor NOR2x1_ASAP7_75t_R {A A B B}}} {INVx1_ASAP7_75t_R {A nor}}}
+  AO21x1_ASAP7_75t_R {{{nand NAND2x1_ASAP7_75t_R {A1 A A2 B}} {inv INVx1_ASAP7_75t_R {B A}}} {NAND2x1_ASAP7_75t_R {A nand B inv}}}
+  OA21x2_ASAP7_75t_R {{{nor NOR2x1_ASAP7_75t_R {A1 A A2 B}} {inv INVx1_ASAP7_75t_R {B A}}} {NOR2x1_ASAP7_75t_R {A nor B inv}}}
+}
+set free [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [eco_spare_free $inst]} {
+    dict incr free [[$inst getMaster] getName]
+  }
+}
+set wanted_count [dict create]
+foreach cell $cells {
+  dict incr wanted_count [dict get $masters $cell]
+}
+set level [cone_levels]
+dict for {master count} $wanted_count {
+  set short [expr {$count - ([dict exists $free $master] ? [dict get $free $master] : 0)}]
+  if {$short <= 0} {
+    continue
+  }
+  if {![dict exists $decompositions $master]} {
+    error "eco2: $short more $master wanted than spares are free"
+  }
+  # The cells furthest from the registers are built from parts, since the
+  # paths into the registers are the ones that setup binds
+  set ranked {}
+  foreach cell $cells {
+    if {[dict get $masters $cell] eq $master} {
+      lappend ranked [list [expr {[dict exists $level $cell] ? [dict get $level $cell] : 0}] $cell]
+    }
+  }
+  lassign [dict get $decompositions $master] parts last
+  foreach item [lrange [lsort -integer -decreasing -index 0 $ranked] 0 [expr {$short - 1}]] {
+    set cell [lindex $item 1]
+    set moved [dict create]
+    foreach part $parts {
+      lassign $part suffix part_master pins
+      set part_cell "${cell}_$suffix"
+      lappend cells $part_cell
+      dict set masters $part_cell $part_master
+      lappend new_nets "${cell}_${suffix}_net"
+      lappend connects [list $part_cell Y net "${cell}_${suffix}_net" ""]
+      foreach {from to} $pins {
+        dict set moved $from [list $part_cell $to]
+      }
+    }
+    lassign $last last_master last_pins
+    dict set masters $cell $last_master
+    set rewired {}
+    foreach entry $connects {
+      lassign $entry connect_cell pin
+      if {$connect_cell eq $cell && [dict exists $moved $pin]} {
+        lset entry 0 [lindex [dict get $moved $pin] 0]
+        lset entry 1 [lindex [dict get $moved $pin] 1]
+      }
+      lappend rewired $entry
+    }
+    set connects $rewired
+    foreach {pin suffix} $last_pins {
+      lappend connects [list $cell $pin net "${cell}_${suffix}_net" ""]
+    }
+    puts "eco2: $cell ($master) built from [llength $parts] parts and $last_master"
+  }
+}
+build_net_pins
+
+# ---------------------------------------------------------------------------
 # Places wanted
 # ---------------------------------------------------------------------------
 
 # Each new cell wants the mean of its inputs' drivers and its output's
 # loads: placed cells, ports, and new cells already given a spare or a place
-set net_pins [dict create]
-foreach item $connects {
-  lassign $item cell pin kind name reference_pin
-  dict lappend net_pins [reference_net [list $kind $name $reference_pin]] [list $cell $pin $kind $name]
-}
-proc output_pin {pin} {
-  return [expr {$pin in {Y QN Q}}]
-}
 
 proc cell_point {cell} {
   if {[dict exists $::spare_of $cell]} {
@@ -174,39 +290,7 @@ proc place_rounds {cells rounds} {
   }
 }
 
-# Levels from the registers back: a gate that drives a register's pin is at
-# level 0, and its drivers at level 1
-set level [dict create]
-set changed 1
-while {$changed} {
-  set changed 0
-  dict for {net members} $net_pins {
-    set driver ""
-    set load_level ""
-    foreach member $members {
-      lassign $member cell pin
-      if {[output_pin $pin] && [lsearch -exact $cells $cell] >= 0 && [lsearch -exact $new_flops $cell] < 0} {
-        set driver $cell
-      } elseif {![output_pin $pin]} {
-        if {[lsearch -exact $cells $cell] < 0 || [lsearch -exact $new_flops $cell] >= 0} {
-          set here 0
-        } elseif {[dict exists $level $cell]} {
-          set here [expr {[dict get $level $cell] + 1}]
-        } else {
-          continue
-        }
-        if {$load_level eq "" || $here < $load_level} {
-          set load_level $here
-        }
-      }
-    }
-    if {$driver ne "" && $load_level ne ""
-        && (![dict exists $level $driver] || [dict get $level $driver] > $load_level)} {
-      dict set level $driver $load_level
-      set changed 1
-    }
-  }
-}
+set level [cone_levels]
 
 # ---------------------------------------------------------------------------
 # Spares
