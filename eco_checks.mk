@@ -6,7 +6,7 @@ ECO_SIM_OUT  ?= $(BUILD)/sim_eco2
 ECO_CHECKS   ?= $(BUILD)/checks_eco2
 ECO_REPORT   ?= $(SIGNOFF_OUT)/pmr_top_eco2/report.json
 
-.PHONY: eco2-checks eco2-layers scan-shift-eco2 four-state-eco2-rtl four-state-eco2-netlist checks-eco2 handoff-eco2
+.PHONY: eco2-checks eco2-layers eco2-spares-left scan-shift-eco2 four-state-eco2-rtl four-state-eco2-netlist checks-eco2 handoff-eco2
 
 # ---------------------------------------------------------------------------
 # Simulations
@@ -38,6 +38,10 @@ checks-eco2:
 # Routing layers whose wires differ between the base top and the ECO top
 eco2-layers:
 	@$(PYTHON) scripts/eco/layers_changed.py $(BUILD)/top/final.def $(ECO)/final.def | tee $(ECO)/reports/eco2_layers.txt
+
+# Free spare cells by master after ECO 2, for the next change
+eco2-spares-left:
+	@$(PYTHON) scripts/eco/spares_left.py $(ECO)/final.def | tee $(ECO)/reports/spares_left.txt
 
 # Every check runs even when one before it fails
 eco2-checks:

@@ -847,12 +847,15 @@ Step Action
      has, in the old cone or in a tap register's cone, is taken from the
      base. Old cells that the new cones no longer read stay in place.
 5    Map each new cell onto the nearest free spare of its master, flops
-     first, then the gates level by level back from the registers. A new
-     flop joins the nearest ungated core_clk leaf behind the core clock
-     mux and is stitched at the end of a chain on that root. Spare loads
-     on base nets go behind spare BUFx4 cells, inputs move up buffered
-     nets where setup gains and hold at FF keeps its margin, and hold is
-     mended with spare BUFx2 cells in both modes.
+     first, then the gates level by level back from the registers. A
+     cell whose master has no free spare left is built from NAND2, NOR2
+     and inverters. A new flop joins the nearest ungated core_clk leaf
+     behind the core clock mux and is stitched at the end of a chain on
+     that root. Spare loads on base nets go behind spare BUFx4 cells,
+     inputs move up buffered nets where setup gains and hold at FF keeps
+     its margin, the spare gates on the worst new path change places with
+     other spares of their master while the worst slack rises, and hold
+     is mended with spare BUFx2 cells in both modes.
 6    Route only the touched nets, between M2 and M5, and check that no
      cell of the base moved, changed or went.
 7    Sign off with a configuration whose frozen table keeps ports, pins,
@@ -862,7 +865,8 @@ Step Action
 ==== =================================================================
 
 ECO 2 took 94 of the top's 352 spare cells. The spares left in the
-control core after it are listed below. Every AND2, OR2 and AO21 of the
+control core after it are listed below, as ``make eco2-spares-left``
+counts them. Every AND2, OR2 and AO21 of the
 control core is used, so a later change there maps those functions onto
 NAND2, NOR2 and inverters.
 
