@@ -17,7 +17,7 @@ eco2_EXTRA_LEFS    = $(top_EXTRA_LEFS)
 eco2_EXTRA_GDS     = $(top_EXTRA_GDS)
 eco2_IMAGE_RESOLUTION = $(top_IMAGE_RESOLUTION)
 
-.PHONY: eco2-source synth-eco2 eco2 eco2-wires gds-eco2 image-eco2 image-eco2-spares
+.PHONY: eco2-source synth-eco2 eco2 gds-eco2 image-eco2 image-eco2-spares
 
 eco2-source: $(ECO_SRC)/applied
 synth-eco2:  $(ECO)/synth.v
@@ -87,10 +87,8 @@ $(ECO)/edits.txt: $(ECO)/edits.stamp
 	@mv $@.new $@
 
 # Spares are chosen and wired with the functional constraints, checked
-# for hold in shift, and the touched nets are then routed beside the held
-# wiring and spliced into the edited top's DEF
-ECO_FLOW = flow/eco2_map.tcl flow/eco2_shift.tcl flow/eco2_route.tcl flow/eco2_edits.tcl \
-  flow/eco2_detail.tcl flow/eco2_final.tcl scripts/eco/splice_nets.py eco.mk
+# for hold in shift, and the touched nets are then routed
+ECO_FLOW = flow/eco2_map.tcl flow/eco2_shift.tcl flow/eco2_route.tcl flow/eco2_edits.tcl
 
 $(ECO)/layout.stamp: FORCE $(ECO)/edits.txt $(BUILD)/top/final.odb
 	$(call stamp,$(ECO)/edits.txt $(BUILD)/top/final.odb $(top_SHIFT_SDC) $(ECO_FLOW) flow/settings/eco2.tcl $(top_FLOW_INPUTS),$(LAYOUT_SETTINGS))
@@ -100,24 +98,7 @@ $(ECO)/final.odb: export ECO_EDITS = $(ECO)/edits.txt
 $(ECO)/final.odb: $(ECO)/layout.stamp
 	$(call pnr_run,eco2,eco2_map,,ss ff)
 	$(call pnr_run,eco2,eco2_shift,,ss ff)
-	$(call pnr_run,eco2,eco2_route)
-	@rm -f $(ECO)/eco2_upper_nets.txt
-	@listed=0; for round in 1 2 3; do \
-	  $(MAKE) --no-print-directory eco2-wires || exit 1; \
-	  count=$$(cat $(ECO)/eco2_upper_nets.txt 2>/dev/null | wc -l); \
-	  [ $$count -gt $$listed ] || break; \
-	  listed=$$count; \
-	done
-
-# One round of routing, splice and checks. A round that fails setup adds
-# the touched nets on its failing paths and pins to eco2_upper_nets.txt,
-# and the next round, up to the third, routes them up to the top layer.
-eco2-wires:
-	$(call pnr_run,eco2,eco2_detail)
-	@echo "routed nets spliced into the edited top"
-	@$(PYTHON) scripts/eco/splice_nets.py $(ECO)/eco2_patched.def $(ECO)/eco2_routed.def \
-	  $(ECO)/eco2_nets.txt $(ECO)/eco2_spliced.def
-	$(call pnr_run,eco2,eco2_final,,ss ff)
+	$(call pnr_run,eco2,eco2_route,,ss ff)
 
 $(ECO)/final.gds: $(ECO)/final.odb $(BUILD)/lane/final.gds
 	$(call gds_merge,eco2,pmr_top)

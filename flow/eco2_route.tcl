@@ -1,99 +1,88 @@
 # ===========================================================================
-# eco2_route.tcl : ECO 2's edits on the routed base top
+# eco2_route.tcl : ECO 2's touched nets routed, every cell in place
 # ===========================================================================
 
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/eco2_edits.tcl
 
 read_db $::env(ECO_START)
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing_layer-$eco_top_layer -clock $min_clock_layer-$eco_top_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+
 set block [ord::get_db_block]
-
-# ---------------------------------------------------------------------------
-# Start of the change
-# ---------------------------------------------------------------------------
-
-# Cells of the start, for the check on the spliced database
-set stream [open $::env(OUT)/eco2_cells.txt w]
+set start [dict create]
 foreach inst [$block getInsts] {
-  puts $stream [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-close $stream
-
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-set start_pins [dict create]
-foreach net [$block getNets] {
-  dict set start_pins [$net getName] [net_pins $net]
+  dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
 # ---------------------------------------------------------------------------
-# Edits
+# Edits and route
 # ---------------------------------------------------------------------------
 
+# Every net that a pin joined or left loses its wires and is routed again.
+# Their guides stay below eco_top_layer, so that the layers above keep
+# their masks where the route allows. The detailed router keeps the base's
+# top layer, since below it every net with wire above would be routed anew.
+global_route -start_incremental
 eco_replay $::env(OUT)/eco2_resolved.txt
-
-# A touched net whose pins are those of the start keeps its wire and is not
-# routed. One that only gained pins keeps its wire, and the router joins the
-# new pins to it. Every other touched net loses its wire.
-set unchanged 0
-set extended 0
-set cleared 0
-set stream [open $::env(OUT)/eco2_nets.txt w]
+set touched 0
 dict for {name flag} $eco_touched {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     continue
   }
-  set pins [net_pins $net]
-  if {[dict exists $start_pins $name] && [$net getWire] ne "NULL"} {
-    set before [dict get $start_pins $name]
-    if {$pins eq $before} {
-      incr unchanged
-      continue
-    }
-    set lost 0
-    foreach pin $before {
-      if {[lsearch -exact -sorted $pins $pin] < 0} {
-        incr lost
-      }
-    }
-    if {$lost == 0} {
-      puts $stream $name
-      incr extended
-      continue
-    }
-  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  puts $stream $name
-  incr cleared
+  incr touched
 }
-close $stream
-puts "eco2: [llength $eco_lines] edits, [dict size $eco_touched] nets touched,\
-  $unchanged with their pins, $extended with new pins, $cleared to route anew"
+global_route -end_incremental
+puts "eco2: [llength $eco_lines] edits, $touched nets to route"
 
-# Marks that the DEF does not carry, for the spliced database
-set stream [open $::env(OUT)/eco2_dont_touch.txt w]
+detailed_route -output_drc $::env(OUT)/reports/eco2_drc.rpt \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+# A metal-only change: every cell of the start, fill too, in its place and
+# of its master, and none added
+set faults 0
 foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    puts $stream [list inst [$inst getName]]
+  set name [$inst getName]
+  if {![dict exists $start $name]} {
+    puts "Error: eco2: cell $name is new"
+    incr faults
+  } elseif {[dict get $start $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    puts "Error: eco2: cell $name changed from [dict get $start $name]"
+    incr faults
   }
 }
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} {
-    puts $stream [list net [$net getName]]
-  }
+if {[llength [$block getInsts]] != [dict size $start]} {
+  puts "Error: eco2: [llength [$block getInsts]] cells against [dict size $start] at the start"
+  incr faults
 }
-close $stream
+if {$faults > 0} {
+  error "eco2: $faults cells differ from the start"
+}
+global_connect
+check_placement -verbose
+check_supplies
 
-write_def $::env(OUT)/eco2_patched.def
+write_db $::env(OUT)/final.odb
+write_def $::env(OUT)/final.def
+write_verilog $::env(OUT)/final.v
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(OUT)/final.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OUT)/final.spef
+}
+set spare_check 0
+report_stage eco2_final

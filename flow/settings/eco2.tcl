@@ -18,14 +18,8 @@ set eco_hold_target  8.0
 # Routing
 # ---------------------------------------------------------------------------
 
-# Touched nets are routed up to M5, so that M6 and M7 keep their masks.
-# Those with kept wire above it, or on failing paths or pins after a first
-# round, are routed up to max_routing_layer.
+# The touched nets are guided below M6, so that M6 and M7 keep their masks
 set eco_top_layer    M5
-
-# Sign-off's extraction read 13.3 ps less slack than the stage's own on the
-# worst new path, so a path within this margin counts as failing
-set eco_setup_margin 15.0
 
 # ---------------------------------------------------------------------------
 # Tap points and fanout
