@@ -39,3 +39,6 @@ top-eco1-02,2026-12-24,2efce8b,top,signoff eco1,0.8,0.0,0.5,,0,4589.1,31640
 lane-route-12,2026-12-24,8ed1f36,lane,signoff,5.3,0.0,5.9,,0,2387.4,11790
 top-route-10,2026-12-24,8ed1f36,top,signoff,1.2,0.0,0.9,,0,4621.8,31156
 top-eco2-01,2026-12-24,0868f92,top,signoff eco2,-2.6,-2.6,0.9,,0,4621.8,31156
+lane-route-13,2026-12-24,3ea223e,lane,signoff,5.3,0.0,5.9,,0,2387.4,11790
+top-route-11,2026-12-24,3ea223e,top,signoff,1.2,0.0,0.9,,0,4621.8,31156
+top-eco2-02,2026-12-24,3ea223e,top,signoff eco2,1.2,0.0,0.9,,0,4621.8,31156

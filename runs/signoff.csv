@@ -66,8 +66,8 @@ pmr_top_eco2,hold_slack_ns,0.000905
 pmr_top_eco2,max_delays_ns,10.937
 pmr_top_eco2,multicycles,-1
 pmr_top_eco2,period_ns,0.937
-pmr_top_eco2,power_mw,97.0913
-pmr_top_eco2,setup_slack_ns,-0.002572
+pmr_top_eco2,power_mw,97.0898
+pmr_top_eco2,setup_slack_ns,0.001155
 pmr_top_eco2,synth_cells,23987
 pmr_top_eco2,timed_endpoints,33895
-pmr_top_eco2,wire_length_um,411259
+pmr_top_eco2,wire_length_um,411055
