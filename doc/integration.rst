@@ -17,16 +17,16 @@ relations are given in the Ariege-PMR interface datasheet, and the design
 in the Ariege-PMR specification.
 
 Every figure below names its run. The figures are those of release 1.4,
-from its runs lane-route-12 for the lane, top-route-10 for the base top and
-top-eco2-01 for the top with ECO 2, which is the delivered top and the one
+from its runs lane-route-13 for the lane, top-route-11 for the base top and
+top-eco2-02 for the top with ECO 2, which is the delivered top and the one
 that the views are built from. Top figures marked as flat timing come from
-the project's own timing of top-eco2-01, which times the top with every
+the project's own timing of top-eco2-02, which times the top with every
 lane copy and its own extraction. Both copies in the chip use the same
 views. Release 1.4 keeps the function of release 1.3 and rebuilds both
 levels with spare cells (section 9). ECO 2 then changes the top in the
 metal and via layers alone, and adds, removes, moves and resizes no cell.
 The pins, the outline, the supply grid and the placement of the delivered
-top are therefore those of top-route-10.
+top are therefore those of top-route-11.
 
 Each lane's tx group (its 37 tx launch registers and its tx clock gate)
 is clocked from a lane pin of its own, core_clk_tx, which the top drives
@@ -45,7 +45,7 @@ times the top (section 10.2).
 1.1 Outline and orientation
 ---------------------------
 
-Each copy has the outline below (top-eco2-01).
+Each copy has the outline below (top-eco2-02).
 
 =================== ============================================================
 Item                Value
@@ -75,7 +75,7 @@ tracks.
 1.2 Pins
 --------
 
-The pins are counted from the routed top's DEF (top-eco2-01). The east
+The pins are counted from the routed top's DEF (top-eco2-02). The east
 edge has none.
 
 ====== ===== ==== ==== =========================================================
@@ -105,7 +105,7 @@ The supply pins are the M9 straps of section 2.1.
 Each lane's south pins lie straight under the lane pins that they feed, in
 an rx group and a tx group. rx_clk[i] is the westmost pin of its group with
 rx_rst_n[i] beside it, and tx_clk[i] is the westmost of its group. The x
-spans in R0 are listed below (top-eco2-01).
+spans in R0 are listed below (top-eco2-02).
 
 ==== ============ ================== ================== ==================
 Lane Lane origin  rx group, 46 pins  tx group, 38 pins  scan pins (north)
@@ -129,7 +129,7 @@ buffer of every south port under its pin, and every port of the block meets
 a buffer inside it, so the chip drives and loads the pins directly. The
 specification sets no halo around the block in the chip.
 
-The layers inside the outline are used as below (top-eco2-01).
+The layers inside the outline are used as below (top-eco2-02).
 
 ========== ==============================================================
 Layers     Use inside the outline
@@ -150,8 +150,8 @@ the outline and connects its supply to the M9 straps from above.
 2.1 Grid
 --------
 
-The supply grids of both levels are listed below, in um (lane-route-12
-and top-eco2-01).
+The supply grids of both levels are listed below, in um (lane-route-13
+and top-eco2-02).
 
 ===== ========== ========== ===== ===== ======= ===================
 Level Layer      Direction  Width Pitch Spacing Joins
@@ -202,15 +202,15 @@ shares and the drops are listed below, with ideal supplies at 0.7 V.
 ====== ===== ================ ================ =============
 Level  Share VDD              VSS              Run
 ====== ===== ================ ================ =============
-lane   1.0%  0.40% (2.79 mV)  0.38% (2.68 mV)  lane-route-12
-top    2.0%  1.44% (10.1 mV)  1.29% (9.0 mV)   top-eco2-01
+lane   1.0%  0.40% (2.79 mV)  0.38% (2.68 mV)  lane-route-13
+top    2.0%  1.44% (10.1 mV)  1.29% (9.0 mV)   top-eco2-02
 both   3.0%  1.84%            1.67%            both runs
 ====== ===== ================ ================ =============
 
 The lane is fed at its nine M6 pin shapes of each net, and the top at the
 feed points of section 2.2. The worst point of the lane is a clock buffer
 at (15.9, 12.7) um. The worst point of the top is a clock buffer at
-(188.4, 92.1) um. The base top, top-route-10, drops 1.44% (10.1 mV) on VDD and 1.29% (9.0 mV) on VSS, with
+(188.4, 92.1) um. The base top, top-route-11, drops 1.44% (10.1 mV) on VDD and 1.29% (9.0 mV) on VSS, with
 its worst point at a clock buffer at (188.4, 92.1) um.
 
 The two shares use the whole 3%, so the specification sets none aside for
@@ -225,7 +225,7 @@ because the SRAM power rests on typical-only views.
 Power is measured at TT with the activity of the testbench's workload run,
 which moves sustained writes and reads at bus rate for 3,667.5 ns at the
 top. Each lane copy counts with the power of the lane's own workload run
-(3,667.5 ns, lane-route-12). The specification counts each
+(3,667.5 ns, lane-route-13). The specification counts each
 fakeram_256x128 at 4 mW and the fakeram7_256x32 at 1.5 mW. The sign-off
 sum adds these figures to the 3.0 mW that each SRAM's typical Liberty
 view gives, which errs on the safe side. The parts are listed below.
@@ -233,18 +233,18 @@ view gives, which errs on the safe side. The parts are listed below.
 ================================== ======== =============
 Part                               Power    Run
 ================================== ======== =============
-top's own cells                    7.4 mW   top-eco2-01
-eight lanes at 3.65 mW             29.2 mW  lane-route-12
-nine SRAMs, from their views       27.0 mW  top-route-10
-nine SRAMs, counted power          33.5 mW  top-route-10
-one copy                           97.1 mW  top-eco2-01
-two copies                         194.2 mW top-eco2-01
+top's own cells                    7.4 mW   top-eco2-02
+eight lanes at 3.65 mW             29.2 mW  lane-route-13
+nine SRAMs, from their views       27.0 mW  top-route-11
+nine SRAMs, counted power          33.5 mW  top-route-11
+one copy                           97.1 mW  top-eco2-02
+two copies                         194.2 mW top-eco2-02
 ================================== ======== =============
 
 The IR analysis takes the same figures, so each fakeram_256x128 draws
 7.0 mW in it and the fakeram7_256x32 4.5 mW. The activity comes from a run
 without cell delays, so glitch power is not included. The figures are
-estimates. The base top, top-route-10, draws 7.4 mW in its own cells and
+estimates. The base top, top-route-11, draws 7.4 mW in its own cells and
 97.1 mW a copy.
 
 
@@ -254,7 +254,7 @@ estimates. The base top, top-route-10, draws 7.4 mW in its own cells and
 3.1 Clock inputs
 ----------------
 
-The clock inputs are listed below, with the pin positions of top-eco2-01.
+The clock inputs are listed below, with the pin positions of top-eco2-02.
 Setup uncertainty is 30 ps and hold uncertainty 10 ps on every clock, and
 they must cover each clock's jitter at the pin.
 
@@ -278,7 +278,7 @@ low.
 The constraints drive every input, core_clk included, from a
 BUFx4_ASAP7_75t_R and load every output with 5 fF. They set no input
 transition of their own. With the routed top's load on the core_clk pin
-this gives the transitions below (sign-off timing of top-eco2-01), which
+this gives the transitions below (sign-off timing of top-eco2-02), which
 every clock figure of this section assumes.
 
 ====== =============== ========== ===================
@@ -289,7 +289,7 @@ TT     2.66 fF         13.1 ps    3.8 ps
 FF     2.93 fF         9.9 ps     3.0 ps
 ====== =============== ========== ===================
 
-In the base top, top-route-10, the pin's load is 2.47, 2.66 and 2.93 fF
+In the base top, top-route-11, the pin's load is 2.47, 2.66 and 2.93 fF
 at SS, TT and FF, which gives transitions of 19.4, 13.1 and 9.9 ps.
 
 The pin drives a BUFx16f_ASAP7_75t_L at the root of the tree. The chip's
@@ -311,7 +311,7 @@ section 3.4 in functional mode, and within 25 ps in shift, where the top
 slows the branch of a lane whose scan_clk pin its tree reaches early. The
 tx group's mean arrival must lie within 46.9 ps (5% of the period) of the
 mean of the lane's other sinks. The figures as delivered are listed below
-in ps (clock report, flat timing of top-eco2-01).
+in ps (clock report, flat timing of top-eco2-02).
 
 ========================================= ========= ================ ================
 Figure                                    Limit     SS               FF
@@ -325,23 +325,23 @@ core_clk_tx after core_clk, func          plan +-15 148.1 to 154.1   86.3 to 90.
 core_clk_tx after scan_clk, shift         plan +-25 161.0 to 167.1   90.5 to 94.9
 tx group mean after the other sinks       +-46.9    -6.6 to -0.5     -2.8 to +0.3
 core_clk skew, whole hierarchy            100       120.2 (miss)     60.3
-core_clk skew, the top's own sinks        80        40.2             30.0
+core_clk skew, the top's own sinks        80        40.1             30.0
 core_clk skew inside each lane            80        52.9 to 59.5     29.4 to 31.7
 rx_clk skew inside each lane              80        2.9              3.2
 apb_clk skew                              80        12.4             7.9
-scan_clk skew, the top's own sinks        80        43.2             25.5
+scan_clk skew, the top's own sinks        80        42.5             26.0
 scan_clk skew inside each lane            80        56.7 to 59.2     35.1 to 37.8
-scan_clk skew, whole hierarchy            80        85.2 (miss)      47.4
+scan_clk skew, whole hierarchy            80        85.1 (miss)      47.8
 ========================================= ========= ================ ================
 
 The core_clk and scan_clk skews across the hierarchy miss their limits at
 SS. Both trees were rebuilt on the placements with spare cells. The
 lane's own core_clk skew is 46.2 ps when the lane is timed alone
-(lane-route-12), and the top's insertion to the eight lane core_clk pins
+(lane-route-13), and the top's insertion to the eight lane core_clk pins
 spans 29.4 ps at SS. The spare cells are not clock sinks and act only
 through the placement. ECO 2 adds 8 sinks on ungated core_clk leaves of
 the top and leaves the base's tree unchanged, and the base top
-(top-route-10) reads 120.3 and 85.6 ps. Flat timing meets every path of
+(top-route-11) reads 120.3 and 85.6 ps. Flat timing meets every path of
 both modes at SS and FF despite these skews (section 10.1). Both misses
 are open items of release 1.4 (section 10.5).
 
@@ -355,7 +355,7 @@ The command, response, APB and scan budgets of section 4, and every port
 budget in shift, count from the mean clock arrival at the port registers.
 Those arrivals are listed below in ps from the edge at the clock pin, with
 the largest distance of a port register from the mean (sign-off of
-top-eco2-01).
+top-eco2-02).
 
 ================ ======== ======== ======== ============================ =====
 Clock            SS       TT       FF       Distance, SS / TT / FF       Limit
@@ -365,7 +365,7 @@ apb_clk          97.8     73.0     59.4     1.8 / 1.5 / 1.3              500
 scan_clk (shift) 516.5    394.9    326.9    20.5 / 12.7 / 10.5           500
 ================ ======== ======== ======== ============================ =====
 
-In the base top, top-route-10, the core_clk arrival is 394.8, 299.0 and
+In the base top, top-route-11, the core_clk arrival is 394.8, 299.0 and
 245.8 ps at SS, TT and FF, with every port register within 20.7 ps of it.
 
 The chip's registers on these interfaces should therefore be clocked in
@@ -376,7 +376,7 @@ balance with these arrivals.
 
 Each lane's rx clock enters at its own south pin and each tx clock leaves
 from one. The figures at the pins are listed below in ps (flat timing of
-top-eco2-01).
+top-eco2-02).
 
 ====================================== ===== ================ ================
 Figure                                 Limit SS               FF
@@ -401,7 +401,7 @@ least 73.1 ps of it for the chip's routes from the eight tx_clk pins to
 the PHY. Within a lane, the tx window is specified at the block's pins.
 Flat timing meets it with +5.3 ps of setup and +5.1 ps of hold at SS, and
 +3.6 and +18.6 ps at FF, at the worst bits of all eight lanes
-(top-eco2-01). Little of the window is left, so the chip's routes of a
+(top-eco2-02). Little of the window is left, so the chip's routes of a
 lane's 32 data bits, 4 DBI bits and tx_valid must match that lane's tx_clk
 route. The rx window is also specified at the pins, against each lane's
 own rx_clk, so the same holds on the way in for a lane's 44 rx data pins
@@ -415,7 +415,7 @@ tx_dbi_n and tx_valid) and the tx clock gate that gives tx_clk. It takes
 its clock from a lane pin of its own, core_clk_tx, which clocks nothing
 else in the lane. The pin is on the lane's south edge in the middle of the
 tx pin group, between tx_dq[14] and tx_dq[13], on M5 at x = 68.124 um from
-the lane's origin (lane-route-12). Inside the lane it drives one
+the lane's origin (lane-route-13). Inside the lane it drives one
 BUFx16f_ASAP7_75t_SL (tx_clock_leaf), which clocks the launch registers
 and the tx clock gate directly. The buffer is needed because the port
 driver of the lane's constraints (BUFx4_ASAP7_75t_R) cannot give the
@@ -424,7 +424,7 @@ The lane has no clock mux on the pin.
 
 A stage after routing gives the tx clock gate and the tx_clk port buffer
 the flavours that leave the larger of the tx window's two smaller slacks
-at SS, without touching the routing. In lane-route-12 it chose LVT for
+at SS, without touching the routing. In lane-route-13 it chose LVT for
 both (ICGx1_ASAP7_75t_L and BUFx4_ASAP7_75t_L). The launch registers and
 the tx data port buffers are SLVT cells.
 
@@ -437,11 +437,11 @@ branch scan_clk through a buffer of its own (tx_branch_shift_0 to
 tx_branch_shift_7), which stands beside the leaf that drives the lane's
 scan_clk pin. Its size is the one that brings the lane's shift offset
 nearest the plan, a BUFx6f_ASAP7_75t_L in lanes 0, 1 and 3 to 6 and a
-BUFx2_ASAP7_75t_L in lanes 2 and 7 (top-route-10, kept by ECO 2). A lane
+BUFx2_ASAP7_75t_L in lanes 2 and 7 (top-route-11, kept by ECO 2). A lane
 whose core_clk_tx pin would then lie more than 25 ps ahead of the median
 of the eight lanes in shift is given a slower buffer, so that its tx
 outputs keep their hold against the die's one shift reference (section 7).
-No lane needed it in top-route-10. Lane 4's pin is the earliest in shift,
+No lane needed it in top-route-11. Lane 4's pin is the earliest in shift,
 about 9 ps ahead of the median at FF. The pin lies inside the block, so
 the chip never drives it. The conditions below are those under which the
 lane views hold, and a top timed through the views must meet them.
@@ -461,8 +461,8 @@ FF     91 ps                      95 ps
 
 The pin's load and transition are listed below, with the lane's other
 clock and tx pin conditions. The pin capacitance is that of the lane's
-Liberty view of the corner (lane-route-12). The other figures come from
-the lane conditions table of top-eco2-01, in which the load on the
+Liberty view of the corner (lane-route-13). The other figures come from
+the lane conditions table of top-eco2-02, in which the load on the
 core_clk_tx net counts the lane's pin and the top's wire from its last
 branch buffer, and a tx output pin's load is that of the top's port
 buffer and wire.
@@ -482,7 +482,7 @@ and the TT view gives 2.81 fF. The 35 ps limit is the same on both clock
 pins. The project's timing of the lane alone drives both clock pins with
 a 35 ps transition and loads every tx output pin with 2.0 fF, and passes
 in both modes at SS and FF, with at least +6.1 ps of setup and +6.0 ps of
-hold (lane-route-12).
+hold (lane-route-13).
 
 
 4 Port budgets
@@ -541,7 +541,7 @@ core_rst_n, apb_rst_n, rx_rst_n             held at 1
 
 The mean arrival in shift is that of scan_clk over the top's own
 registers (section 7). The worst slack at each interface is listed below,
-setup at SS and hold at FF (sign-off of top-eco2-01, through the lane
+setup at SS and hold at FF (sign-off of top-eco2-02, through the lane
 views, unless the row says flat).
 
 =============================== ============ ==================================
@@ -635,7 +635,7 @@ shift 1         1       scan_clk replaces every clock through the clock muxes,
 
 The block has 40 chains, none of which leaves its partition. Their lengths
 come from the scan shift simulation through every chain of the routed
-netlists (lane-route-12 and top-eco2-01), and are listed below.
+netlists (lane-route-13 and top-eco2-02), and are listed below.
 
 ========== ========= ================== ============== =====================
 Chains     Partition Flops a chain      Inverted       Scan pins, north edge
@@ -759,8 +759,8 @@ placement. Common-path pessimism removal must stay on, since the window
 rests on the credit of the shared clock path. Read this way in functional
 mode, the hand-off's flat constraints gave exactly the figures of the
 project's own flat timing of top-route-09 at SS and FF, every tx bit's
-slacks included. That comparison was not repeated on top-route-10 or
-top-eco2-01.
+slacks included. That comparison was not repeated on top-route-11 or
+top-eco2-02.
 
 In shift the tx outputs count, like every port, from the mean arrival of
 scan_clk at the registers, with 40% of the period for the tester on each
@@ -768,20 +768,20 @@ side and 0 ps of hold. The reference is the mean over the top's own
 registers. Sign-off takes it, and the delivered shift constraints carry it,
 resolved as a reference pin in the hand-off SDC
 (u_tracker.g_entry[10].mask_q[15]$_DFF_P_/CLK at 516.5 ps at SS for
-top-eco2-01). A budget against each lane's forwarded tx_clk was tried and
+top-eco2-02). A budget against each lane's forwarded tx_clk was tried and
 dropped, because the sign-off command accepts a port budget from a pin's
 edge only in the locked limits, and these give the tx window in
 functional mode alone.
 
 Against this reference the tx outputs meet the budget through the lane
 views, with +45.1 ps of hold at FF, and every endpoint of the mode holds by
-at least +11.0 ps (top-eco2-01). They also meet it in the project's flat
+at least +11.0 ps (top-eco2-02). They also meet it in the project's flat
 timing, whose mean covers the registers of the lanes too, with +5.1 ps at
-FF (top-eco2-01, tx_dq[139]). The closest output there is a tx bit of
+FF (top-eco2-02, tx_dq[139]). The closest output there is a tx bit of
 lane 4, whose core_clk_tx pin is the earliest in shift (section 3.4). In
-the base top, top-route-10, every endpoint of flat timing in shift holds
+the base top, top-route-11, every endpoint of flat timing in shift holds
 by at least +7.1 ps at FF. Flat timing with the delivered, resolved shift
-constraints was not run on top-route-10 or top-eco2-01, so no figure of
+constraints was not run on top-route-11 or top-eco2-02, so no figure of
 release 1.4 is given for it (the figure of release 1.2 is in the
 Ariege-PMR release notes, release 1.2, section 5).
 
@@ -791,7 +791,7 @@ Ariege-PMR release notes, release 1.2, section 5).
 
 Every lane's rx capture slack, tx data-to-clock skew and tx setup and hold
 margin are listed below in ps at SS and FF, from flat timing of
-top-eco2-01. The tx margins include the clock uncertainty and the 5%
+top-eco2-02. The tx margins include the clock uncertainty and the 5%
 derates. ``make lane-report`` writes this table, and a lane that misses
 fails it.
 
@@ -896,40 +896,39 @@ BUFx4              4                10
 Both levels are signed off with the tx launch clock pin. The base top is
 signed off with its own configuration (pmr_top), and the top with ECO 2
 with the ECO's configuration (pmr_top_eco2), whose frozen check holds the
-layout to the base top of top-route-10. The verdicts of the sign-off runs
+layout to the base top of top-route-11. The verdicts of the sign-off runs
 are listed below.
 
 ========= ============= ============ ======== =================================
 Level     Run           Verdict      Passed   Not applicable
 ========= ============= ============ ======== =================================
-lane      lane-route-12 SIGNOFF PASS 27       frozen, macros, antenna, rebuilt,
+lane      lane-route-13 SIGNOFF PASS 27       frozen, macros, antenna, rebuilt,
                                               levels, faults, record
-base top  top-route-10  SIGNOFF PASS 30       frozen, antenna, rebuilt, record
-ECO 2 top top-eco2-01   SIGNOFF FAIL 30       antenna, rebuilt, record; failed:
-                                              slack (section 10.1)
+base top  top-route-11  SIGNOFF PASS 30       frozen, antenna, rebuilt, record
+ECO 2 top top-eco2-02   SIGNOFF PASS 31       antenna, rebuilt, record
 ========= ============= ============ ======== =================================
 
 The project's flat timing, lane windows, lane conditions and timing of the
-lane alone pass at SS and FF (top-eco2-01, lane-route-12). Every row of
+lane alone pass at SS and FF (top-eco2-02, lane-route-13). Every row of
 the project's clock report passes but two, which are misses of release
 1.4 and stand in the pending list of sign-off, as below.
 
 =================================== ===== ======== ============ ============
-Row of the clock report, SS         Limit Value    top-route-10 Release 1.3
+Row of the clock report, SS         Limit Value    top-route-11 Release 1.3
 =================================== ===== ======== ============ ============
 core_clk skew, whole hierarchy      100   120.2 ps 120.3 ps     93.5 ps
-scan_clk skew, whole hierarchy      80    85.2 ps  85.6 ps      77.7 ps
+scan_clk skew, whole hierarchy      80    85.1 ps  85.6 ps      77.7 ps
 =================================== ===== ======== ============ ============
 
-The values are those of top-eco2-01. Section 3.2 gives their cause. The
+The values are those of top-eco2-02. Section 3.2 gives their cause. The
 sign-off clock check, which judges the skew at the top's own port
 registers, passes.
 
-The ECO 2 top misses setup at SS by 2.6 ps on one path, from lane 0's
-tr_trained to held_q[6], a new path of ECO 2; every other of its 19,474
-endpoints meets it, and the row stands in the pending list. The set cone
-of lane 6's flag took its spare gates up to 48 um away, because each
-control-core group holds one AND-OR and one AND gate.
+The worst new path of ECO 2, from lane 0's tr_trained to held_q[6], keeps
++20.8 ps of setup at SS. The set cone of lane 6's flag takes its spare
+gates from a group 48 um away, because each control-core group holds one
+AND-OR and one AND gate; the exchange of spares by timing put the fanout
+buffer of the all-trained term beside its driver instead.
 
 10.2 The top's slack through the lane views
 -------------------------------------------
@@ -937,7 +936,7 @@ control-core group holds one AND-OR and one AND gate.
 The sign-off command times the top through the lane's Liberty views. Each
 lane's tx group is clocked from its own pin, so the clock path that tx
 data and tx_clk share ahead of that pin is credited, and the tx window is
-met at every corner. The worst tx outputs are listed below (top-eco2-01).
+met at every corner. The worst tx outputs are listed below (top-eco2-02).
 
 ====== ============ ============ ==============================================
 Corner Output setup Output hold  Endpoints
@@ -947,12 +946,12 @@ TT     +1.9 ps      +11.0 ps     tx_dq[62] (setup), tx_dq[11] (hold)
 FF     +1.2 ps      +16.2 ps     tx_dq[62] (setup), tx_dq[11] (hold)
 ====== ============ ============ ==============================================
 
-In the base top, top-route-10, the worst tx outputs read +1.2 ps of setup
+In the base top, top-route-11, the worst tx outputs read +1.2 ps of setup
 (tx_dq[55]) and +0.9 ps of hold (tx_dq[92]) at SS, and +1.2 ps of setup
 (tx_dq[62]) and +16.2 ps of hold (tx_dq[11]) at FF. The views still
 cannot credit the lane's tx_clock_leaf, which data and tx_clk share
 inside the lane, so setup and hold read about 4.5 ps below flat timing at
-SS and 2.5 ps at FF (tx budget of top-eco2-01, section 3.3). The deskew
+SS and 2.5 ps at FF (tx budget of top-eco2-02, section 3.3). The deskew
 of the top's tx port buffers takes this difference off the flat slacks
 before it picks a bit's buffer. Every other slack item of both modes
 passes but the new path of section 10.1, the closest other being the
@@ -980,12 +979,12 @@ as below. The notes are quoted from its reports.
 ======================= =============================================== ===============
 Check                   Scope                                           Run
 ======================= =============================================== ===============
-DRC of the top          "the deck ran on 332 of the die's 1660 windows"  top-eco2-01
-DRC of the lane         "the deck ran on 36 of the die's 50 windows"    lane-route-12
-DRC markers             167,854 markers at the top in 15 rules          top-eco2-01,
-                        that stock blocks break too, and 15,105 in 13   lane-route-12
+DRC of the top          "the deck ran on 332 of the die's 1660 windows"  top-eco2-02
+DRC of the lane         "the deck ran on 36 of the die's 50 windows"    lane-route-13
+DRC markers             167,854 markers at the top in 15 rules          top-eco2-02,
+                        that stock blocks break too, and 15,105 in 13   lane-route-13
                         rules in the lane, are not judged
-DRC and LVS of the      black boxes taken as their LEF pins             top-eco2-01
+DRC and LVS of the      black boxes taken as their LEF pins             top-eco2-02
 SRAMs
 LVS                     no device is extracted in ASAP7. Metal and      both runs
                         vias are traced to the cells' pins, and the
@@ -1003,13 +1002,16 @@ power                   activity without cell delays, so no glitch      both run
 ---------------------
 
 * The core_clk skew across the hierarchy (120.2 of 100 ps) and the
-  scan_clk skew across the hierarchy (85.2 of 80 ps) miss their limits
+  scan_clk skew across the hierarchy (85.1 of 80 ps) miss their limits
   at SS (sections 3.2 and 10.1). The fix is to balance the eight lane
-  pins in the top's tree and to recover the lane tree's skew, and it is
-  not made in release 1.4.
-* ECO 2 is not confined to the lower masks. Its touched nets were routed
-  within M2 to M5, but the detailed router also moved other nets' wires
-  on M6 (108 nets) and M7 (84 nets).
+  pins and the top's own registers against the lanes' sinks after the
+  top's tree is built; bounding the lane's tree alone was tried and left
+  ECO 2 short of timing on that base, so no fix is made in release 1.4.
+* ECO 2 is not confined to the lower masks. Its touched nets are guided
+  within M2 to M5, but the detailed router takes them onto M6 (106 nets)
+  and M7 (87 nets) and moves two untouched nets there. A route beside
+  held wiring kept every untouched net but cost the new paths their
+  setup margin, and is not used.
 * The bump map of section 2.2 is the project's own, since the
   specification gives none.
 * A burst moved earlier on one lane, into the due cycle of a write whose
@@ -1021,7 +1023,7 @@ power                   activity without cell delays, so no glitch      both run
   write. The host must not send a displaced burst.
 * The following figures were not found and are not given here: flat
   timing at TT, the core_clk_tx offsets at TT, flat timing of
-  top-route-10 and top-eco2-01 with the delivered constraints (section
+  top-route-11 and top-eco2-02 with the delivered constraints (section
   7), a dynamic or package IR
   figure, the delays of the PHY's own byte-lane clock paths, and a halo
   that the chip requires around the block.

@@ -43,7 +43,8 @@ of 1.3 that one settling window served every lane.
   patched copy onto the spare masters, copies the changed cones, takes the
   all-trained term from the settling count's restart net of the base, maps
   each cell onto a free spare chosen level by level back from the
-  registers, joins the 8 new flops to ungated core_clk leaves behind the
+  registers, exchanges spares on the worst new path by timing, joins the
+  8 new flops to ungated core_clk leaves behind the
   core clock mux and to the end of a top chain, puts spare loads of base
   nets behind spare BUFx4 cells, and reroutes only the touched nets. No
   cell is added, removed, moved or resized.
@@ -55,32 +56,30 @@ of 1.3 that one settling window served every lane.
 -----------------
 
 The release run is one ``make signoff THREADS=8 SIGNOFF_JOBS=12
-SIGNOFF_FLAGS=--record HANDOFF_RUN=top-eco2-01`` from a clean checkout of
-commit 8ed1f36, recorded as lane-route-12, top-route-10 and top-eco2-01. It
-built the lane, the base top and ECO 2 from nothing in 6 minutes and
-signed off the lane and the base top. It stopped at ECO 2's sign-off,
-because that commit's ``make signoff`` did not build the patched RTL's
-netlist that equivalence reads. A second sign-off then showed 22 slew
-misses on spare inputs that the retap had moved back onto base nets.
-ECO 2 was completed in the same build folder at commit 0868f92, which bounds
-the retap (commit 6314457 adds the netlist to ``make signoff``): make
-rebuilt only ECO 2's stages, the ECO top was signed off, and the project's
-checks and the hand-off followed (run record top-eco2-01). The base top's
-checksums are DEF b162b83c and GDS 4454232b.
+SIGNOFF_FLAGS=--record HANDOFF_RUN=top-eco2-02`` from a clean checkout of
+commit 3ea223e, recorded as lane-route-13, top-route-11 and top-eco2-02.
+In 122 minutes it built the lane, the base top and ECO 2 from nothing,
+signed off all three, ran the project's checks on both tops and built the
+hand-off views from the ECO 2 top. Its exit status is 2, from the clock
+report's two hierarchy skews alone (section 4). The lane and the base top
+equal those of the first release 1.4 run at commit 8ed1f36 (lane-route-12
+and top-route-10, DEF b162b83c and GDS 4454232b for the base top), whose
+ECO 2 top (top-eco2-01) missed setup by 2.6 ps and was signed off in a
+second call; the exchange of spares by timing closed that miss.
 
 ======== ============================== ====================================
 Level    Verdict                        Figures
 ======== ============================== ====================================
-pmr_lane SIGNOFF PASS (lane-route-12),  setup +5.3 ps (FF), hold +5.9 ps
+pmr_lane SIGNOFF PASS (lane-route-13),  setup +5.3 ps (FF), hold +5.9 ps
          27 passed                      (SS); 110 spares; mutants 96.7% /
                                         95%
-pmr_top  SIGNOFF PASS (top-route-10),   tx window through the views +1.2 /
+pmr_top  SIGNOFF PASS (top-route-11),   tx window through the views +1.2 /
 (base)   30 passed                      +0.9 ps at SS; 352 spares; IR drop
                                         1.44%, 97.1 mW
-pmr_top  SIGNOFF FAIL (top-eco2-01),   setup -2.6 ps at SS on one new path
-with     30 passed, slack failed    (listed in pending); frozen: 0
-ECO 2                                   added, removed, moved or resized,
-                                        213 nets rerouted; 94 spares used
+pmr_top  SIGNOFF PASS (top-eco2-02),    worst new path +20.8 ps at SS;
+with     31 passed                      frozen: 0 added, removed, moved or
+ECO 2                                   resized, 217 nets rerouted; 94
+                                        spares used
 ======== ============================== ====================================
 
 3 Figures before and after
@@ -89,9 +88,9 @@ ECO 2                                   added, removed, moved or resized,
 The figures of release 1.3 and of release 1.4 are compared below.
 
 ================================== ==================== ====================
-Figure                             1.3 (top-eco1-02,    1.4 (top-route-10,
-                                   lane-route-11)       top-eco2-01,
-                                                        lane-route-12)
+Figure                             1.3 (top-eco1-02,    1.4 (top-route-11,
+                                   lane-route-11)       top-eco2-02,
+                                                        lane-route-13)
 ================================== ==================== ====================
 tx window through the views, SS    +0.8 / +0.5 ps       +1.2 / +0.9 ps
 tx window through the views, FF    +1.1 / +15.9 ps      +1.2 / +16.2 ps
@@ -105,7 +104,7 @@ power, lane / top                  3.73 / 97.5 mW       3.65 / 97.1 mW
 placed cells, lane / top's own     11,640 / 31,640      11,790 / 31,156
 spare cells, lane / top            none                 110 / 352
 ECO cells added / removed / moved  183 / 31 / 0         0 / 0 / 0 (ECO 2)
-nets rerouted by the ECO           435                  213
+nets rerouted by the ECO           435                  217
 lane mutants, all / control        96.7% / 90%          96.7% / 95%
 top mutants, all / control         90% / 85%            96.7% / 85%
 second make call                   rebuilds every stage rebuilds nothing
@@ -118,14 +117,17 @@ second make call                   rebuilds every stage rebuilds nothing
   and scan_clk skew 85.6 ps against 80 ps, on both tops. The rebuilt trees
   moved apart: the lane's own skew rose by 11 to 14 ps, and the top reaches
   the eight lane pins over 29 ps where release 1.3 had 8 ps (run record
-  top-route-10, section 4).
-* ECO 2's worst new path, from lane 0's trained output to held_q[6], misses
-  setup at SS by 2.6 ps at sign-off. Each control-core group holds one
-  AND-OR and one AND gate, and ECO 2 uses every AO21, OR2 and all but one
-  AND2 of the top, so the set cones of the flags at the east end took
-  spares up to 48 um away.
-* ECO 2 changed wires on M6 and M7 as well as M1 to M5. The touched nets
-  were routed within M2 to M5, but the detailed router moved neighbours.
+  top-route-10, section 4). A lane tree bounded to 20 ps met the core_clk
+  limit (61.1 ps) but left scan_clk at 84.1 ps, and ECO 2 missed setup by
+  113 ps on that base, so it was not taken (run record top-route-11).
+* ECO 2 changes wires on M6 and M7 as well as M1 to M5. The touched nets
+  are guided within M2 to M5, but the detailed router takes them up. A
+  route beside held wiring (commit 65671eb) kept every untouched net and
+  cut the changes to 23 and 21 nets, but left the worst new path +3.8 ps
+  at the stage (run record top-eco2-02).
+* ECO 2 uses every AO21 and OR2 and all but one AND2 of the top, so a
+  later change maps those functions onto NAND2, NOR2 and inverters, which
+  the stage now does by itself; that build ran only in a trial.
 * The tx window through the views keeps about 1 ps a side at SS.
 * A burst moved early into the slot of a write whose own burst is absent
   is paired with that write without an alert (interface datasheet,
@@ -136,8 +138,8 @@ second make call                   rebuilds every stage rebuilds nothing
 5 Open items
 ------------
 
-The pending list holds the two hierarchy skews of both tops, ECO 2's
-setup miss and its upper-layer changes. Still open besides: the bump map
+The pending list holds the two hierarchy skews of both tops and ECO 2's
+upper-layer changes. Still open besides: the bump map
 (the project's own), the undetected displacement above, and the TT corner,
 at which the project's flat timing and clock report are not measured.
 
