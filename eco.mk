@@ -108,3 +108,64 @@ $(ECO)/final.png: $(ECO)/final.odb flow/image.tcl
 
 $(ECO)/spares.png: $(ECO)/final.odb scripts/image_spares.py
 	$(call spare_image,eco2,--width 1600 --grow 0.6 --window $(top_SPARE_WINDOW))
+
+# ---------------------------------------------------------------------------
+# Spare demand of the changes so far
+# ---------------------------------------------------------------------------
+
+# ECO 1 is folded into rtl/ since release 1.4, so its cones are found again
+# as ECO 2's are: release 1.2's RTL, made by reversing ECO 1's patch from
+# the release 1.3 commit, is synthesized as the base, and rtl/ mapped onto
+# the spare masters is the source of the cones.
+ECO1_RELEASE = 2efce8b
+ECO1         = $(BUILD)/eco1
+ECO1_SRC     = $(ECO1)/src
+ECO1_RTL     = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(TOP_RTL))
+
+.PHONY: spare-demand
+
+$(ECO1)/source.stamp: FORCE
+	$(call stamp,$(TOP_RTL),$(ECO1_RELEASE))
+
+$(ECO1_SRC)/applied: $(ECO1)/source.stamp
+	@echo "release 1.2 RTL from ECO 1's patch"
+	@rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	@cp -r rtl $(ECO1_SRC)/
+	@git show $(ECO1_RELEASE):eco/rtl.patch > $(ECO1)/rtl.patch
+	@git show $(ECO1_RELEASE):eco/eco1.registers > $(ECO1)/eco1.registers
+	@patch -R -p1 -s -d $(ECO1_SRC) --no-backup-if-mismatch < $(ECO1)/rtl.patch \
+	  || { echo "ECO 1's patch does not reverse on rtl/"; exit 1; }
+	@touch $@
+
+$(ECO1)/base/synth.stamp: FORCE $(ECO1_SRC)/applied $(LANE_VIEW_SS)
+	$(call stamp,$(ECO1_RTL) $(top_SDC) $(top_EXTRA_LIBS_ss) tools/synth.tcl tools/tools.mk,$(VT_LIST) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
+
+$(ECO1)/base/synth.v: $(ECO1)/base/synth.stamp
+	$(call synth_run,eco1/base,pmr_top,$(ECO1_RTL),$(top_SDC),pmr_lane,$(top_EXTRA_LIBS_ss))
+
+$(ECO1)/spares/synth.stamp: FORCE $(LANE_VIEW_SS)
+	$(call stamp,$(TOP_RTL) $(top_SDC) $(top_EXTRA_LIBS_ss) tools/synth.tcl tools/tools.mk flow/settings/top.tcl scripts/eco/spare_dont_use.py,$(VT_LIST) $(ECO_SPARE_KEEP) $(SYNTH_EFFORT))
+
+$(ECO1)/spares/synth.v: private SYNTH_DONT_USE = $(shell $(PYTHON) scripts/eco/spare_dont_use.py flow/settings/top.tcl $(ECO_SPARE_KEEP) $(SYNTH_LIBS) || echo FAILED)
+$(ECO1)/spares/synth.v: $(ECO1)/spares/synth.stamp
+	@case '$(SYNTH_DONT_USE)' in *FAILED*) echo "no list of cells outside the spare mix"; exit 1;; esac
+	$(call synth_run,eco1/spares,pmr_top,$(TOP_RTL),$(top_SDC),pmr_lane,$(top_EXTRA_LIBS_ss))
+
+$(ECO1)/edits.txt: $(ECO1_SRC)/applied $(ECO1)/base/synth.v $(ECO1)/spares/synth.v scripts/eco/cones.py
+	@echo "cones of ECO 1's registers"
+	@mkdir -p $(ECO1)/logs
+	@$(PYTHON) scripts/eco/cones.py --name eco1 --keep $(ECO1)/spares/synth.v $(ECO1)/base/synth.v $(ECO1)/eco1.registers $(ECO_LIBS) \
+	  > $@.new 2> $(ECO1)/logs/cones.log || { cat $(ECO1)/logs/cones.log; exit 1; }
+	@cat $(ECO1)/logs/cones.log
+	@mv $@.new $@
+
+# ECO 2's edit list and stage logs are read as the last ECO 2 build left
+# them, since rebuilding them would rebuild the routed base top
+spare-demand: $(ECO1)/edits.txt
+	@for file in $(ECO)/edits.txt $(ECO)/logs/eco2_map.log $(BUILD)/top/final.v; do \
+	  test -f $$file || { echo "no $$file: make eco2 first"; exit 1; }; \
+	done
+	@$(PYTHON) scripts/eco/spare_demand.py --settings flow/settings/top.tcl --buffers flow/settings/eco2.tcl \
+	  --change "ECO 1" $(ECO1)/edits.txt --change "ECO 2" $(ECO)/edits.txt $(ECO)/logs \
+	  --netlist $(BUILD)/top/final.v $(ECO_LIBS) > $(ECO1)/spare_demand.txt; \
+	  status=$$?; cat $(ECO1)/spare_demand.txt; exit $$status

@@ -183,11 +183,18 @@ proc check_spares {} {
   }
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
-  set per_group 2
-  foreach {master count} $::spare_mix {
-    incr per_group $count
+  set core_mix $::spare_mix
+  if {[info exists ::spare_core_mix]} {
+    set core_mix $::spare_core_mix
   }
-  set expected [expr {($::spare_core_groups + $::spare_spread_groups) * $per_group}]
+  set inserted {}
+  foreach {region groups mix} [list c $::spare_core_groups $core_mix s $::spare_spread_groups $::spare_mix] {
+    foreach {master count} [concat $mix [list $::spare_tie_low 1 $::spare_tie_high 1]] {
+      dict incr inserted "$region $master" [expr {$groups * $count}]
+    }
+  }
+  set expected [tcl::mathop::+ {*}[dict values $inserted]]
+  set counted {}
   set found 0
   set area 0.0
   set faults 0
@@ -198,6 +205,7 @@ proc check_spares {} {
     }
     incr found
     set master [$inst getMaster]
+    dict incr counted "[string index $group 0] [$master getName]"
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set flop [regexp {^SDF} [$master getName]]
     if {!$flop && ![$inst isDoNotTouch]} {
@@ -229,6 +237,15 @@ proc check_spares {} {
   if {$found != $expected} {
     puts "Error: $found spare cells, $expected inserted"
     incr faults
+  }
+  dict for {key count} [dict merge $counted $inserted] {
+    set have [expr {[dict exists $counted $key] ? [dict get $counted $key] : 0}]
+    set want [expr {[dict exists $inserted $key] ? [dict get $inserted $key] : 0}]
+    if {$have != $want} {
+      lassign $key region master
+      puts "Error: $have spare $master in the [expr {$region eq "c" ? "control core" : "spread"} ] groups, $want inserted"
+      incr faults
+    }
   }
   if {$faults > 0} {
     error "$faults faults in the spare cells"

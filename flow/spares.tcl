@@ -193,9 +193,11 @@ foreach anchor [anchors $placed $spare_spread_groups] {
 # Groups
 # ---------------------------------------------------------------------------
 
-# Inputs of the masters in spare_tie_high_masters take the tie-high net and
-# every other input the tie-low net. Gates are kept from repair; flops stay
-# free, since the tree builder stops on a flop that it may not touch.
+# Groups of the control core take spare_core_mix where it is set, and the
+# others spare_mix. Inputs of the masters in spare_tie_high_masters take the
+# tie-high net and every other input the tie-low net. Gates are kept from
+# repair; flops stay free, since the tree builder stops on a flop that it
+# may not touch.
 set report [open $::env(OUT)/reports/spares.txt w]
 puts $report [format "%-6s %-34s %9s %9s" group anchor x_um y_um]
 set spare_count 0
@@ -220,7 +222,11 @@ foreach item $groups {
     dict set ties $kind $net
   }
 
-  foreach {master_name count} $spare_mix {
+  set mix $spare_mix
+  if {[string match c* $group] && [info exists spare_core_mix]} {
+    set mix $spare_core_mix
+  }
+  foreach {master_name count} $mix {
     set master [$db findMaster $master_name]
     if {$master eq "NULL" || $master eq ""} {
       error "spares: no master $master_name"

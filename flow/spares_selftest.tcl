@@ -40,6 +40,12 @@ switch $fault {
     odb::dbInst_destroy $inst
     $net setDoNotTouch 1
   }
+  resized {
+    set inst [$block findInst spare_s0_nand2x1_0]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster NAND2x1p5_ASAP7_75t_R]
+    $inst setDoNotTouch 1
+  }
   default {
     error "unknown fault $fault"
   }

@@ -2,8 +2,9 @@
 # ===========================================================================
 # spare_dont_use.py : cells that a spare-only synthesis may not use
 # ===========================================================================
-"""Print every Liberty cell that is neither in the spare mix of a layout
-settings file nor named on the command line.
+"""Print every Liberty cell that is in none of the spare mixes of a layout
+settings file (spare_mix and spare_core_mix) and is not named on the
+command line.
 
 usage: spare_dont_use.py SETTINGS.tcl KEEP,KEEP,... LIBERTY...
 """
@@ -17,13 +18,17 @@ def main():
     if len(sys.argv) < 4:
         sys.exit("spare_dont_use: usage: spare_dont_use.py SETTINGS.tcl KEEP,... LIBERTY...")
     settings = open(sys.argv[1]).read()
-    match = re.search(r"^set spare_mix \{(.*?)\}", settings, re.S | re.M)
-    if not match:
-        sys.exit("spare_dont_use: no spare_mix in " + sys.argv[1])
-    words = match.group(1).split()
-    if len(words) % 2 or not words:
-        sys.exit("spare_dont_use: spare_mix is not a list of masters and counts")
-    keep = set(words[0::2]) | {name for name in sys.argv[2].split(",") if name}
+    keep = {name for name in sys.argv[2].split(",") if name}
+    for mix in ("spare_mix", "spare_core_mix"):
+        match = re.search(r"^set %s \{(.*?)\}" % mix, settings, re.S | re.M)
+        if not match:
+            if mix == "spare_mix":
+                sys.exit("spare_dont_use: no spare_mix in " + sys.argv[1])
+            continue
+        words = match.group(1).split()
+        if len(words) % 2 or not words:
+            sys.exit("spare_dont_use: %s is not a list of masters and counts" % mix)
+        keep |= set(words[0::2])
     cells = set()
     for path in sys.argv[3:]:
         opener = gzip.open if path.endswith(".gz") else open
