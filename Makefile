@@ -299,7 +299,7 @@ $(BUILD)/top/place.odb: $(BUILD)/top/place.stamp $(BUILD)/top/gplace.odb
 	$(call pnr_run,top,place)
 
 $(BUILD)/top/cts.stamp: FORCE $(BUILD)/top/place.odb
-	$(call stamp,$(BUILD)/top/place.odb $(LANE_VIEWS) $(top_SHIFT_SDC) flow/cts_top.tcl flow/tx_branch.tcl flow/scan_clock.tcl flow/cts_repair.tcl flow/cts_shift.tcl $(top_FLOW_INPUTS),$(LAYOUT_SETTINGS))
+	$(call stamp,$(BUILD)/top/place.odb $(LANE_VIEWS) $(top_SHIFT_SDC) flow/cts_top.tcl flow/clock_balance.tcl flow/tx_branch.tcl flow/scan_clock.tcl flow/cts_repair.tcl flow/cts_shift.tcl $(top_FLOW_INPUTS),$(LAYOUT_SETTINGS))
 
 $(BUILD)/top/cts.odb: $(BUILD)/top/cts.stamp $(BUILD)/top/place.odb
 	$(call pnr_run,top,cts_top)

@@ -12,6 +12,36 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_wire_rc -clock -layer $clock_wire_layer
 
+# Clock nets that drive no register, memory or lane pin of their own are the
+# trunk, routed on the upper layers
+proc clock_trunk_layers {} {
+  set block [ord::get_db_block]
+  set trunk_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sinks 0
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^BUF} [$master getName]] && [string match clkbuf* [[$iterm getInst] getName]]} {
+        incr buffers
+      } else {
+        incr sinks
+      }
+    }
+    if {$sinks == 0 && $buffers > 0} {
+      lappend trunk_nets [$net getName]
+    }
+  }
+  set_net_routing -layers $::trunk_layers [get_nets $trunk_nets]
+  puts "trunk: [llength $trunk_nets] clock nets on $::trunk_layers"
+}
+
 # ---------------------------------------------------------------------------
 # Trees
 # ---------------------------------------------------------------------------
@@ -50,36 +80,23 @@ tx_branch_shift_tune
 tx_branch_keep
 
 # ---------------------------------------------------------------------------
+# Balance across the hierarchy
+# ---------------------------------------------------------------------------
+
+# The lanes' pins are drawn to the latest of them and the top's registers
+# are centred among the lanes' sinks, in both modes, on global routing with
+# the trunk on its own layers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+clock_trunk_layers
+source $::env(FLOW_DIR)/clock_balance.tcl
+balance_all
+
+# ---------------------------------------------------------------------------
 # Trunk layers
 # ---------------------------------------------------------------------------
 
-# Clock nets that drive no register, memory or lane pin of their own are the
-# trunk, routed on the upper layers
-set block [ord::get_db_block]
-set trunk_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set sinks 0
-  set buffers 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if {[regexp {^BUF} [$master getName]] && [string match clkbuf* [[$iterm getInst] getName]]} {
-      incr buffers
-    } else {
-      incr sinks
-    }
-  }
-  if {$sinks == 0 && $buffers > 0} {
-    lappend trunk_nets [$net getName]
-  }
-}
-set_net_routing -layers $trunk_layers [get_nets $trunk_nets]
-puts "trunk: [llength $trunk_nets] clock nets on $trunk_layers"
+clock_trunk_layers
 
 # ---------------------------------------------------------------------------
 # Legal placement and database

@@ -107,6 +107,36 @@ set clock_max_skew      40
 set scan_clock_period   10000
 set trunk_layers        M6-M7
 
+# Balance across the hierarchy (clock_balance.tcl): delay buffers ahead of
+# an early group's feed, each chosen to bring its late arrival nearest the
+# target, until it is within the tolerance
+set clock_balance_view        pmr_lane_*.lib
+set clock_balance_view_pins   {core_clk scan_clk core_clk_tx}
+set clock_balance_view_derate {0.95 1.05}
+set clock_balance_buffers     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_balance_trim        {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+set clock_balance_trim_leaf   {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_balance_tolerance   4.0
+set clock_balance_max_buffers 8
+set clock_balance_rounds      2
+
+# Routed arrival less the arrival on global routing at the cts stage, late,
+# at SS, by group, from the first build with this stage: core_clk, then
+# scan_clk. The windows are read with them added.
+set clock_balance_route_shift {
+  top   -33.5
+  lane0 -30.4  lane1 -31.2  lane2 -29.1  lane3 -18.1
+  lane4 -21.3  lane5 -21.1  lane6 -26.8  lane7 -27.3
+}
+set clock_balance_route_shift_scan {
+  top   -60.0
+  lane0 -47.6  lane1 -48.0  lane2 -43.6  lane3 -35.0
+  lane4 -34.4  lane5 -50.9  lane6 -54.7  lane7 -54.0
+}
+set clock_balance_scan_pin    B1
+set clock_balance_muxes       {u_core_clock_mux.u_select clone_*_u_core_clock_mux_u_select}
+set clock_balance_scan_muxes  {u_apb_clock_mux.u_select clone_*_u_apb_clock_mux_u_select}
+
 # Each lane's tx clock branch (tx_branch.tcl): from the leaf of the lane's
 # core_clk pin through its mux, down the channel east of the lane, to a
 # buffer in the south strip under the lane's core_clk_tx pin. The targets
@@ -192,9 +222,11 @@ set tx_deskew_view_model {4.3 4.4 2.4 2.5}
 # Spare cells
 # ---------------------------------------------------------------------------
 
-# The lane's group (see lane.tcl). Ten groups sit in the control core, at
-# its flops on ungated leaves behind the core clock mux, which is where a
-# change of ECO 1's size (16 flops, about 165 gates) would take them.
+# The spread groups take the lane's group (see lane.tcl), about 1% of the
+# cells outside the control core. The ten groups of the control core sit
+# at its flops on ungated leaves behind the core clock mux and take
+# spare_core_mix, which make spare-demand derives from the cones of ECO 1
+# and ECO 2 and checks against this list.
 set spare_mix {
   SDFHx1_ASAP7_75t_R  2
   NAND2x1_ASAP7_75t_R 3
@@ -208,6 +240,20 @@ set spare_mix {
   AO22x1_ASAP7_75t_R  1
   BUFx2_ASAP7_75t_R   2
   BUFx4_ASAP7_75t_R   1
+}
+set spare_core_mix {
+  SDFHx1_ASAP7_75t_R  3
+  NAND2x1_ASAP7_75t_R 3
+  NOR2x1_ASAP7_75t_R  3
+  INVx1_ASAP7_75t_R   7
+  AND2x2_ASAP7_75t_R  6
+  OR2x2_ASAP7_75t_R   5
+  AO21x1_ASAP7_75t_R  5
+  OA21x2_ASAP7_75t_R  2
+  XOR2x1_ASAP7_75t_R  1
+  AO22x1_ASAP7_75t_R  3
+  BUFx2_ASAP7_75t_R   2
+  BUFx4_ASAP7_75t_R   2
 }
 set spare_tie_low          TIELOx1_ASAP7_75t_R
 set spare_tie_high         TIEHIx1_ASAP7_75t_R
