@@ -87,8 +87,11 @@ $(ECO)/edits.txt: $(ECO)/edits.stamp
 	@mv $@.new $@
 
 # Spares are chosen and wired with the functional constraints, checked
-# for hold in shift, and the touched nets are then routed
-ECO_FLOW = flow/eco2_map.tcl flow/eco2_shift.tcl flow/eco2_route.tcl flow/eco2_edits.tcl
+# for hold in shift, and the touched nets are then routed, in the edited
+# database or beside held wiring as eco_route_mode says
+ECO_FLOW = flow/eco2_map.tcl flow/eco2_shift.tcl flow/eco2_route.tcl flow/eco2_edits.tcl \
+  flow/eco2_patch.tcl flow/eco2_held.tcl
+ECO_ROUTE_MODE := $(shell sed -n 's/^set eco_route_mode *\([a-z]*\).*/\1/p' flow/settings/eco2.tcl)
 
 $(ECO)/layout.stamp: FORCE $(ECO)/edits.txt $(BUILD)/top/final.odb
 	$(call stamp,$(ECO)/edits.txt $(BUILD)/top/final.odb $(top_SHIFT_SDC) $(ECO_FLOW) flow/settings/eco2.tcl $(top_FLOW_INPUTS),$(LAYOUT_SETTINGS))
@@ -98,7 +101,12 @@ $(ECO)/final.odb: export ECO_EDITS = $(ECO)/edits.txt
 $(ECO)/final.odb: $(ECO)/layout.stamp
 	$(call pnr_run,eco2,eco2_map,,ss ff)
 	$(call pnr_run,eco2,eco2_shift,,ss ff)
+ifeq ($(ECO_ROUTE_MODE),held)
+	$(call pnr_run,eco2,eco2_patch,,ss ff)
+	$(call pnr_run,eco2,eco2_held,,ss ff)
+else
 	$(call pnr_run,eco2,eco2_route,,ss ff)
+endif
 
 $(ECO)/final.gds: $(ECO)/final.odb $(BUILD)/lane/final.gds
 	$(call gds_merge,eco2,pmr_top)

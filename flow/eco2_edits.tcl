@@ -404,10 +404,56 @@ proc eco_swap {first second} {
   eco_give $second $first_nets
 }
 
+# The base's nets that the change leaves alone, cut from the base's own
+# extraction, so that a trial reads their routed wires rather than the
+# placement estimate. Tie nets of the spare groups stay out, since an
+# exchange moves pins on and off them.
+proc eco_untouched_spef {source path} {
+  set input [open $source]
+  set output [open $path w]
+  set touched [dict create]
+  foreach name [dict keys $::eco_touched] {
+    dict set touched [string map {\\ {}} $name] 1
+  }
+  set names [dict create]
+  set header 1
+  set keep 1
+  set kept 0
+  while {[gets $input line] >= 0} {
+    if {[string match {\*D_NET *} $line]} {
+      set header 0
+      set id [lindex $line 1]
+      set name [expr {[dict exists $names $id] ? [dict get $names $id] : $id}]
+      set name [string map {\\ {}} $name]
+      set keep [expr {![dict exists $touched $name] && ![string match spare_* $name]}]
+      incr kept $keep
+    } elseif {$header && [regexp {^(\*[0-9]+) (\S+)$} $line -> id name]} {
+      dict set names $id $name
+    }
+    if {$keep} {
+      puts $output $line
+    }
+    if {!$header && $line eq "*END"} {
+      set keep 1
+    }
+  }
+  close $input
+  close $output
+  return $kept
+}
+
+proc eco_estimate {} {
+  estimate_parasitics -placement
+  if {$::eco_swap_spef ne ""} {
+    read_spef $::eco_swap_spef
+  }
+}
+set eco_swap_spef ""
+
 # Worst setup slack at the outputs of the spare gates in use, and the
 # gates within half a picosecond of it
 proc eco_worst_gates {gates} {
-  estimate_parasitics -placement
+  eco_estimate
   set slacks {}
   foreach inst $gates {
     if {![eco_spare_free $inst]} {
@@ -521,14 +567,12 @@ proc eco_pair_candidates {pair gates count} {
 
 # The spare gates on the worst path change places, one at a time or a
 # driving pair together, with spares of their masters, used or free, while
-# that raises the worst slack of the gates in use. The placement estimate
-# reads long nets of the base pessimistically, so only the change between
-# two trials is used.
-proc eco_swap_by_timing {gates rounds count report} {
+# that raises the worst slack of the gates in use and it is below target.
+proc eco_swap_by_timing {gates rounds count target report} {
   lassign [eco_worst_gates $gates] worst critical
-  puts $report [format "exchange by timing: worst %.1f ps at the start" $worst]
+  puts $report [format "exchange by timing: worst %.1f ps at the start, target %.1f ps" $worst $target]
   set accepted 0
-  for {set round 0} {$round < $rounds} {incr round} {
+  for {set round 0} {$round < $rounds && $worst < $target} {incr round} {
     set trials {}
     foreach inst $critical {
       foreach candidate [eco_swap_candidates $inst $gates $count] {

@@ -557,7 +557,11 @@ foreach inst [$block getInsts] {
     lappend spare_gates $inst
   }
 }
-set swaps [eco_swap_by_timing $spare_gates $eco_swap_rounds $eco_swap_candidates $report]
+set eco_swap_spef $::env(OUT)/eco2_untouched.spef
+set kept [eco_untouched_spef [file rootname $::env(ECO_START)].spef $eco_swap_spef]
+puts "eco2: $kept untouched nets of the base timed from its extraction"
+set swaps [eco_swap_by_timing $spare_gates $eco_swap_rounds $eco_swap_candidates $eco_swap_target $report]
+set eco_swap_spef ""
 puts "eco2: $swaps exchanges of spares by timing"
 
 # ---------------------------------------------------------------------------

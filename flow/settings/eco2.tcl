@@ -18,8 +18,14 @@ set eco_hold_target  8.0
 # Routing
 # ---------------------------------------------------------------------------
 
-# The touched nets are guided below M6, so that M6 and M7 keep their masks
+# The touched nets are guided below M6, so that M6 and M7 keep their masks.
+# With eco_route_mode incremental they are routed in the edited database,
+# where the detailed router may still take them and their neighbours onto
+# M6 and M7. With held they are routed within M2 to M5 beside the held
+# wiring of every other net, which keeps M6 and M7 but costs the long
+# touched nets setup and slew.
 set eco_top_layer    M5
+set eco_route_mode   incremental
 
 # ---------------------------------------------------------------------------
 # Tap points and fanout
@@ -40,6 +46,11 @@ set eco_base_loads     2
 # ---------------------------------------------------------------------------
 
 # At most eco_swap_rounds exchanges, each among the eco_swap_candidates
-# spares nearest to the cells that a gate on the worst path joins
+# spares nearest to the cells that a gate on the worst path joins, until
+# the worst slack of the spare gates in use reaches eco_swap_target. The
+# trials estimate the touched nets from the placement, which read the worst
+# new path 31 ps below the held route's extraction and 80 ps below the
+# incremental route's, so 15 ps aims at about +45 ps after the held route.
 set eco_swap_rounds     24
 set eco_swap_candidates 6
+set eco_swap_target     15.0
