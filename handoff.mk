@@ -21,7 +21,7 @@ top_LAYOUT  ?= $(BUILD)/top
 lane_VIEW_LEF = $(LANE_LEF)
 top_VIEW_LEF  = $(HANDOFF_WORK)/top/pmr_top.lef
 
-.PHONY: handoff handoff-check handoff-selftest clean-handoff
+.PHONY: handoff handoff-check handoff-flat-shift handoff-flat-shift-eco2 handoff-selftest clean-handoff
 
 # ---------------------------------------------------------------------------
 # Files of one level
@@ -145,6 +145,41 @@ handoff-check:
 
 clean-handoff:
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+
+# ---------------------------------------------------------------------------
+# Flat timing of the delivered views in shift
+# ---------------------------------------------------------------------------
+
+# The top and its eight lanes from the delivered netlists and extractions,
+# under the delivered shift constraints, one corner a session. Paths
+# between registers must agree with the project's own flat timing.
+HANDOFF_FLAT         ?= $(HANDOFF_WORK)/flat_shift
+HANDOFF_FLAT_CORNERS  = ss ff
+HANDOFF_FLAT_PROJECT ?= $(CHECKS)/flat_timing.csv
+handoff_shift_sdc     = $(HANDOFF)/$(top_VIEW)/$(top_VIEW).shift.sdc
+
+$(HANDOFF_FLAT)/references.tsv: FORCE
+	@mkdir -p $(dir $@)
+	@$(PYTHON) scripts/handoff/flat_shift.py references --sdc $(handoff_shift_sdc) --out $@ || true
+
+$(HANDOFF_FLAT)/%/session.done: $(HANDOFF_FLAT)/references.tsv FORCE
+	@echo "flat shift session of the hand-off at $*"
+	@rm -rf $(HANDOFF_FLAT)/$* && mkdir -p $(HANDOFF_FLAT)/$*
+	@CORNER=$* VIEWS=$(HANDOFF) REFERENCES=$< OUT=$(HANDOFF_FLAT)/$* LIB_FILES='$(LIB_FILES_$*)' \
+	  $(PNR_CMD) scripts/handoff/flat_shift.tcl > $(HANDOFF_FLAT)/$*/session.log 2>&1; \
+	grep -E '^(FAIL  |FLAT SHIFT )' $(HANDOFF_FLAT)/$*/session.log > $(HANDOFF_FLAT)/$*/status; \
+	grep -E '^FAIL  ' $(HANDOFF_FLAT)/$*/status || true
+	@touch $@
+
+handoff-flat-shift: $(foreach corner,$(HANDOFF_FLAT_CORNERS),$(HANDOFF_FLAT)/$(corner)/session.done)
+	@$(PYTHON) scripts/handoff/flat_shift.py table --sdc $(handoff_shift_sdc) --runs $(HANDOFF_FLAT) \
+	  --corners $(HANDOFF_FLAT_CORNERS) --project $(HANDOFF_FLAT_PROJECT) --out $(HANDOFF_WORK)/flat_shift
+
+# The ECO top's views are compared with the ECO's own flat timing
+handoff-flat-shift-eco2:
+	$(MAKE) --no-print-directory CHECKS=$(ECO_CHECKS) handoff-flat-shift
+
+.NOTPARALLEL: handoff-flat-shift
 
 # ---------------------------------------------------------------------------
 # Self-test

@@ -92,7 +92,7 @@ signoff: gds-lane abstract-lane gds-top gds-eco2 synth-eco2
 	$(SIGNOFF) run signoff/pmr_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/pmr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/pmr_top_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	for target in scan-shift-lane scan-shift-top checks eco2-checks four-state-lane-rtl four-state-lane-netlist handoff-eco2; do \
+	for target in scan-shift-lane scan-shift-top checks eco2-checks four-state-lane-rtl four-state-lane-netlist handoff-eco2 handoff-flat-shift-eco2; do \
 	  make --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) HANDOFF_RUN='$(HANDOFF_RUN)' $$target || status=1; \
 	done; \
 	exit $$status

@@ -767,10 +767,10 @@ scan_clk at the registers, with 40% of the period for the tester on each
 side and 0 ps of hold. The reference is the mean over the top's own
 registers. Sign-off takes it, and the delivered shift constraints carry it,
 resolved as a reference pin in the hand-off SDC
-(u_tracker.g_entry[10].mask_q[15]$_DFF_P_/CLK at 516.5 ps at SS for
-top-eco2-02). A budget against each lane's forwarded tx_clk was tried and
-dropped, because the sign-off command accepts a port budget from a pin's
-edge only in the locked limits, and these give the tx window in
+(u_media.return_index_q[2]$_DFF_P_/CLK in the hand-off of top-eco2-02
+and of top-route-11). A budget against each lane's forwarded tx_clk was
+tried and dropped, because the sign-off command accepts a port budget from
+a pin's edge only in the locked limits, and these give the tx window in
 functional mode alone.
 
 Against this reference the tx outputs meet the budget through the lane
@@ -780,10 +780,47 @@ timing, whose mean covers the registers of the lanes too, with +5.1 ps at
 FF (top-eco2-02, tx_dq[139]). The closest output there is a tx bit of
 lane 4, whose core_clk_tx pin is the earliest in shift (section 3.4). In
 the base top, top-route-11, every endpoint of flat timing in shift holds
-by at least +7.1 ps at FF. Flat timing with the delivered, resolved shift
-constraints was not run on top-route-11 or top-eco2-02, so no figure of
-release 1.4 is given for it (the figure of release 1.2 is in the
-Ariege-PMR release notes, release 1.2, section 5).
+by at least +7.1 ps at FF.
+
+``make handoff-flat-shift`` times the delivered views flat in shift, and
+``make signoff`` runs it on the views of the ECO 2 top after the hand-off.
+It reads the netlists and extractions of the top and its eight lanes from
+the hand-off folder as the functional session above does, with
+``pmr_top_flat.shift.sdc`` as the constraints, in one session at SS and
+one at FF. The delivered shift constraints must not need the sign-off
+helper, and their reference pin must name exactly one pin of the flat
+design. Paths between registers carry the same constraints as in the
+project's own flat timing, so their worst slack must agree with the
+project's worst within 0.1 ps, unless that worst lies on a port. Port
+paths are not compared, because their budgets count from the delivered
+reference pin here and from the mean over every sink, the lanes'
+included, in the project's flat timing. The target fails on a missed
+slack, a failed session or a report that it cannot read, and writes its
+table to ``build/handoff_work/flat_shift.txt``.
+
+The figures below come from the hand-off of top-eco2-02 rebuilt from
+commit 77fcbf7, whose files carry the checksums of the released hand-off,
+and from a hand-off of the base top, top-route-11, built in the same way.
+Both deliver the same reference pin, which the flat sessions of
+top-eco2-02 reach at 471.4 to 549.0 ps at SS and 296.9 to 343.1 ps at FF.
+The slacks are listed below in ps.
+
+============ ====== ======= ===== =================================== ========= ==========
+Run          Corner Setup   Hold  Hold endpoint                       Port hold Port
+============ ====== ======= ===== =================================== ========= ==========
+top-route-11 SS     +4600.6 +25.0 u_lane3/u_tx.launch_dq_n[8]$_DFF_P_  +46.7     tx_dq[156]
+top-route-11 FF     +4765.2 +7.1  u_lane1/u_tx.launch_dq_n[8]$_DFF_P_  +14.3     tx_dq[139]
+top-eco2-02  SS     +4600.4 +25.0 u_lane3/u_tx.launch_dq_n[8]$_DFF_P_  +46.0     tx_dq[156]
+top-eco2-02  FF     +4765.0 +7.1  u_lane1/u_tx.launch_dq_n[8]$_DFF_P_  +13.8     tx_dq[139]
+============ ====== ======= ===== =================================== ========= ==========
+
+Every row passes, and every worst slack lies between registers and agrees
+with the project's flat timing of the same layout. The worst setup path
+at both corners runs from the lockup latch scan_lockup_7_0 to
+u_csr.apb_prdata[3]$_DFFE_PP_ in half a shift period. The worst hold path
+is a shift step of a lane's tx launch chain, from launch_dq_n[9] to
+launch_dq_n[8]. The closest port is a tx bit of lane 4, launched from
+u_tx.launch_dq_n[28] at SS and u_tx.launch_dq_n[11] at FF.
 
 
 8 Lane windows
