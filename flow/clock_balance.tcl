@@ -344,7 +344,10 @@ proc balance_measure {} {
 
 proc balance_pin_arrival {pin} {
   estimate_parasitics -placement
-  return [balance_arrival [get_pins $pin] max]
+  if {[catch {get_full_name $pin}]} {
+    set pin [get_pins $pin]
+  }
+  return [balance_arrival $pin max]
 }
 
 # Buffers go ahead of the load one at a time, each of the master that
@@ -353,20 +356,21 @@ proc balance_pin_arrival {pin} {
 # that drives a lane pin, take the size that comes nearest. The delay of
 # each step is read on the placement estimate, which gives a local change
 # within a picosecond of global routing.
-proc balance_delay {load pin delay label {trim_load 0}} {
+proc balance_delay {load pin delay label {trim_load 0} {room 0.0}} {
   set start [balance_pin_arrival $pin]
   set target [expr {$start + $delay}]
+  set ceiling [expr {max($target + $::clock_balance_tolerance / 2.0, $start + $room)}]
   set added {}
   set now $start
   while {[llength $added] < $::clock_balance_max_buffers && $target - $now > $::clock_balance_tolerance / 2.0} {
     set best ""
-    set best_gap [expr {$target - $now}]
+    set best_gap [expr {$target - $now + $room}]
     foreach master $::clock_balance_buffers {
       set inst [balance_insert $load $master]
       set trial [balance_pin_arrival $pin]
       balance_remove $inst $load
       set gap [expr {abs($target - $trial)}]
-      if {$trial <= $target + $::clock_balance_tolerance / 2.0 && $gap < $best_gap} {
+      if {$trial <= $ceiling && $gap < $best_gap} {
         set best $master
         set best_gap $gap
       }
@@ -557,6 +561,7 @@ proc balance_round {round} {
 }
 
 proc balance_all {} {
+  balance_view_tables
   balance_measure
   balance_report_modes "before"
   for {set round 1} {$round <= $::clock_balance_rounds} {incr round} {
@@ -568,7 +573,71 @@ proc balance_all {} {
   puts "clock balance: [llength $::balance_cells] delay buffers"
 }
 
+# ---------------------------------------------------------------------------
+# Leaves of a partition
+# ---------------------------------------------------------------------------
+
+# Inside a lane the registers of a few leaves come out well ahead of the
+# rest (the leaves beside the tx port strip). Every leaf whose earliest
+# sink lies more than clock_leaf_span before the latest sink of the clock
+# gets delay ahead of its buffer, at most up to that latest sink; the
+# lane's mux carries both modes, so shift moves with it.
+proc balance_leaf_windows {clock} {
+  set leaves [dict create]
+  set latest -1e9
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set late [balance_arrival $pin max]
+    set latest [expr {max($latest, $late)}]
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [balance_driver [$iterm getNet]]
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set leaf [[$driver getInst] getName]
+    if {![dict exists $leaves $leaf] || $late < [lindex [dict get $leaves $leaf] 0]} {
+      set high [expr {[dict exists $leaves $leaf] ? [lindex [dict get $leaves $leaf] 1] : $late}]
+      dict set leaves $leaf [list $late [expr {max($high, $late)}] $pin]
+    } else {
+      lassign [dict get $leaves $leaf] low high first
+      dict set leaves $leaf [list $low [expr {max($high, $late)}] $first]
+    }
+  }
+  return [list $latest $leaves]
+}
+
+proc balance_leaves {clock} {
+  set channel [open $::env(OUT)/reports/clock_balance.txt a]
+  balance_measure
+  lassign [balance_leaf_windows $clock] latest leaves
+  set floor [expr {$latest - $::clock_leaf_span}]
+  set lowest 1e9
+  dict for {leaf window} $leaves {
+    set lowest [expr {min($lowest, [lindex $window 0])}]
+  }
+  puts $channel [format "leaves of %s at SS: sinks %.1f to %.1f ps, floor %.1f ps" $clock $lowest $latest $floor]
+  close $channel
+  set block [balance_block]
+  dict for {leaf window} $leaves {
+    lassign $window low high first
+    set delay [expr {min($floor - $low, $latest - $high)}]
+    if {$delay > $::clock_balance_tolerance} {
+      set inst [$block findInst $leaf]
+      balance_delay [$inst findITerm A] $first $delay $leaf 0 [expr {$latest - $high}]
+    }
+  }
+  balance_measure
+  lassign [balance_leaf_windows $clock] latest leaves
+  set lowest 1e9
+  dict for {leaf window} $leaves {
+    set lowest [expr {min($lowest, [lindex $window 0])}]
+  }
+  set channel [open $::env(OUT)/reports/clock_balance.txt a]
+  puts $channel [format "after: sinks %.1f to %.1f ps, %d delay buffers" $lowest $latest [llength $::balance_cells]]
+  close $channel
+  puts [format "clock balance: %s sinks %.1f to %.1f ps after %d delay buffers" $clock $lowest $latest [llength $::balance_cells]]
+  estimate_parasitics -placement
+}
+
 set balance_count 0
 set balance_cells {}
 file delete $::env(OUT)/reports/clock_balance.txt
-balance_view_tables

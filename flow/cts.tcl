@@ -54,6 +54,18 @@ if {[info exists tx_leaf_buffer]} {
 source $::env(FLOW_DIR)/scan_clock.tcl
 
 # ---------------------------------------------------------------------------
+# Early leaves
+# ---------------------------------------------------------------------------
+
+if {[info exists clock_leaf_span]} {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+  source $::env(FLOW_DIR)/clock_balance.tcl
+  set_propagated_clock [all_clocks]
+  balance_leaves core_clk
+}
+
+# ---------------------------------------------------------------------------
 # Legal placement and database
 # ---------------------------------------------------------------------------
 

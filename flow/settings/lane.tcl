@@ -74,6 +74,15 @@ set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 set clock_root_buffer   BUFx12f_ASAP7_75t_L
 set clock_cluster_size  24
 set clock_max_skew      40
+
+# Early leaves (clock_balance.tcl): delay ahead of every leaf whose earliest
+# register lies more than the span before the latest, read on global routing
+set clock_leaf_span           30.0
+set clock_balance_buffers     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_balance_trim        {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+set clock_balance_trim_leaf   {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_balance_tolerance   3.0
+set clock_balance_max_buffers 4
 set scan_clock_period   10000
 set tx_data_ports       {^(tx_dq|tx_dbi_n|tx_valid)}
 set tx_clock_port       tx_clk

@@ -109,29 +109,32 @@ set trunk_layers        M6-M7
 
 # Balance across the hierarchy (clock_balance.tcl): delay buffers ahead of
 # an early group's feed, each chosen to bring its late arrival nearest the
-# target, until it is within the tolerance
+# target, until it is within the tolerance. A leaf that drives a lane pin
+# stays at BUFx6f or stronger, since a BUFx4 leaf gave the pin a 35.2 ps
+# edge against the lane's 35 ps condition.
 set clock_balance_view        pmr_lane_*.lib
 set clock_balance_view_pins   {core_clk scan_clk core_clk_tx}
 set clock_balance_view_derate {0.95 1.05}
 set clock_balance_buffers     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_balance_trim        {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
-set clock_balance_trim_leaf   {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_balance_trim_leaf   {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_balance_tolerance   4.0
 set clock_balance_max_buffers 8
 set clock_balance_rounds      2
 
 # Routed arrival less the arrival on global routing at the cts stage, late,
-# at SS, by group, from the first build with this stage: core_clk, then
-# scan_clk. The windows are read with them added.
+# at SS, by group: core_clk, then scan_clk. Taken from the first build with
+# this stage and corrected once by what the second build missed. The
+# windows are read with them added.
 set clock_balance_route_shift {
-  top   -33.5
-  lane0 -30.4  lane1 -31.2  lane2 -29.1  lane3 -18.1
-  lane4 -21.3  lane5 -21.1  lane6 -26.8  lane7 -27.3
+  top   -23.7
+  lane0 -31.9  lane1 -27.3  lane2 -27.8  lane3 -19.1
+  lane4 -13.1  lane5 -35.3  lane6 -35.7  lane7 -36.0
 }
 set clock_balance_route_shift_scan {
-  top   -60.0
-  lane0 -47.6  lane1 -48.0  lane2 -43.6  lane3 -35.0
-  lane4 -34.4  lane5 -50.9  lane6 -54.7  lane7 -54.0
+  top   -38.0
+  lane0 -37.4  lane1 -40.9  lane2 -39.0  lane3 -22.9
+  lane4 -38.2  lane5 -37.4  lane6 -40.0  lane7 -38.5
 }
 set clock_balance_scan_pin    B1
 set clock_balance_muxes       {u_core_clock_mux.u_select clone_*_u_core_clock_mux_u_select}
