@@ -38,8 +38,8 @@ gds   = "build/eco2/final.gds"
 start  = "build/top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 except = [
-  "spare_c2_sdfhx1_2", "spare_c3_sdfhx1_2", "spare_c4_sdfhx1_0", "spare_c4_sdfhx1_1",
-  "spare_c4_sdfhx1_2", "spare_c8_sdfhx1_0", "spare_c8_sdfhx1_1", "spare_c8_sdfhx1_2",
+  "spare_c0_sdfhx1_1", "spare_c0_sdfhx1_2", "spare_c6_sdfhx1_0", "spare_c6_sdfhx1_1",
+  "spare_c6_sdfhx1_2", "spare_c7_sdfhx1_1", "spare_s2_sdfhx1_0", "spare_s2_sdfhx1_1",
 ]
 reason = "spare flops that ECO 2 takes as the lanes' settled flags join the core_clk tree"
 
