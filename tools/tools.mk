@@ -76,6 +76,27 @@ define equiv_lane
 endef
 
 # ---------------------------------------------------------------------------
+# Equivalence of surviving mutants with the design
+# ---------------------------------------------------------------------------
+
+# Each run of scripts/mutants/runs.txt must end as recorded there. The lane
+# run takes over 20 minutes, so MUTANT_RUNS can name a subset.
+MUTANT_RUNS    ?=
+MUTANT_THREADS ?= 3
+
+# The include comes ahead of the Makefile's own targets, so the default goal
+# is put back after this one
+mutant_default_goal := $(.DEFAULT_GOAL)
+
+.PHONY: mutant-equiv
+mutant-equiv:
+	@echo "equivalence of the surviving mutants"
+	@LIBS='$(LIB_FILES_ss)' RTL='$(TOP_RTL)' THREADS='$(MUTANT_THREADS)' MUTANT_RUNS='$(MUTANT_RUNS)' \
+	  tools/eqcheck/mutant_equiv.sh $(BUILD)/mutants scripts/mutants/runs.txt
+
+.DEFAULT_GOAL := $(mutant_default_goal)
+
+# ---------------------------------------------------------------------------
 # Simulation
 # ---------------------------------------------------------------------------
 
