@@ -371,3 +371,48 @@ R24  serious  core_clk feeds the lanes' core_clk A spare flop that ECO 2 uses jo
               tr_trained falls, and equivalence
               fails.
 ==== ======== ================================== ================================== ====================
+
+8 Review of release 1.5
+=======================
+
+Release 1.5 balances the clock trees across the hierarchy after they are
+built, sizes the spare mix from the changes made so far and makes ECO 2
+again on the rebuilt base. The plan was reviewed before the stage was
+written, and the cases below were found. Each is covered by the release
+run of 1.5 (lane-route-14, top-route-12 and top-eco2-03).
+
+==== ======== ================================== ================================== ====================
+No.  Severity Failing case                       Fix                                Covered by
+==== ======== ================================== ================================== ====================
+R25  minor    The balance takes each lane's      Each lane's tx group counts among  the clock report's
+              window from its pin and the lane's its lane's sinks when the windows  mean/tx_group,
+              own insertion. Taken as the lane   are read. The stage runs after the offset and hierarchy
+              pin plus the 149 ps offset alone,  tx branches, and its delays go     rows in both modes
+              the tx group would sit about 20 ps ahead of the taps of the branches, at SS and FF on
+              ahead of the lane's other sinks    so each branch keeps the offset of top-route-12 and
+              and raise the hierarchy skew to    the specification's section 5.5    top-eco2-03 (tx
+              about 91 ps.                       from its own lane's pins.          group within -5.5 to
+                                                                                    +4.7 ps of its
+                                                                                    lane's mean at SS)
+R26  minor    The only insertion point named for Shift delays go ahead of the       the stage's report
+              the top's registers is the net     muxes' scan inputs and ahead of    of both modes before
+              behind the core clock mux, which   the lanes' scan_clk leaves, where  and after each round
+              carries both modes. 15 ps added    no functional arrival moves. Both  (clock_balance.txt,
+              there for shift moves the          modes are planned from one read of excerpt in the run
+              functional window past the lanes'  the windows, and both are read     record top-route-12)
+              latest sink.                       again after each round.
+R27  minor    1.5 times ECO 1's and ECO 2's      The control core takes a mix of    the spare check's
+              cones is about 300 cells in the    its own, sized from the spare-only count by master and
+              control core. A cap of 2% of the   cones of both changes, and the     region at every
+              top's 17,000 cells would leave     spread groups keep theirs.         stage, make
+              about 40 for the rest of the top.  Measured, the control core needs   spare-demand and the
+                                                 420 cells and 20 tie cells, and    specification's
+                                                 the top holds 572 spares in all    spare section
+                                                 (1.8% of its placed cells).
+==== ======== ================================== ================================== ====================
+
+Two findings came up while the stage was built. In one working build the
+placement repair had copied the core clock mux, and 256 media registers
+hung on the copy, so every copy of the mux is a root of the top's group.
+In shift, the top's APB registers hang on the APB clock mux and its copies
+(nine in top-route-12), which take shift delays of their own.
