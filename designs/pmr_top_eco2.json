@@ -113,8 +113,8 @@
       "+test=training,fifo_loss",
       "+test=errors",
       "+test=powerfail",
-      "+test=reset_alone",
-      "+test=reset_min",
+      "+test=reset_alone,reset_held_entry",
+      "+test=reset_min,reset_mid_drain",
       "+test=apb_table,scan_rx",
       "+test=ordering,forward_ready",
       "+test=hold_late,hold_early,hold_training,hold_lane_retrain,hold_pattern",

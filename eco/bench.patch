@@ -97,7 +97,7 @@
    string    test_name;
    string    test_names[$];
    int       seed;
-@@ -1128,6 +1134,14 @@
+@@ -1130,6 +1136,14 @@
    bit         train_restart = 0;
    bit         train_request = 0;
  
@@ -112,7 +112,7 @@
    int         broken_cycles = 0;
    int         cut_cycles = 0;
    int         second_gap = 0;
-@@ -1186,11 +1200,12 @@
+@@ -1188,11 +1202,12 @@
      poll_train(0, mask, start + 140, start + 256, "slip search");
      apb_write(CTRL_REG, 32'(wlat) | 32'h100);
      step(1);
@@ -126,7 +126,7 @@
      cmd_queue.push_front(request);
      if (second > 0) begin
        request = make_request(OP_XWRITE, random_range(0, 15));
-@@ -1207,14 +1222,15 @@
+@@ -1209,14 +1224,15 @@
        core_reset(48);
        return;
      end
@@ -148,7 +148,7 @@
      if (check_slip) begin
        apb_read(SLIP_REG, value);
        for (int lane = 0; lane < LANES; lane++) begin
-@@ -1226,6 +1242,13 @@
+@@ -1228,6 +1244,13 @@
      end
    endtask
  
@@ -162,7 +162,7 @@
    task automatic program_table(input int first_word, input int count, input int low, input int high);
      for (int word = first_word; word < first_word + count; word++) begin
        table_write(word, 8'(random_range(low, high)));
-@@ -2766,6 +2789,238 @@
+@@ -2932,6 +2955,238 @@
    endtask
  
    // ===========================================================================
@@ -401,7 +401,7 @@
    // FIFO loss, forwarding and scan runs
    // ===========================================================================
  
-@@ -3072,6 +3327,10 @@
+@@ -3240,6 +3495,10 @@
          "fifo_loss":    run_fifo_loss();
          "forward_ready": run_forward_ready();
          "scan_rx":      run_scan_rx();

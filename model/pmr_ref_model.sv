@@ -430,4 +430,22 @@ module pmr_ref_model;
     clear_reads();
   endfunction
 
+  // A core reset between the two bank writes of a drain leaves each lane's
+  // word 0 from the write and its word 1 from the line as it was before
+  function automatic void drain_cut(input int index);
+    logic [511:0] value;
+    int           older;
+    int           line;
+    if (writes[index].status == WRITE_DROPPED) return;
+    line = writes[index].line;
+    for (int k = line_writes[line].size() - 1; k >= 0; k--) begin
+      older = line_writes[line][k];
+      if (older >= index || writes[older].status == WRITE_DROPPED) continue;
+      value = writes[older].data;
+      for (int lane = 0; lane < 8; lane++) value[64*lane +: 32] = writes[index].data[64*lane +: 32];
+      void'(write(writes[index].pin, line, value, WRITE_MAYBE));
+      if (writes[older].status == WRITE_GOOD) return;
+    end
+  endfunction
+
 endmodule

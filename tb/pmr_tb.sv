@@ -296,6 +296,7 @@ module pmr_tb;
   int           max_send_cycles = 0;
   int           sends_checked = 0;
   int           lines_checked = 0;
+  logic [511:0] last_line;
 
   // Figures of the workload
   bit           measure_rx = 0;
@@ -589,6 +590,7 @@ module pmr_tb;
   function automatic void check_line(input send_t entry, input logic [511:0] seen);
     bit match;
     sends_checked++;
+    last_line = seen;
     if (entry.any) return;
     match = 1'b0;
     foreach (entry.choices[k]) if (entry.choices[k] == seen) match = 1'b1;
@@ -2232,6 +2234,170 @@ module pmr_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // reset_held_entry and reset_mid_drain
+  // ---------------------------------------------------------------------------
+
+  // Cycles from the pin cycle of a lone XWRITE to its credit, from an idle queue
+  task automatic drain_delay(input int line, output int delay);
+    int pin;
+    pin = cycle + 2;
+    queue_write_at(line, pin);
+    wait_queue(10);
+    while (credits < WPQ_DEPTH && cycle < pin + 200) step(1);
+    if (credits < WPQ_DEPTH) fail($sformatf("lone write to line %0d never returned its credit", line));
+    delay = cycle - pin;
+    $display("lone write: credit %0d cycles after its pin cycle", delay);
+  endtask
+
+  // Credits of the core reset just released, and the lanes trained again
+  task automatic credits_after_reset(input string label);
+    while (!first_credit_seen) step(1);
+    step(WPQ_DEPTH + 4);
+    if (credits != WPQ_DEPTH) fail($sformatf("%s: %0d credits after core reset", label, credits));
+    train('1, 1'b0);
+  endtask
+
+  // Every line of 0 to 15 gets a read that waits for an RR entry, so that a
+  // later write to any of those lines is held until SEND frees an entry
+  task automatic hold_lines();
+    fill_release(0);
+    for (int k = 0; k < TRACKER_DEPTH - RR_DEPTH; k++) queue_read(k);
+    wait_queue(100);
+    step(30);
+  endtask
+
+  task automatic run_reset_held_entry();
+    int delay = 0;
+    int held_first = 0;
+    int held_last = 0;
+    int stream_first = 0;
+    int stream_last = 0;
+    int stream_pin = 0;
+    setup(16);
+    for (int line = 0; line < 32; line++) queue_write(line);
+    wait_queue(200);
+    checkpoint("lines written");
+    drain_delay(16, delay);
+    checkpoint("lone write");
+
+    // All but two entries held and landed, entries 0 to 23 in the order in
+    // which an idle queue allocates them
+    hold_lines();
+    held_first = model.writes.size();
+    for (int k = 0; k < WPQ_DEPTH - 2; k++) queue_write(k % 16);
+    wait_queue(400);
+    held_last = model.writes.size() - 1;
+    step(wlat + 20);
+
+    // The two free entries drain writes to lines 16 to 27, and the core
+    // reset comes in the drain of the sixth
+    stream_first = model.writes.size();
+    for (int k = 0; k < 12; k++) queue_write(16 + k);
+    while (model.writes.size() < stream_first + 6) step(1);
+    stream_pin = model.writes[stream_first + 5].pin;
+    while (cycle + 2 < stream_pin + delay - 3) step(1);
+    core_reset(48);
+
+    // A held write never reaches its bank, and any of the stream may be cut
+    // in its drain
+    for (int w = held_first; w <= held_last; w++) model.set_status(w, WRITE_DROPPED);
+    stream_last = model.writes.size() - 1;
+    for (int w = stream_first; w <= stream_last; w++) model.drain_cut(w);
+    credits_after_reset("held entries");
+    read_lines(32);
+    checkpoint("held writes lost in core reset");
+
+    // Every entry taken again, then held again and released by SEND
+    for (int line = 0; line < 32; line++) queue_write(line);
+    wait_queue(400);
+    read_lines(32);
+    checkpoint("entries taken again after core reset");
+    hold_lines();
+    for (int k = 0; k < WPQ_DEPTH; k++) queue_write(k % 16);
+    wait_queue(400);
+    step(wlat + 20);
+    checkpoint("holds after core reset");
+    read_lines(16);
+    checkpoint("read-back after the holds");
+  endtask
+
+  task automatic run_reset_mid_drain();
+    int delay = 0;
+    int pin = 0;
+    int first = 0;
+    int last = 0;
+    int line = 0;
+    int older = 0;
+    int checked = 0;
+    int written = 0;
+    int lost = 0;
+    int cut = 0;
+    bit drained = 0;
+    string outcome;
+    setup(16);
+    for (int k = 16; k < 32; k++) queue_write(k);
+    wait_queue(100);
+    checkpoint("lines written");
+    drain_delay(16, delay);
+    checkpoint("lone write");
+
+    // A lone write cut by a core reset at each edge from its selection for
+    // the drain to its credit. The line that it replaces is known, so the
+    // read after the reset tells how far the drain went.
+    for (int offset = delay - 13; offset <= delay; offset++) begin
+      line = 16 + offset % 16;
+      older = model.line_writes[line][model.line_writes[line].size() - 1];
+      pin = cycle + 2;
+      queue_write_at(line, pin);
+      wait_queue(10);
+      first = last_write_index;
+      while (cycle + 2 < pin + offset) step(1);
+      drained = credits == WPQ_DEPTH;
+      core_reset(48);
+      if (drained) model.set_status(first, WRITE_GOOD);
+      else model.drain_cut(first);
+      credits_after_reset($sformatf("reset %0d edges after the pin cycle", offset));
+      checked = sends_checked;
+      queue_read(line);
+      while (sends_checked == checked && cycle < pin + 2000) step(1);
+      if (last_line == model.writes[first].data) begin
+        outcome = "written";
+        written++;
+      end else if (last_line == model.writes[older].data) begin
+        outcome = "not written";
+        lost++;
+      end else begin
+        outcome = "word 0 written";
+        cut++;
+      end
+      $display("core reset %0d edges after the pin cycle of a lone write: line %s", offset, outcome);
+      queue_write(line);
+      queue_read(line);
+      checkpoint($sformatf("lone write cut %0d edges after its pin cycle", offset));
+    end
+    $display("lone writes cut by core reset: %0d written, %0d not written, %0d with word 0 only", written, lost,
+             cut);
+
+    // Drains back to back, cut on either beat
+    for (int offset = 0; offset < 2; offset++) begin
+      first = model.writes.size();
+      for (int k = 0; k < 8; k++) queue_write(16 + 2 * k + offset);
+      wait_queue(50);
+      last = model.writes.size() - 1;
+      while (cycle + 2 < model.writes[last].pin + wlat + offset) step(1);
+      core_reset(48);
+      for (int w = first; w <= last; w++) model.drain_cut(w);
+      credits_after_reset($sformatf("drains back to back, offset %0d", offset));
+      for (int k = 0; k < 8; k++) queue_read(16 + 2 * k + offset);
+      wait_queue(100);
+      for (int k = 0; k < 8; k++) queue_write(16 + 2 * k + offset);
+      for (int k = 0; k < 8; k++) queue_read(16 + 2 * k + offset);
+      wait_queue(200);
+      checkpoint($sformatf("drains back to back cut by core reset, offset %0d", offset));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // apb_table
   // ---------------------------------------------------------------------------
 
@@ -3060,6 +3226,8 @@ module pmr_tb;
         "powerfail":    run_powerfail();
         "reset_alone":  run_reset_alone();
         "reset_min":    run_reset_min();
+        "reset_held_entry": run_reset_held_entry();
+        "reset_mid_drain": run_reset_mid_drain();
         "apb_table":    run_apb_table();
         "ordering":     run_ordering();
         "hold_late":    run_hold_late();
