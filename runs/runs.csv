@@ -42,3 +42,6 @@ top-eco2-01,2026-12-24,0868f92,top,signoff eco2,-2.6,-2.6,0.9,,0,4621.8,31156
 lane-route-13,2026-12-24,3ea223e,lane,signoff,5.3,0.0,5.9,,0,2387.4,11790
 top-route-11,2026-12-24,3ea223e,top,signoff,1.2,0.0,0.9,,0,4621.8,31156
 top-eco2-02,2026-12-24,3ea223e,top,signoff eco2,1.2,0.0,0.9,,0,4621.8,31156
+lane-route-14,2026-12-25,70317e6,lane,signoff,2.9,0.0,4.0,,0,2387.3,11760
+top-route-12,2026-12-25,70317e6,top,signoff,2.3,0.0,2.4,,0,4674.9,32038
+top-eco2-03,2026-12-25,70317e6,top,signoff eco2,2.3,0.0,2.4,,0,4674.9,32038
