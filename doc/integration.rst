@@ -16,17 +16,21 @@ on the west edge and APB3 on the north edge. Ports, registers and cycle
 relations are given in the Ariege-PMR interface datasheet, and the design
 in the Ariege-PMR specification.
 
-Every figure below names its run. The figures are those of release 1.4,
-from its runs lane-route-13 for the lane, top-route-11 for the base top and
-top-eco2-02 for the top with ECO 2, which is the delivered top and the one
+Every figure below names its run. The figures are those of release 1.5,
+from its runs lane-route-14 for the lane, top-route-12 for the base top and
+top-eco2-03 for the top with ECO 2, which is the delivered top and the one
 that the views are built from. Top figures marked as flat timing come from
-the project's own timing of top-eco2-02, which times the top with every
+the project's own timing of top-eco2-03, which times the top with every
 lane copy and its own extraction. Both copies in the chip use the same
-views. Release 1.4 keeps the function of release 1.3 and rebuilds both
-levels with spare cells (section 9). ECO 2 then changes the top in the
-metal and via layers alone, and adds, removes, moves and resizes no cell.
-The pins, the outline, the supply grid and the placement of the delivered
-top are therefore those of top-route-11.
+views. Release 1.5 keeps the function of release 1.4 and rebuilds both
+levels with balanced clock trees. The lane's tree gets delay buffers
+ahead of its early leaves, and a balancing stage at the end of the top's
+clock tree flow draws the lanes' sinks and the top's own sinks together
+(section 3.2). The top's spare cells are resized for more than one change
+(section 9). ECO 2 is then made again on the rebuilt base. It changes the
+top in the metal and via layers alone, and adds, removes, moves and
+resizes no cell. The pins, the outline, the supply grid and the placement
+of the delivered top are therefore those of top-route-12.
 
 Each lane's tx group (its 37 tx launch registers and its tx clock gate)
 is clocked from a lane pin of its own, core_clk_tx, which the top drives
@@ -45,7 +49,7 @@ times the top (section 10.2).
 1.1 Outline and orientation
 ---------------------------
 
-Each copy has the outline below (top-eco2-02).
+Each copy has the outline below (top-eco2-03).
 
 =================== ============================================================
 Item                Value
@@ -75,7 +79,7 @@ tracks.
 1.2 Pins
 --------
 
-The pins are counted from the routed top's DEF (top-eco2-02). The east
+The pins are counted from the routed top's DEF (top-eco2-03). The east
 edge has none.
 
 ====== ===== ==== ==== =========================================================
@@ -96,16 +100,16 @@ all          483  390  873 signal pins, and VDD and VSS on M9
 The south pins are 0.024 x 0.384 um and fixed under the lanes. The north
 pins are 0.024 x 0.084 um, except core_clk and scan_en, which are fixed
 pins of 0.024 x 0.384 um. The west pins are 0.084 x 0.024 um and lie
-between y = 57.8 and 97.1 um. On the north edge core_clk is at the centre
+between y = 58.2 and 116.1 um. On the north edge core_clk is at the centre
 (x = 412.140 um) with scan_en beside it (413.868 um), and the APB3 ports
-with apb_clk and apb_rst_n lie between x = 386.9 and 424.1 um. scan_clk is
+with apb_clk and apb_rst_n lie between x = 386.5 and 423.7 um. scan_clk is
 at 712.668 um, and core_rst_n and scan_mode are at 62.076 and 62.508 um.
 The supply pins are the M9 straps of section 2.1.
 
 Each lane's south pins lie straight under the lane pins that they feed, in
 an rx group and a tx group. rx_clk[i] is the westmost pin of its group with
 rx_rst_n[i] beside it, and tx_clk[i] is the westmost of its group. The x
-spans in R0 are listed below (top-eco2-02).
+spans in R0 are listed below (top-eco2-03).
 
 ==== ============ ================== ================== ==================
 Lane Lane origin  rx group, 46 pins  tx group, 38 pins  scan pins (north)
@@ -113,8 +117,8 @@ Lane Lane origin  rx group, 46 pins  tx group, 38 pins  scan pins (north)
 0    12.960 um    20.604 to 40.044   72.876 to 89.292   13.692 to 100.956
 1    114.144 um   121.788 to 141.228 174.060 to 190.476 114.780 to 202.044
 2    215.280 um   222.924 to 242.364 275.196 to 291.612 215.868 to 303.132
-3    316.416 um   324.060 to 343.500 376.332 to 392.748 316.956 to 387.804
-4    417.552 um   425.196 to 444.636 477.468 to 493.884 422.796 to 505.740
+3    316.416 um   324.060 to 343.500 376.332 to 392.748 316.956 to 404.220
+4    417.552 um   425.196 to 444.636 477.468 to 493.884 418.476 to 505.740
 5    518.688 um   526.332 to 545.772 578.604 to 595.020 519.564 to 606.828
 6    619.824 um   627.468 to 646.908 679.740 to 696.156 620.652 to 707.916
 7    720.960 um   728.604 to 748.044 780.876 to 797.292 721.740 to 809.004
@@ -129,7 +133,7 @@ buffer of every south port under its pin, and every port of the block meets
 a buffer inside it, so the chip drives and loads the pins directly. The
 specification sets no halo around the block in the chip.
 
-The layers inside the outline are used as below (top-eco2-02).
+The layers inside the outline are used as below (top-eco2-03).
 
 ========== ==============================================================
 Layers     Use inside the outline
@@ -150,8 +154,8 @@ the outline and connects its supply to the M9 straps from above.
 2.1 Grid
 --------
 
-The supply grids of both levels are listed below, in um (lane-route-13
-and top-eco2-02).
+The supply grids of both levels are listed below, in um (lane-route-14
+and top-eco2-03).
 
 ===== ========== ========== ===== ===== ======= ===================
 Level Layer      Direction  Width Pitch Spacing Joins
@@ -202,22 +206,22 @@ shares and the drops are listed below, with ideal supplies at 0.7 V.
 ====== ===== ================ ================ =============
 Level  Share VDD              VSS              Run
 ====== ===== ================ ================ =============
-lane   1.0%  0.40% (2.79 mV)  0.38% (2.68 mV)  lane-route-13
-top    2.0%  1.44% (10.1 mV)  1.29% (9.0 mV)   top-eco2-02
-both   3.0%  1.84%            1.67%            both runs
+lane   1.0%  0.40% (2.79 mV)  0.38% (2.69 mV)  lane-route-14
+top    2.0%  1.57% (11.0 mV)  1.33% (9.3 mV)   top-eco2-03
+both   3.0%  1.97%            1.72%            both runs
 ====== ===== ================ ================ =============
 
 The lane is fed at its nine M6 pin shapes of each net, and the top at the
 feed points of section 2.2. The worst point of the lane is a clock buffer
 at (15.9, 12.7) um. The worst point of the top is a clock buffer at
-(188.4, 92.1) um. The base top, top-route-11, drops 1.44% (10.1 mV) on VDD and 1.29% (9.0 mV) on VSS, with
-its worst point at a clock buffer at (188.4, 92.1) um.
+(586.5, 92.6) um. The base top, top-route-12, drops the same 1.57%
+(11.0 mV) on VDD and 1.33% (9.3 mV) on VSS at the same point.
 
 The two shares use the whole 3%, so the specification sets none aside for
 the chip. As measured, the chip's grid, bumps and package between its
-supply and the top's M9 straps may add 1.16% (8.1 mV) on VDD and 1.33% (9.3 mV) on VSS
-before a rail reaches 3%. The top's drops and the sums are estimates,
-because the SRAM power rests on typical-only views.
+supply and the top's M9 straps may add 1.03% (7.2 mV) on VDD and 1.28%
+(9.0 mV) on VSS before a rail reaches 3%. The top's drops and the sums are
+estimates, because the SRAM power rests on typical-only views.
 
 2.4 Power at the workload
 -------------------------
@@ -225,7 +229,7 @@ because the SRAM power rests on typical-only views.
 Power is measured at TT with the activity of the testbench's workload run,
 which moves sustained writes and reads at bus rate for 3,667.5 ns at the
 top. Each lane copy counts with the power of the lane's own workload run
-(3,667.5 ns, lane-route-13). The specification counts each
+(3,667.5 ns, lane-route-14). The specification counts each
 fakeram_256x128 at 4 mW and the fakeram7_256x32 at 1.5 mW. The sign-off
 sum adds these figures to the 3.0 mW that each SRAM's typical Liberty
 view gives, which errs on the safe side. The parts are listed below.
@@ -233,18 +237,18 @@ view gives, which errs on the safe side. The parts are listed below.
 ================================== ======== =============
 Part                               Power    Run
 ================================== ======== =============
-top's own cells                    7.4 mW   top-eco2-02
-eight lanes at 3.65 mW             29.2 mW  lane-route-13
-nine SRAMs, from their views       27.0 mW  top-route-11
-nine SRAMs, counted power          33.5 mW  top-route-11
-one copy                           97.1 mW  top-eco2-02
-two copies                         194.2 mW top-eco2-02
+top's own cells                    6.9 mW   top-eco2-03
+eight lanes at 3.71 mW             29.7 mW  lane-route-14
+nine SRAMs, from their views       27.0 mW  top-eco2-03
+nine SRAMs, counted power          33.5 mW  top-eco2-03
+one copy                           97.1 mW  top-eco2-03
+two copies                         194.2 mW top-eco2-03
 ================================== ======== =============
 
 The IR analysis takes the same figures, so each fakeram_256x128 draws
 7.0 mW in it and the fakeram7_256x32 4.5 mW. The activity comes from a run
 without cell delays, so glitch power is not included. The figures are
-estimates. The base top, top-route-11, draws 7.4 mW in its own cells and
+estimates. The base top, top-route-12, draws 6.9 mW in its own cells and
 97.1 mW a copy.
 
 
@@ -254,7 +258,7 @@ estimates. The base top, top-route-11, draws 7.4 mW in its own cells and
 3.1 Clock inputs
 ----------------
 
-The clock inputs are listed below, with the pin positions of top-eco2-02.
+The clock inputs are listed below, with the pin positions of top-eco2-03.
 Setup uncertainty is 30 ps and hold uncertainty 10 ps on every clock, and
 they must cover each clock's jitter at the pin.
 
@@ -278,19 +282,19 @@ low.
 The constraints drive every input, core_clk included, from a
 BUFx4_ASAP7_75t_R and load every output with 5 fF. They set no input
 transition of their own. With the routed top's load on the core_clk pin
-this gives the transitions below (sign-off timing of top-eco2-02), which
+this gives the transitions below (sign-off timing of top-eco2-03), which
 every clock figure of this section assumes.
 
 ====== =============== ========== ===================
 Corner Load at the pin Transition Driving cell delay
 ====== =============== ========== ===================
-SS     2.47 fF         19.4 ps    5.6 ps
-TT     2.66 fF         13.1 ps    3.8 ps
-FF     2.93 fF         9.9 ps     3.0 ps
+SS     2.89 fF         20.9 ps    6.6 ps
+TT     3.07 fF         14.1 ps    4.5 ps
+FF     3.35 fF         10.6 ps    3.6 ps
 ====== =============== ========== ===================
 
-In the base top, top-route-11, the pin's load is 2.47, 2.66 and 2.93 fF
-at SS, TT and FF, which gives transitions of 19.4, 13.1 and 9.9 ps.
+In the base top, top-route-12, the pin's load is 2.89, 3.07 and 3.35 fF
+at SS, TT and FF, which gives transitions of 20.9, 14.1 and 10.6 ps.
 
 The pin drives a BUFx16f_ASAP7_75t_L at the root of the tree. The chip's
 core_clk driver should give an edge at least as fast, because a slower edge
@@ -310,63 +314,81 @@ arrivals at the two lane pins. It must lie within 15 ps of the plan of
 section 3.4 in functional mode, and within 25 ps in shift, where the top
 slows the branch of a lane whose scan_clk pin its tree reaches early. The
 tx group's mean arrival must lie within 46.9 ps (5% of the period) of the
-mean of the lane's other sinks. The figures as delivered are listed below
-in ps (clock report, flat timing of top-eco2-02).
+mean of the lane's other sinks. The figures as delivered are listed
+below in ps (clock report, flat timing of top-eco2-03).
 
 ========================================= ========= ================ ================
 Figure                                    Limit     SS               FF
 ========================================= ========= ================ ================
-core_clk pin to any sink                  595       516.7            303.7
-core_clk pin to each lane's core_clk pin  330       261.3 to 290.7   161.6 to 174.2
-lane core_clk pin to its other sinks      265       218.2 to 227.3   128.0 to 129.7
-core_clk pin to each lane's tx group      595       456.8 to 483.7   279.9 to 293.3
-lane core_clk_tx pin to its tx_clk pin    265       108.1 to 108.3   61.9 to 62.0
-core_clk_tx after core_clk, func          plan +-15 148.1 to 154.1   86.3 to 90.0
-core_clk_tx after scan_clk, shift         plan +-25 161.0 to 167.1   90.5 to 94.9
-tx group mean after the other sinks       +-46.9    -6.6 to -0.5     -2.8 to +0.3
-core_clk skew, whole hierarchy            100       120.2 (miss)     60.3
-core_clk skew, the top's own sinks        80        40.1             30.0
-core_clk skew inside each lane            80        52.9 to 59.5     29.4 to 31.7
-rx_clk skew inside each lane              80        2.9              3.2
-apb_clk skew                              80        12.4             7.9
-scan_clk skew, the top's own sinks        80        42.5             26.0
-scan_clk skew inside each lane            80        56.7 to 59.2     35.1 to 37.8
-scan_clk skew, whole hierarchy            80        85.1 (miss)      47.8
+core_clk pin to any sink                  595       485.3            296.9
+core_clk pin to each lane's core_clk pin  330       256.9 to 262.7   157.0 to 164.5
+lane core_clk pin to its other sinks      265       218.4 to 223.6   129.2 to 131.1
+core_clk pin to each lane's tx group      595       452.8 to 464.2   272.8 to 284.8
+lane core_clk_tx pin to its tx_clk pin    265       102.0 to 102.6   60.1 to 60.4
+core_clk_tx after core_clk, func          plan +-15 150.2 to 160.8   86.4 to 92.2
+core_clk_tx after scan_clk, shift         plan +-25 160.7 to 175.8   91.5 to 100.2
+tx group mean after the other sinks       +-46.9    -5.5 to +4.7     -3.7 to +2.1
+core_clk skew, whole hierarchy            100       64.6             33.6
+core_clk skew, the top's own sinks        80        57.5             32.5
+core_clk skew inside each lane            80        36.3 to 42.5     22.8 to 24.5
+rx_clk skew inside each lane              80        3.3              3.3
+apb_clk skew                              80        3.2              2.0
+scan_clk skew, the top's own sinks        80        57.5             32.5
+scan_clk skew inside each lane            80        44.7 to 55.6     28.5 to 30.6
+scan_clk skew, whole hierarchy            80        64.4             46.5
 ========================================= ========= ================ ================
 
-The core_clk and scan_clk skews across the hierarchy miss their limits at
-SS. Both trees were rebuilt on the placements with spare cells. The
-lane's own core_clk skew is 46.2 ps when the lane is timed alone
-(lane-route-13), and the top's insertion to the eight lane core_clk pins
-spans 29.4 ps at SS. The spare cells are not clock sinks and act only
-through the placement. ECO 2 adds 8 sinks on ungated core_clk leaves of
-the top and leaves the base's tree unchanged, and the base top
-(top-route-11) reads 120.3 and 85.6 ps. Flat timing meets every path of
-both modes at SS and FF despite these skews (section 10.1). Both misses
-are open items of release 1.4 (section 10.5).
+Both trees end in a balancing step (Ariege-PMR specification, section
+7.5). In the lane, every leaf whose earliest register lies more than
+30 ps before the latest register gets a delay buffer ahead of its leaf
+buffer, which takes the lane's own core_clk skew from 46.2 ps in release
+1.4 to 36.9 ps when the lane is timed alone at SS (lane-route-14). At the
+top, a stage after the functional trees reads the window of each group of
+sinks. The top's own registers behind the core clock mux form one group,
+and each lane forms another, whose window is its pin's arrival plus the
+least and greatest insertion of the lane's view. Delay buffers go only
+ahead of the feed of an early group, so that the eight lane pins are
+drawn to the latest of them and the top's window is centred in the
+lanes' window without moving the latest sink. A second pass does the same
+for scan_clk on the scan inputs of the clock muxes and on the lanes'
+scan_clk pins, where no functional arrival moves.
+
+In the base top, top-route-12, the eight lane core_clk pins are reached
+within 6.0 ps of each other at SS, against 29.4 ps in release 1.4, so the
+core_clk skew across the hierarchy is set by the lanes' own spread and
+falls from 120.3 to 64.9 ps at SS. The scan_clk skew across the hierarchy
+falls from 85.6 to 64.4 ps. The top's own core_clk skew rises from 39.5
+to 57.0 ps, because the stage moves the top's registers as one group and
+the tree builder's own spread inside that group grew on this placement.
+ECO 2 adds 8 sinks on ungated core_clk leaves of the top and leaves the
+base's tree otherwise unchanged. The delivered top reads 64.6 ps for
+core_clk and 64.4 ps for scan_clk across the hierarchy at SS, so both
+meet their limits with 35.4 and 15.6 ps to spare.
 
 The latest pin of each tx group is its tx clock gate, which tx_clock_leaf
 clocks together with the launch registers. Clock gates are not counted as
 sinks, so the first row covers the launch registers but not the gate. The
-highest shift offset is that of lane 2, 167.1 ps at SS (section 3.4). The
+highest shift offset is that of lane 3, 175.8 ps at SS (section 3.4). The
 clock report covers SS and FF only, so the offsets at TT are not measured.
 
 The command, response, APB and scan budgets of section 4, and every port
 budget in shift, count from the mean clock arrival at the port registers.
 Those arrivals are listed below in ps from the edge at the clock pin, with
 the largest distance of a port register from the mean (sign-off of
-top-eco2-02).
+top-eco2-03).
 
 ================ ======== ======== ======== ============================ =====
 Clock            SS       TT       FF       Distance, SS / TT / FF       Limit
 ================ ======== ======== ======== ============================ =====
-core_clk         395.4    299.4    246.2    21.0 / 14.6 / 12.7           46.85
-apb_clk          97.8     73.0     59.4     1.8 / 1.5 / 1.3              500
-scan_clk (shift) 516.5    394.9    326.9    20.5 / 12.7 / 10.5           500
+core_clk         428.2    323.8    265.3    33.1 / 21.8 / 17.1           46.85
+apb_clk          128.4    93.4     73.9     1.4 / 1.1 / 1.1              500
+scan_clk (shift) 566.3    431.4    355.4    11.7 / 9.3 / 14.0            500
 ================ ======== ======== ======== ============================ =====
 
-In the base top, top-route-11, the core_clk arrival is 394.8, 299.0 and
-245.8 ps at SS, TT and FF, with every port register within 20.7 ps of it.
+In the base top, top-route-12, the core_clk arrival is 428.0, 323.7 and
+265.1 ps at SS, TT and FF, with every port register within 33.2 ps of it.
+The distance at SS was 21.0 ps in release 1.4. It grows with the top's
+own core_clk skew (section 3.2) and stays within the 46.85 ps limit.
 
 The chip's registers on these interfaces should therefore be clocked in
 balance with these arrivals.
@@ -376,17 +398,17 @@ balance with these arrivals.
 
 Each lane's rx clock enters at its own south pin and each tx clock leaves
 from one. The figures at the pins are listed below in ps (flat timing of
-top-eco2-02).
+top-eco2-03).
 
 ====================================== ===== ================ ================
 Figure                                 Limit SS               FF
 ====================================== ===== ================ ================
-rx_clk[i] pin to lane i's rx_clk pin         28.2 to 29.7     15.9 to 16.6
-lane rx_clk pin to its sinks           350   131.9 to 132.1   81.6 to 81.8
-core_clk pin to tx_clk[i] pin, late          556.5 to 583.3   332.2 to 345.6
-core_clk pin to tx_clk[i] pin, early         484.6 to 509.7   291.0 to 303.2
-tx_clk spread over the eight pins      100   26.9             13.4
-tx data to tx_clk at the pins          +-40  -13.8 to -7.0    -5.4 to -0.4
+rx_clk[i] pin to lane i's rx_clk pin         28.3             15.9 to 16.0
+lane rx_clk pin to its sinks           350   132.3 to 132.4   81.7 to 81.8
+core_clk pin to tx_clk[i] pin, late          546.1 to 557.5   323.3 to 335.3
+core_clk pin to tx_clk[i] pin, early         475.2 to 486.1   283.2 to 292.5
+tx_clk spread over the eight pins      100   11.4             12.0
+tx data to tx_clk at the pins          +-40  -12.3 to -7.9    -5.7 to -1.4
 ====================================== ===== ================ ================
 
 A negative skew means that the data change before the clock edge. The PHY
@@ -394,18 +416,18 @@ captures tx data on the falling edge of tx_clk. tx_clk is held low from the
 first core_clk edge of a core reset until three edges after its release,
 and it follows scan_clk in shift.
 
-The specification limits the tx clock spread across the eight lanes to
-100 ps, to match the PHY's byte-lane clock paths. The block's own spread
+The specification limits the tx clock spread across the eight lanes to 100
+ps, to match the PHY's byte-lane clock paths. The block's own spread
 follows the top's insertion to the lane pins (section 3.2) and leaves at
-least 73.1 ps of it for the chip's routes from the eight tx_clk pins to
+least 88.0 ps of it for the chip's routes from the eight tx_clk pins to
 the PHY. Within a lane, the tx window is specified at the block's pins.
-Flat timing meets it with +5.3 ps of setup and +5.1 ps of hold at SS, and
-+3.6 and +18.6 ps at FF, at the worst bits of all eight lanes
-(top-eco2-02). Little of the window is left, so the chip's routes of a
-lane's 32 data bits, 4 DBI bits and tx_valid must match that lane's tx_clk
-route. The rx window is also specified at the pins, against each lane's
-own rx_clk, so the same holds on the way in for a lane's 44 rx data pins
-and its rx_clk.
+Flat timing meets it with +6.8 ps of setup and +6.9 ps of hold at SS, and
++4.7 and +18.5 ps at FF, at the worst bits of all eight lanes
+(top-eco2-03, and the same in top-route-12). Little of the window is left,
+so the chip's routes of a lane's 32 data bits, 4 DBI bits and tx_valid
+must match that lane's tx_clk route. The rx window is also specified at
+the pins, against each lane's own rx_clk, so the same holds on the way in
+for a lane's 44 rx data pins and its rx_clk.
 
 3.4 Tx launch clock pin of the lane
 -----------------------------------
@@ -415,7 +437,7 @@ tx_dbi_n and tx_valid) and the tx clock gate that gives tx_clk. It takes
 its clock from a lane pin of its own, core_clk_tx, which clocks nothing
 else in the lane. The pin is on the lane's south edge in the middle of the
 tx pin group, between tx_dq[14] and tx_dq[13], on M5 at x = 68.124 um from
-the lane's origin (lane-route-13). Inside the lane it drives one
+the lane's origin (lane-route-14). Inside the lane it drives one
 BUFx16f_ASAP7_75t_SL (tx_clock_leaf), which clocks the launch registers
 and the tx clock gate directly. The buffer is needed because the port
 driver of the lane's constraints (BUFx4_ASAP7_75t_R) cannot give the
@@ -424,27 +446,29 @@ The lane has no clock mux on the pin.
 
 A stage after routing gives the tx clock gate and the tx_clk port buffer
 the flavours that leave the larger of the tx window's two smaller slacks
-at SS, without touching the routing. In lane-route-13 it chose LVT for
-both (ICGx1_ASAP7_75t_L and BUFx4_ASAP7_75t_L). The launch registers and
-the tx data port buffers are SLVT cells.
+at SS, without touching the routing. In lane-route-14 it chose LVT for
+the clock gate and SLVT for the port buffer (ICGx1_ASAP7_75t_L and
+BUFx4_ASAP7_75t_SL). The launch registers and the tx data port buffers
+are SLVT cells.
 
 The top drives each lane's core_clk_tx from a branch of its core_clk tree.
 The branch leaves the leaf buffer that drives the lane's core_clk pin,
 passes the lane's tx clock mux (u_tx_clock_mux0 to u_tx_clock_mux7), runs
-through five buffers down the channel east of the lane and reaches the pin
-from the last of them in the south strip. In shift the mux gives the
-branch scan_clk through a buffer of its own (tx_branch_shift_0 to
-tx_branch_shift_7), which stands beside the leaf that drives the lane's
-scan_clk pin. Its size is the one that brings the lane's shift offset
-nearest the plan, a BUFx6f_ASAP7_75t_L in lanes 0, 1 and 3 to 6 and a
-BUFx2_ASAP7_75t_L in lanes 2 and 7 (top-route-11, kept by ECO 2). A lane
-whose core_clk_tx pin would then lie more than 25 ps ahead of the median
-of the eight lanes in shift is given a slower buffer, so that its tx
-outputs keep their hold against the die's one shift reference (section 7).
-No lane needed it in top-route-11. Lane 4's pin is the earliest in shift,
-about 9 ps ahead of the median at FF. The pin lies inside the block, so
-the chip never drives it. The conditions below are those under which the
-lane views hold, and a top timed through the views must meet them.
+through five buffers (six in lanes 0, 1 and 5) down the channel east of
+the lane and reaches the pin from the last of them in the south strip. In
+shift the mux gives the branch scan_clk through a buffer of its own
+(tx_branch_shift_0 to tx_branch_shift_7), which stands beside the leaf
+that drives the lane's scan_clk pin. Its size is the one that brings the
+lane's shift offset nearest the plan, a BUFx12f_ASAP7_75t_L in every lane
+(top-route-12, kept by ECO 2). A lane whose core_clk_tx pin would then lie
+more than 25 ps ahead of the median of the eight lanes in shift is given
+a slower buffer, so that its tx outputs keep their hold against the die's
+one shift reference (section 7). No lane needed it in top-route-12.
+Lane 5's pin is the earliest in shift at FF, about 6 ps ahead of the
+median (lane 4's at SS, about 12 ps ahead). The pin lies inside the
+block, so the chip never drives it. The conditions below are those under
+which the lane views hold, and a top timed through the views must meet
+them.
 
 The lane's constraints plan the arrival of core_clk_tx after the lane's
 core_clk pin (after its scan_clk pin in shift) at each corner, as listed
@@ -461,8 +485,8 @@ FF     91 ps                      95 ps
 
 The pin's load and transition are listed below, with the lane's other
 clock and tx pin conditions. The pin capacitance is that of the lane's
-Liberty view of the corner (lane-route-13). The other figures come from
-the lane conditions table of top-eco2-02, in which the load on the
+Liberty view of the corner (lane-route-14). The other figures come from
+the lane conditions table of top-eco2-03, in which the load on the
 core_clk_tx net counts the lane's pin and the top's wire from its last
 branch buffer, and a tx output pin's load is that of the top's port
 buffer and wire.
@@ -471,18 +495,18 @@ buffer and wire.
 Figure                          Limit    SS               FF
 =============================== ======== ================ ================
 pin capacitance, lane view               2.62 fF          3.11 fF
-load on the net at the pin               2.88 to 3.02 fF  3.38 to 3.51 fF
-transition at the pin           35 ps    9.0 to 9.2 ps    5.3 to 5.4 ps
-transition at the core_clk pin  35 ps    10.2 to 20.3 ps  6.3 to 11.4 ps
-load on a tx output pin, most   2.0 fF   1.14 fF          1.25 fF
+load on the net at the pin               2.85 to 3.02 fF  3.34 to 3.51 fF
+transition at the pin           35 ps    8.9 to 11.4 ps   5.3 to 6.5 ps
+transition at the core_clk pin  35 ps    19.4 to 28.2 ps  14.2 to 16.9 ps
+load on a tx output pin, most   2.0 fF   1.73 fF          1.97 fF
 =============================== ======== ================ ================
 
 By edge and state the SS view's capacitance ranges from 2.00 to 2.62 fF,
 and the TT view gives 2.81 fF. The 35 ps limit is the same on both clock
 pins. The project's timing of the lane alone drives both clock pins with
 a 35 ps transition and loads every tx output pin with 2.0 fF, and passes
-in both modes at SS and FF, with at least +6.1 ps of setup and +6.0 ps of
-hold (lane-route-13).
+in both modes at SS and FF, with at least +4.1 ps of setup and +4.1 ps of
+hold (lane-route-14).
 
 
 4 Port budgets
@@ -541,24 +565,26 @@ core_rst_n, apb_rst_n, rx_rst_n             held at 1
 
 The mean arrival in shift is that of scan_clk over the top's own
 registers (section 7). The worst slack at each interface is listed below,
-setup at SS and hold at FF (sign-off of top-eco2-02, through the lane
+setup at SS and hold at FF (sign-off of top-eco2-03, through the lane
 views, unless the row says flat).
 
 =============================== ============ ==================================
 Interface                       Setup at SS  Hold at FF
 =============================== ============ ==================================
-command                         +116.1 ps    +31.0 ps
-response and pwr_flush_done     +152.3 ps    +77.4 ps
-APB3                            +4457.4 ps   +61.1 ps
-lane rx                         +340.1 ps    +41.6 ps
-lane tx, flat                   +5.3 ps      +18.6 ps, and +5.1 ps at SS
-lane tx, through the lane views +1.2 ps      +16.2 ps, and +0.9 ps at SS
-scan in func                    +123.0 ps    +18.2 ps
-pwr_fail bound                  +573.6 ps
-reset bounds                    +299.6 ps
-scan in shift                   +5193.6 ps   +22.0 ps
-lane tx in shift                +5827.4 ps   +45.1 ps
-lane tx in shift, flat                       +5.1 ps
+command                         +88.7 ps     +40.3 ps
+response and pwr_flush_done     +211.2 ps    +85.9 ps
+APB3                            +4435.8 ps   +59.0 ps
+lane rx                         +388.1 ps    +29.6 ps
+lane tx, flat                   +6.8 ps      +18.5 ps, and +6.9 ps at SS
+lane tx, through the lane views +2.5 ps      +16.2 ps, and +2.4 ps at SS
+scan in func                    +26.2 ps     +27.3 ps
+pwr_fail bound                  +679.3 ps
+reset bounds                    +216.8 ps
+scan in shift                   +5203.4 ps   +16.9 ps
+lane tx in shift                +5874.5 ps   +24.3 ps
+lane tx in shift, flat                       +1.2 ps
+lane tx in shift, delivered SDC              -12.9 ps, and -7.8 ps at SS
+                                             (miss, flat, section 7)
 =============================== ============ ==================================
 
 
@@ -635,21 +661,21 @@ shift 1         1       scan_clk replaces every clock through the clock muxes,
 
 The block has 40 chains, none of which leaves its partition. Their lengths
 come from the scan shift simulation through every chain of the routed
-netlists (lane-route-13 and top-eco2-02), and are listed below.
+netlists (lane-route-14 and top-eco2-03), and are listed below.
 
 ========== ========= ================== ============== =====================
 Chains     Partition Flops a chain      Inverted       Scan pins, north edge
 ========== ========= ================== ============== =====================
 4i to 4i+3 lane i    984, 985, 984, 985 4i+1 and 4i+3  above lane i
 32 to 39   top       715 in 32, 724 in  32             x = 288.9 to 505.3 um
-                     36, 716 in the
+                     38, 716 in the
                      others
 ========== ========= ================== ============== =====================
 
 An inverted chain gives the complement of its scan_in data at scan_out.
 The lane chains' pins lie above their lane (section 1.2). Unused spare
-flops are outside the chains, 10 in each lane and 24 in the top. The 8
-spare flops that ECO 2 uses are stitched at the end of chain 36.
+flops are outside the chains, 10 in each lane and 34 in the top. The 8
+spare flops that ECO 2 uses are stitched at the end of chain 38.
 Lockup latches join segments of different clocks. The longest chain takes
 985 shift cycles, and the simulation shifts 1,285 cycles through all 40
 chains and passes. scan_out is defined only while scan_mode is high. Only
@@ -665,7 +691,7 @@ scan_en low) is neither timed nor simulated. The two copies give the chip
 their final databases into ``build/handoff/pmr_lane/`` and
 ``build/handoff/pmr_top/``. It ends by checking every file against
 ``build/handoff/manifest.tsv``, which holds each file's checksum and size,
-the commit, whether the tree was clean, and the run that it names. In
+the commit, whether the tree was clean, and the run that it names. Since
 release 1.4 ``make signoff`` takes the top's views from the database of
 ECO 2 (``build/eco2/``) through ``make handoff-eco2``. The files are
 listed below, with NAME for pmr_lane or pmr_top.
@@ -722,8 +748,8 @@ views, except for the tx window. The top's own view cannot credit the
 core_clk tree that tx data and tx_clk share up to each lane's
 tx_clock_leaf, so the window must be timed with the top's netlist and
 extraction. With the lane's views in place of the lane netlist, as the
-top's sign-off reads them, the window is met with the margins of section 10.2.
-Flat timing, with both levels' netlists and extractions read as the
+top's sign-off reads them, the window is met with the margins of section
+10.2. Flat timing, with both levels' netlists and extractions read as the
 project's flat timing does, also credits the shared tx_clock_leaf and
 leaves the margins of section 3.3. A flat session at SS runs as below.
 
@@ -759,28 +785,30 @@ placement. Common-path pessimism removal must stay on, since the window
 rests on the credit of the shared clock path. Read this way in functional
 mode, the hand-off's flat constraints gave exactly the figures of the
 project's own flat timing of top-route-09 at SS and FF, every tx bit's
-slacks included. That comparison was not repeated on top-route-11 or
-top-eco2-02.
+slacks included. That comparison was not repeated in release 1.4 or
+1.5.
 
 In shift the tx outputs count, like every port, from the mean arrival of
 scan_clk at the registers, with 40% of the period for the tester on each
 side and 0 ps of hold. The reference is the mean over the top's own
-registers. Sign-off takes it, and the delivered shift constraints carry it,
-resolved as a reference pin in the hand-off SDC
-(u_media.return_index_q[2]$_DFF_P_/CLK in the hand-off of top-eco2-02
-and of top-route-11). A budget against each lane's forwarded tx_clk was
-tried and dropped, because the sign-off command accepts a port budget from
-a pin's edge only in the locked limits, and these give the tx window in
-functional mode alone.
+registers. Sign-off takes it, and the delivered shift constraints carry
+it, resolved as a reference pin in the hand-off SDC
+(u_tracker.g_entry[0].mask_q[14]$_DFF_P_/CLK in the hand-off of
+top-eco2-03, and u_media.return_index_q[2]$_DFF_P_/CLK in release 1.4). A
+budget against each lane's forwarded tx_clk was tried and dropped, because
+the sign-off command accepts a port budget from a pin's edge only in the
+locked limits, and these give the tx window in functional mode alone.
 
 Against this reference the tx outputs meet the budget through the lane
-views, with +45.1 ps of hold at FF, and every endpoint of the mode holds by
-at least +11.0 ps (top-eco2-02). They also meet it in the project's flat
-timing, whose mean covers the registers of the lanes too, with +5.1 ps at
-FF (top-eco2-02, tx_dq[139]). The closest output there is a tx bit of
-lane 4, whose core_clk_tx pin is the earliest in shift (section 3.4). In
-the base top, top-route-11, every endpoint of flat timing in shift holds
-by at least +7.1 ps at FF.
+views, with +24.3 ps of hold at FF, and every endpoint of the mode holds by
+at least +9.7 ps (top-eco2-03). They also meet it in the project's flat
+timing, whose mean covers the registers of the lanes too, with +1.2 ps at
+FF (top-eco2-03, tx_dq[169]). The closest output there is a tx bit of
+lane 5, whose core_clk_tx pin is the earliest in shift at FF (section
+3.4). In the base top, top-route-12, every endpoint of flat timing in
+shift holds by at least +4.7 ps at FF. Its closest path there runs from
+scan_in[37] into u_wpq_tags, and its closest tx output is tx_dq[41], at
++5.7 ps.
 
 ``make handoff-flat-shift`` times the delivered views flat in shift, and
 ``make signoff`` runs it on the views of the ECO 2 top after the hand-off.
@@ -788,7 +816,7 @@ It reads the netlists and extractions of the top and its eight lanes from
 the hand-off folder as the functional session above does, with
 ``pmr_top_flat.shift.sdc`` as the constraints, in one session at SS and
 one at FF. The delivered shift constraints must not need the sign-off
-helper, and their reference pin must name exactly one pin of the flat
+command's own SDC procedures, and their reference pin must name exactly one pin of the flat
 design. Paths between registers carry the same constraints as in the
 project's own flat timing, so their worst slack must agree with the
 project's worst within 0.1 ps, unless that worst lies on a port. Port
@@ -798,12 +826,13 @@ included, in the project's flat timing. The target fails on a missed
 slack, a failed session or a report that it cannot read, and writes its
 table to ``build/handoff_work/flat_shift.txt``.
 
-The figures below come from the hand-off of top-eco2-02 rebuilt from
-commit 77fcbf7, whose files carry the checksums of the released hand-off,
-and from a hand-off of the base top, top-route-11, built in the same way.
-Both deliver the same reference pin, which the flat sessions of
-top-eco2-02 reach at 471.4 to 549.0 ps at SS and 296.9 to 343.1 ps at FF.
-The slacks are listed below in ps.
+The figures below come from the release run, which built the hand-off
+from top-eco2-03 and timed it with this target. The base top's hand-off
+was not built in release 1.5, so its rows are those of release 1.4
+(top-route-11, beside top-eco2-02). The delivered reference pin is
+reached at 522.1 to 606.1 ps at SS and 328.0 to 378.2 ps at FF in
+top-eco2-03, against 471.4 to 549.0 ps and 296.9 to 343.1 ps in release
+1.4. The slacks are listed below in ps.
 
 ============ ====== ======= ===== =================================== ========= ==========
 Run          Corner Setup   Hold  Hold endpoint                       Port hold Port
@@ -812,15 +841,32 @@ top-route-11 SS     +4600.6 +25.0 u_lane3/u_tx.launch_dq_n[8]$_DFF_P_  +46.7    
 top-route-11 FF     +4765.2 +7.1  u_lane1/u_tx.launch_dq_n[8]$_DFF_P_  +14.3     tx_dq[139]
 top-eco2-02  SS     +4600.4 +25.0 u_lane3/u_tx.launch_dq_n[8]$_DFF_P_  +46.0     tx_dq[156]
 top-eco2-02  FF     +4765.0 +7.1  u_lane1/u_tx.launch_dq_n[8]$_DFF_P_  +13.8     tx_dq[139]
+top-eco2-03  SS     +4716.3 +25.0 u_lane5/u_tx.launch_dq_n[8]$_DFF_P_  -7.8      tx_dq[150]
+top-eco2-03  FF     +4822.3 +7.1  u_lane0/u_tx.launch_dq_n[8]$_DFF_P_  -12.9     tx_dq[169]
 ============ ====== ======= ===== =================================== ========= ==========
 
-Every row passes, and every worst slack lies between registers and agrees
-with the project's flat timing of the same layout. The worst setup path
-at both corners runs from the lockup latch scan_lockup_7_0 to
-u_csr.apb_prdata[3]$_DFFE_PP_ in half a shift period. The worst hold path
-is a shift step of a lane's tx launch chain, from launch_dq_n[9] to
-launch_dq_n[8]. The closest port is a tx bit of lane 4, launched from
-u_tx.launch_dq_n[28] at SS and u_tx.launch_dq_n[11] at FF.
+In top-eco2-03 every path between registers passes and agrees with the
+project's flat timing within 0.1 ps. The worst setup path at both corners
+runs from the lockup latch scan_lockup_7_0 to u_csr.hold_addr[10] in half
+a shift period, and the worst hold path is a shift step of a lane's tx
+launch chain, from launch_dq_n[9] to launch_dq_n[8]. The tx outputs miss
+their hold against the delivered reference, by 7.8 ps at SS (tx_dq[150]
+of lane 4) and by 12.9 ps at FF (tx_dq[169] of lane 5), so the target
+fails with 4 of its 19 rows. It is the last step of the release run, whose
+``make signoff`` therefore ends with an error after every other step has
+passed.
+
+The reference is the mean over the top's own registers. The balancing
+step centres the top's window in the lanes' window (section 3.2), so the
+reference now arrives 53.9 ps later at SS and 33.1 ps later at FF than in
+release 1.4, at the midpoints of the ranges above. The lanes' core_clk_tx
+pins in shift moved by much less, from 310.1 to 323.2 ps at FF in release
+1.4 to 322.0 to 333.4 ps here. Sign-off, which times the same reference
+through the lane views, passes with +24.3 ps, and the project's flat
+timing, which takes the mean over every sink, passes with +1.2 ps. Only
+the delivered constraints read flat miss. A chip that times the block
+flat in shift with the delivered constraints will see these misses until
+they are resolved (section 10.5).
 
 
 8 Lane windows
@@ -828,33 +874,33 @@ u_tx.launch_dq_n[28] at SS and u_tx.launch_dq_n[11] at FF.
 
 Every lane's rx capture slack, tx data-to-clock skew and tx setup and hold
 margin are listed below in ps at SS and FF, from flat timing of
-top-eco2-02. The tx margins include the clock uncertainty and the 5%
+top-eco2-03. The tx margins include the clock uncertainty and the 5%
 derates. ``make lane-report`` writes this table, and a lane that misses
 fails it.
 
 ==== ====== ======== ======= ============== ======== =======
 Lane Corner rx setup rx hold tx skew        tx setup tx hold
 ==== ====== ======== ======= ============== ======== =======
-0    SS     +355.1   +84.6   -13.8 to -7.1  +5.4     +5.2
-1    SS     +358.8   +82.6   -13.5 to -7.0  +5.4     +5.4
-2    SS     +359.4   +76.3   -13.8 to -7.0  +5.4     +5.2
-3    SS     +348.0   +76.2   -13.7 to -7.0  +5.4     +5.2
-4    SS     +374.7   +66.6   -13.6 to -7.0  +5.3     +5.3
-5    SS     +343.4   +78.6   -13.7 to -7.0  +5.4     +5.2
-6    SS     +341.2   +80.2   -13.7 to -7.0  +5.4     +5.2
-7    SS     +358.8   +81.9   -13.8 to -7.1  +5.4     +5.1
-0    FF     +445.9   +52.4   -5.4 to -0.5   +3.7     +18.6
-1    FF     +447.8   +50.5   -5.3 to -0.4   +3.7     +18.7
-2    FF     +448.2   +49.0   -5.3 to -0.4   +3.7     +18.7
-3    FF     +443.2   +49.0   -5.4 to -0.4   +3.7     +18.7
-4    FF     +455.1   +43.2   -5.4 to -0.4   +3.6     +18.7
-5    FF     +440.7   +51.0   -5.3 to -0.5   +3.7     +18.7
-6    FF     +439.6   +51.6   -5.4 to -0.4   +3.7     +18.7
-7    FF     +447.8   +50.6   -5.4 to -0.5   +3.7     +18.6
+0    SS     +389.2   +53.4   -12.2 to -7.9  +6.9     +6.9
+1    SS     +408.6   +44.9   -12.0 to -7.9  +6.8     +7.1
+2    SS     +395.3   +48.7   -12.1 to -7.9  +6.9     +7.0
+3    SS     +408.4   +45.1   -12.2 to -7.9  +6.9     +7.0
+4    SS     +408.6   +44.9   -12.1 to -7.9  +6.9     +7.0
+5    SS     +408.7   +44.8   -12.3 to -7.9  +6.9     +7.0
+6    SS     +408.6   +44.9   -12.2 to -7.9  +6.9     +7.0
+7    SS     +408.6   +44.9   -12.2 to -8.0  +6.9     +7.0
+0    FF     +462.0   +35.3   -5.6 to -1.4   +4.8     +18.5
+1    FF     +470.0   +31.3   -5.6 to -1.4   +4.7     +18.6
+2    FF     +464.4   +34.5   -5.6 to -1.4   +4.7     +18.6
+3    FF     +469.9   +31.4   -5.6 to -1.4   +4.7     +18.6
+4    FF     +470.2   +31.1   -5.6 to -1.4   +4.7     +18.6
+5    FF     +470.1   +31.2   -5.6 to -1.4   +4.8     +18.6
+6    FF     +470.2   +31.2   -5.6 to -1.4   +4.7     +18.6
+7    FF     +470.0   +31.3   -5.7 to -1.4   +4.8     +18.5
 ==== ====== ======== ======= ============== ======== =======
 
 With the worst slacks added to the budget, the lanes would still capture
-rx data that arrive from about 27 ps to 761 ps after the rx clock edge at
+rx data that arrive from about 39 ps to 809 ps after the rx clock edge at
 the pins, against the budget's 70 to 420 ps.
 
 
@@ -863,8 +909,9 @@ the pins, against the budget's 70 to 420 ps.
 
 The base layout of each level carries spare cells (Ariege-PMR
 specification, section 7.7), so that a small change can be made after
-masks in the metal and via layers alone. ECO 2 of release 1.4 was made so,
-and its stage serves as the pattern for a later change. The steps are
+masks in the metal and via layers alone. ECO 2 was made so in release
+1.4 and again on the rebuilt base of release 1.5, and its stage serves as
+the pattern for a later change. The steps are
 listed below.
 
 ==== =================================================================
@@ -901,27 +948,31 @@ Step Action
      (signoff/pmr_top_eco2.toml).
 ==== =================================================================
 
-ECO 2 took 94 of the top's 352 spare cells. The spares left in the
-control core after it are listed below, as ``make eco2-spares-left``
-counts them. Every AND2, OR2 and AO21 of the
-control core is used, so a later change there maps those functions onto
+ECO 2 took 91 of the top's 540 spare gates and flops (572 spare cells with
+the tie cells), 85 for its cones and 6 fanout buffers for the spare loads
+of base nets. Six of its eight flops come from the control core and two
+from the spread group s2. The spares left after it are listed below, as
+``make eco2-spares-left`` counts them (top-eco2-03). Its sign-off counts
+186 nets rerouted and no cell added, removed, moved or resized. At least
+70% of every master of the control core is still free, so a second change
+of ECO 2's size can be mapped there without building a function from
 NAND2, NOR2 and inverters.
 
 ================== ================ ==============
 Master             Control core     Whole top
 ================== ================ ==============
-SDFHx1             12               24
-NAND2x1            22               40
+SDFHx1             24               34
+NAND2x1            26               41
 NOR2x1             30               48
-INVx1              14               31
-AND2x2             0                1
-OR2x2              0                0
-AO21x1             0                0
-OA21x2             3                8
+INVx1              56               71
+AND2x2             46               51
+OR2x2              37               42
+AO21x1             35               40
+OA21x2             14               18
 XOR2x1             10               16
-AO22x1             10               16
+AO22x1             30               36
 BUFx2              20               32
-BUFx4              4                10
+BUFx4              14               20
 ================== ================ ==============
 
 10 What is not signed off
@@ -933,39 +984,46 @@ BUFx4              4                10
 Both levels are signed off with the tx launch clock pin. The base top is
 signed off with its own configuration (pmr_top), and the top with ECO 2
 with the ECO's configuration (pmr_top_eco2), whose frozen check holds the
-layout to the base top of top-route-11. The verdicts of the sign-off runs
+layout to the base top of top-route-12. The verdicts of the sign-off runs
 are listed below.
 
 ========= ============= ============ ======== =================================
 Level     Run           Verdict      Passed   Not applicable
 ========= ============= ============ ======== =================================
-lane      lane-route-13 SIGNOFF PASS 27       frozen, macros, antenna, rebuilt,
+lane      lane-route-14 SIGNOFF PASS 27       frozen, macros, antenna, rebuilt,
                                               levels, faults, record
-base top  top-route-11  SIGNOFF PASS 30       frozen, antenna, rebuilt, record
-ECO 2 top top-eco2-02   SIGNOFF PASS 31       antenna, rebuilt, record
+base top  top-route-12  SIGNOFF PASS 30       frozen, antenna, rebuilt, record
+ECO 2 top top-eco2-03   SIGNOFF PASS 31       antenna, rebuilt, record
 ========= ============= ============ ======== =================================
 
-The project's flat timing, lane windows, lane conditions and timing of the
-lane alone pass at SS and FF (top-eco2-02, lane-route-13). Every row of
-the project's clock report passes but two, which are misses of release
-1.4 and stand in the pending list of sign-off, as below.
+The project's flat timing, lane windows, lane conditions, clock report
+and timing of the lane alone pass at SS and FF (top-eco2-03,
+top-route-12, lane-route-14). The two
+hierarchy skews that release 1.4 missed now meet their limits, as below,
+and the pending list of sign-off no longer holds them.
 
-=================================== ===== ======== ============ ============
-Row of the clock report, SS         Limit Value    top-route-11 Release 1.3
-=================================== ===== ======== ============ ============
-core_clk skew, whole hierarchy      100   120.2 ps 120.3 ps     93.5 ps
-scan_clk skew, whole hierarchy      80    85.1 ps  85.6 ps      77.7 ps
-=================================== ===== ======== ============ ============
+=================================== ===== ============ ============ ============
+Row of the clock report, SS         Limit top-eco2-03  top-route-12 top-eco2-02
+=================================== ===== ============ ============ ============
+core_clk skew, whole hierarchy      100   64.6 ps      64.9 ps      120.2 ps
+scan_clk skew, whole hierarchy      80    64.4 ps      64.4 ps      85.1 ps
+=================================== ===== ============ ============ ============
 
-The values are those of top-eco2-02. Section 3.2 gives their cause. The
-sign-off clock check, which judges the skew at the top's own port
-registers, passes.
+The last column is the delivered top of release 1.4. Section 3.2 gives
+the cause of the change. The sign-off clock check, which judges the skew
+at the top's own port registers, passes.
 
-The worst new path of ECO 2, from lane 0's tr_trained to held_q[6], keeps
-+20.8 ps of setup at SS. The set cone of lane 6's flag takes its spare
-gates from a group 48 um away, because each control-core group holds one
-AND-OR and one AND gate; the exchange of spares by timing put the fanout
-buffer of the all-trained term beside its driver instead.
+The release run's ``make signoff`` nevertheless ends with an error. Its
+last step, the flat shift timing of the delivered views, finds the tx
+outputs 12.9 ps short of hold at FF against the delivered shift reference
+(section 7). Every other step of the run passes: the three sign-offs, the
+project's checks of both tops and of the lane, the scan shift and
+four-state simulations and the hand-off itself.
+
+The worst new path of ECO 2, from lane 1's tr_trained to held_q[6], keeps
++64.3 ps of setup at SS in sign-off, against +20.8 ps in release 1.4. The
+stage made one exchange of spares by timing, between two spare BUFx4
+cells.
 
 10.2 The top's slack through the lane views
 -------------------------------------------
@@ -973,27 +1031,26 @@ buffer of the all-trained term beside its driver instead.
 The sign-off command times the top through the lane's Liberty views. Each
 lane's tx group is clocked from its own pin, so the clock path that tx
 data and tx_clk share ahead of that pin is credited, and the tx window is
-met at every corner. The worst tx outputs are listed below (top-eco2-02).
+met at every corner. The worst tx outputs are listed below (top-eco2-03).
 
 ====== ============ ============ ==============================================
 Corner Output setup Output hold  Endpoints
 ====== ============ ============ ==============================================
-SS     +1.2 ps      +0.9 ps      tx_dq[55] (setup), tx_dq[92] (hold)
-TT     +1.9 ps      +11.0 ps     tx_dq[62] (setup), tx_dq[11] (hold)
-FF     +1.2 ps      +16.2 ps     tx_dq[62] (setup), tx_dq[11] (hold)
+SS     +2.5 ps      +2.4 ps      tx_dq[53] (setup), tx_dq[175] (hold)
+TT     +3.0 ps      +11.4 ps     tx_dq[53] (setup), tx_dq[175] (hold)
+FF     +2.3 ps      +16.2 ps     tx_dq[62] (setup), tx_dq[11] (hold)
 ====== ============ ============ ==============================================
 
-In the base top, top-route-11, the worst tx outputs read +1.2 ps of setup
-(tx_dq[55]) and +0.9 ps of hold (tx_dq[92]) at SS, and +1.2 ps of setup
-(tx_dq[62]) and +16.2 ps of hold (tx_dq[11]) at FF. The views still
-cannot credit the lane's tx_clock_leaf, which data and tx_clk share
-inside the lane, so setup and hold read about 4.5 ps below flat timing at
-SS and 2.5 ps at FF (tx budget of top-eco2-02, section 3.3). The deskew
+The base top, top-route-12, reads the same worst tx outputs at every
+corner. The views still cannot credit the lane's tx_clock_leaf, which
+data and tx_clk share inside the lane, so setup and hold read about
+4.5 ps below flat timing at SS and 2.5 ps at FF (tx budget of
+top-eco2-03, section 3.3). The deskew
 of the top's tx port buffers takes this difference off the flat slacks
 before it picks a bit's buffer. Every other slack item of both modes
-passes but the new path of section 10.1, the closest other being the
-hold of a scan hop in u_media, +11.0 ps at FF. Flat timing was not run at
-TT.
+passes, the closest being the hold of a scan hop from
+u_pwr_fail_sync.stage2 to u_release.count[3], +9.7 ps at FF in both
+tops. Flat timing was not run at TT.
 
 10.3 Typical-only SRAM views
 ----------------------------
@@ -1005,7 +1062,7 @@ estimates:
 * setup and hold of every path to and from the nine SRAMs at SS and FF,
   in sign-off and in flat timing
 * the power of section 2.4, 97.1 mW a copy
-* the IR drops of section 2.3, 1.44% at the top and 1.84% in all
+* the IR drops of section 2.3, 1.57% at the top and 1.97% in all
 
 10.4 What sign-off samples or leaves out
 ----------------------------------------
@@ -1016,12 +1073,12 @@ as below. The notes are quoted from its reports.
 ======================= =============================================== ===============
 Check                   Scope                                           Run
 ======================= =============================================== ===============
-DRC of the top          "the deck ran on 332 of the die's 1660 windows"  top-eco2-02
-DRC of the lane         "the deck ran on 36 of the die's 50 windows"    lane-route-13
-DRC markers             167,854 markers at the top in 15 rules          top-eco2-02,
-                        that stock blocks break too, and 15,105 in 13   lane-route-13
+DRC of the top          "the deck ran on 332 of the die's 1660 windows" top-eco2-03
+DRC of the lane         "the deck ran on 36 of the die's 50 windows"    lane-route-14
+DRC markers             168,807 markers at the top in 15 rules          top-eco2-03,
+                        that stock blocks break too, and 15,063 in 13   lane-route-14
                         rules in the lane, are not judged
-DRC and LVS of the      black boxes taken as their LEF pins             top-eco2-02
+DRC and LVS of the      black boxes taken as their LEF pins             top-eco2-03
 SRAMs
 LVS                     no device is extracted in ASAP7. Metal and      both runs
                         vias are traced to the cells' pins, and the
@@ -1038,17 +1095,21 @@ power                   activity without cell delays, so no glitch      both run
 10.5 Other open items
 ---------------------
 
-* The core_clk skew across the hierarchy (120.2 of 100 ps) and the
-  scan_clk skew across the hierarchy (85.1 of 80 ps) miss their limits
-  at SS (sections 3.2 and 10.1). The fix is to balance the eight lane
-  pins and the top's own registers against the lanes' sinks after the
-  top's tree is built; bounding the lane's tree alone was tried and left
-  ECO 2 short of timing on that base, so no fix is made in release 1.4.
 * ECO 2 is not confined to the lower masks. Its touched nets are guided
-  within M2 to M5, but the detailed router takes them onto M6 (106 nets)
-  and M7 (87 nets) and moves two untouched nets there. A route beside
-  held wiring kept every untouched net but cost the new paths their
-  setup margin, and is not used.
+  within M2 to M5, but the detailed router takes some of them onto M6
+  and M7, and ``make eco2-layers`` counts 85 nets changed on M6 and 50 on
+  M7 in top-eco2-03 (106 and 87 in release 1.4). Two other routes were
+  tried on the base of release 1.4. A route beside held wiring kept
+  every untouched net but cost the new paths their setup margin. The
+  same route with the touched nets capped at M5 changed M6 and M7 on 12
+  and 5 nets, but the worst new path fell to -15.3 ps at the stage and
+  47 nets broke the slew limit. Neither is used, and the item stays in
+  the pending list of sign-off.
+* The hand-off's flat shift timing with the delivered constraints misses
+  the hold of the tx outputs, by 7.8 ps at SS and 12.9 ps at FF
+  (section 7), so the release run's ``make signoff`` ends with an error.
+  Sign-off through the lane views and the project's own flat timing pass
+  on the same layout.
 * The bump map of section 2.2 is the project's own, since the
   specification gives none.
 * A burst moved earlier on one lane, into the due cycle of a write whose
@@ -1059,8 +1120,8 @@ power                   activity without cell delays, so no glitch      both run
   other displaced burst holds that lane before it can land in another
   write. The host must not send a displaced burst.
 * The following figures were not found and are not given here: flat
-  timing at TT, the core_clk_tx offsets at TT, flat timing of
-  top-route-11 and top-eco2-02 with the delivered constraints (section
-  7), a dynamic or package IR
-  figure, the delays of the PHY's own byte-lane clock paths, and a halo
-  that the chip requires around the block.
+  timing at TT, the core_clk_tx offsets at TT, flat timing in functional
+  mode with the delivered constraints (section 7), flat shift timing of
+  the base top's hand-off in release 1.5, a dynamic or package
+  IR figure, the delays of the PHY's own byte-lane clock paths, and a
+  halo that the chip requires around the block.

@@ -289,11 +289,13 @@ until 128 cycles after the last lane is trained. After the rx reset or
 FIFO loss of lane i, the other lanes can be held again as soon as lane i
 is trained, and lane i itself 128 cycles later.
 
-The base of release 1.4 has the shared window of release 1.3 and not the
-rule above. Its window ends 128 cycles after the last lane is trained
-and opens again on every lane whenever any lane loses training, so after
-one lane's rx reset or FIFO loss no lane is held until 128 cycles after
-that lane is trained again. ECO 2 of release 1.4 applies the rule above.
+The base of releases 1.4 and 1.5 has the shared window of release 1.3
+and not the rule above. Its window ends 128 cycles after the last lane
+is trained and opens again on every lane whenever any lane loses
+training, so after one lane's rx reset or FIFO loss no lane is held until
+128 cycles after that lane is trained again. ECO 2 applies the rule
+above. It was made in release 1.4 and again on the base of release 1.5,
+and the delivered top of both releases carries it.
 
 A held lane behaves as follows.
 

@@ -1,10 +1,173 @@
 .. ==========================================================================
-.. release_notes.rst : Ariege-PMR releases 1.4 to 1.0
+.. release_notes.rst : Ariege-PMR releases 1.5 to 1.0
 .. ==========================================================================
 
 ==========================
 Ariege-PMR release notes
 ==========================
+
+Release 1.5
+===========
+
+1 What changed and why
+----------------------
+
+Release 1.4's base missed two targets of the specification that release
+1.3 met: core_clk skew across the hierarchy was 120.3 ps at SS against
+100 ps, and scan_clk skew 85.6 ps against 80 ps. The tree builder reached
+the eight lane pins over 29 ps, put the top's own registers 30 to 60 ps
+ahead of the lanes' sinks, and the lane's own skew had risen from 32.4 to
+46.2 ps. ECO 2 had also used every AO21 and OR2 of the control core, so a
+second change would have found the spare mix empty. Release 1.5 balances
+the trees after they are built, sizes the spares from the changes made so
+far, rebuilds the base and makes ECO 2 again on it. The RTL and the locked
+limits are those of release 1.4.
+
+* Clock balance at the top (specification, section 7.5; design review,
+  R25 and R26). A stage at the end of the top's clock tree flow reads each
+  group's window on global routing: the top's registers behind the core
+  clock mux and its copies, in shift also behind the APB clock mux and its
+  copies, and each lane from its pin and the insertion of its view, with
+  its tx group counted. Each window is corrected by that group's measured
+  difference between global routing and the routed layout. The stage draws
+  the lane pins to the latest of them and centres the top's window among
+  the lanes', in both modes, with delay buffers ahead of the lanes' leaves,
+  behind the core clock mux and ahead of the muxes' scan inputs. The
+  delays sit ahead of the taps of the tx branches, so each branch keeps its
+  offset from its own lane's pins.
+* Early leaves in the lane. Ten leaves beside the tx port strip came out
+  12 to 15 ps ahead of the rest. The lane's tree stage puts a delay buffer
+  ahead of every leaf whose earliest register lies more than 30 ps before
+  the latest, and the lane's own core_clk skew falls from 46.2 to 36.9 ps.
+* Spare mix (specification, section 7.7; design review, R27). The ten
+  control-core groups take a mix of their own, sized at 1.5 times the
+  larger of ECO 1's and ECO 2's spare-only cones for every master and for
+  flops (``make spare-demand``). The top holds 572 spares, 440 of them with
+  their tie cells in the control core, and the lane keeps its 110.
+* ECO 2 again. The same patches and stage on the rebuilt base, with the
+  exchange of spares timing untouched nets from the base's extraction. A
+  third route, with the touched nets capped at M5 beside every untouched
+  net's wiring, was tried on the release 1.4 base and kept as a setting
+  (``eco_route_mode held``), since it lost 49 ps on the new paths.
+* Hand-off. Flat timing in shift of the delivered netlists under the
+  delivered, resolved shift constraints now runs in ``make signoff``
+  (``make handoff-flat-shift``).
+* Tests. Equivalence runs for the surviving mutants (``make mutant-equiv``)
+  and two reset tests, reset_held_entry and reset_mid_drain (added after
+  the release run, section 4).
+
+2 Sign-off result
+-----------------
+
+The release run is one ``make signoff THREADS=8 SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--record HANDOFF_RUN=top-eco2-03`` from a clean checkout of
+commit 70317e6, recorded as lane-route-14, top-route-12 and top-eco2-03.
+In 124 minutes it built the lane, the base top and ECO 2 from nothing,
+signed off all three, ran the project's checks on both tops, which all
+pass, and built the hand-off views from the ECO 2 top. Its exit status is
+2, from the new flat timing in shift of the delivered hand-off alone
+(section 4). The layouts equal those of the working build in which the
+stages were developed.
+
+======== ============================== ====================================
+Level    Verdict                        Figures
+======== ============================== ====================================
+pmr_lane SIGNOFF PASS (lane-route-14),  setup +2.9 ps (FF), hold +4.0 ps
+         27 passed                      (FF, shift); own core_clk skew
+                                        36.9 ps; mutants 100% / 95%
+pmr_top  SIGNOFF PASS (top-route-12),   tx window through the views +2.5 /
+(base)   30 passed                      +2.4 ps at SS; 572 spares; IR drop
+                                        1.57%, 97.08 mW
+pmr_top  SIGNOFF PASS (top-eco2-03),    worst path into the new logic
+with     31 passed                      +64.3 ps at SS; frozen: 0 added,
+ECO 2                                   removed, moved or resized, 186 nets
+                                        rerouted; 91 spares used
+======== ============================== ====================================
+
+3 Figures before and after
+--------------------------
+
+The figures of release 1.4 and of release 1.5 are compared below.
+
+================================== ==================== ====================
+Figure                             1.4 (top-route-11,   1.5 (top-route-12,
+                                   top-eco2-02,         top-eco2-03,
+                                   lane-route-13)       lane-route-14)
+================================== ==================== ====================
+core_clk skew, hierarchy, SS       120.3 ps (miss)      64.9 ps (64.6 ECO 2)
+core_clk skew, hierarchy, FF       60.3 ps              33.5 ps
+scan_clk skew, hierarchy, SS       85.6 ps (miss)       64.4 ps (64.4 ECO 2)
+scan_clk skew, hierarchy, FF       48.0 ps              46.2 ps
+top's own core_clk skew, SS        39.5 ps              57.0 ps
+lane's own core_clk skew, alone    46.2 ps              36.9 ps
+insertion to the lane pins, SS     261.3 to 290.7 ps    256.6 to 262.6 ps
+core_clk insertion, SS             516.7 ps             485.2 ps
+tx clock spread, SS                26.9 ps              12.1 ps
+tx launch offset, SS               148.1 to 154.2 ps    150.2 to 160.8 ps
+tx window through the views, SS    +1.2 / +0.9 ps       +2.5 / +2.4 ps
+tx window through the views, FF    +1.2 ps setup        +2.3 ps setup
+tx window, flat, SS                +5.3 / +5.1 ps       +6.8 / +6.9 ps
+flat hold in shift at FF           +7.1 ps              +4.7 ps (+1.2 ECO 2)
+lane setup / hold, sign-off        +5.3 / +5.9 ps       +2.9 / +4.0 ps
+IR drop, VDD, lane + top           0.40% + 1.44%        0.40% + 1.57%
+power, lane / top                  3.65 / 97.1 mW       3.71 / 97.1 mW
+placed cells, lane / top's own     11,790 / 31,156      11,760 / 32,038
+spare cells, lane / top            110 / 352            110 / 572
+ECO 2 spares used                  94                   91
+ECO 2 nets rerouted                217                  186
+ECO 2 nets changed on M6 / M7      106 / 87             85 / 50
+ECO 2 worst new path, SS           +20.8 ps             +64.3 ps
+================================== ==================== ====================
+
+4 Thin margins and weaknesses
+-----------------------------
+
+* Flat timing in shift of the delivered hand-off misses hold on the tx
+  outputs by 7.8 ps at SS and 12.9 ps at FF (+13.8 ps at FF on release
+  1.4's layouts, where it was first run). The delivered shift reference is
+  a register at the mean arrival of the top's own registers, and the
+  balancing stage moves those registers in shift to the middle of the
+  lanes' window, while each lane launches its tx data at its own shift
+  offset. Sign-off, through the lane views, passes these paths, and the
+  row is listed in ``signoff/pending``. The project's own flat timing,
+  whose reference is the mean over every register of the die, holds the
+  same output (u_lane5 to tx_dq[169]) of the ECO 2 top by only +1.2 ps at
+  FF.
+* The top's own core_clk skew grows from 39.5 to 57.0 ps. The stage moves
+  the top's window as a whole, and the tree builder's spread behind the
+  core clock mux is wider on this placement.
+* The lane's setup and hold margins shrink to +2.9 ps (its own tx outputs
+  at FF) and +4.0 ps (an input port into a register on one of the delayed
+  leaves, in shift at FF). Flat hold in shift at FF is +4.7 ps, on a
+  scan_in port path into a top register that now sits later against the
+  die's mean arrival.
+* The functional tx launch offset reaches 160.8 ps, 3.2 ps inside its
+  tolerance of 149 +-15 ps.
+* The balancing stage corrects each group's window by its measured
+  difference between global routing and the routed layout, a table taken
+  from two working builds. A later placement change needs the table
+  measured again. The stage plans and reports at SS, and the FF figures
+  come from the clock report.
+* ECO 2 still changes wires on M6 and M7 (85 and 50 nets). The capped
+  held route kept 12 and 5 nets on the release 1.4 base but lost the new
+  paths' margin, and it was not rerun on this base.
+* Top mutants 34, 94, 96 and 108 survive. Equivalence runs show 96 and
+  108 different from the design only under resets shorter than the
+  specification allows, or with stale state that no reader uses
+  (specification, section 10.6). Lane mutant 104 stays undecided after
+  1,800 s.
+* The reset tests reset_held_entry and reset_mid_drain were added after
+  the release run. They pass on the base and on ECO 2 in the bench alone
+  and in CI, and kill no further mutant.
+
+5 Open items
+------------
+
+The pending list holds ECO 2's upper-layer changes and the hand-off's
+flat shift hold on the tx outputs. Still open besides: the bump map (the
+project's own), the undetected displacement of release 1.4's section 4,
+and the TT corner, at which the project's flat timing and clock report
+are not measured.
 
 Release 1.4
 ===========
