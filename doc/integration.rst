@@ -1103,8 +1103,12 @@ power                   activity without cell delays, so no glitch      both run
   every untouched net but cost the new paths their setup margin. The
   same route with the touched nets capped at M5 changed M6 and M7 on 12
   and 5 nets, but the worst new path fell to -15.3 ps at the stage and
-  47 nets broke the slew limit. Neither is used, and the item stays in
-  the pending list of sign-off.
+  47 nets broke the slew limit. On the base of release 1.5, after the
+  release run, the capped route changed 20 and 7 nets and passed
+  sign-off's slack, frozen and electrical items with +37.4 ps on the new
+  paths (run top-eco2-held-01). The delivered top keeps the incremental
+  route of the release run, and the item stays in the pending list of
+  sign-off.
 * The hand-off's flat shift timing with the delivered constraints misses
   the hold of the tx outputs, by 7.8 ps at SS and 12.9 ps at FF
   (section 7), so the release run's ``make signoff`` ends with an error.

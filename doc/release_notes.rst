@@ -150,7 +150,10 @@ ECO 2 worst new path, SS           +20.8 ps             +64.3 ps
   come from the clock report.
 * ECO 2 still changes wires on M6 and M7 (85 and 50 nets). The capped
   held route kept 12 and 5 nets on the release 1.4 base but lost the new
-  paths' margin, and it was not rerun on this base.
+  paths' margin. Tried on this base after the release run, it changes 20
+  and 7 nets and passes sign-off's slack, frozen and electrical items with
+  +37.4 ps on the new paths (run record top-eco2-held-01), but it is not
+  the released route.
 * Top mutants 34, 94, 96 and 108 survive. Equivalence runs show 96 and
   108 different from the design only under resets shorter than the
   specification allows, or with stale state that no reader uses

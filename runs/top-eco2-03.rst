@@ -88,5 +88,8 @@ untouched net's wiring (``eco_route_mode held`` in
 ``flow/settings/eco2.tcl``), was tried on the release 1.4 base: it changed
 12 and 5 nets on M6 and M7, but the touched nets lost their M6 and M7
 segments and the worst new path fell from +34.1 to -15.3 ps at the stage,
-with 47 nets over the slew limit. It was not run on this base, and the
-route that meets timing is kept; the row stays in ``signoff/pending``.
+with 47 nets over the slew limit. Run on this base after the release run,
+it changes 20 and 7 nets and passes sign-off's slack, frozen and
+electrical items with +37.4 ps on the new paths (run record
+top-eco2-held-01). The release keeps the incremental route of its run,
+and the row stays in ``signoff/pending``.
