@@ -415,6 +415,10 @@ APB access during core reset              the access ends with pslverr
 rx reset of a lane mid-burst              that write is dropped (LANE)
 core reset mid-burst                      the burst is discarded; after
                                           release no XWRITE takes it
+core reset during a drain                 the line in the media reads as it
+                                          was, as written, or with only its
+                                          first word written (a drain writes
+                                          a line in two accesses)
 pwr_fail during a SEND                    the SEND in progress completes
 ========================================= ===================================
 
