@@ -67,6 +67,22 @@ report at SS is +64.3 ps (lane 1's trained output to held_q[6]), against
 +20.8 ps in top-eco2-02. The worst slacks of the whole top equal the
 base's (setup +2.3 ps at FF, hold +2.4 ps at SS, on the tx window).
 
+The clock report of the project's checks on this top, with ECO 2's eight
+new sinks among the top's:
+
+================================== ============ ============ ============
+Row                                Limit        SS           FF
+================================== ============ ============ ============
+core_clk skew across the hierarchy 100 ps       64.6 ps      33.6 ps
+scan_clk skew across the hierarchy 80 ps        64.4 ps      46.5 ps
+================================== ============ ============ ============
+
+The hand-off built from this top fails its flat timing in shift on the
+tx outputs' hold (``top-eco2-03.handoff.txt``, ``signoff/pending``)::
+
+  slack/hold/ss   -7.8 ps   at least 0 ps  FAIL  u_lane4/u_tx.launch_dq_n[22]$_DFF_P_ to tx_dq[150]
+  slack/hold/ff  -12.9 ps   at least 0 ps  FAIL  u_lane5/u_tx.launch_dq_n[9]$_DFF_P_ to tx_dq[169]
+
 4 Upper layers
 ==============
 
