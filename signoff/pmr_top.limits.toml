@@ -93,6 +93,15 @@ max    = 2.0
 figure = "bench_read_burst_cycles"
 max    = 2.0
 
+# The bus rate holds in every run that measures it, at any write latency
+[[goal]]
+figure = "bench_max_write_burst_cycles"
+max    = 2.0
+
+[[goal]]
+figure = "bench_max_read_burst_cycles"
+max    = 2.0
+
 [[goal]]
 figure = "bench_max_send_cycles"
 max    = 8
