@@ -117,8 +117,8 @@
       "+test=reset_min,reset_mid_drain",
       "+test=apb_table,scan_rx",
       "+test=ordering,forward_ready",
-      "+test=hold_late,hold_early,hold_training",
-      "+test=hold_retrain,hold_events,hold_resets,hold_fifo_loss"
+      "+test=hold_late,hold_early,hold_training,hold_lane_retrain,hold_pattern",
+      "+test=hold_retrain,hold_events,hold_resets,hold_fifo_loss,hold_window,hold_rearm"
     ]
   },
   "spec": "doc/spec.rst",

@@ -88,7 +88,11 @@ module pmr_ref_model;
   logic [7:0] held;
   logic [7:0] held_unsure;
   int         held_edge[8];
-  bit         settled;
+
+  // An event holds its lane only while that lane is settled and no lane is
+  // untrained. A lane stays settled while another lane trains again.
+  logic [7:0] settled;
+  logic [7:0] untrained;
 
   int errors;
 
@@ -114,7 +118,8 @@ module pmr_ref_model;
     errors = 0;
     held = '0;
     held_unsure = '0;
-    settled = 1'b0;
+    settled = '0;
+    untrained = '1;
     clear_reads();
     clear_alerts();
   endfunction
@@ -184,7 +189,7 @@ module pmr_ref_model;
         case (burst[lane])
           BURST_BAD:    causes[ALERT_CRC] = 1'b1;
           BURST_ABSENT: causes[ALERT_MISSING] = 1'b1;
-          BURST_EARLY:  causes[settled ? ALERT_LANE : ALERT_MISSING] = 1'b1;
+          BURST_EARLY:  causes[armed(lane) ? ALERT_LANE : ALERT_MISSING] = 1'b1;
           default:      ;
         endcase
       end
@@ -213,9 +218,14 @@ module pmr_ref_model;
     return index;
   endfunction
 
+  // The lane's next event would hold it
+  function automatic bit armed(input int lane);
+    return settled[lane] && untrained == '0;
+  endfunction
+
   // A MISSING or EXTRA event from a trained lane
   function automatic void hold(input int lane, input int visible);
-    if (!settled || held[lane]) return;
+    if (!armed(lane) || held[lane]) return;
     held[lane] = 1'b1;
     held_unsure[lane] = 1'b0;
     held_edge[lane] = visible;
@@ -234,21 +244,28 @@ module pmr_ref_model;
 
   // Every lane trained and the settling window after the last one passed
   function automatic void settle();
-    settled = 1'b1;
+    settled = '1;
+    untrained = '0;
   endfunction
 
-  // Lanes lose training: their flags clear and the window starts again. A
-  // flag of another lane whose event may come after this edge may now never
-  // be set, and the writes that it alone dropped may land.
+  // Lanes trained again. Lanes that stayed settled are armed at once.
+  function automatic void lanes_trained(input logic [7:0] mask);
+    untrained = untrained & ~mask;
+  endfunction
+
+  // Lanes lose training: their flags clear and their windows open. A flag of
+  // another lane whose event may come after this edge may now never be set,
+  // and the writes that it alone dropped may land.
   function automatic void lanes_untrained(input logic [7:0] mask, input int edge_index);
     logic [7:0] late;
     held = held & ~mask;
     held_unsure = held_unsure & ~mask;
+    settled = settled & ~mask;
+    untrained = untrained | mask;
     late = '0;
     for (int lane = 0; lane < 8; lane++) begin
       if (held[lane] && !held_unsure[lane] && held_edge[lane] > edge_index) late[lane] = 1'b1;
     end
-    settled = 1'b0;
     if (late == '0) return;
     held_unsure = held_unsure | late;
     for (int w = unsettled_from; w < writes.size(); w++) begin
