@@ -12,8 +12,7 @@ PYTHON          ?= python3 -B
 lane_VIEW = pmr_lane
 top_VIEW  = pmr_top
 
-# Routed database of each level. An ECO's top is delivered under the same
-# names from its own build folder.
+# Routed database of each level
 lane_LAYOUT ?= $(BUILD)/lane
 top_LAYOUT  ?= $(BUILD)/top
 
@@ -21,7 +20,7 @@ top_LAYOUT  ?= $(BUILD)/top
 lane_VIEW_LEF = $(LANE_LEF)
 top_VIEW_LEF  = $(HANDOFF_WORK)/top/pmr_top.lef
 
-.PHONY: handoff handoff-check handoff-flat-shift handoff-flat-shift-eco2 handoff-selftest clean-handoff
+.PHONY: handoff handoff-check handoff-flat-shift handoff-selftest clean-handoff
 
 # ---------------------------------------------------------------------------
 # Files of one level
@@ -174,10 +173,6 @@ $(HANDOFF_FLAT)/%/session.done: $(HANDOFF_FLAT)/references.tsv FORCE
 handoff-flat-shift: $(foreach corner,$(HANDOFF_FLAT_CORNERS),$(HANDOFF_FLAT)/$(corner)/session.done)
 	@$(PYTHON) scripts/handoff/flat_shift.py table --sdc $(handoff_shift_sdc) --runs $(HANDOFF_FLAT) \
 	  --corners $(HANDOFF_FLAT_CORNERS) --project $(HANDOFF_FLAT_PROJECT) --out $(HANDOFF_WORK)/flat_shift
-
-# The ECO top's views are compared with the ECO's own flat timing
-handoff-flat-shift-eco2:
-	$(MAKE) --no-print-directory CHECKS=$(ECO_CHECKS) handoff-flat-shift
 
 .NOTPARALLEL: handoff-flat-shift
 

@@ -16,7 +16,7 @@ EARLY_TOP  ?= $(BUILD)/top/synth.v
 
 .PHONY: bench bench-lane bench-top early early-lane early-top \
         check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-selftest \
-        signoff signoff-lane signoff-top signoff-eco2
+        signoff signoff-lane signoff-top
 
 # ---------------------------------------------------------------------------
 # Description and testbench
@@ -82,17 +82,15 @@ check-floorplan-selftest:
 # Whole sign-off, lane first
 # ---------------------------------------------------------------------------
 
-# Every level is built to GDS first: the lane, the base top and ECO 2 on
-# it, with the patched RTL's netlist that ECO 2's equivalence reads. The three are signed off, the base top's checks measure its margins,
-# the ECO top's checks follow, and the hand-off views are built from the
-# ECO top. Each step runs even when one before it fails, and the target
-# fails if any of them did. The ECO's checks time the lane alone too.
-signoff: gds-lane abstract-lane gds-top gds-eco2 synth-eco2
+# Both levels are built to GDS first and signed off, lane first. The top's
+# checks measure its margins, and the hand-off views are built from the top.
+# Each step runs even when one before it fails, and the target fails if any
+# of them did.
+signoff: gds-lane abstract-lane gds-top
 	@status=0; \
 	$(SIGNOFF) run signoff/pmr_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/pmr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/pmr_top_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	for target in scan-shift-lane scan-shift-top checks eco2-checks four-state-lane-rtl four-state-lane-netlist handoff-eco2 handoff-flat-shift-eco2; do \
+	for target in scan-shift-lane scan-shift-top checks four-state handoff handoff-flat-shift; do \
 	  make --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) HANDOFF_RUN='$(HANDOFF_RUN)' $$target || status=1; \
 	done; \
 	exit $$status
@@ -102,13 +100,3 @@ signoff-lane: gds-lane
 
 signoff-top: gds-lane abstract-lane gds-top
 	$(SIGNOFF) run signoff/pmr_top.toml -j $(SIGNOFF_JOBS)
-
-signoff-eco2: gds-lane abstract-lane gds-eco2 synth-eco2
-	$(SIGNOFF) run signoff/pmr_top_eco2.toml -j $(SIGNOFF_JOBS)
-
-# ---------------------------------------------------------------------------
-# ECO 2
-# ---------------------------------------------------------------------------
-
-include eco.mk
-include eco_checks.mk
