@@ -102,7 +102,9 @@ tx_dbi_n is all ones.
 ------------
 
 Commands take effect in the order of their pin cycles. Every command
-passes the same fixed pipeline to the control core.
+passes the same fixed pipeline to the control core. A core_clk output
+changes at a core edge, and the rules below date an output event (a READY
+or a credit pulse) by that edge, called edge e.
 
 ========= ===================================================================
 cmd_op    Action
@@ -166,11 +168,14 @@ on any lane:
 * the lane is untrained or in reset at its expected cycle, or when the
   XWRITE is sampled (ALERT.LANE).
 
-A word 0 in a cycle in which no burst is expected is discarded with one
-rsp_alert pulse (ALERT.EXTRA). A word counts as word 0 only when rx_frame
-is high in all four UI. A bit error in rx_frame during word 0 therefore
-hides the burst, so its write is dropped with ALERT.MISSING and the lane
-is held (section 1.6).
+A word 0 in a cycle in which no burst is expected is discarded and sets
+ALERT.EXTRA. rsp_alert gives one pulse for each core cycle in which any
+trained lane discards a word 0, so a burst that is extra on several lanes
+gives one to eight pulses, depending on their skew. A word counts as word 0
+only when rx_frame is high in all four UI, and the word after a word 0 is
+its word 1, whatever its frame bits. A bit error in rx_frame during word 0
+therefore hides the burst, so its write is dropped with ALERT.MISSING and
+the lane is held (section 1.6).
 
 A burst is paired with whichever write is due on its lane in the cycle in
 which its word 0 arrives, and the CRC covers the data but not the entry.
@@ -237,14 +242,25 @@ its latency. Training runs in two steps.
    for at least 8 cycles, then one ordinary XWRITE, the training write,
    with its burst WL cycles later. Each locked lane pairs the first word 0
    after that XWRITE with it, records the delay beyond WL (LANE_DELAY),
-   and sets TRAIN.TRAINED(i). The lanes are not trained when the training
-   write is sampled, so it is dropped with one rsp_alert pulse and
-   ALERT.LANE, and its credit comes back. Software then clears
+   and sets TRAIN.TRAINED(i). When UI 0 of the training burst is captured
+   by the first rx_clk edge after core edge c + WL, where c is the training
+   write's pin cycle, LANE_DELAY is 6 at every rx clock phase, plus one for
+   each whole cycle of further delay. The lanes are not trained when the
+   training write is sampled, so it is dropped with one rsp_alert pulse
+   and ALERT.LANE, and its credit comes back. Software then clears
    CTRL.MEASURE and ALERT.
 
 A lane that is not trained discards its rx words. A lane loses training at
 its rx reset, at core reset, at TRAIN.START, and when its FIFO loses its
-fill level (an rx clock that stops, for example).
+fill level (an rx clock that stops, for example). A FIFO loss keeps LOCKED
+and LANE_SLIP, so the latency step alone trains the lane again.
+TRAIN.START does not prime the FIFOs again, and the latency step measures
+each FIFO as it stands.
+
+An rx clock that misses or gains too few edges for a FIFO loss leaves the
+lane trained, but its bursts then arrive early or late, so its next write
+holds it. Software retrains such a lane with its rx reset or TRAIN.START,
+followed by both steps.
 
 Apart from the training write, the host must send no XWRITE until TRAINED
 reads all ones.
@@ -332,7 +348,10 @@ pwr_fail is high, so a full queue of 26 is flushed within 63 cycles.
 From the synchronized pwr_fail on, no READY, credit or alert is given,
 and the entries dropped by the flush raise no alert. The flush is final:
 pwr_fail falling again changes nothing, and only core reset returns the
-block to normal, with the media contents kept.
+block to normal, with the media contents kept. If pwr_fail is still high
+when core reset ends, the flush starts again at once. One rsp_wcredit
+pulse may come first, no command is taken, and pwr_flush_done rises within
+8 cycles of the release.
 
 1.8 Resets
 ----------
@@ -350,9 +369,11 @@ core_rst_n  48 core     commands ignored, tracker, WPQ, RR and credits
             cycles      access ended with pslverr; the media keep their
                         contents
 apb_rst_n   4 apb_clk   APB slave and the APB side of the handshake
-            cycles      cleared; a pending core-side access completes
-                        and its answer is discarded; registers and lane
-                        holds are kept
+            cycles      cleared; a register access that the core side
+                        has taken completes, a table access that still
+                        waits for the table is dropped, and either
+                        answer is discarded; registers and lane holds
+                        are kept
 rx_rst_n[i] 16 core     lane i's rx logic and FIFO cleared, its training
             cycles      lost and its hold released; writes that expect a
                         burst on lane i are dropped with ALERT.LANE;
@@ -367,9 +388,9 @@ there as a synchronous clear, so that running logic never sees an
 asynchronous change. The path is released only when both domains are out
 of reset. The minimum lengths above include these synchronizers.
 
-The first command after core reset may be sampled at the pin cycle
-after the first rsp_wcredit pulse. The first APB access after apb_rst_n
-may start at the first apb_clk edge after its release.
+The first command after core reset may have pin cycle e+1, where e is the
+edge at which the first rsp_wcredit pulse rises. The first APB access
+after apb_rst_n may start at the first apb_clk edge after its release.
 
 1.9 Requests that meet
 ----------------------
@@ -404,12 +425,12 @@ APB table write and XREAD of that word    an XREAD sampled after the write's
                                           pready uses the new L; one sampled
                                           during the access uses either
 two READYs in one cycle                   never; the arbiter takes one
-SEND and a READY in one cycle             a SEND takes a read only when its
-                                          pin cycle is at least two cycles
-                                          after the first edge that samples
-                                          that read's rsp_ready high
-credit return and XWRITE in one cycle     independent; the credit counts
-                                          from the next cycle
+SEND and a READY in one cycle             a SEND takes a read whose
+                                          rsp_ready rose at edge e only when
+                                          its pin cycle is e+2 or later
+credit return and XWRITE in one cycle     independent; a credit pulse that
+                                          rises at edge e counts for an
+                                          XWRITE with pin cycle e+1 or later
 core reset during an APB access           the access ends with pslverr
 APB access during core reset              the access ends with pslverr
 rx reset of a lane mid-burst              that write is dropped (LANE)
@@ -427,9 +448,11 @@ pwr_fail during a SEND                    the SEND in progress completes
 
 The APB3 slave answers 32-bit accesses at the byte addresses below.
 Every access, table and registers alike, crosses to core_clk and back,
-so apb_pready rises a few apb_clk cycles after the setup phase. An access
-to an unlisted address (an unaligned one included), or one during core
-reset, ends with pslverr and reads zero.
+so apb_pready rises a few apb_clk cycles after the setup phase. A table
+access also waits while XREADs arrive back to back, refused ones included,
+and is answered a few apb_clk cycles after the first cycle without one. An
+access to an unlisted address (an unaligned one included), or one during
+core reset, ends with pslverr and reads zero.
 
 =========== ============ ==== ============================================ ==========
 Address     Name         Type Fields                                       Reset
@@ -451,7 +474,11 @@ Address     Name         Type Fields                                       Reset
 =========== ============ ==== ============================================ ==========
 
 In TRAIN, bits i, 8+i and 16+i belong to lane i. TRAINED reads 0 for a
-lane that is held (section 1.6).
+lane that is held (section 1.6). A write to a read-only register or field
+is ignored and ends without pslverr.
+
+CTRL.WL may be written only while no XWRITE waits for its burst. LANE_DELAY
+stays valid when WL changes, so no new latency step is needed.
 
 3 Lane partition ports
 ======================
