@@ -207,3 +207,16 @@ checks-selftest:
 	  fi; \
 	  echo "$$case: rejected on $$expected ($$text)"; \
 	done
+
+# ---------------------------------------------------------------------------
+# Route shift of the clock balance
+# ---------------------------------------------------------------------------
+
+# The late window of each balance group in the clock report against the one
+# that the balance stage planned on global routing, and the route shift
+# table that would have hit them
+.PHONY: clock-route-shift
+
+clock-route-shift: $(top_sessions)
+	@$(PYTHON) scripts/timing/route_shift.py --planned $(BUILD)/top/reports/clock_balance.txt \
+	  --func $(CHECKS)/top/ss_func/sinks.tsv --shift $(CHECKS)/top/ss_shift/sinks.tsv --settings flow/settings/top.tcl
