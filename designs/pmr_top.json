@@ -112,7 +112,7 @@
       "+test=random +seed=2",
       "+test=training,fifo_loss",
       "+test=errors",
-      "+test=powerfail",
+      "+test=powerfail,workload_long",
       "+test=reset_alone,reset_held_entry",
       "+test=reset_min,reset_mid_drain",
       "+test=apb_table,scan_rx",

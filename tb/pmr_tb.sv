@@ -1148,6 +1148,10 @@ module pmr_tb;
   int         cut_cycles = 0;
   int         second_gap = 0;
 
+  // Added to the latency step's deadline where lanes are skewed far beyond
+  // the few cycles of the other runs
+  int         skew_margin = 0;
+
   task automatic train(input logic [7:0] mask, input bit restart, input int broken = 0, input int cut = 0,
                        input int second = 0);
     train_mask = mask;
@@ -1226,7 +1230,8 @@ module pmr_tb;
     end
     // Inside the window the first poll comes early, so that the events that
     // follow still fall inside it
-    poll_train(1, mask, cycle + wlat + (window_wait ? 30 : 8), cycle + wlat + 100, "latency measure");
+    poll_train(1, mask, cycle + wlat + (window_wait ? 30 : 8), cycle + wlat + 100 + skew_margin,
+               "latency measure");
     trained_edge = cycle;
     for (int lane = 0; lane < LANES; lane++) if (mask[lane]) lane_trained[lane] = 1'b1;
     model.lanes_trained(mask);
@@ -3419,6 +3424,59 @@ module pmr_tb;
   endtask
 
   // ===========================================================================
+  // Write stream at the largest WL and lane delay
+  // ===========================================================================
+
+  // The stream ends with the first write of a sixth round of credits, so
+  // that its figure spans five whole credit loops
+  localparam int LONG_WL     = 47;
+  localparam int LONG_DELAY  = 63;
+  localparam int LONG_WRITES = 5 * WPQ_DEPTH + 1;
+
+  // Each lane's skew grows by what its first training measured short of
+  // LONG_DELAY, so that every lane measures LONG_DELAY in the second one
+  task automatic run_workload_long();
+    logic [47:0] delays;
+    int          skew_kept[8];
+    setup(16, 6, 10);
+
+    // Training at the largest WL and delay
+    read_delays(delays);
+    for (int lane = 0; lane < LANES; lane++) begin
+      skew_kept[lane] = lane_skew[lane];
+      lane_skew[lane] = lane_skew[lane] + LONG_DELAY - int'(delays[6*lane +: 6]);
+    end
+    wlat = LONG_WL;
+    skew_margin = LONG_DELAY;
+    train('1, 1'b1);
+    skew_margin = 0;
+    checkpoint("training at the largest delay");
+    read_delays(delays);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (delays[6*lane +: 6] != 6'(LONG_DELAY)) begin
+        fail($sformatf("lane %0d measures LANE_DELAY %0d, expected %0d", lane, delays[6*lane +: 6], LONG_DELAY));
+      end
+    end
+
+    // Write stream, an XWRITE every two cycles while a credit is held
+    rx_burst_count = 0;
+    measure_rx = 1'b1;
+    for (int k = 0; k < LONG_WRITES; k++) queue_write(k % 32);
+    wait_queue(2000);
+    measure_rx = 1'b0;
+    checkpoint("write stream");
+
+    // Every line read back
+    for (int k = 0; k < 32; k++) queue_read(k);
+    wait_queue(1000);
+    checkpoint("read back");
+
+    $display("FIGURE write_burst_cycles %0.2f",
+             real'(rx_burst_last - rx_burst_first + 2) / real'(rx_burst_count));
+    for (int lane = 0; lane < LANES; lane++) lane_skew[lane] = skew_kept[lane];
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
 
@@ -3499,6 +3557,7 @@ module pmr_tb;
         "hold_pattern": run_hold_pattern();
         "hold_window":  run_hold_window();
         "hold_rearm":   run_hold_rearm();
+        "workload_long": run_workload_long();
         default:        fail($sformatf("unknown run %s", test_names[k]));
       endcase
     end
