@@ -96,6 +96,8 @@ module pmr_lane_wpq
   // -------------------------------------------------------------------------
 
   logic locked_sync;
+  logic lock_shown;
+  logic restart_wait;
   logic measure_pair;
   logic [6:0] measure_count;
   logic [5:0] measure_delay;
@@ -107,20 +109,29 @@ module pmr_lane_wpq
     .sync_out (locked_sync)
   );
 
+  // The lock is hidden from start_q until the synchronized lock has fallen,
+  // because until then it still shows the old slip search, and a word 0 in
+  // those cycles would end a measurement and train the lane
+  assign lock_shown = locked_sync & ~start_q & ~restart_wait;
+
   // The rx slip is held from before lock until the next restart, so it is
-  // taken once, as the synchronized lock rises, and shown with it
+  // taken once, as the shown lock rises, and shown with it
   always_ff @(posedge clk) begin
     if (!link_rst_n) begin
       tr_locked      <= 1'b0;
       tr_slip        <= 2'd0;
       restart_toggle <= 1'b0;
+      restart_wait   <= 1'b0;
     end else begin
-      tr_locked <= locked_sync;
-      if (locked_sync && !tr_locked) begin
+      tr_locked <= lock_shown;
+      if (lock_shown && !tr_locked) begin
         tr_slip <= rx_slip;
       end
       if (start_q) begin
         restart_toggle <= ~restart_toggle;
+        restart_wait   <= 1'b1;
+      end else if (!locked_sync) begin
+        restart_wait <= 1'b0;
       end
     end
   end
@@ -261,14 +272,15 @@ module pmr_lane_wpq
   assign rx_word0     = rx_valid & rx_first;
 
   // A measured push counts its delay beyond WL from -WL on, takes the first
-  // word 0 once the count is not negative, and gives up at 63
+  // word 0 once the count is not negative, and gives up at 63. A FIFO loss
+  // ends it unpaired, because words after the loss may come late.
   assign measure_delay   = measure_count[5:0];
   assign measure_arrival = rx_word0 & ~measure_count[6];
   assign measure_expired = measure_count == 7'd63;
 
   always_comb begin
     if (head_measure) begin
-      head_fire   = measure_arrival | measure_expired | ~tr_locked;
+      head_fire   = measure_arrival | measure_expired | ~tr_locked | rx_lost;
       head_paired = measure_arrival & tr_locked;
     end else begin
       head_fire   = head_valid & head_reached;
