@@ -78,7 +78,7 @@
       "+test=reset_min",
       "+test=apb_table",
       "+test=ordering",
-      "+test=fifo_loss,scan_rx"
+      "+test=fifo_loss,scan_rx,measure_lost"
     ]
   },
   "spec": "doc/spec.rst",

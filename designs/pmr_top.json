@@ -110,7 +110,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=training,fifo_loss",
+      "+test=training,fifo_loss,measure_lost",
       "+test=errors",
       "+test=powerfail,workload_long",
       "+test=reset_alone,reset_held_entry",

@@ -3474,6 +3474,101 @@ module pmr_tb;
     $display("FIGURE write_burst_cycles %0.2f",
              real'(rx_burst_last - rx_burst_first + 2) / real'(rx_burst_count));
     for (int lane = 0; lane < LANES; lane++) lane_skew[lane] = skew_kept[lane];
+  // Training lost during a latency measurement
+  // ===========================================================================
+
+  // The training write moves by one core cycle a round, from about 9 cycles
+  // before the TRAIN.START access to 3 after it. The rx clock stop moves over
+  // the cycles in which the training burst is inside the lane.
+  localparam int START_ROUNDS = 12;
+  localparam int STOP_ROUNDS  = 11;
+  localparam int STOP_FIRST   = -3;
+
+  // A training write is taken while every lane is untrained, so it is
+  // dropped with ALERT.LANE
+  function automatic void queue_training_write(input int pin);
+    request_t request;
+    request = make_request(OP_XWRITE, random_range(0, 15));
+    request.force_issue = 1'b1;
+    request.at_pin = pin;
+    cmd_queue.push_back(request);
+  endfunction
+
+  // Slip search on every lane, then CTRL.MEASURE and idle
+  task automatic lock_for_measure(input string label);
+    int start = 0;
+    for (int lane = 0; lane < LANES; lane++) pattern_on[lane] = 1'b1;
+    start = cycle;
+    poll_train(0, '1, start + 140, start + 256, label);
+    apb_write(CTRL_REG, 32'(wlat) | 32'h100);
+    step(1);
+    for (int lane = 0; lane < LANES; lane++) pattern_on[lane] = 1'b0;
+    step(8);
+  endtask
+
+  task automatic expect_train(input logic [23:0] expected, input string label);
+    logic [31:0] value;
+    apb_read(TRAIN_REG, value);
+    if (value[23:0] != expected) fail($sformatf("%s: TRAIN reads %h, expected %h", label, value, expected));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // measure_lost
+  // ---------------------------------------------------------------------------
+
+  // TRAIN.START or a FIFO loss while the lanes measure their delay must leave
+  // every lane untrained, whichever cycle the training burst meets it in
+  task automatic run_measure_lost();
+    int pin = 0;
+    int access_edge = 0;
+    int stop_edge = 0;
+    setup(8);
+    apb_write(TRAIN_REG, 32'h1);
+    model.lanes_untrained('1, cycle);
+    for (int lane = 0; lane < LANES; lane++) lane_trained[lane] = 1'b0;
+    step(START_CYCLES);
+
+    // The access starts at the apb_clk negedge after the one waited for
+    for (int round = 0; round < START_ROUNDS; round++) begin
+      lock_for_measure($sformatf("slip search before TRAIN.START round %0d", round));
+      @(negedge apb_clk);
+      pin = cycle + 2 + round;
+      queue_training_write(pin);
+      fork
+        apb_write(TRAIN_REG, 32'h1);
+        begin
+          @(posedge apb_psel);
+          access_edge = cycle;
+        end
+      join
+      model.lanes_untrained('1, cycle);
+      step(START_CYCLES);
+      expect_train(24'h000000, $sformatf("training write at pin %0d, TRAIN.START access from edge %0d", pin,
+                                         access_edge));
+    end
+    checkpoint("TRAIN.START during latency measurements");
+
+    // A loss between word 0 and word 1 of the training burst adds a CRC report
+    lock_for_measure("slip search before the FIFO losses");
+    model.alert_bits_maybe[ALERT_CRC] = 1'b1;
+    for (int round = 0; round < STOP_ROUNDS; round++) begin
+      pin = cycle + 3;
+      queue_training_write(pin);
+      wait_queue(20);
+      while (cycle < pin + wlat + STOP_FIRST + round) step(1);
+      stop_edge = cycle;
+      stop_rx_clocks('1, 12);
+      step(20);
+      expect_train(24'h0000FF, $sformatf("training write at pin %0d, rx clocks stopped from edge %0d", pin,
+                                         stop_edge));
+      wait_idle($sformatf("FIFO loss round %0d", round));
+      step(8);
+    end
+    apb_write(CTRL_REG, 32'(wlat));
+    checkpoint("FIFO loss during latency measurements");
+
+    train('1, 1'b0);
+    plain_traffic(200, "traffic after the latency step");
   endtask
 
   // ===========================================================================
@@ -3558,6 +3653,7 @@ module pmr_tb;
         "hold_window":  run_hold_window();
         "hold_rearm":   run_hold_rearm();
         "workload_long": run_workload_long();
+        "measure_lost": run_measure_lost();
         default:        fail($sformatf("unknown run %s", test_names[k]));
       endcase
     end
