@@ -14,7 +14,6 @@ module pmr_cmd
   input  logic [LINE_W-1:0] cmd_addr,
   input  logic [ID_W-1:0]   cmd_id,
 
-  input  logic              wpq_free_any,
   input  logic              trk_free_any,
   input  logic              relq_empty,
 
@@ -69,6 +68,30 @@ module pmr_cmd
   end
 
   // -------------------------------------------------------------------------
+  // Credits held by the host
+  // -------------------------------------------------------------------------
+
+  // An XWRITE may spend a credit from the pin cycle after its rsp_wcredit
+  // pulse, so the pulse is counted two edges after it rose, in time for the
+  // decode of that pin cycle. The free list cannot decide instead, because a
+  // freed entry reaches it before its credit reaches the pins.
+  logic       credit_seen;
+  logic [5:0] host_credits;
+  logic       credit_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_seen  <= 1'b0;
+      host_credits <= '0;
+    end else begin
+      credit_seen  <= rsp_wcredit;
+      host_credits <= host_credits + 6'(credit_seen) - 6'(dec_write);
+    end
+  end
+
+  assign credit_held = (host_credits != '0);
+
+  // -------------------------------------------------------------------------
   // Decode at edge 2
   // -------------------------------------------------------------------------
 
@@ -84,7 +107,7 @@ module pmr_cmd
   assign xread_pending = mid_valid && (mid_op == OP_XREAD);
 
   assign dec_read  = is_read && trk_free_any;
-  assign dec_write = is_write && wpq_free_any;
+  assign dec_write = is_write && credit_held;
   assign dec_send  = is_send && !relq_empty;
   assign dec_line  = mid_line;
   assign dec_id    = mid_id;
@@ -95,7 +118,7 @@ module pmr_cmd
     if (!rst_n) begin
       error_q <= '0;
     end else begin
-      error_q[0] <= is_write && !wpq_free_any;
+      error_q[0] <= is_write && !credit_held;
       error_q[1] <= is_read && !trk_free_any;
       error_q[2] <= is_send && relq_empty;
     end

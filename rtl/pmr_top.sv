@@ -257,7 +257,6 @@ module pmr_top
   logic [ID_W-1:0]                     trk_id [TRACKER_DEPTH];
   logic [RR_IDX_W-1:0]                 trk_rr [TRACKER_DEPTH];
 
-  logic                                tag_free_any;
   logic [4:0]                          tag_count;
   logic                                push_valid;
   logic [WPQ_IDX_W-1:0]                push_entry;
@@ -339,7 +338,6 @@ module pmr_top
     .cmd_op        (cmd_op),
     .cmd_addr      (cmd_addr),
     .cmd_id        (cmd_id),
-    .wpq_free_any  (tag_free_any),
     .trk_free_any  (trk_free_any),
     .relq_empty    (queue_empty),
     .xread_pending (xread_pending),
@@ -400,7 +398,7 @@ module pmr_top
     .alloc_line    (dec_line),
     .all_trained   (&trained_q),
     .alloc_hold    (trk_write_hold),
-    .free_any      (tag_free_any),
+    .free_any      (),
     .valid_count   (tag_count),
     .push_valid    (push_valid),
     .push_entry    (push_entry),
