@@ -111,7 +111,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=training,fifo_loss,measure_lost",
-      "+test=errors",
+      "+test=errors,credit_stream",
       "+test=powerfail,workload_long",
       "+test=reset_alone,reset_held_entry",
       "+test=reset_min,reset_mid_drain",

@@ -3423,6 +3423,46 @@ module pmr_tb;
     plain_traffic(200, "traffic after capture pulses");
   endtask
 
+  // ---------------------------------------------------------------------------
+  // credit_stream
+  // ---------------------------------------------------------------------------
+
+  // With WL of 36 to 47 the credit loop is longer than the queue, so a write
+  // stream at bus rate runs out of credits and then meets each credit as it
+  // returns. Each XWRITE is driven a quarter period after the falling edge,
+  // once the monitor has counted a pulse of the edge before, so that a credit
+  // is spent at the first pin cycle that may take it. Without a credit the
+  // XWRITE still goes, without its burst, and must be ignored. The two passes
+  // differ in WL by one, so that the credits return on either parity of the
+  // pin cycles.
+  task automatic run_credit_stream();
+    request_t request;
+    int       first_wlat = 0;
+    int       ignored = 0;
+    setup(8);
+    first_wlat = random_range(36, 46);
+
+    for (int pass = 0; pass < 2; pass++) begin
+      wlat = first_wlat + pass;
+      apb_write(CTRL_REG, 32'(wlat));
+      step(10);
+      ignored = 0;
+      for (int k = 0; k < WPQ_DEPTH + 100; k++) begin
+        step(2);
+        #(core_low / 4.0);
+        if (cmd_valid) fail($sformatf("bench: pin cycle %0d already taken", cycle + 1));
+        if (credits == 0) ignored++;
+        request = make_request(OP_XWRITE, random_range(0, 15));
+        issue(request, cycle + 1);
+      end
+      if (ignored == 0) fail($sformatf("bench: WL %0d, the stream never ran out of credits", wlat));
+      $display("credit stream: WL %0d, %0d of %0d XWRITEs without a credit", wlat, ignored, WPQ_DEPTH + 100);
+      step(wlat + 20);
+      read_lines(16);
+      checkpoint($sformatf("credit stream, WL %0d", wlat));
+    end
+  endtask
+
   // ===========================================================================
   // Write stream at the largest WL and lane delay
   // ===========================================================================
@@ -3654,6 +3694,7 @@ module pmr_tb;
         "hold_rearm":   run_hold_rearm();
         "workload_long": run_workload_long();
         "measure_lost": run_measure_lost();
+        "credit_stream": run_credit_stream();
         default:        fail($sformatf("unknown run %s", test_names[k]));
       endcase
     end
