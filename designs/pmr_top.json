@@ -117,7 +117,7 @@
       "+test=reset_min,reset_mid_drain",
       "+test=apb_table,scan_rx",
       "+test=ordering,forward_ready",
-      "+test=hold_late,hold_early,hold_training,hold_lane_retrain,hold_pattern",
+      "+test=hold_late,hold_early,hold_training,hold_lane_retrain,hold_pattern,hold_pattern_delay",
       "+test=hold_retrain,hold_events,hold_resets,hold_fifo_loss,hold_window,hold_rearm"
     ]
   },

@@ -3612,6 +3612,76 @@ module pmr_tb;
   endtask
 
   // ===========================================================================
+  // Training pattern on a lane with a long delay
+  // ===========================================================================
+
+  // The host stops the pattern on every lane at once, and a lane with a board
+  // delay of skew cycles sees it that much longer
+  task automatic delay_pattern(input int lane);
+    wait (pattern_on[lane]);
+    wait (!pattern_on[lane]);
+    pattern_on[lane] = 1'b1;
+    step(lane_skew[lane]);
+    pattern_on[lane] = 1'b0;
+  endtask
+
+  task automatic train_with_late_pattern(input logic [7:0] mask, input int slow, input bit settle);
+    fork
+      delay_pattern(slow);
+      train_with_pattern(mask, settle);
+    join
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // hold_pattern_delay
+  // ---------------------------------------------------------------------------
+
+  // One lane with a board delay of 28 to 40 cycles, at WL 4, while another
+  // lane is trained again with the pattern on every lane. The pattern words
+  // still in the slow lane's FIFO when the last lane is trained must hold no
+  // lane, while a missing burst on the slow lane in the first write after
+  // the training still holds it.
+  task automatic run_hold_pattern_delay();
+    int lane = 0;
+    int slow = 0;
+    int skew = 0;
+    int pin = 0;
+    lane = (seed + 7) % LANES;
+    slow = (seed + 2) % LANES;
+    skew = lane_skew[slow];
+    lane_skew[slow] = random_range(28, 40);
+    setup(8);
+    wlat = 4;
+    apb_write(CTRL_REG, 32'(wlat));
+    write_lines(8, 4);
+
+    // The testbench gives the pattern no skew, so the slow lane's bursts must
+    // pass before the pattern starts again
+    step(lane_skew[slow]);
+
+    // Late pattern words
+    rx_reset(8'(1 << lane), 16);
+    step(2);
+    train_with_late_pattern(8'(1 << lane), slow, 1'b1);
+    expect_held('0, "late pattern on a slow lane");
+
+    // Missing burst on the slow lane
+    rx_reset(8'(1 << lane), 16);
+    step(2);
+    train_with_late_pattern(8'(1 << lane), slow, 1'b0);
+    pin = cycle + 3;
+    queue_faulty_write_at(12, slow, FAULT_MISSING, 0, pin);
+    wait_queue(20);
+    step(wlat + lane_skew[slow] + HOLD_VISIBLE);
+    expect_held(8'(1 << slow), "missing burst on the slow lane after the late pattern");
+    close_window();
+    read_back(8, 4);
+    checkpoint("late pattern on a slow lane");
+    plain_traffic(200, "traffic after retraining");
+    lane_skew[slow] = skew;
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
 
@@ -3695,6 +3765,7 @@ module pmr_tb;
         "workload_long": run_workload_long();
         "measure_lost": run_measure_lost();
         "credit_stream": run_credit_stream();
+        "hold_pattern_delay": run_hold_pattern_delay();
         default:        fail($sformatf("unknown run %s", test_names[k]));
       endcase
     end
