@@ -221,16 +221,31 @@ module pmr_top
     end
   end
 
-  // An event sets a lane's flag only while the lane is settled and every lane
-  // is trained: while a lane is untrained no XWRITE lands, and the training
-  // pattern that the host may send on every lane is an EXTRA on each trained
-  // one. Only the lane's own trained low (rx reset, core reset, TRAIN.START,
-  // FIFO loss) releases its flag.
+  // A lane is armed while it is settled and every lane is trained, once the
+  // settling count has passed the lane's own delay. Pattern words sent before
+  // the training write can leave the FIFO of a lane that stayed trained until
+  // then, while a write sampled after training reports later still.
+  logic [LANES-1:0]         delay_passed;
+  logic [LANES-1:0]         armed;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      delay_passed[l] = settle_count > (SETTLE_W + 1)'(delay_q[WLAT_W*l +: WLAT_W]);
+    end
+  end
+
+  assign armed = lane_settled_q & delay_passed & {LANES{all_trained}};
+
+  // An event sets a lane's flag only while the lane is armed: while a lane is
+  // untrained no XWRITE lands, and the training pattern that the host may
+  // send on every lane is an EXTRA on each trained one. Only the lane's own
+  // trained low (rx reset, core reset, TRAIN.START, FIFO loss) releases its
+  // flag.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_q <= '0;
     end else begin
-      held_q <= lane_trained & (held_q | (lane_settled_q & {LANES{all_trained}} & (missing | extra_q)));
+      held_q <= lane_trained & (held_q | (armed & (missing | extra_q)));
     end
   end
 
