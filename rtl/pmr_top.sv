@@ -181,7 +181,7 @@ module pmr_top
 
   // Writes pushed before a lane knew its delay fire unpaired after training,
   // so events set no flag until 128 cycles after the last lane is trained.
-  // That covers the largest WL (47) and measured delay (62) with the command,
+  // That covers the largest WL (47) and measured delay (63) with the command,
   // pairing and report pipelines.
   localparam int SETTLE_W = 7;
 
