@@ -260,7 +260,13 @@ its latency. Training runs in two steps.
 A lane that is not trained discards its rx words. A lane loses training at
 its rx reset, at core reset, at TRAIN.START, and when its FIFO loses its
 fill level (an rx clock that stops, for example). A FIFO loss keeps LOCKED
-and LANE_SLIP, so the latency step alone trains the lane again.
+and LANE_SLIP, so the latency step alone trains the lane again. An event
+that takes training from a lane during the latency step ends its
+measurement, so the lane stays untrained until the next latency step. The
+training write is then dropped with ALERT.LANE as usual, and ALERT.CRC can
+be set as well when a FIFO loss falls between word 0 and word 1 of the
+training burst. TRAIN.LOCKED(i) reads 0 from TRAIN.START until lane i locks
+again.
 TRAIN.START does not prime the FIFOs again, and the latency step measures
 each FIFO as it stands.
 
@@ -283,7 +289,10 @@ Event                                             Hold of lane i
 ================================================= ========================
 MISSING report or EXTRA alert from lane i, after  set
 lane i's settling window, with every lane trained
+for more than LANE_DELAY(i) core cycles
 the same event inside lane i's settling window    unchanged
+the same event within LANE_DELAY(i) core cycles   unchanged
+after the last lane is trained
 the same event while any lane is untrained        unchanged
 latency step (CTRL.MEASURE and a training write)  unchanged
 TRAIN.START                                       released, on every lane
@@ -306,19 +315,18 @@ While any lane is untrained no event holds a lane. During one lane's slip
 search the host may send the training pattern on every lane, and each
 pattern burst raises ALERT.EXTRA on every trained lane. No XWRITE lands
 while a lane is untrained, so no misplaced burst can land then either.
+Pattern bursts that the host sent before the training write can reach
+lane i's FIFO until LANE_DELAY(i) core cycles after the last lane is
+trained, so lane i can be held only once that many cycles have passed. A
+write sampled after TRAINED reads all ones reports later still, so a
+misplaced burst of such a write holds its lane at every pair of lane
+delays that the measurement accepts.
 
 After TRAIN.START or core reset every window is open, so no lane is held
 until 128 cycles after the last lane is trained. After the rx reset or
-FIFO loss of lane i, the other lanes can be held again as soon as lane i
-is trained, and lane i itself 128 cycles later.
-
-The base of releases 1.4 and 1.5 has the shared window of release 1.3
-and not the rule above. Its window ends 128 cycles after the last lane
-is trained and opens again on every lane whenever any lane loses
-training, so after one lane's rx reset or FIFO loss no lane is held until
-128 cycles after that lane is trained again. ECO 2 applies the rule
-above. It was made in release 1.4 and again on the base of release 1.5,
-and the delivered top of both releases carries it.
+FIFO loss of lane i, each other lane can be held again once lane i is
+trained and that lane's own LANE_DELAY has passed, and lane i itself 128
+cycles after it is trained.
 
 A held lane behaves as follows.
 
