@@ -3514,6 +3514,9 @@ module pmr_tb;
     $display("FIGURE write_burst_cycles %0.2f",
              real'(rx_burst_last - rx_burst_first + 2) / real'(rx_burst_count));
     for (int lane = 0; lane < LANES; lane++) lane_skew[lane] = skew_kept[lane];
+  endtask
+
+  // ===========================================================================
   // Training lost during a latency measurement
   // ===========================================================================
 
