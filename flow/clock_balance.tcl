@@ -314,16 +314,24 @@ proc balance_remove {inst load} {
 }
 
 # A cell of the feed takes the master that brings the load's arrival
-# nearest the target, for steps finer than one buffer
-proc balance_trim {inst pin target masters} {
+# nearest the target, for steps finer than one buffer. A leaf that drives a
+# lane's core_clk pin keeps the pin's transition within
+# clock_balance_pin_slew, the lane's clock condition less a margin.
+proc balance_trim {inst pin target masters {slew_limit 0.0}} {
   set db [ord::get_db]
   set held [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   set best [[$inst getMaster] getName]
   set best_gap [expr {abs($target - [balance_pin_arrival $pin])}]
+  if {$slew_limit > 0.0 && [balance_pin_slew $pin] > $slew_limit} {
+    set best_gap 1e9
+  }
   foreach master $masters {
     $inst swapMaster [$db findMaster $master]
     set gap [expr {abs($target - [balance_pin_arrival $pin])}]
+    if {$slew_limit > 0.0 && [balance_pin_slew $pin] > $slew_limit} {
+      continue
+    }
     if {$gap < $best_gap} {
       set best $master
       set best_gap $gap
@@ -348,6 +356,14 @@ proc balance_pin_arrival {pin} {
     set pin [get_pins $pin]
   }
   return [balance_arrival $pin max]
+}
+
+# Read after balance_pin_arrival, on the same estimate
+proc balance_pin_slew {pin} {
+  if {[catch {get_full_name $pin}]} {
+    set pin [get_pins $pin]
+  }
+  return [get_property $pin slew_max]
 }
 
 # Buffers go ahead of the load one at a time, each of the master that
@@ -390,9 +406,11 @@ proc balance_delay {load pin delay label {trim_load 0} {room 0.0}} {
     if {abs($target - $now) <= $::clock_balance_tolerance / 4.0} {
       break
     }
-    set masters [expr {$inst eq [$load getInst] ? $::clock_balance_trim_leaf : $::clock_balance_trim}]
+    set leaf [expr {$inst eq [$load getInst]}]
+    set masters [expr {$leaf ? $::clock_balance_trim_leaf : $::clock_balance_trim}]
     set before [[$inst getMaster] getName]
-    balance_trim $inst $pin $target $masters
+    set limit [expr {$leaf && [string match */core_clk $pin] ? $::clock_balance_pin_slew : 0.0}]
+    balance_trim $inst $pin $target $masters $limit
     set now [balance_pin_arrival $pin]
     if {[[$inst getMaster] getName] ne $before} {
       lappend trims "[$inst getName] [[$inst getMaster] getName]"
@@ -560,6 +578,35 @@ proc balance_round {round} {
   set_case_analysis 0 [get_ports scan_mode]
 }
 
+# A lane core_clk pin whose leaf gives too slow an edge gets the leaf master
+# nearest in arrival that keeps the pin within clock_balance_pin_slew. The
+# scan_clk pins are listed only, since shift has no such condition.
+proc balance_pin_slews {} {
+  set channel [open $::env(OUT)/reports/clock_balance.txt a]
+  puts $channel "lane pin transitions on the placement estimate, limit $::clock_balance_pin_slew ps"
+  foreach {name mode} {core_clk 0 scan_clk 1} {
+    set_case_analysis $mode [get_ports scan_mode]
+    for {set lane 0} {$lane < $::tx_branch_lanes} {incr lane} {
+      set pin u_lane$lane/$name
+      set feed [balance_lane_feed $lane $name]
+      set now [balance_pin_arrival $pin]
+      set before [balance_pin_slew $pin]
+      set line [format "  %-18s %6.1f ps" $pin $before]
+      if {$name eq "core_clk" && $before > $::clock_balance_pin_slew
+          && [$feed getMTerm] ne "" && [[$feed getMTerm] getName] eq "A"} {
+        set leaf [$feed getInst]
+        balance_trim $leaf $pin $now $::clock_balance_trim_leaf $::clock_balance_pin_slew
+        set line [format "%s -> %6.1f ps, %s %s, arrival %+.1f ps" $line [balance_pin_slew $pin] \
+                    [$leaf getName] [[$leaf getMaster] getName] [expr {[balance_pin_arrival $pin] - $now}]]
+      }
+      puts $channel $line
+    }
+  }
+  set_case_analysis 0 [get_ports scan_mode]
+  puts $channel ""
+  close $channel
+}
+
 proc balance_all {} {
   balance_view_tables
   balance_measure
@@ -569,6 +616,7 @@ proc balance_all {} {
     balance_measure
     balance_report_modes "after round $round"
   }
+  balance_pin_slews
   estimate_parasitics -placement
   puts "clock balance: [llength $::balance_cells] delay buffers"
 }

@@ -120,21 +120,23 @@ set clock_balance_trim        {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_7
 set clock_balance_trim_leaf   {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_balance_tolerance   4.0
 set clock_balance_max_buffers 8
+set clock_balance_pin_slew    30.0
 set clock_balance_rounds      2
 
 # Routed arrival less the arrival on global routing at the cts stage, late,
-# at SS, by group: core_clk, then scan_clk. Taken from the first build with
-# this stage and corrected once by what the second build missed. The
-# windows are read with them added.
+# at SS, by group: core_clk, then scan_clk. The windows are read with them
+# added. The figures move with the placement, so after a change of the
+# netlist they are measured again with make clock-route-shift on a build
+# of that netlist and corrected once.
 set clock_balance_route_shift {
-  top   -23.7
-  lane0 -31.9  lane1 -27.3  lane2 -27.8  lane3 -19.1
-  lane4 -13.1  lane5 -35.3  lane6 -35.7  lane7 -36.0
+  top   -27.1
+  lane0 -49.6  lane1 -43.6  lane2 -41.1  lane3 -41.3
+  lane4 -44.5  lane5 -41.8  lane6 -46.0  lane7 -46.8
 }
 set clock_balance_route_shift_scan {
-  top   -38.0
-  lane0 -37.4  lane1 -40.9  lane2 -39.0  lane3 -22.9
-  lane4 -38.2  lane5 -37.4  lane6 -40.0  lane7 -38.5
+  top   -31.6
+  lane0 -52.5  lane1 -50.9  lane2 -53.6  lane3 -54.6
+  lane4 -41.7  lane5 -38.8  lane6 -47.4  lane7 -47.2
 }
 set clock_balance_scan_pin    B1
 set clock_balance_muxes       {u_core_clock_mux.u_select clone_*_u_core_clock_mux_u_select}
