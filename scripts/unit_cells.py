@@ -108,7 +108,7 @@ def storage_items(p):
         ],
         "pmr_cmd": [
             (f"input and transport registers, 2 x (1 + 2 + {line} + {ident})", 2 * (1 + 2 + line + ident)),
-            ("credit and alert counters, 2 x 6", 12),
+            ("credit, host credit and alert counters, 3 x 6", 18),
         ],
         "pmr_tracker": [
             (f"{reads} entries x ({ident} ID + {line} line + 8 timer + 3 state + {rr_index} RR + {wpq} mask)",
@@ -144,6 +144,7 @@ def storage_items(p):
             ("broadcast registers, 4 lane pairs x 36", 4 * 36),
             (f"lane report registers, {lanes} x (1 + {wpq_index} + 3 + 1)", lanes * (wpq_index + 5)),
             (f"lane training status, {lanes} x (1 + 1 + 2 + 6)", lanes * 10),
+            (f"lane hold, {lanes} held + {lanes} settled + 8 settling count", 2 * lanes + 8),
             ("reset and power-fail synchronizers, 3 x 2", 6),
         ],
     }
