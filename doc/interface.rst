@@ -149,10 +149,13 @@ rules is not defined.
 
 After core reset the block grants WPQ_DEPTH credits (26), one rsp_wcredit
 pulse a cycle, starting within 16 cycles of the reset release. The
-register ID gives WPQ_DEPTH as well. Each XWRITE spends one credit. When
-a WPQ entry is freed (drained, or dropped and past its burst on every
-lane), one rsp_wcredit pulse returns its credit; pulses are at most one a
-cycle, and waiting credits are returned in later cycles.
+register ID gives WPQ_DEPTH as well. Each XWRITE spends one credit. A
+credit returned by an rsp_wcredit pulse that rises at edge e can be spent
+by an XWRITE with pin cycle e+1 or later. An XWRITE has a credit when the
+pulses that rose before its pin cycle outnumber the XWRITEs taken since
+core reset. When a WPQ entry is freed (drained, or dropped and past its
+burst on every lane), one rsp_wcredit pulse returns its credit; pulses are
+at most one a cycle, and waiting credits are returned in later cycles.
 
 The burst of an XWRITE with pin cycle c starts (word 0, rx_frame high) at
 the rx pins of every lane in rx cycle c + WL, where WL is CTRL.WL and the
@@ -220,14 +223,16 @@ ALERT bit set.
 =============================================== ===========================
 Command                                         ALERT bit
 =============================================== ===========================
-XWRITE with no free WPQ entry (no credit)        CREDIT
+XWRITE without a credit                          CREDIT
 XREAD with 32 reads outstanding                  TRACKER
 SEND with the release queue empty                SEND
 =============================================== ===========================
 
 An XWRITE that is ignored for lack of credit is not pushed to the lanes.
-If the host still sends its burst, every lane sees a word 0 with no burst
-due and raises ALERT.EXTRA, so every lane is held (section 1.6).
+It is ignored even while a WPQ entry is free whose credit pulse has not
+yet risen, and that entry's credit is returned once. If the host still
+sends its burst, every lane sees a word 0 with no burst due and raises
+ALERT.EXTRA, so every lane is held (section 1.6).
 
 1.6 Training
 ------------
@@ -443,9 +448,9 @@ two READYs in one cycle                   never; the arbiter takes one
 SEND and a READY in one cycle             a SEND takes a read whose
                                           rsp_ready rose at edge e only when
                                           its pin cycle is e+2 or later
-credit return and XWRITE in one cycle     independent; a credit pulse that
-                                          rises at edge e counts for an
-                                          XWRITE with pin cycle e+1 or later
+credit return and XWRITE in one cycle     independent; the XWRITE spends the
+                                          returned credit only from the pin
+                                          cycle that section 1.4 gives
 core reset during an APB access           the access ends with pslverr
 APB access during core reset              the access ends with pslverr
 rx reset of a lane mid-burst              that write is dropped (LANE)
