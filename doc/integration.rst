@@ -17,20 +17,16 @@ relations are given in the Ariege-PMR interface datasheet, and the design
 in the Ariege-PMR specification.
 
 Every figure below names its run. The figures are those of release 1.5,
-from its runs lane-route-14 for the lane, top-route-12 for the base top and
-top-eco2-03 for the top with ECO 2, which is the delivered top and the one
-that the views are built from. Top figures marked as flat timing come from
-the project's own timing of top-eco2-03, which times the top with every
-lane copy and its own extraction. Both copies in the chip use the same
-views. Release 1.5 keeps the function of release 1.4 and rebuilds both
-levels with balanced clock trees. The lane's tree gets delay buffers
-ahead of its early leaves, and a balancing stage at the end of the top's
-clock tree flow draws the lanes' sinks and the top's own sinks together
-(section 3.2). The top's spare cells are resized for more than one change
-(section 9). ECO 2 is then made again on the rebuilt base. It changes the
-top in the metal and via layers alone, and adds, removes, moves and
-resizes no cell. The pins, the outline, the supply grid and the placement
-of the delivered top are therefore those of top-route-12.
+from its runs lane-route-14 for the lane and top-eco2-03 for the top, which
+the views are built from. A few tables also list top-route-12, the same
+top before the last change in its metal layers (section 9), and layouts
+of release 1.4. Top figures marked as flat timing come from the project's
+own timing of top-eco2-03, which times the top with every lane copy and
+its own extraction. Both copies in the chip use the same views. Both
+levels have balanced clock trees. The lane's tree gets delay buffers ahead
+of its early leaves, and a balancing stage at the end of the top's clock
+tree flow draws the lanes' sinks and the top's own sinks together
+(section 3.2).
 
 Each lane's tx group (its 37 tx launch registers and its tx clock gate)
 is clocked from a lane pin of its own, core_clk_tx, which the top drives
@@ -214,8 +210,7 @@ both   3.0%  1.97%            1.72%            both runs
 The lane is fed at its nine M6 pin shapes of each net, and the top at the
 feed points of section 2.2. The worst point of the lane is a clock buffer
 at (15.9, 12.7) um. The worst point of the top is a clock buffer at
-(586.5, 92.6) um. The base top, top-route-12, drops the same 1.57%
-(11.0 mV) on VDD and 1.33% (9.3 mV) on VSS at the same point.
+(586.5, 92.6) um.
 
 The two shares use the whole 3%, so the specification sets none aside for
 the chip. As measured, the chip's grid, bumps and package between its
@@ -248,8 +243,7 @@ two copies                         194.2 mW top-eco2-03
 The IR analysis takes the same figures, so each fakeram_256x128 draws
 7.0 mW in it and the fakeram7_256x32 4.5 mW. The activity comes from a run
 without cell delays, so glitch power is not included. The figures are
-estimates. The base top, top-route-12, draws 6.9 mW in its own cells and
-97.1 mW a copy.
+estimates.
 
 
 3 Clocks
@@ -293,9 +287,6 @@ TT     3.07 fF         14.1 ps    4.5 ps
 FF     3.35 fF         10.6 ps    3.6 ps
 ====== =============== ========== ===================
 
-In the base top, top-route-12, the pin's load is 2.89, 3.07 and 3.35 fF
-at SS, TT and FF, which gives transitions of 20.9, 14.1 and 10.6 ps.
-
 The pin drives a BUFx16f_ASAP7_75t_L at the root of the tree. The chip's
 core_clk driver should give an edge at least as fast, because a slower edge
 adds to every insertion figure below.
@@ -338,32 +329,26 @@ scan_clk skew inside each lane            80        44.7 to 55.6     28.5 to 30.
 scan_clk skew, whole hierarchy            80        64.4             46.5
 ========================================= ========= ================ ================
 
-Both trees end in a balancing step (Ariege-PMR specification, section
-7.5). In the lane, every leaf whose earliest register lies more than
-30 ps before the latest register gets a delay buffer ahead of its leaf
-buffer, which takes the lane's own core_clk skew from 46.2 ps in release
-1.4 to 36.9 ps when the lane is timed alone at SS (lane-route-14). At the
-top, a stage after the functional trees reads the window of each group of
-sinks. The top's own registers behind the core clock mux form one group,
-and each lane forms another, whose window is its pin's arrival plus the
-least and greatest insertion of the lane's view. Delay buffers go only
-ahead of the feed of an early group, so that the eight lane pins are
-drawn to the latest of them and the top's window is centred in the
-lanes' window without moving the latest sink. A second pass does the same
-for scan_clk on the scan inputs of the clock muxes and on the lanes'
-scan_clk pins, where no functional arrival moves.
+Both trees end in a balancing step (Ariege-PMR specification, section 7.5).
+In the lane, every leaf whose earliest register lies more than 30 ps before
+the latest register gets a delay buffer ahead of its leaf buffer, which
+holds the lane's own core_clk skew to 36.9 ps when the lane is timed alone
+at SS (lane-route-14). At the top, a stage after the functional trees reads
+the window of each group of sinks. The top's own registers behind the core
+clock mux form one group, and each lane forms another, whose window is its
+pin's arrival plus the least and greatest insertion of the lane's view.
+Delay buffers go only ahead of the feed of an early group, so that the
+eight lane pins are drawn to the latest of them and the top's window is
+centred in the lanes' window without moving the latest sink. A second pass
+does the same for scan_clk on the scan inputs of the clock muxes and on the
+lanes' scan_clk pins, where no functional arrival moves.
 
-In the base top, top-route-12, the eight lane core_clk pins are reached
-within 6.0 ps of each other at SS, against 29.4 ps in release 1.4, so the
-core_clk skew across the hierarchy is set by the lanes' own spread and
-falls from 120.3 to 64.9 ps at SS. The scan_clk skew across the hierarchy
-falls from 85.6 to 64.4 ps. The top's own core_clk skew rises from 39.5
-to 57.0 ps, because the stage moves the top's registers as one group and
-the tree builder's own spread inside that group grew on this placement.
-ECO 2 adds 8 sinks on ungated core_clk leaves of the top and leaves the
-base's tree otherwise unchanged. The delivered top reads 64.6 ps for
-core_clk and 64.4 ps for scan_clk across the hierarchy at SS, so both
-meet their limits with 35.4 and 15.6 ps to spare.
+The eight lane core_clk pins are reached within 5.8 ps of each other at
+SS, so the core_clk skew across the hierarchy is set by the lanes' own
+spread. It reads 64.6 ps for core_clk and 64.4 ps for scan_clk at SS,
+which meet their limits with 35.4 and 15.6 ps to spare. The top's own
+core_clk skew of 57.5 ps is the tree builder's spread inside the group of
+the top's registers, which the stage moves as one group.
 
 The latest pin of each tx group is its tx clock gate, which tx_clock_leaf
 clocks together with the launch registers. Clock gates are not counted as
@@ -385,10 +370,8 @@ apb_clk          128.4    93.4     73.9     1.4 / 1.1 / 1.1              500
 scan_clk (shift) 566.3    431.4    355.4    11.7 / 9.3 / 14.0            500
 ================ ======== ======== ======== ============================ =====
 
-In the base top, top-route-12, the core_clk arrival is 428.0, 323.7 and
-265.1 ps at SS, TT and FF, with every port register within 33.2 ps of it.
-The distance at SS was 21.0 ps in release 1.4. It grows with the top's
-own core_clk skew (section 3.2) and stays within the 46.85 ps limit.
+The distance grows with the top's own core_clk skew (section 3.2) and
+stays within the 46.85 ps limit.
 
 The chip's registers on these interfaces should therefore be clocked in
 balance with these arrivals.
@@ -423,11 +406,11 @@ least 88.0 ps of it for the chip's routes from the eight tx_clk pins to
 the PHY. Within a lane, the tx window is specified at the block's pins.
 Flat timing meets it with +6.8 ps of setup and +6.9 ps of hold at SS, and
 +4.7 and +18.5 ps at FF, at the worst bits of all eight lanes
-(top-eco2-03, and the same in top-route-12). Little of the window is left,
-so the chip's routes of a lane's 32 data bits, 4 DBI bits and tx_valid
-must match that lane's tx_clk route. The rx window is also specified at
-the pins, against each lane's own rx_clk, so the same holds on the way in
-for a lane's 44 rx data pins and its rx_clk.
+(top-eco2-03). Little of the window is left, so the chip's routes of a
+lane's 32 data bits, 4 DBI bits and tx_valid must match that lane's tx_clk
+route. The rx window is also specified at the pins, against each lane's own
+rx_clk, so the same holds on the way in for a lane's 44 rx data pins and
+its rx_clk.
 
 3.4 Tx launch clock pin of the lane
 -----------------------------------
@@ -454,21 +437,20 @@ are SLVT cells.
 The top drives each lane's core_clk_tx from a branch of its core_clk tree.
 The branch leaves the leaf buffer that drives the lane's core_clk pin,
 passes the lane's tx clock mux (u_tx_clock_mux0 to u_tx_clock_mux7), runs
-through five buffers (six in lanes 0, 1 and 5) down the channel east of
-the lane and reaches the pin from the last of them in the south strip. In
-shift the mux gives the branch scan_clk through a buffer of its own
-(tx_branch_shift_0 to tx_branch_shift_7), which stands beside the leaf
-that drives the lane's scan_clk pin. Its size is the one that brings the
-lane's shift offset nearest the plan, a BUFx12f_ASAP7_75t_L in every lane
-(top-route-12, kept by ECO 2). A lane whose core_clk_tx pin would then lie
-more than 25 ps ahead of the median of the eight lanes in shift is given
-a slower buffer, so that its tx outputs keep their hold against the die's
-one shift reference (section 7). No lane needed it in top-route-12.
-Lane 5's pin is the earliest in shift at FF, about 6 ps ahead of the
-median (lane 4's at SS, about 12 ps ahead). The pin lies inside the
-block, so the chip never drives it. The conditions below are those under
-which the lane views hold, and a top timed through the views must meet
-them.
+through five buffers (six in lanes 0, 1 and 5) down the channel east of the
+lane and reaches the pin from the last of them in the south strip. In shift
+the mux gives the branch scan_clk through a buffer of its own
+(tx_branch_shift_0 to tx_branch_shift_7), which stands beside the leaf that
+drives the lane's scan_clk pin. Its size is the one that brings the lane's
+shift offset nearest the plan, a BUFx12f_ASAP7_75t_L in every lane
+(top-eco2-03). A lane whose core_clk_tx pin would then lie more than 25 ps
+ahead of the median of the eight lanes in shift is given a slower buffer,
+so that its tx outputs keep their hold against the die's one shift
+reference (section 7). No lane needed it in top-eco2-03. Lane 5's pin is
+the earliest in shift at FF, about 6 ps ahead of the median (lane 4's at
+SS, about 12 ps ahead). The pin lies inside the block, so the chip never
+drives it. The conditions below are those under which the lane views hold,
+and a top timed through the views must meet them.
 
 The lane's constraints plan the arrival of core_clk_tx after the lane's
 core_clk pin (after its scan_clk pin in shift) at each corner, as listed
@@ -674,8 +656,8 @@ Chains     Partition Flops a chain      Inverted       Scan pins, north edge
 
 An inverted chain gives the complement of its scan_in data at scan_out.
 The lane chains' pins lie above their lane (section 1.2). Unused spare
-flops are outside the chains, 10 in each lane and 34 in the top. The 8
-spare flops that ECO 2 uses are stitched at the end of chain 38.
+flops are outside the chains, 10 in each lane and 34 in the top. Chain 38
+ends with the 8 settled flags of the lane hold.
 Lockup latches join segments of different clocks. The longest chain takes
 985 shift cycles, and the simulation shifts 1,285 cycles through all 40
 chains and passes. scan_out is defined only while scan_mode is high. Only
@@ -691,10 +673,9 @@ scan_en low) is neither timed nor simulated. The two copies give the chip
 their final databases into ``build/handoff/pmr_lane/`` and
 ``build/handoff/pmr_top/``. It ends by checking every file against
 ``build/handoff/manifest.tsv``, which holds each file's checksum and size,
-the commit, whether the tree was clean, and the run that it names. Since
-release 1.4 ``make signoff`` takes the top's views from the database of
-ECO 2 (``build/eco2/``) through ``make handoff-eco2``. The files are
-listed below, with NAME for pmr_lane or pmr_top.
+the commit, whether the tree was clean, and the run that it names.
+``make signoff`` builds the views after the sign-off of both levels. The
+files are listed below, with NAME for pmr_lane or pmr_top.
 
 =================================== ==========================================
 File                                Contents
@@ -776,17 +757,16 @@ leaves the margins of section 3.3. A flat session at SS runs as below.
    report_checks -to [get_ports {tx_dq* tx_dbi_n* tx_valid*}] -path_delay min_max
 
 The SLVT libraries must be read, because the tx path of both levels uses
-SLVT cells since release 1.1. One extraction of the lane serves all eight
-copies. The flat constraints source the file ``pmr_top.func.sdc`` beside
-them, which is the delivered one, and add the lanes' own crossings between
-rx_clk and core_clk. ::clock_tree_built must be set before the constraints
-are read, or they add the 110 ps tx clock latency that only serves
-placement. Common-path pessimism removal must stay on, since the window
-rests on the credit of the shared clock path. Read this way in functional
-mode, the hand-off's flat constraints gave exactly the figures of the
-project's own flat timing of top-route-09 at SS and FF, every tx bit's
-slacks included. That comparison was not repeated in release 1.4 or
-1.5.
+SLVT cells. One extraction of the lane serves all eight copies. The flat
+constraints source the file ``pmr_top.func.sdc`` beside them, which is the
+delivered one, and add the lanes' own crossings between rx_clk and
+core_clk. ::clock_tree_built must be set before the constraints are read,
+or they add the 110 ps tx clock latency that only serves placement.
+Common-path pessimism removal must stay on, since the window rests on the
+credit of the shared clock path. Read this way in functional mode, the
+hand-off's flat constraints gave exactly the figures of the project's own
+flat timing of top-route-09 at SS and FF, every tx bit's slacks included.
+That comparison was not repeated on a later layout.
 
 In shift the tx outputs count, like every port, from the mean arrival of
 scan_clk at the registers, with 40% of the period for the tester on each
@@ -794,10 +774,10 @@ side and 0 ps of hold. The reference is the mean over the top's own
 registers. Sign-off takes it, and the delivered shift constraints carry
 it, resolved as a reference pin in the hand-off SDC
 (u_tracker.g_entry[0].mask_q[14]$_DFF_P_/CLK in the hand-off of
-top-eco2-03, and u_media.return_index_q[2]$_DFF_P_/CLK in release 1.4). A
-budget against each lane's forwarded tx_clk was tried and dropped, because
-the sign-off command accepts a port budget from a pin's edge only in the
-locked limits, and these give the tx window in functional mode alone.
+top-eco2-03). A budget against each lane's forwarded tx_clk was tried and
+dropped, because the sign-off command accepts a port budget from a pin's
+edge only in the locked limits, and these give the tx window in
+functional mode alone.
 
 Against this reference the tx outputs meet the budget through the lane
 views, with +24.3 ps of hold at FF, and every endpoint of the mode holds by
@@ -805,31 +785,27 @@ at least +9.7 ps (top-eco2-03). They also meet it in the project's flat
 timing, whose mean covers the registers of the lanes too, with +1.2 ps at
 FF (top-eco2-03, tx_dq[169]). The closest output there is a tx bit of
 lane 5, whose core_clk_tx pin is the earliest in shift at FF (section
-3.4). In the base top, top-route-12, every endpoint of flat timing in
-shift holds by at least +4.7 ps at FF. Its closest path there runs from
-scan_in[37] into u_wpq_tags, and its closest tx output is tx_dq[41], at
-+5.7 ps.
+3.4).
 
 ``make handoff-flat-shift`` times the delivered views flat in shift, and
-``make signoff`` runs it on the views of the ECO 2 top after the hand-off.
-It reads the netlists and extractions of the top and its eight lanes from
-the hand-off folder as the functional session above does, with
-``pmr_top_flat.shift.sdc`` as the constraints, in one session at SS and
-one at FF. The delivered shift constraints must not need the sign-off
-command's own SDC procedures, and their reference pin must name exactly one pin of the flat
-design. Paths between registers carry the same constraints as in the
-project's own flat timing, so their worst slack must agree with the
-project's worst within 0.1 ps, unless that worst lies on a port. Port
-paths are not compared, because their budgets count from the delivered
-reference pin here and from the mean over every sink, the lanes'
-included, in the project's flat timing. The target fails on a missed
-slack, a failed session or a report that it cannot read, and writes its
-table to ``build/handoff_work/flat_shift.txt``.
+``make signoff`` runs it on the delivered views after the hand-off. It
+reads the netlists and extractions of the top and its eight lanes from the
+hand-off folder as the functional session above does, with
+``pmr_top_flat.shift.sdc`` as the constraints, in one session at SS and one
+at FF. The delivered shift constraints must not need the sign-off command's
+own SDC procedures, and their reference pin must name exactly one pin of
+the flat design. Paths between registers carry the same constraints as in
+the project's own flat timing, so their worst slack must agree with the
+project's worst within 0.1 ps, unless that worst lies on a port. Port paths
+are not compared, because their budgets count from the delivered reference
+pin here and from the mean over every sink, the lanes' included, in the
+project's flat timing. The target fails on a missed slack, a failed session
+or a report that it cannot read, and writes its table to
+``build/handoff_work/flat_shift.txt``.
 
 The figures below come from the release run, which built the hand-off
-from top-eco2-03 and timed it with this target. The base top's hand-off
-was not built in release 1.5, so its rows are those of release 1.4
-(top-route-11, beside top-eco2-02). The delivered reference pin is
+from top-eco2-03 and timed it with this target, and from the hand-offs of
+release 1.4 (top-route-11 and top-eco2-02). The delivered reference pin is
 reached at 522.1 to 606.1 ps at SS and 328.0 to 378.2 ps at FF in
 top-eco2-03, against 471.4 to 549.0 ps and 296.9 to 343.1 ps in release
 1.4. The slacks are listed below in ps.
@@ -907,12 +883,14 @@ the pins, against the budget's 70 to 420 ps.
 9 Changes in the metal layers
 =============================
 
-The base layout of each level carries spare cells (Ariege-PMR
-specification, section 7.7), so that a small change can be made after
-masks in the metal and via layers alone. ECO 2 was made so in release
-1.4 and again on the rebuilt base of release 1.5, and its stage serves as
-the pattern for a later change. The steps are
-listed below.
+The layout of each level carries spare cells (Ariege-PMR specification,
+section 7.7), so that a small change can be made after masks in the metal
+and via layers alone. Such a change starts from the frozen layout, called
+the base, whose RTL and scripts stay as they are. The steps are listed
+below. Their worked example is the stage of ECO 2, which added the per-lane
+settled flags to the routed top of release 1.5 (top-route-12) and gave
+top-eco2-03. The RTL holds the flags, so that stage stands outside the
+build and CI, and it runs at commit 1d46f43.
 
 ==== =================================================================
 Step Action
@@ -951,12 +929,14 @@ Step Action
 ECO 2 took 91 of the top's 540 spare gates and flops (572 spare cells with
 the tie cells), 85 for its cones and 6 fanout buffers for the spare loads
 of base nets. Six of its eight flops come from the control core and two
-from the spread group s2. The spares left after it are listed below, as
-``make eco2-spares-left`` counts them (top-eco2-03). Its sign-off counts
-186 nets rerouted and no cell added, removed, moved or resized. At least
-70% of every master of the control core is still free, so a second change
-of ECO 2's size can be mapped there without building a function from
-NAND2, NOR2 and inverters.
+from the spread group s2. Its sign-off counts 186 nets rerouted and no
+cell added, removed, moved or resized. Its worst new path, from lane 1's
+tr_trained to held_q[6], keeps +64.3 ps of setup at SS in sign-off, after
+one exchange of spares by timing between two spare BUFx4 cells. The spares
+left after it are listed below, as ``make eco2-spares-left`` counts them
+(top-eco2-03). At least 70% of every master of the control core is still
+free, so a second change of ECO 2's size can be mapped there without
+building a function from NAND2, NOR2 and inverters.
 
 ================== ================ ==============
 Master             Control core     Whole top
@@ -975,17 +955,22 @@ BUFx2              20               32
 BUFx4              14               20
 ================== ================ ==============
 
+Such a change is not confined to the lower masks. Step 6 guides the
+touched nets within M2 to M5, but the detailed router takes some of them
+onto M6 and M7, and ``make eco2-layers`` counts 85 nets changed on M6 and
+50 on M7 in top-eco2-03. A route beside the held wiring of every other
+net, with the touched nets capped at M5, changed 20 and 7 nets on the
+same base and passed sign-off's slack, frozen and electrical items with
++37.4 ps on the new paths (run top-eco2-held-01).
+
 10 What is not signed off
 =========================
 
 10.1 Status
 -----------
 
-Both levels are signed off with the tx launch clock pin. The base top is
-signed off with its own configuration (pmr_top), and the top with ECO 2
-with the ECO's configuration (pmr_top_eco2), whose frozen check holds the
-layout to the base top of top-route-12. The verdicts of the sign-off runs
-are listed below.
+Both levels are signed off with the tx launch clock pin. The verdicts of
+the sign-off runs are listed below.
 
 ========= ============= ============ ======== =================================
 Level     Run           Verdict      Passed   Not applicable
@@ -997,10 +982,8 @@ ECO 2 top top-eco2-03   SIGNOFF PASS 31       antenna, rebuilt, record
 ========= ============= ============ ======== =================================
 
 The project's flat timing, lane windows, lane conditions, clock report
-and timing of the lane alone pass at SS and FF (top-eco2-03,
-top-route-12, lane-route-14). The two
-hierarchy skews that release 1.4 missed now meet their limits, as below,
-and the pending list of sign-off no longer holds them.
+and timing of the lane alone pass at SS and FF (top-eco2-03 and
+lane-route-14). The two hierarchy skews meet their limits as below.
 
 =================================== ===== ============ ============ ============
 Row of the clock report, SS         Limit top-eco2-03  top-route-12 top-eco2-02
@@ -1009,21 +992,16 @@ core_clk skew, whole hierarchy      100   64.6 ps      64.9 ps      120.2 ps
 scan_clk skew, whole hierarchy      80    64.4 ps      64.4 ps      85.1 ps
 =================================== ===== ============ ============ ============
 
-The last column is the delivered top of release 1.4. Section 3.2 gives
-the cause of the change. The sign-off clock check, which judges the skew
+The last column is the top of release 1.4, before the balancing stage of
+section 3.2. The sign-off clock check, which judges the skew
 at the top's own port registers, passes.
 
 The release run's ``make signoff`` nevertheless ends with an error. Its
 last step, the flat shift timing of the delivered views, finds the tx
 outputs 12.9 ps short of hold at FF against the delivered shift reference
-(section 7). Every other step of the run passes: the three sign-offs, the
-project's checks of both tops and of the lane, the scan shift and
-four-state simulations and the hand-off itself.
-
-The worst new path of ECO 2, from lane 1's tr_trained to held_q[6], keeps
-+64.3 ps of setup at SS in sign-off, against +20.8 ps in release 1.4. The
-stage made one exchange of spares by timing, between two spare BUFx4
-cells.
+(section 7). Every other step of the run passes, the sign-offs, the
+project's checks, the scan shift and four-state simulations and the
+hand-off itself among them.
 
 10.2 The top's slack through the lane views
 -------------------------------------------
@@ -1041,16 +1019,14 @@ TT     +3.0 ps      +11.4 ps     tx_dq[53] (setup), tx_dq[175] (hold)
 FF     +2.3 ps      +16.2 ps     tx_dq[62] (setup), tx_dq[11] (hold)
 ====== ============ ============ ==============================================
 
-The base top, top-route-12, reads the same worst tx outputs at every
-corner. The views still cannot credit the lane's tx_clock_leaf, which
-data and tx_clk share inside the lane, so setup and hold read about
-4.5 ps below flat timing at SS and 2.5 ps at FF (tx budget of
-top-eco2-03, section 3.3). The deskew
-of the top's tx port buffers takes this difference off the flat slacks
-before it picks a bit's buffer. Every other slack item of both modes
-passes, the closest being the hold of a scan hop from
-u_pwr_fail_sync.stage2 to u_release.count[3], +9.7 ps at FF in both
-tops. Flat timing was not run at TT.
+The views still cannot credit the lane's tx_clock_leaf, which data and
+tx_clk share inside the lane, so setup and hold read about 4.5 ps below
+flat timing at SS and 2.5 ps at FF (tx budget of top-eco2-03, section
+3.3). The deskew of the top's tx port buffers takes this difference off
+the flat slacks before it picks a bit's buffer. Every other slack item of
+both modes passes, the closest being the hold of a scan hop from
+u_pwr_fail_sync.stage2 to u_release.count[3], +9.7 ps at FF. Flat timing
+was not run at TT.
 
 10.3 Typical-only SRAM views
 ----------------------------
@@ -1095,20 +1071,6 @@ power                   activity without cell delays, so no glitch      both run
 10.5 Other open items
 ---------------------
 
-* ECO 2 is not confined to the lower masks. Its touched nets are guided
-  within M2 to M5, but the detailed router takes some of them onto M6
-  and M7, and ``make eco2-layers`` counts 85 nets changed on M6 and 50 on
-  M7 in top-eco2-03 (106 and 87 in release 1.4). Two other routes were
-  tried on the base of release 1.4. A route beside held wiring kept
-  every untouched net but cost the new paths their setup margin. The
-  same route with the touched nets capped at M5 changed M6 and M7 on 12
-  and 5 nets, but the worst new path fell to -15.3 ps at the stage and
-  47 nets broke the slew limit. On the base of release 1.5, after the
-  release run, the capped route changed 20 and 7 nets and passed
-  sign-off's slack, frozen and electrical items with +37.4 ps on the new
-  paths (run top-eco2-held-01). The delivered top keeps the incremental
-  route of the release run, and the item stays in the pending list of
-  sign-off.
 * The hand-off's flat shift timing with the delivered constraints misses
   the hold of the tx outputs, by 7.8 ps at SS and 12.9 ps at FF
   (section 7), so the release run's ``make signoff`` ends with an error.
@@ -1125,7 +1087,6 @@ power                   activity without cell delays, so no glitch      both run
   write. The host must not send a displaced burst.
 * The following figures were not found and are not given here: flat
   timing at TT, the core_clk_tx offsets at TT, flat timing in functional
-  mode with the delivered constraints (section 7), flat shift timing of
-  the base top's hand-off in release 1.5, a dynamic or package
+  mode with the delivered constraints (section 7), a dynamic or package
   IR figure, the delays of the PHY's own byte-lane clock paths, and a
   halo that the chip requires around the block.

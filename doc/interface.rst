@@ -348,9 +348,7 @@ A held lane behaves as follows.
 A held lane is released only when it loses training. Software releases it
 with TRAIN.START or with the lane's rx reset, followed in either case by
 both training steps. The latency step alone leaves it held, because a
-held lane is trained inside and does not measure its delay again. In
-release 1.2 no lane was held. A MISSING report cost only its own write,
-and an EXTRA alert none.
+held lane is trained inside and does not measure its delay again.
 
 1.7 Power fail
 --------------
