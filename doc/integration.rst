@@ -600,8 +600,8 @@ The media keep their contents through a core reset.
 After release the following hold.
 
 * The block grants its 26 write credits, one rsp_wcredit pulse a cycle,
-  from about 5 edges after core_rst_n rises. The first command may be
-  sampled in the pin cycle after the first pulse.
+  from the fourth core edge after core_rst_n rises. The first command may
+  be sampled in the pin cycle after the first pulse.
 * The first APB access after apb_rst_n may start at the first apb_clk edge
   after its release. An access that starts 6 apb_clk cycles or more after
   the core's reset level has reached the APB side, at most about 2 core
