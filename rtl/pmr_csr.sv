@@ -80,17 +80,17 @@ module pmr_csr
   // The core's reset level arrives some apb_clk cycles late, so an access
   // that starts while it reads low waits a few cycles for the core before it
   // ends with pslverr. A fall seen during the access ends it at once.
+  // The request is raised only once core_up reads high, so the core never
+  // performs an access that this side has already ended with pslverr.
   localparam int DOWN_WAIT = 6;
 
   logic [2:0] down_count;
-  logic       seen_up;
 
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       apb_state   <= APB_IDLE;
       request     <= 1'b0;
       down_count  <= '0;
-      seen_up     <= 1'b0;
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata  <= '0;
@@ -99,9 +99,8 @@ module pmr_csr
         APB_IDLE: begin
           if (apb_psel && apb_penable && !ack_seen) begin
             apb_state  <= APB_WAIT;
-            request    <= 1'b1;
+            request    <= core_up;
             down_count <= '0;
-            seen_up    <= core_up;
           end
         end
         APB_WAIT: begin
@@ -111,7 +110,7 @@ module pmr_csr
             apb_pready  <= 1'b1;
             apb_pslverr <= answer_error;
             apb_prdata  <= answer_error ? 32'd0 : answer_data;
-          end else if (!core_up && (seen_up || (down_count == 3'(DOWN_WAIT - 1)))) begin
+          end else if (!core_up && (request || (down_count == 3'(DOWN_WAIT - 1)))) begin
             apb_state   <= APB_DONE;
             request     <= 1'b0;
             apb_pready  <= 1'b1;
@@ -120,7 +119,7 @@ module pmr_csr
           end else if (!core_up) begin
             down_count <= down_count + 3'd1;
           end else begin
-            seen_up <= 1'b1;
+            request <= 1'b1;
           end
         end
         default: begin

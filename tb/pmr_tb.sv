@@ -3684,6 +3684,64 @@ module pmr_tb;
     lane_skew[slow] = skew;
   endtask
 
+  // ---------------------------------------------------------------------------
+  // apb_core_release
+  // ---------------------------------------------------------------------------
+
+  // A CTRL write that starts in core reset, with core_rst_n released at each
+  // step across the access, in 1 ns steps around the deciding edge. pslverr
+  // and the value read back must agree, and the release must land on the
+  // side of the deciding edge that its outcome shows.
+  task automatic run_apb_core_release();
+    logic [31:0] value;
+    logic [31:0] written;
+    bit          slverr = 0;
+    bit          done = 0;
+    realtime     setup_time;
+    realtime     release_time;
+    realtime     deciding_edge;
+    int          trials = 0;
+    int          performed = 0;
+    power_on();
+
+    // The fourth apb_clk edge after the first one of the access phase
+    deciding_edge = 5.5 * APB_PERIOD;
+
+    for (int offset = 0; offset <= 120; offset += (offset >= 45 && offset < 75) ? 1 : 5) begin
+      written = 32'(20 + offset % 24);
+      assert_core_reset();
+      repeat (5) @(negedge apb_clk);
+      fork
+        apb_access(1'b1, CTRL_REG, written, value, slverr, done);
+        begin
+          @(posedge apb_psel);
+          setup_time = $realtime;
+          #(1.0 * offset);
+          release_core();
+          release_time = $realtime - setup_time;
+        end
+      join
+      while (!first_credit_seen) step(1);
+      apb_read(CTRL_REG, value);
+
+      if (!done) begin
+        fail($sformatf("CTRL write with release at %0.3f ns never ended", release_time));
+      end else if (slverr && value != 32'h10) begin
+        fail($sformatf("CTRL write with release at %0.3f ns: pslverr, and CTRL reads %h", release_time, value));
+      end else if (!slverr && value != written) begin
+        fail($sformatf("CTRL write with release at %0.3f ns: no pslverr, and CTRL reads %h, written %h",
+                       release_time, value, written));
+      end else if (slverr && release_time <= deciding_edge - 2.0 * core_period) begin
+        fail($sformatf("CTRL write with release at %0.3f ns ended with pslverr", release_time));
+      end else if (!slverr && release_time >= deciding_edge) begin
+        fail($sformatf("CTRL write with release at %0.3f ns was performed", release_time));
+      end
+      trials++;
+      if (!slverr) performed++;
+    end
+    $display("CTRL write in core reset: %0d of %0d release times performed", performed, trials);
+  endtask
+
   // ===========================================================================
   // Main
   // ===========================================================================
@@ -3769,6 +3827,7 @@ module pmr_tb;
         "measure_lost": run_measure_lost();
         "credit_stream": run_credit_stream();
         "hold_pattern_delay": run_hold_pattern_delay();
+        "apb_core_release": run_apb_core_release();
         default:        fail($sformatf("unknown run %s", test_names[k]));
       endcase
     end
