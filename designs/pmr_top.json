@@ -113,7 +113,7 @@
       "+test=training,fifo_loss,measure_lost",
       "+test=errors,credit_stream",
       "+test=powerfail,workload_long",
-      "+test=reset_alone,reset_held_entry,apb_core_release",
+      "+test=reset_alone,reset_held_entry,apb_core_release,apb_core_assert",
       "+test=reset_min,reset_mid_drain",
       "+test=apb_table,scan_rx",
       "+test=ordering,forward_ready",

@@ -162,9 +162,11 @@ module pmr_csr
     .sync_out (apb_up)
   );
 
+  // Runs through core reset, so that an answer given before the reset is
+  // held until the APB side drops its request
   pmr_sync #(.WIDTH(1)) u_request_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .async_in (request),
     .sync_out (request_seen)
   );
@@ -262,8 +264,14 @@ module pmr_csr
   // Access sequencing and answer
   // -------------------------------------------------------------------------
 
+  // A core reset keeps the answer to an access already performed, and gives
+  // one to a table write made at the reset edge, so that the APB side never
+  // ends a performed access with pslverr.
   always_ff @(posedge clk) begin
-    if (!rst_n || !apb_up) begin
+    if (!rst_n) begin
+      core_state   <= CORE_IDLE;
+      answer_valid <= (answer_valid && request_seen) || (table_ce && hold_write);
+    end else if (!apb_up) begin
       core_state   <= CORE_IDLE;
       answer_valid <= 1'b0;
     end else begin

@@ -3742,6 +3742,64 @@ module pmr_tb;
     $display("CTRL write in core reset: %0d of %0d release times performed", performed, trials);
   endtask
 
+  // A latency table write cut by a core reset asserted at each step from the
+  // setup phase until the answer has crossed, in 1 ns steps from 12 ns on.
+  // pslverr must leave the word as it was, and an access ended without it
+  // must have written the word.
+  task automatic run_apb_core_assert();
+    logic [31:0] value;
+    logic [31:0] written;
+    logic [31:0] kept;
+    bit          slverr = 0;
+    bit          done = 0;
+    realtime     setup_time;
+    realtime     assert_time;
+    realtime     first_edge;
+    int          word = 200;
+    int          trials = 0;
+    int          performed = 0;
+    power_on();
+    kept = 32'h0;
+    apb_write(TABLE_BASE + 4 * word, kept);
+
+    // First apb_clk edge of the access phase
+    first_edge = 1.5 * APB_PERIOD;
+
+    for (int offset = 0; offset <= 32; offset += (offset < 12) ? 3 : 1) begin
+      written = {24'hA5A5A5, 8'(offset)};
+      fork
+        apb_access(1'b1, TABLE_BASE + 4 * word, written, value, slverr, done);
+        begin
+          @(posedge apb_psel);
+          setup_time = $realtime;
+          #(1.0 * offset);
+          assert_core_reset();
+          assert_time = $realtime - setup_time;
+        end
+      join
+      step(60);
+      release_core();
+      while (!first_credit_seen) step(1);
+      apb_read(TABLE_BASE + 4 * word, value);
+
+      if (!done) begin
+        fail($sformatf("table write with core reset at %0.3f ns never ended", assert_time));
+      end else if (slverr && value != kept) begin
+        fail($sformatf("table write with core reset at %0.3f ns: pslverr, and the word reads %h, was %h",
+                       assert_time, value, kept));
+      end else if (!slverr && value != written) begin
+        fail($sformatf("table write with core reset at %0.3f ns: no pslverr, and the word reads %h, written %h",
+                       assert_time, value, written));
+      end else if (!slverr && assert_time < first_edge) begin
+        fail($sformatf("table write with core reset at %0.3f ns was performed", assert_time));
+      end
+      kept = value;
+      trials++;
+      if (!slverr) performed++;
+    end
+    $display("table write cut by core reset: %0d of %0d reset times performed", performed, trials);
+  endtask
+
   // ===========================================================================
   // Main
   // ===========================================================================
@@ -3828,6 +3886,7 @@ module pmr_tb;
         "credit_stream": run_credit_stream();
         "hold_pattern_delay": run_hold_pattern_delay();
         "apb_core_release": run_apb_core_release();
+        "apb_core_assert": run_apb_core_assert();
         default:        fail($sformatf("unknown run %s", test_names[k]));
       endcase
     end
