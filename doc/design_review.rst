@@ -115,11 +115,13 @@ S4   serious  A lane reset clears core_clk flops The foreign reset's assertion i
               a half-updated state is taken.     synchronous clear. The
                                                  synchronizer is counted in the
                                                  minimum reset length.
-S5   serious  A core reset during an APB access  The access ends with apb_pready    reset_alone
-              leaves apb_pready low for good,    and apb_pslverr from logic that
-              and the bus hangs.                 only apb_rst_n resets. An access
-                                                 started during core reset ends the
-                                                 same way.
+S5   serious  A core reset during an APB access  The access ends with apb_pready    reset_alone,
+              leaves apb_pready low for good,    and apb_pslverr from logic that    apb_core_release,
+              and the bus hangs.                 only apb_rst_n resets. An access   apb_core_assert
+                                                 started during core reset waits
+                                                 for the core, and pslverr comes
+                                                 exactly when the core has not
+                                                 performed the access.
 ==== ======== ================================== ================================== ====================
 
 3 Model checking

@@ -584,7 +584,8 @@ Reset       Minimum length                     Clears
 =========== ================================== =================================
 core_rst_n  48 core cycles (45.0 ns) and       control core, every lane's core
             4 apb_clk cycles                   side and its training, a pending
-                                               APB access (ended with pslverr)
+                                               APB access (ended as in section
+                                               1.9 of the interface datasheet)
 apb_rst_n   4 apb_clk cycles (40 ns)           APB slave and the APB side of the
                                                handshake
 rx_rst_n[i] 16 core cycles (15.0 ns)           lane i's rx side, FIFO and
@@ -603,10 +604,10 @@ After release the following hold.
   from the fourth core edge after core_rst_n rises. The first command may
   be sampled in the pin cycle after the first pulse.
 * The first APB access after apb_rst_n may start at the first apb_clk edge
-  after its release. An access that starts 6 apb_clk cycles or more after
-  the core's reset level has reached the APB side, at most about 2 core
-  and 3 apb_clk cycles after core_rst_n rises, is answered normally.
-  Earlier ones may end with pslverr.
+  after its release. An access whose access phase starts after core_rst_n
+  rises is answered normally. One that starts during core reset, or that a
+  core reset meets, ends as the Ariege-PMR interface datasheet, section
+  1.9, gives.
 * After a core reset or lane i's rx reset the lane is untrained and no
   longer held. Its slip search restarts by itself, and software repeats
   the latency step (Ariege-PMR interface datasheet, section 1.6).

@@ -384,8 +384,8 @@ Reset       Minimum     Effect of this reset alone
 core_rst_n  48 core     commands ignored, tracker, WPQ, RR and credits
             cycles and  cleared, every lane's training lost, its hold
             4 apb_clk   released and its rx words discarded, pending APB
-            cycles      access ended with pslverr; the media keep their
-                        contents
+            cycles      access ended as in section 1.9; the media keep
+                        their contents
 apb_rst_n   4 apb_clk   APB slave and the APB side of the handshake
             cycles      cleared; a register access that the core side
                         has taken completes, a table access that still
@@ -449,8 +449,10 @@ SEND and a READY in one cycle             a SEND takes a read whose
 credit return and XWRITE in one cycle     independent; the XWRITE spends the
                                           returned credit only from the pin
                                           cycle that section 1.4 gives
-core reset during an APB access           the access ends with pslverr
-APB access during core reset              the access ends with pslverr
+core reset during an APB access           pslverr unless the core performed
+                                          the access first (below)
+APB access during core reset              performed or pslverr by the
+                                          release time (below)
 rx reset of a lane mid-burst              that write is dropped (LANE)
 core reset mid-burst                      the burst is discarded; after
                                           release no XWRITE takes it
@@ -461,6 +463,25 @@ core reset during a drain                 the line in the media reads as it
 pwr_fail during a SEND                    the SEND in progress completes
 ========================================= ===================================
 
+An APB access and a core reset meet by the rules below. Edge 0 is the
+first apb_clk rising edge at which apb_psel and apb_penable are both high,
+and edge n is the nth rising edge after it.
+
+* When core_rst_n has been low since 2 apb_clk cycles before edge 0, the
+  access waits for the core. It is performed, and ends without pslverr,
+  when core_rst_n rises at least 2 core_clk cycles before edge 4. When
+  core_rst_n rises at edge 4 or later, the access ends with pslverr. A
+  release in the last 2 core_clk cycles before edge 4 can give either
+  outcome.
+* When core_rst_n falls later, the access ends with pslverr unless the core
+  performed it before the reset, in which case it ends without pslverr. It
+  ends with pslverr whenever core_rst_n falls before edge 0.
+
+An access that ends with pslverr reads zero and has no effect, and an
+access that takes effect ends without pslverr. A register written just
+before a core reset returns to its reset value with the reset, while a
+latency table word keeps the value written.
+
 2 Registers
 ===========
 
@@ -469,8 +490,9 @@ Every access, table and registers alike, crosses to core_clk and back,
 so apb_pready rises a few apb_clk cycles after the setup phase. A table
 access also waits while XREADs arrive back to back, refused ones included,
 and is answered a few apb_clk cycles after the first cycle without one. An
-access to an unlisted address (an unaligned one included), or one during
-core reset, ends with pslverr and reads zero.
+access to an unlisted address (an unaligned one included) ends with
+pslverr, reads zero and writes nothing. An access that meets a core reset
+ends as section 1.9 gives.
 
 =========== ============ ==== ============================================ ==========
 Address     Name         Type Fields                                       Reset
