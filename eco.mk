@@ -2,6 +2,9 @@
 # eco.mk : ECO 2, the per-lane settled flags, in metal only
 # ===========================================================================
 
+# rtl/ holds the settled flags, so no make file includes this one. It runs,
+# with its patches in eco/ and its flow scripts, at commit 1d46f43.
+
 ECO         = $(BUILD)/eco2
 ECO_SRC     = $(ECO)/src
 ECO_PATCHES ?= eco/rtl.patch eco/bench.patch

@@ -2,6 +2,9 @@
 # eco_checks.mk : the project's own checks on the top of ECO 2
 # ===========================================================================
 
+# rtl/ holds the settled flags, so no make file includes this one. It runs,
+# with its patches in eco/ and its flow scripts, at commit 1d46f43.
+
 ECO_SIM_OUT  ?= $(BUILD)/sim_eco2
 ECO_CHECKS   ?= $(BUILD)/checks_eco2
 ECO_REPORT   ?= $(SIGNOFF_OUT)/pmr_top_eco2/report.json

@@ -2,6 +2,8 @@
 # pmr_top_eco2.toml : top with ECO 2, made in metal only
 # ===========================================================================
 
+# rtl/ holds the settled flags, so neither make signoff nor CI runs this
+# configuration. It runs, with eco.mk and its patches, at commit 1d46f43.
 include = ["signoff/pmr_top.limits.toml", "signoff/pmr_top.common.toml"]
 name    = "pmr_top_eco2"
 design  = "designs/pmr_top_eco2.json"
