@@ -76,13 +76,64 @@ foreach inst $flops {
 set strip_order [lsort -integer -index 0 $strip_order]
 set flop_count [llength $flops]
 set band [expr {int($scan_band * $dbu)}]
-set chains {}
+
+# A chain never ends on the first stage of a synchronizer, and no lockup
+# latch follows one, since either would be a second load of that stage
+proc is_sync_first {inst} {
+  return [regexp {stage1} [$inst getName]]
+}
+
+# Each chain's share of the strips. First stages whose clock tree has no
+# other flop in their chain's share join the nearest chain that has one,
+# so that they never make a run of their own between two lockup latches.
+set shares {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $flop_count / $scan_chains}]
   set last [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
-  set by_root [dict create]
+  set share {}
   foreach item [lrange $strip_order $first $last] {
-    set inst [lindex $item 1]
+    lappend share [lindex $item 1]
+  }
+  lappend shares $share
+}
+set others [dict create]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  foreach inst [lindex $shares $chain] {
+    if {![is_sync_first $inst]} {
+      dict set others $chain,[dict get $roots $inst] 1
+    }
+  }
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set kept {}
+  foreach inst [lindex $shares $chain] {
+    set root [dict get $roots $inst]
+    if {![is_sync_first $inst] || [dict exists $others $chain,$root]} {
+      lappend kept $inst
+      continue
+    }
+    set target -1
+    for {set step 1} {$step < $scan_chains && $target < 0} {incr step} {
+      foreach candidate [list [expr {$chain - $step}] [expr {$chain + $step}]] {
+        if {$candidate >= 0 && $candidate < $scan_chains && [dict exists $others $candidate,$root]} {
+          set target $candidate
+          break
+        }
+      }
+    }
+    if {$target < 0} {
+      lappend kept $inst
+    } else {
+      lset shares $target [linsert [lindex $shares $target] end $inst]
+    }
+  }
+  lset shares $chain $kept
+}
+
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set by_root [dict create]
+  foreach inst [lindex $shares $chain] {
     dict lappend by_root [dict get $roots $inst] $inst
   }
   set members {}
@@ -134,9 +185,28 @@ proc place_near {inst anchor} {
   $inst setPlacementStatus PLACED
 }
 
-# A chain never ends on the first stage of a synchronizer
-proc is_sync_first {inst} {
-  return [regexp {stage1} [$inst getName]]
+
+# Nor does a run of one clock tree inside a chain, since the lockup latch
+# that follows would be a second load of the first stage. The nearest
+# earlier flop of the run that is no first stage takes the last place.
+proc sync_first_inward {members} {
+  set last [expr {[llength $members] - 1}]
+  for {set i 0} {$i < $last} {incr i} {
+    set root [lindex $members $i 0]
+    if {$root eq [lindex $members [expr {$i + 1}] 0] || ![is_sync_first [lindex $members $i 1]]} {
+      continue
+    }
+    for {set k [expr {$i - 1}]} {$k >= 0 && [lindex $members $k 0] eq $root} {incr k -1} {
+      if {![is_sync_first [lindex $members $k 1]]} {
+        break
+      }
+    }
+    if {$k >= 0 && [lindex $members $k 0] eq $root && ![is_sync_first [lindex $members $k 1]]} {
+      set item [lindex $members $k]
+      set members [linsert [lreplace $members $k $k] $i $item]
+    }
+  }
+  return $members
 }
 
 set report [open $::env(OUT)/reports/scan_chains.txt w]
@@ -162,6 +232,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       lappend members $item
     }
   }
+  set members [sync_first_inward $members]
 
   set previous ""
   set previous_root ""
