@@ -129,14 +129,14 @@ set clock_balance_rounds      2
 # netlist they are measured again with make clock-route-shift on a build
 # of that netlist and corrected once.
 set clock_balance_route_shift {
-  top   -27.1
-  lane0 -49.6  lane1 -43.6  lane2 -41.1  lane3 -41.3
-  lane4 -44.5  lane5 -41.8  lane6 -46.0  lane7 -46.8
+  top   -22.1
+  lane0 -43.8  lane1 -41.3  lane2 -43.6  lane3 -43.8
+  lane4 -43.6  lane5 -41.8  lane6 -47.5  lane7 -46.7
 }
 set clock_balance_route_shift_scan {
-  top   -31.6
-  lane0 -52.5  lane1 -50.9  lane2 -53.6  lane3 -54.6
-  lane4 -41.7  lane5 -38.8  lane6 -47.4  lane7 -47.2
+  top   -52.7
+  lane0 -62.3  lane1 -59.7  lane2 -62.8  lane3 -67.7
+  lane4 -64.3  lane5 -80.3  lane6 -77.4  lane7 -80.5
 }
 set clock_balance_scan_pin    B1
 set clock_balance_muxes       {u_core_clock_mux.u_select clone_*_u_core_clock_mux_u_select}
