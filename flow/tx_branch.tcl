@@ -69,7 +69,9 @@ proc tx_branch_hold {} {
 
 # The functional input joins the net that drives the lane's core_clk pin,
 # and the mux stands beside that net's leaf buffer, so that the lane pin's
-# own wire and edge stay as the tree built them
+# own wire and edge stay as the tree built them. The mux's select inverter
+# goes with it, since placement left it up to 110 um away, and its INVx1
+# then gave the select pin a 357 ps edge against the 320 ps limit.
 proc tx_branch_feed {} {
   for {set lane 0} {$lane < $::tx_branch_lanes} {incr lane} {
     set mux [tx_branch_mux $lane]
@@ -80,6 +82,12 @@ proc tx_branch_feed {} {
     lassign [[tx_branch_driver $leaf_net] getLocation] x y
     $mux setLocation $x $y
     $mux setPlacementStatus PLACED
+    set select [tx_branch_driver [[$mux findITerm $::tx_branch_select_pin] getNet]]
+    if {$select eq ""} {
+      error "tx branch: no driver of [$mux getName]/$::tx_branch_select_pin"
+    }
+    $select setLocation $x $y
+    $select setPlacementStatus PLACED
     puts "tx branch: lane $lane mux on [$leaf_net getName], driven by [[tx_branch_driver $leaf_net] getName]"
   }
 }

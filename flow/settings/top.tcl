@@ -153,6 +153,7 @@ set tx_branch_lanes          8
 set tx_branch_mux            u_tx_clock_mux%d.u_select
 set tx_branch_func_pin       A1
 set tx_branch_scan_pin       B1
+set tx_branch_select_pin     A2
 set tx_branch_out_pin        Y
 set tx_branch_pin            core_clk_tx
 set tx_branch_channel_offset 5.4
