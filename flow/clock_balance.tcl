@@ -625,15 +625,20 @@ proc balance_all {} {
 # Leaves of a partition
 # ---------------------------------------------------------------------------
 
-# Inside a lane the registers of a few leaves come out well ahead of the
-# rest (the leaves beside the tx port strip). Every leaf whose earliest
-# sink lies more than clock_leaf_span before the latest sink of the clock
-# gets delay ahead of its buffer, at most up to that latest sink; the
-# lane's mux carries both modes, so shift moves with it.
+# Inside a lane, and among the top's own registers, the registers of a few
+# leaves come out well ahead of the rest (the leaves beside the lane's tx
+# port strip, or next to the top's core clock mux). Every leaf whose
+# earliest sink lies more than clock_leaf_span before the latest sink of
+# the clock gets delay ahead of its buffer, at most up to that latest sink.
+# The clock muxes carry both modes, so shift moves with it. At the top the
+# lanes' clock pins are not among the sinks.
 proc balance_leaf_windows {clock} {
   set leaves [dict create]
   set latest -1e9
   foreach pin [all_registers -clock_pins -clock $clock] {
+    if {[string match u_lane* [get_full_name $pin]]} {
+      continue
+    }
     set late [balance_arrival $pin max]
     set latest [expr {max($latest, $late)}]
     set iterm [sta::sta_to_db_pin $pin]

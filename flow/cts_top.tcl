@@ -90,6 +90,15 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 clock_trunk_layers
 source $::env(FLOW_DIR)/clock_balance.tcl
+
+# Leaves of the top's own registers that come out well ahead of the rest
+# get delay first, as in the lane, so that the top's window is narrow
+# before it is centred among the lanes'. Placement puts the bank
+# controller 3 and media bank 0 registers next to the core clock mux, 53 ps
+# ahead of the mean, beyond sign-off's 47 ps for the port registers.
+if {[info exists clock_leaf_span]} {
+  balance_leaves core_clk
+}
 balance_all
 
 # ---------------------------------------------------------------------------

@@ -121,6 +121,7 @@ set clock_balance_trim_leaf   {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP
 set clock_balance_tolerance   4.0
 set clock_balance_max_buffers 8
 set clock_balance_pin_slew    30.0
+set clock_leaf_span           40.0
 set clock_balance_rounds      2
 
 # Routed arrival less the arrival on global routing at the cts stage, late,
