@@ -45,3 +45,7 @@ top-eco2-02,2026-12-24,3ea223e,top,signoff eco2,1.2,0.0,0.9,,0,4621.8,31156
 lane-route-14,2026-12-25,70317e6,lane,signoff,2.9,0.0,4.0,,0,2387.3,11760
 top-route-12,2026-12-25,70317e6,top,signoff,2.3,0.0,2.4,,0,4674.9,32038
 top-eco2-03,2026-12-25,70317e6,top,signoff eco2,2.3,0.0,2.4,,0,4674.9,32038
+lane-route-15,2026-12-25,364b1ae,lane,signoff,8.0,0.0,7.3,,0,2409.7,11967
+top-route-13,2026-12-25,364b1ae,top,signoff (crossings FAIL; stopped),,,,,,,
+top-route-14,2026-12-25,3dc6a1b,top,signoff (electrical and clocks FAIL; stopped),,,,,,,
+top-route-15,2026-12-25,9190717,top,signoff OPEN (goal listed),3.0,0.0,1.4,,0,4613.4,31427

@@ -3,38 +3,38 @@ pmr_lane,bench_flush_cycles,59
 pmr_lane,bench_read_burst_cycles,2
 pmr_lane,bench_send_cycles,6
 pmr_lane,bench_write_burst_cycles,2
-pmr_lane,cell_area_um2,2387.26
+pmr_lane,cell_area_um2,2409.67
 pmr_lane,core_area_um2,3904.7
 pmr_lane,die_area_um2,4195.48
 pmr_lane,excepted_endpoints,1266
 pmr_lane,exceptions,11
-pmr_lane,hold_slack_ns,0.003965
+pmr_lane,hold_slack_ns,0.00734
 pmr_lane,max_delays_ns,0.937
 pmr_lane,multicycles,-1
 pmr_lane,period_ns,0.937
-pmr_lane,power_mw,3.70749
-pmr_lane,setup_slack_ns,0.002919
-pmr_lane,synth_cells,9996
-pmr_lane,timed_endpoints,20066
-pmr_lane,wire_length_um,69489.6
+pmr_lane,power_mw,3.69398
+pmr_lane,setup_slack_ns,0.007991
+pmr_lane,synth_cells,10024
+pmr_lane,timed_endpoints,20071
+pmr_lane,wire_length_um,68921.7
 pmr_top,bench_flush_cycles,59
 pmr_top,bench_read_burst_cycles,2
 pmr_top,bench_send_cycles,6
 pmr_top,bench_write_burst_cycles,2
-pmr_top,cell_area_um2,4674.9
+pmr_top,cell_area_um2,4613.36
 pmr_top,core_area_um2,154488
 pmr_top,die_area_um2,156675
-pmr_top,excepted_endpoints,1084
+pmr_top,excepted_endpoints,1082
 pmr_top,exceptions,19
-pmr_top,hold_slack_ns,0.002429
+pmr_top,hold_slack_ns,0.001384
 pmr_top,max_delays_ns,10.937
 pmr_top,multicycles,-1
 pmr_top,period_ns,0.937
-pmr_top,power_mw,97.0826
-pmr_top,setup_slack_ns,0.002299
-pmr_top,synth_cells,23946
-pmr_top,timed_endpoints,33855
-pmr_top,wire_length_um,402444
+pmr_top,power_mw,97.1015
+pmr_top,setup_slack_ns,0.003021
+pmr_top,synth_cells,23965
+pmr_top,timed_endpoints,33925
+pmr_top,wire_length_um,406800
 pmr_top_eco1,bench_flush_cycles,59
 pmr_top_eco1,bench_read_burst_cycles,2
 pmr_top_eco1,bench_send_cycles,6
