@@ -1,10 +1,136 @@
 .. ==========================================================================
-.. release_notes.rst : Ariege-PMR releases 1.5 to 1.0
+.. release_notes.rst : Ariege-PMR releases 1.6 to 1.0
 .. ==========================================================================
 
 ==========================
 Ariege-PMR release notes
 ==========================
+
+Release 1.6
+===========
+
+1 What changed and why
+----------------------
+
+Simulation of the delivered top of release 1.5 from its ports found four
+function faults, three with legal inputs and one on a host error whose
+outcome the interface datasheet defines. Release 1.6 repairs each in the
+RTL, with a test that fails on release 1.5 and passes on 1.6, folds ECO 2
+into rtl/, and lays out both levels anew. The locked limits of the top
+now also hold the bus rate in every run that measures it.
+
+* TRAIN.START or a FIFO loss during a latency measurement (interface
+  datasheet, section 1.6; test measure_lost). The lane cleared its trained
+  bit at the restart, but a measurement still under way could pair a word
+  0 that left the FIFO in the next few cycles, while the lane's lock still
+  showed the old slip search, and train the lane again with no lock. The
+  lane now holds tr_locked low from the cycle after TRAIN.START until its
+  synchronized lock has fallen, and a measured head fires unpaired on a
+  FIFO loss, so the lane stays untrained until the next latency step.
+* The pattern sent during one lane's slip search held a lane with a
+  longer delay (interface datasheet, section 1.6; test
+  hold_pattern_delay). A lane that stayed trained was armed again in the
+  cycle in which the last lane was trained, while pattern bursts sent
+  before the training write could still wait in its FIFO for up to its
+  own delay. A lane is now armed only once the settling count, which
+  restarts when the last lane is trained, exceeds the lane's own delay.
+* An XWRITE without a credit was taken (interface datasheet, sections 1.4
+  and 1.5; test credit_stream). The command decode decided by the WPQ
+  free list, which shows a freed entry before its credit reaches the
+  pins, so at long write latencies an XWRITE sent without a credit was
+  pushed and its entry's credit was returned as well. The decode now
+  counts the credits given at the pins and not yet spent.
+* An APB write across the core reset release (interface datasheet,
+  section 1.9; tests apb_core_release and apb_core_assert). The APB side
+  and the core side decided on separately synchronized views of the core
+  reset, so a write could be performed and still end with pslverr. The
+  APB side now raises its request only when it reads the core out of
+  reset, and the core keeps an answer given before a core reset until the
+  APB side has taken it, so an access ends with pslverr exactly when the
+  core has not performed it. The same was seen at the assertion of core
+  reset during a latency table write, and is repaired with it.
+* ECO 2 folded in. The per-lane settled flags of ECO 2 are part of rtl/,
+  tb/ and model/, and the design is built from them like any other RTL.
+  ECO 2's metal-only stage, its patches and its sign-off configuration
+  stay in the tree outside the build and CI, and run at commit 1d46f43.
+* Bus rate at long write latency (specification, section 9.3). A run,
+  workload_long, streams writes at WL 47 with LANE_DELAY 63 and prints the
+  write burst figure, 5.02 cycles a burst. The credit loop is WL + D + 21
+  cycles and the 26 credits cover 52, so one burst every two cycles holds
+  up to a WL + LANE_DELAY of 31. This is listed as a miss of the goal
+  bench_max_write_burst_cycles.
+* Clock balance. The route shift of each group is measured with make
+  clock-route-shift on a build of the new netlist and applied once. A
+  leaf that drives a lane's core_clk pin keeps the pin's transition within
+  30 ps when the stage trims it, since a trimmed leaf reached 44.1 ps in a
+  working build against the lane's condition of 35 ps.
+* Documents. Three wrong statements and eleven gaps of the interface
+  datasheet and the specification are corrected, and the documents state
+  the design as it is, without the history of the patched top.
+* Flow. The scan stitching keeps a synchronizer's first stage from ending
+  a run of its clock tree inside a chain, each tx clock mux's select
+  inverter goes beside its mux, and the top's own early leaves take delay
+  before the balance across the hierarchy, as the lane's do. Each answers
+  a sign-off failure of a top built on the way (run records top-route-13
+  and top-route-14).
+
+2 Sign-off result
+-----------------
+
+Both levels were built from nothing in clean checkouts. The lane was
+signed off in one ``make signoff`` from commit 364b1ae (lane-route-15),
+and the top from commit 9190717 (top-route-15), with the lane of that
+commit the same file for file. The top's run took the steps of ``make
+signoff`` after the lane's sign-off in 87 minutes.
+
+======== ============================== ====================================
+Level    Verdict                        Figures
+======== ============================== ====================================
+pmr_lane SIGNOFF PASS (lane-route-15),  setup +8.0 ps (SS), hold +7.3 ps
+         27 passed                      (FF); mutants 96.7% / 95%; IR drop
+                                        0.53%, 3.69 mW
+pmr_top  SIGNOFF OPEN (top-route-15),   setup +3.0 ps, hold +1.4 ps at SS
+         29 passed, the bus rate goal   on the tx outputs; mutants 96.7% /
+         open and listed                85%; IR drop 1.40%, 97.1 mW
+======== ============================== ====================================
+
+The project's checks of the top pass but one row: flat hold at FF in
+shift misses by 2.5 ps on two scan-in port paths that sign-off passes by
+6.0 ps (listed). The clock report passes (core_clk across the hierarchy
+61.3 ps and scan_clk 70.1 ps at SS), and the hand-off's flat timing in
+shift passes with +1.4 ps on the tx outputs at FF (-12.9 ps in release
+1.5).
+
+3 Thin margins and weaknesses
+-----------------------------
+
+* The top's sign-off margins on the tx outputs are +3.0 ps setup and
+  +1.4 ps hold at SS, and the hand-off's flat tx output hold +1.4 ps at
+  FF.
+* The route shift tables of the clock balance were measured on a working
+  build of the released netlist and applied once. Each of the four
+  netlists built for this release moved them by up to 40 ps.
+* The bench's runs take 40.7 s together, over the 40 s that sign-off asks
+  for, so the gate-level and mutant checks run longer; CI gives its two
+  benches 60 minutes.
+* In silicon an APB table write performed within one synchronizer's
+  settling time of a core reset could still end with pslverr, because the
+  APB side weighs the answer and its view of the reset through two
+  synchronizers.
+* The new restart_wait term of the lane's lock is kept by no test alone.
+* Lane mutant 13 (tr_slip[0] inverted at its register) survives and was
+  not analysed; top mutants 34, 94, 97 and 109 and lane mutant 104 are of
+  the kinds that survived before.
+* Reads keep one burst every two cycles up to a read latency of 46 only,
+  which no run measures.
+
+4 Open items
+------------
+
+The pending list holds the bus rate goal at long write latency and the
+project's flat shift hold on two scan-in paths. Still open besides: the
+bump map (the project's own), W1 of the design review, and the TT corner,
+at which the project's flat timing and clock report are not measured.
 
 Release 1.5
 ===========
