@@ -16,12 +16,12 @@ on the west edge and APB3 on the north edge. Ports, registers and cycle
 relations are given in the Ariege-PMR interface datasheet, and the design
 in the Ariege-PMR specification.
 
-Every figure below names its run. The figures are those of release 1.5,
-from its runs lane-route-14 for the lane and top-eco2-03 for the top, which
+Every figure below names its run. The figures are those of release 1.6,
+from its runs lane-route-15 for the lane and top-route-15 for the top, which
 the views are built from. A few tables also list top-route-12, the same
 top before the last change in its metal layers (section 9), and layouts
 of release 1.4. Top figures marked as flat timing come from the project's
-own timing of top-eco2-03, which times the top with every lane copy and
+own timing of top-route-15, which times the top with every lane copy and
 its own extraction. Both copies in the chip use the same views. Both
 levels have balanced clock trees. The lane's tree gets delay buffers ahead
 of its early leaves, and a balancing stage at the end of the top's clock
@@ -45,7 +45,7 @@ times the top (section 10.2).
 1.1 Outline and orientation
 ---------------------------
 
-Each copy has the outline below (top-eco2-03).
+Each copy has the outline below (top-route-15).
 
 =================== ============================================================
 Item                Value
@@ -75,7 +75,7 @@ tracks.
 1.2 Pins
 --------
 
-The pins are counted from the routed top's DEF (top-eco2-03). The east
+The pins are counted from the routed top's DEF (top-route-15). The east
 edge has none.
 
 ====== ===== ==== ==== =========================================================
@@ -96,28 +96,28 @@ all          483  390  873 signal pins, and VDD and VSS on M9
 The south pins are 0.024 x 0.384 um and fixed under the lanes. The north
 pins are 0.024 x 0.084 um, except core_clk and scan_en, which are fixed
 pins of 0.024 x 0.384 um. The west pins are 0.084 x 0.024 um and lie
-between y = 58.2 and 116.1 um. On the north edge core_clk is at the centre
+between y = 59.1 and 104.0 um. On the north edge core_clk is at the centre
 (x = 412.140 um) with scan_en beside it (413.868 um), and the APB3 ports
-with apb_clk and apb_rst_n lie between x = 386.5 and 423.7 um. scan_clk is
-at 712.668 um, and core_rst_n and scan_mode are at 62.076 and 62.508 um.
+with apb_clk and apb_rst_n lie between x = 380.5 and 423.7 um. scan_clk is
+at 48.684 um, and core_rst_n and scan_mode are at 48.252 and 698.844 um.
 The supply pins are the M9 straps of section 2.1.
 
 Each lane's south pins lie straight under the lane pins that they feed, in
 an rx group and a tx group. rx_clk[i] is the westmost pin of its group with
 rx_rst_n[i] beside it, and tx_clk[i] is the westmost of its group. The x
-spans in R0 are listed below (top-eco2-03).
+spans in R0 are listed below (top-route-15).
 
 ==== ============ ================== ================== ==================
 Lane Lane origin  rx group, 46 pins  tx group, 38 pins  scan pins (north)
 ==== ============ ================== ================== ==================
-0    12.960 um    20.604 to 40.044   72.876 to 89.292   13.692 to 100.956
-1    114.144 um   121.788 to 141.228 174.060 to 190.476 114.780 to 202.044
-2    215.280 um   222.924 to 242.364 275.196 to 291.612 215.868 to 303.132
-3    316.416 um   324.060 to 343.500 376.332 to 392.748 316.956 to 404.220
-4    417.552 um   425.196 to 444.636 477.468 to 493.884 418.476 to 505.740
-5    518.688 um   526.332 to 545.772 578.604 to 595.020 519.564 to 606.828
-6    619.824 um   627.468 to 646.908 679.740 to 696.156 620.652 to 707.916
-7    720.960 um   728.604 to 748.044 780.876 to 797.292 721.740 to 809.004
+0    12.960 um    20.604 to 40.044   73.308 to 89.724   13.692 to 100.956
+1    114.144 um   121.788 to 141.228 174.492 to 190.908 114.780 to 202.044
+2    215.280 um   222.924 to 242.364 275.628 to 292.044 215.868 to 303.132
+3    316.416 um   324.060 to 343.500 376.764 to 393.180 316.956 to 388.236
+4    417.552 um   425.196 to 444.636 477.900 to 494.316 422.796 to 505.740
+5    518.688 um   526.332 to 545.772 579.036 to 595.452 519.564 to 606.828
+6    619.824 um   627.468 to 646.908 680.172 to 696.588 620.652 to 707.916
+7    720.960 um   728.604 to 748.044 781.308 to 797.724 721.740 to 809.004
 ==== ============ ================== ================== ==================
 
 1.3 Keep-outs and routing layers
@@ -129,7 +129,7 @@ buffer of every south port under its pin, and every port of the block meets
 a buffer inside it, so the chip drives and loads the pins directly. The
 specification sets no halo around the block in the chip.
 
-The layers inside the outline are used as below (top-eco2-03).
+The layers inside the outline are used as below (top-route-15).
 
 ========== ==============================================================
 Layers     Use inside the outline
@@ -150,8 +150,8 @@ the outline and connects its supply to the M9 straps from above.
 2.1 Grid
 --------
 
-The supply grids of both levels are listed below, in um (lane-route-14
-and top-eco2-03).
+The supply grids of both levels are listed below, in um (lane-route-15
+and top-route-15).
 
 ===== ========== ========== ===== ===== ======= ===================
 Level Layer      Direction  Width Pitch Spacing Joins
@@ -202,29 +202,29 @@ shares and the drops are listed below, with ideal supplies at 0.7 V.
 ====== ===== ================ ================ =============
 Level  Share VDD              VSS              Run
 ====== ===== ================ ================ =============
-lane   1.0%  0.40% (2.79 mV)  0.38% (2.69 mV)  lane-route-14
-top    2.0%  1.57% (11.0 mV)  1.33% (9.3 mV)   top-eco2-03
-both   3.0%  1.97%            1.72%            both runs
+lane   1.0%  0.43% (2.99 mV)  0.53% (3.67 mV)  lane-route-15
+top    2.0%  1.40% (9.8 mV)   1.20% (8.4 mV)   top-route-15
+both   3.0%  1.82%            1.73%            both runs
 ====== ===== ================ ================ =============
 
 The lane is fed at its nine M6 pin shapes of each net, and the top at the
 feed points of section 2.2. The worst point of the lane is a clock buffer
-at (15.9, 12.7) um. The worst point of the top is a clock buffer at
-(586.5, 92.6) um.
+at (15.0, 13.8) um. The worst point of the top is an SRAM at
+(199.5, 112.1) um.
 
 The two shares use the whole 3%, so the specification sets none aside for
 the chip. As measured, the chip's grid, bumps and package between its
-supply and the top's M9 straps may add 1.03% (7.2 mV) on VDD and 1.28%
-(9.0 mV) on VSS before a rail reaches 3%. The top's drops and the sums are
+supply and the top's M9 straps may add 1.18% (8.2 mV) on VDD and 1.27%
+(8.9 mV) on VSS before a rail reaches 3%. The top's drops and the sums are
 estimates, because the SRAM power rests on typical-only views.
 
 2.4 Power at the workload
 -------------------------
 
 Power is measured at TT with the activity of the testbench's workload run,
-which moves sustained writes and reads at bus rate for 3,667.5 ns at the
+which moves sustained writes and reads at bus rate for 3,687.5 ns at the
 top. Each lane copy counts with the power of the lane's own workload run
-(3,667.5 ns, lane-route-14). The specification counts each
+(3,687.5 ns, lane-route-15). The specification counts each
 fakeram_256x128 at 4 mW and the fakeram7_256x32 at 1.5 mW. The sign-off
 sum adds these figures to the 3.0 mW that each SRAM's typical Liberty
 view gives, which errs on the safe side. The parts are listed below.
@@ -232,12 +232,12 @@ view gives, which errs on the safe side. The parts are listed below.
 ================================== ======== =============
 Part                               Power    Run
 ================================== ======== =============
-top's own cells                    6.9 mW   top-eco2-03
-eight lanes at 3.71 mW             29.7 mW  lane-route-14
-nine SRAMs, from their views       27.0 mW  top-eco2-03
-nine SRAMs, counted power          33.5 mW  top-eco2-03
-one copy                           97.1 mW  top-eco2-03
-two copies                         194.2 mW top-eco2-03
+top's own cells                    7.0 mW   top-route-15
+eight lanes at 3.69 mW             29.6 mW  lane-route-15
+nine SRAMs, from their views       27.0 mW  top-route-15
+nine SRAMs, counted power          33.5 mW  top-route-15
+one copy                           97.1 mW  top-route-15
+two copies                         194.2 mW top-route-15
 ================================== ======== =============
 
 The IR analysis takes the same figures, so each fakeram_256x128 draws
@@ -1039,7 +1039,7 @@ estimates:
 * setup and hold of every path to and from the nine SRAMs at SS and FF,
   in sign-off and in flat timing
 * the power of section 2.4, 97.1 mW a copy
-* the IR drops of section 2.3, 1.57% at the top and 1.97% in all
+* the IR drops of section 2.3, 1.40% at the top and 1.82% in all
 
 10.4 What sign-off samples or leaves out
 ----------------------------------------
