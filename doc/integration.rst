@@ -306,34 +306,34 @@ section 3.4 in functional mode, and within 25 ps in shift, where the top
 slows the branch of a lane whose scan_clk pin its tree reaches early. The
 tx group's mean arrival must lie within 46.9 ps (5% of the period) of the
 mean of the lane's other sinks. The figures as delivered are listed
-below in ps (clock report, flat timing of top-eco2-03).
+below in ps (clock report, flat timing of top-route-15).
 
 ========================================= ========= ================ ================
 Figure                                    Limit     SS               FF
 ========================================= ========= ================ ================
-core_clk pin to any sink                  595       485.3            296.9
-core_clk pin to each lane's core_clk pin  330       256.9 to 262.7   157.0 to 164.5
-lane core_clk pin to its other sinks      265       218.4 to 223.6   129.2 to 131.1
-core_clk pin to each lane's tx group      595       452.8 to 464.2   272.8 to 284.8
-lane core_clk_tx pin to its tx_clk pin    265       102.0 to 102.6   60.1 to 60.4
-core_clk_tx after core_clk, func          plan +-15 150.2 to 160.8   86.4 to 92.2
-core_clk_tx after scan_clk, shift         plan +-25 160.7 to 175.8   91.5 to 100.2
-tx group mean after the other sinks       +-46.9    -5.5 to +4.7     -3.7 to +2.1
-core_clk skew, whole hierarchy            100       64.6             33.6
-core_clk skew, the top's own sinks        80        57.5             32.5
-core_clk skew inside each lane            80        36.3 to 42.5     22.8 to 24.5
-rx_clk skew inside each lane              80        3.3              3.3
-apb_clk skew                              80        3.2              2.0
-scan_clk skew, the top's own sinks        80        57.5             32.5
-scan_clk skew inside each lane            80        44.7 to 55.6     28.5 to 30.6
-scan_clk skew, whole hierarchy            80        64.4             46.5
+core_clk pin to any sink                  595       494.1            302.3
+core_clk pin to each lane's core_clk pin  330       284.2 to 305.9   181.4 to 190.3
+lane core_clk pin to its other sinks      265       182.5 to 188.2   107.8 to 109.3
+core_clk pin to each lane's tx group      595       507.3 to 527.6   310.4 to 318.5
+lane core_clk_tx pin to its tx_clk pin    265       104.4 to 104.5   64.2 to 64.4
+core_clk_tx after core_clk, func          plan +-15 147.1 to 152.5   82.7 to 87.3
+core_clk_tx after scan_clk, shift         plan +-25 161.8 to 169.2   92.3 to 96.3
+tx group mean after the other sinks       +-46.9    +21.2 to +26.7   +11.5 to +16.4
+core_clk skew, whole hierarchy            100       61.3             33.4
+core_clk skew, the top's own sinks        80        50.0             29.6
+core_clk skew inside each lane            80        37.6 to 43.3     21.0 to 25.6
+rx_clk skew inside each lane              80        3.6              3.8
+apb_clk skew                              80        13.0             7.0
+scan_clk skew, the top's own sinks        80        50.0             41.2
+scan_clk skew inside each lane            80        49.8 to 55.3     29.8 to 34.8
+scan_clk skew, whole hierarchy            80        70.1             41.2
 ========================================= ========= ================ ================
 
 Both trees end in a balancing step (Ariege-PMR specification, section 7.5).
 In the lane, every leaf whose earliest register lies more than 30 ps before
 the latest register gets a delay buffer ahead of its leaf buffer, which
-holds the lane's own core_clk skew to 36.9 ps when the lane is timed alone
-at SS (lane-route-14). At the top, a stage after the functional trees reads
+holds the lane's own core_clk skew to 48.5 ps when the lane is timed alone
+at SS (lane-route-15). At the top, a stage after the functional trees reads
 the window of each group of sinks. The top's own registers behind the core
 clock mux form one group, and each lane forms another, whose window is its
 pin's arrival plus the least and greatest insertion of the lane's view.
@@ -343,31 +343,31 @@ centred in the lanes' window without moving the latest sink. A second pass
 does the same for scan_clk on the scan inputs of the clock muxes and on the
 lanes' scan_clk pins, where no functional arrival moves.
 
-The eight lane core_clk pins are reached within 5.8 ps of each other at
+The eight lane core_clk pins are reached within 21.7 ps of each other at
 SS, so the core_clk skew across the hierarchy is set by the lanes' own
-spread. It reads 64.6 ps for core_clk and 64.4 ps for scan_clk at SS,
-which meet their limits with 35.4 and 15.6 ps to spare. The top's own
-core_clk skew of 57.5 ps is the tree builder's spread inside the group of
+spread. It reads 61.3 ps for core_clk and 70.1 ps for scan_clk at SS,
+which meet their limits with 38.7 and 9.9 ps to spare. The top's own
+core_clk skew of 50.0 ps is the tree builder's spread inside the group of
 the top's registers, which the stage moves as one group.
 
 The latest pin of each tx group is its tx clock gate, which tx_clock_leaf
 clocks together with the launch registers. Clock gates are not counted as
 sinks, so the first row covers the launch registers but not the gate. The
-highest shift offset is that of lane 3, 175.8 ps at SS (section 3.4). The
+highest shift offset is that of lane 3, 169.2 ps at SS (section 3.4). The
 clock report covers SS and FF only, so the offsets at TT are not measured.
 
 The command, response, APB and scan budgets of section 4, and every port
 budget in shift, count from the mean clock arrival at the port registers.
 Those arrivals are listed below in ps from the edge at the clock pin, with
 the largest distance of a port register from the mean (sign-off of
-top-eco2-03).
+top-route-15).
 
 ================ ======== ======== ======== ============================ =====
 Clock            SS       TT       FF       Distance, SS / TT / FF       Limit
 ================ ======== ======== ======== ============================ =====
-core_clk         428.2    323.8    265.3    33.1 / 21.8 / 17.1           46.85
-apb_clk          128.4    93.4     73.9     1.4 / 1.1 / 1.1              500
-scan_clk (shift) 566.3    431.4    355.4    11.7 / 9.3 / 14.0            500
+core_clk         441.6    335.5    276.1    26.8 / 20.1 / 17.5           46.85
+apb_clk          92.7     66.4     52.1     1.1 / 0.7 / 0.7              500
+scan_clk (shift) 612.7    464.4    380.0    26.6 / 22.2 / 24.8           500
 ================ ======== ======== ======== ============================ =====
 
 The distance grows with the top's own core_clk skew (section 3.2) and
@@ -381,17 +381,17 @@ balance with these arrivals.
 
 Each lane's rx clock enters at its own south pin and each tx clock leaves
 from one. The figures at the pins are listed below in ps (flat timing of
-top-eco2-03).
+top-route-15).
 
 ====================================== ===== ================ ================
 Figure                                 Limit SS               FF
 ====================================== ===== ================ ================
-rx_clk[i] pin to lane i's rx_clk pin         28.3             15.9 to 16.0
-lane rx_clk pin to its sinks           350   132.3 to 132.4   81.7 to 81.8
-core_clk pin to tx_clk[i] pin, late          546.1 to 557.5   323.3 to 335.3
-core_clk pin to tx_clk[i] pin, early         475.2 to 486.1   283.2 to 292.5
-tx_clk spread over the eight pins      100   11.4             12.0
-tx data to tx_clk at the pins          +-40  -12.3 to -7.9    -5.7 to -1.4
+rx_clk[i] pin to lane i's rx_clk pin         28.3 to 28.4     16.0
+lane rx_clk pin to its sinks           350   132.3 to 132.4   81.9 to 82.1
+core_clk pin to tx_clk[i] pin, late          571.0 to 591.3   347.8 to 355.9
+core_clk pin to tx_clk[i] pin, early         497.6 to 516.3   304.6 to 312.2
+tx_clk spread over the eight pins      100   20.3             8.1
+tx data to tx_clk at the pins          +-40  -14.4 to -7.9    -10.3 to -4.5
 ====================================== ===== ================ ================
 
 A negative skew means that the data change before the clock edge. The PHY
@@ -402,11 +402,11 @@ and it follows scan_clk in shift.
 The specification limits the tx clock spread across the eight lanes to 100
 ps, to match the PHY's byte-lane clock paths. The block's own spread
 follows the top's insertion to the lane pins (section 3.2) and leaves at
-least 88.0 ps of it for the chip's routes from the eight tx_clk pins to
+least 79.7 ps of it for the chip's routes from the eight tx_clk pins to
 the PHY. Within a lane, the tx window is specified at the block's pins.
-Flat timing meets it with +6.8 ps of setup and +6.9 ps of hold at SS, and
-+4.7 and +18.5 ps at FF, at the worst bits of all eight lanes
-(top-eco2-03). Little of the window is left, so the chip's routes of a
+Flat timing meets it with +7.1 ps of setup and +5.5 ps of hold at SS, and
++8.0 and +13.9 ps at FF, at the worst bits of all eight lanes
+(top-route-15). Little of the window is left, so the chip's routes of a
 lane's 32 data bits, 4 DBI bits and tx_valid must match that lane's tx_clk
 route. The rx window is also specified at the pins, against each lane's own
 rx_clk, so the same holds on the way in for a lane's 44 rx data pins and
@@ -851,33 +851,33 @@ they are resolved (section 10.5).
 
 Every lane's rx capture slack, tx data-to-clock skew and tx setup and hold
 margin are listed below in ps at SS and FF, from flat timing of
-top-eco2-03. The tx margins include the clock uncertainty and the 5%
+top-route-15. The tx margins include the clock uncertainty and the 5%
 derates. ``make lane-report`` writes this table, and a lane that misses
 fails it.
 
 ==== ====== ======== ======= ============== ======== =======
 Lane Corner rx setup rx hold tx skew        tx setup tx hold
 ==== ====== ======== ======= ============== ======== =======
-0    SS     +389.2   +53.4   -12.2 to -7.9  +6.9     +6.9
-1    SS     +408.6   +44.9   -12.0 to -7.9  +6.8     +7.1
-2    SS     +395.3   +48.7   -12.1 to -7.9  +6.9     +7.0
-3    SS     +408.4   +45.1   -12.2 to -7.9  +6.9     +7.0
-4    SS     +408.6   +44.9   -12.1 to -7.9  +6.9     +7.0
-5    SS     +408.7   +44.8   -12.3 to -7.9  +6.9     +7.0
-6    SS     +408.6   +44.9   -12.2 to -7.9  +6.9     +7.0
-7    SS     +408.6   +44.9   -12.2 to -8.0  +6.9     +7.0
-0    FF     +462.0   +35.3   -5.6 to -1.4   +4.8     +18.5
-1    FF     +470.0   +31.3   -5.6 to -1.4   +4.7     +18.6
-2    FF     +464.4   +34.5   -5.6 to -1.4   +4.7     +18.6
-3    FF     +469.9   +31.4   -5.6 to -1.4   +4.7     +18.6
-4    FF     +470.2   +31.1   -5.6 to -1.4   +4.7     +18.6
-5    FF     +470.1   +31.2   -5.6 to -1.4   +4.8     +18.6
-6    FF     +470.2   +31.2   -5.6 to -1.4   +4.7     +18.6
-7    FF     +470.0   +31.3   -5.7 to -1.4   +4.8     +18.5
+0    SS     +404.5   +45.8   -14.3 to -8.0  +7.2     +5.6
+1    SS     +387.2   +46.6   -14.2 to -7.9  +7.1     +5.7
+2    SS     +404.5   +45.9   -14.2 to -8.0  +7.1     +5.6
+3    SS     +398.1   +46.9   -14.3 to -8.0  +7.1     +5.7
+4    SS     +391.9   +45.9   -14.4 to -7.9  +7.1     +5.5
+5    SS     +392.6   +52.3   -14.2 to -8.0  +7.2     +5.6
+6    SS     +393.5   +52.5   -14.3 to -8.0  +7.1     +5.6
+7    SS     +383.2   +63.2   -14.3 to -8.0  +7.2     +5.6
+0    FF     +468.3   +31.4   -10.2 to -4.5  +8.0     +14.0
+1    FF     +461.3   +31.7   -10.2 to -4.5  +8.0     +14.0
+2    FF     +468.2   +31.5   -10.2 to -4.5  +8.0     +14.0
+3    FF     +466.0   +33.1   -10.2 to -4.5  +8.0     +14.0
+4    FF     +462.7   +31.5   -10.3 to -4.5  +8.0     +13.9
+5    FF     +462.9   +35.7   -10.2 to -4.5  +8.1     +14.0
+6    FF     +463.7   +35.6   -10.2 to -4.5  +8.0     +14.0
+7    FF     +459.1   +40.7   -10.3 to -4.5  +8.1     +13.9
 ==== ====== ======== ======= ============== ======== =======
 
 With the worst slacks added to the budget, the lanes would still capture
-rx data that arrive from about 39 ps to 809 ps after the rx clock edge at
+rx data that arrive from about 39 ps to 803 ps after the rx clock edge at
 the pins, against the budget's 70 to 420 ps.
 
 
