@@ -252,7 +252,7 @@ estimates.
 3.1 Clock inputs
 ----------------
 
-The clock inputs are listed below, with the pin positions of top-eco2-03.
+The clock inputs are listed below, with the pin positions of top-route-15.
 Setup uncertainty is 30 ps and hold uncertainty 10 ps on every clock, and
 they must cover each clock's jitter at the pin.
 
@@ -263,8 +263,8 @@ core_clk  north, x = 412.140 um     937 ps  instrument PLL                   fun
 rx_clk[i] south, lane i's rx group  937 ps  PHY, forwarded with lane i's     func
                                             data, mesochronous and timed as
                                             asynchronous to core_clk
-apb_clk   north, x = 402.060 um     10 ns   instrument fabric, asynchronous  func
-scan_clk  north, x = 712.668 um     10 ns   tester                           shift
+apb_clk   north, x = 388.668 um     10 ns   instrument fabric, asynchronous  func
+scan_clk  north, x = 48.684 um      10 ns   tester                           shift
 ========= ========================= ======= ================================ =====
 
 tx_clk[i] is an output, generated from core_clk, which reaches lane i's tx
@@ -276,15 +276,15 @@ low.
 The constraints drive every input, core_clk included, from a
 BUFx4_ASAP7_75t_R and load every output with 5 fF. They set no input
 transition of their own. With the routed top's load on the core_clk pin
-this gives the transitions below (sign-off timing of top-eco2-03), which
+this gives the transitions below (sign-off timing of top-route-15), which
 every clock figure of this section assumes.
 
 ====== =============== ========== ===================
 Corner Load at the pin Transition Driving cell delay
 ====== =============== ========== ===================
-SS     2.89 fF         20.9 ps    6.6 ps
-TT     3.07 fF         14.1 ps    4.5 ps
-FF     3.35 fF         10.6 ps    3.6 ps
+SS     2.47 fF         19.4 ps    5.6 ps
+TT     2.66 fF         13.1 ps    3.8 ps
+FF     2.93 fF         9.9 ps     3.0 ps
 ====== =============== ========== ===================
 
 The pin drives a BUFx16f_ASAP7_75t_L at the root of the tree. The chip's
@@ -419,8 +419,8 @@ The tx group of each lane contains its 37 tx launch registers (tx_dq,
 tx_dbi_n and tx_valid) and the tx clock gate that gives tx_clk. It takes
 its clock from a lane pin of its own, core_clk_tx, which clocks nothing
 else in the lane. The pin is on the lane's south edge in the middle of the
-tx pin group, between tx_dq[14] and tx_dq[13], on M5 at x = 68.124 um from
-the lane's origin (lane-route-14). Inside the lane it drives one
+tx pin group, between tx_dq[14] and tx_dq[13], on M5 at x = 68.556 um from
+the lane's origin (lane-route-15). Inside the lane it drives one
 BUFx16f_ASAP7_75t_SL (tx_clock_leaf), which clocks the launch registers
 and the tx clock gate directly. The buffer is needed because the port
 driver of the lane's constraints (BUFx4_ASAP7_75t_R) cannot give the
@@ -429,26 +429,26 @@ The lane has no clock mux on the pin.
 
 A stage after routing gives the tx clock gate and the tx_clk port buffer
 the flavours that leave the larger of the tx window's two smaller slacks
-at SS, without touching the routing. In lane-route-14 it chose LVT for
-the clock gate and SLVT for the port buffer (ICGx1_ASAP7_75t_L and
+at SS, without touching the routing. In lane-route-15 it chose SLVT for
+the clock gate and for the port buffer (ICGx1_ASAP7_75t_SL and
 BUFx4_ASAP7_75t_SL). The launch registers and the tx data port buffers
 are SLVT cells.
 
 The top drives each lane's core_clk_tx from a branch of its core_clk tree.
 The branch leaves the leaf buffer that drives the lane's core_clk pin,
 passes the lane's tx clock mux (u_tx_clock_mux0 to u_tx_clock_mux7), runs
-through five buffers (six in lanes 0, 1 and 5) down the channel east of the
+through five buffers (four in lanes 2 and 6) down the channel east of the
 lane and reaches the pin from the last of them in the south strip. In shift
 the mux gives the branch scan_clk through a buffer of its own
 (tx_branch_shift_0 to tx_branch_shift_7), which stands beside the leaf that
 drives the lane's scan_clk pin. Its size is the one that brings the lane's
-shift offset nearest the plan, a BUFx12f_ASAP7_75t_L in every lane
-(top-eco2-03). A lane whose core_clk_tx pin would then lie more than 25 ps
+shift offset nearest the plan, a BUFx6f_ASAP7_75t_L in lanes 0 and 1 and
+a BUFx12f_ASAP7_75t_L in the others (top-route-15). A lane whose core_clk_tx pin would then lie more than 25 ps
 ahead of the median of the eight lanes in shift is given a slower buffer,
 so that its tx outputs keep their hold against the die's one shift
-reference (section 7). No lane needed it in top-eco2-03. Lane 5's pin is
-the earliest in shift at FF, about 6 ps ahead of the median (lane 4's at
-SS, about 12 ps ahead). The pin lies inside the block, so the chip never
+reference (section 7). No lane needed it in top-route-15. Lane 0's pin is
+the earliest in shift at FF, about 3 ps ahead of the median (lane 5's at
+SS, about 7 ps ahead). The pin lies inside the block, so the chip never
 drives it. The conditions below are those under which the lane views hold,
 and a top timed through the views must meet them.
 
@@ -467,8 +467,8 @@ FF     91 ps                      95 ps
 
 The pin's load and transition are listed below, with the lane's other
 clock and tx pin conditions. The pin capacitance is that of the lane's
-Liberty view of the corner (lane-route-14). The other figures come from
-the lane conditions table of top-eco2-03, in which the load on the
+Liberty view of the corner (lane-route-15). The other figures come from
+the lane conditions table of top-route-15, in which the load on the
 core_clk_tx net counts the lane's pin and the top's wire from its last
 branch buffer, and a tx output pin's load is that of the top's port
 buffer and wire.
@@ -476,19 +476,19 @@ buffer and wire.
 =============================== ======== ================ ================
 Figure                          Limit    SS               FF
 =============================== ======== ================ ================
-pin capacitance, lane view               2.62 fF          3.11 fF
-load on the net at the pin               2.85 to 3.02 fF  3.34 to 3.51 fF
-transition at the pin           35 ps    8.9 to 11.4 ps   5.3 to 6.5 ps
-transition at the core_clk pin  35 ps    19.4 to 28.2 ps  14.2 to 16.9 ps
-load on a tx output pin, most   2.0 fF   1.73 fF          1.97 fF
+pin capacitance, lane view               2.67 fF          3.16 fF
+load on the net at the pin               2.92 to 3.04 fF  3.41 to 3.53 fF
+transition at the pin           35 ps    9.1 to 9.4 ps    5.4 to 5.7 ps
+transition at the core_clk pin  35 ps    27.1 to 31.9 ps  20.4 to 23.6 ps
+load on a tx output pin, most   2.0 fF   1.20 fF          1.32 fF
 =============================== ======== ================ ================
 
-By edge and state the SS view's capacitance ranges from 2.00 to 2.62 fF,
-and the TT view gives 2.81 fF. The 35 ps limit is the same on both clock
+By edge and state the SS view's capacitance ranges from 2.05 to 2.67 fF,
+and the TT view gives 2.86 fF. The 35 ps limit is the same on both clock
 pins. The project's timing of the lane alone drives both clock pins with
 a 35 ps transition and loads every tx output pin with 2.0 fF, and passes
-in both modes at SS and FF, with at least +4.1 ps of setup and +4.1 ps of
-hold (lane-route-14).
+in both modes at SS and FF, with at least +8.9 ps of setup and +7.5 ps of
+hold (lane-route-15).
 
 
 4 Port budgets
