@@ -976,21 +976,21 @@ the sign-off runs are listed below.
 ========= ============= ============ ======== =================================
 Level     Run           Verdict      Passed   Not applicable
 ========= ============= ============ ======== =================================
-lane      lane-route-14 SIGNOFF PASS 27       frozen, macros, antenna, rebuilt,
+lane      lane-route-15 SIGNOFF PASS 27       frozen, macros, antenna, rebuilt,
                                               levels, faults, record
-base top  top-route-12  SIGNOFF PASS 30       frozen, antenna, rebuilt, record
-ECO 2 top top-eco2-03   SIGNOFF PASS 31       antenna, rebuilt, record
+top       top-route-15  SIGNOFF OPEN 29       frozen, antenna, rebuilt, record
 ========= ============= ============ ======== =================================
 
-The project's flat timing, lane windows, lane conditions, clock report
-and timing of the lane alone pass at SS and FF (top-eco2-03 and
-lane-route-14). The two hierarchy skews meet their limits as below.
+The lane windows, lane conditions, clock report and timing of the lane
+alone pass at SS and FF (top-route-15 and lane-route-15), and so does the
+project's flat timing but for its hold at FF in shift, which misses by
+2.5 ps on two scan-in port paths. The two hierarchy skews meet their limits as below.
 
 =================================== ===== ============ ============ ============
-Row of the clock report, SS         Limit top-eco2-03  top-route-12 top-eco2-02
+Row of the clock report, SS         Limit top-route-15 top-route-12 top-eco2-02
 =================================== ===== ============ ============ ============
-core_clk skew, whole hierarchy      100   64.6 ps      64.9 ps      120.2 ps
-scan_clk skew, whole hierarchy      80    64.4 ps      64.4 ps      85.1 ps
+core_clk skew, whole hierarchy      100   61.3 ps      64.9 ps      120.2 ps
+scan_clk skew, whole hierarchy      80    70.1 ps      64.4 ps      85.1 ps
 =================================== ===== ============ ============ ============
 
 The last column is the top of release 1.4, before the balancing stage of
@@ -1010,23 +1010,23 @@ hand-off itself among them.
 The sign-off command times the top through the lane's Liberty views. Each
 lane's tx group is clocked from its own pin, so the clock path that tx
 data and tx_clk share ahead of that pin is credited, and the tx window is
-met at every corner. The worst tx outputs are listed below (top-eco2-03).
+met at every corner. The worst tx outputs are listed below (top-route-15).
 
 ====== ============ ============ ==============================================
 Corner Output setup Output hold  Endpoints
 ====== ============ ============ ==============================================
-SS     +2.5 ps      +2.4 ps      tx_dq[53] (setup), tx_dq[175] (hold)
-TT     +3.0 ps      +11.4 ps     tx_dq[53] (setup), tx_dq[175] (hold)
-FF     +2.3 ps      +16.2 ps     tx_dq[62] (setup), tx_dq[11] (hold)
+SS     +3.0 ps      +1.4 ps      tx_dq[159] (setup), tx_dq[139] (hold)
+TT     +5.1 ps      +8.0 ps      tx_dq[159] (setup), tx_dq[139] (hold)
+FF     +5.7 ps      +11.6 ps     tx_dq[159] (setup), tx_dq[235] (hold)
 ====== ============ ============ ==============================================
 
 The views still cannot credit the lane's tx_clock_leaf, which data and
 tx_clk share inside the lane, so setup and hold read about 4.5 ps below
-flat timing at SS and 2.5 ps at FF (tx budget of top-eco2-03, section
+flat timing at SS and 2.5 ps at FF (tx budget of top-route-15, section
 3.3). The deskew of the top's tx port buffers takes this difference off
 the flat slacks before it picks a bit's buffer. Every other slack item of
-both modes passes, the closest being the hold of a scan hop from
-u_pwr_fail_sync.stage2 to u_release.count[3], +9.7 ps at FF. Flat timing
+both modes passes, the closest being the hold in shift from
+scan_in[36] to u_media.bank_ce[1][3], +6.0 ps at FF. Flat timing
 was not run at TT.
 
 10.3 Typical-only SRAM views
@@ -1050,12 +1050,12 @@ as below. The notes are quoted from its reports.
 ======================= =============================================== ===============
 Check                   Scope                                           Run
 ======================= =============================================== ===============
-DRC of the top          "the deck ran on 332 of the die's 1660 windows" top-eco2-03
-DRC of the lane         "the deck ran on 36 of the die's 50 windows"    lane-route-14
-DRC markers             168,807 markers at the top in 15 rules          top-eco2-03,
-                        that stock blocks break too, and 15,063 in 13   lane-route-14
+DRC of the top          "the deck ran on 332 of the die's 1660 windows" top-route-15
+DRC of the lane         "the deck ran on 36 of the die's 50 windows"    lane-route-15
+DRC markers             165,436 markers at the top in 16 rules          top-route-15,
+                        that stock blocks break too, and 14,887 in 13   lane-route-15
                         rules in the lane, are not judged
-DRC and LVS of the      black boxes taken as their LEF pins             top-eco2-03
+DRC and LVS of the      black boxes taken as their LEF pins             top-route-15
 SRAMs
 LVS                     no device is extracted in ASAP7. Metal and      both runs
                         vias are traced to the cells' pins, and the
