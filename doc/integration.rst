@@ -774,15 +774,15 @@ scan_clk at the registers, with 40% of the period for the tester on each
 side and 0 ps of hold. The reference is the mean over the top's own
 registers. Sign-off takes it, and the delivered shift constraints carry
 it, resolved as a reference pin in the hand-off SDC
-(u_tracker.g_entry[0].mask_q[14]$_DFF_P_/CLK in the hand-off of
-top-eco2-03). A budget against each lane's forwarded tx_clk was tried and
+(u_tracker.g_entry[29].mask_q[0]$_DFF_P_/CLK in the hand-off of
+top-route-15). A budget against each lane's forwarded tx_clk was tried and
 dropped, because the sign-off command accepts a port budget from a pin's
 edge only in the locked limits, and these give the tx window in
 functional mode alone.
 
 Against this reference the tx outputs meet the budget through the lane
-views, with +24.3 ps of hold at FF, and every endpoint of the mode holds by
-at least +9.7 ps (top-eco2-03). They also meet it in the project's flat
+views, with +42.6 ps of hold at FF, and every endpoint of the mode holds by
+at least +6.0 ps (top-route-15). They also meet it in the project's flat
 timing, whose mean covers the registers of the lanes too, with +1.2 ps at
 FF (top-eco2-03, tx_dq[169]). The closest output there is a tx bit of
 lane 5, whose core_clk_tx pin is the earliest in shift at FF (section
@@ -805,33 +805,32 @@ or a report that it cannot read, and writes its table to
 ``build/handoff_work/flat_shift.txt``.
 
 The figures below come from the release run, which built the hand-off
-from top-eco2-03 and timed it with this target, and from the hand-offs of
+from top-route-15 and timed it with this target, and from the hand-offs of
 release 1.4 (top-route-11 and top-eco2-02). The delivered reference pin is
-reached at 522.1 to 606.1 ps at SS and 328.0 to 378.2 ps at FF in
-top-eco2-03, against 471.4 to 549.0 ps and 296.9 to 343.1 ps in release
+reached at 560.3 to 647.4 ps at SS and 347.8 to 399.8 ps at FF in
+top-route-15, against 471.4 to 549.0 ps and 296.9 to 343.1 ps in release
 1.4. The slacks are listed below in ps.
 
-============ ====== ======= ===== =================================== ========= ==========
-Run          Corner Setup   Hold  Hold endpoint                       Port hold Port
-============ ====== ======= ===== =================================== ========= ==========
-top-route-11 SS     +4600.6 +25.0 u_lane3/u_tx.launch_dq_n[8]$_DFF_P_  +46.7     tx_dq[156]
-top-route-11 FF     +4765.2 +7.1  u_lane1/u_tx.launch_dq_n[8]$_DFF_P_  +14.3     tx_dq[139]
-top-eco2-02  SS     +4600.4 +25.0 u_lane3/u_tx.launch_dq_n[8]$_DFF_P_  +46.0     tx_dq[156]
-top-eco2-02  FF     +4765.0 +7.1  u_lane1/u_tx.launch_dq_n[8]$_DFF_P_  +13.8     tx_dq[139]
-top-eco2-03  SS     +4716.3 +25.0 u_lane5/u_tx.launch_dq_n[8]$_DFF_P_  -7.8      tx_dq[150]
-top-eco2-03  FF     +4822.3 +7.1  u_lane0/u_tx.launch_dq_n[8]$_DFF_P_  -12.9     tx_dq[169]
-============ ====== ======= ===== =================================== ========= ==========
+============ ====== ======= ===== ==================================== ========= ==========
+Run          Corner Setup   Hold  Hold endpoint                        Port hold Port
+============ ====== ======= ===== ==================================== ========= ==========
+top-route-11 SS     +4600.6 +25.0 u_lane3/u_tx.launch_dq_n[8]$_DFF_P_   +46.7     tx_dq[156]
+top-route-11 FF     +4765.2 +7.1  u_lane1/u_tx.launch_dq_n[8]$_DFF_P_   +14.3     tx_dq[139]
+top-eco2-02  SS     +4600.4 +25.0 u_lane3/u_tx.launch_dq_n[8]$_DFF_P_   +46.0     tx_dq[156]
+top-eco2-02  FF     +4765.0 +7.1  u_lane1/u_tx.launch_dq_n[8]$_DFF_P_   +13.8     tx_dq[139]
+top-route-15 SS     +4549.5 +25.3 u_lane5/u_tx.launch_dbi[0]$_DFF_P_    +29.3     tx_dq[10]
+top-route-15 FF     +4749.0 +7.4  u_lane5/u_tx.launch_dq_n[10]$_DFF_P_  +1.4      tx_dq[11]
+============ ====== ======= ===== ==================================== ========= ==========
 
-In top-eco2-03 every path between registers passes and agrees with the
+In top-route-15 every path between registers passes and agrees with the
 project's flat timing within 0.1 ps. The worst setup path at both corners
-runs from the lockup latch scan_lockup_7_0 to u_csr.hold_addr[10] in half
+runs from the lockup latch scan_lockup_7_0 to u_csr.down_count[2] in half
 a shift period, and the worst hold path is a shift step of a lane's tx
-launch chain, from launch_dq_n[9] to launch_dq_n[8]. The tx outputs miss
-their hold against the delivered reference, by 7.8 ps at SS (tx_dq[150]
-of lane 4) and by 12.9 ps at FF (tx_dq[169] of lane 5), so the target
-fails with 4 of its 19 rows. It is the last step of the release run, whose
-``make signoff`` therefore ends with an error after every other step has
-passed.
+launch chain, from launch_dbi[1] to launch_dbi[0] at SS and from
+launch_dq_n[11] to launch_dq_n[10] at FF. The tx outputs keep their hold
+against the delivered reference, by 29.3 ps at SS (tx_dq[10] of lane 0)
+and by 1.4 ps at FF (tx_dq[11] of lane 0), so the target passes all 19 of
+its rows.
 
 The reference is the mean over the top's own registers. The balancing
 step centres the top's window in the lanes' window (section 3.2), so the
