@@ -644,15 +644,16 @@ shift 1         1       scan_clk replaces every clock through the clock muxes,
 
 The block has 40 chains, none of which leaves its partition. Their lengths
 come from the scan shift simulation through every chain of the routed
-netlists (lane-route-14 and top-eco2-03), and are listed below.
+netlists (lane-route-15 and top-route-15), and are listed below.
 
 ========== ========= ================== ============== =====================
 Chains     Partition Flops a chain      Inverted       Scan pins, north edge
 ========== ========= ================== ============== =====================
-4i to 4i+3 lane i    984, 985, 984, 985 4i+1 and 4i+3  above lane i
-32 to 39   top       715 in 32, 724 in  32             x = 288.9 to 505.3 um
-                     38, 716 in the
-                     others
+4i to 4i+3 lane i    984, 985, 985, 985 4i+1 and 4i+3  above lane i
+32 to 39   top       717 in 32, 34,     32             x = 288.9 to 505.3 um
+                     37 and 38, 718 in
+                     33, 35 and 36, 719
+                     in 39
 ========== ========= ================== ============== =====================
 
 An inverted chain gives the complement of its scan_in data at scan_out.
