@@ -547,26 +547,26 @@ core_rst_n, apb_rst_n, rx_rst_n             held at 1
 
 The mean arrival in shift is that of scan_clk over the top's own
 registers (section 7). The worst slack at each interface is listed below,
-setup at SS and hold at FF (sign-off of top-eco2-03, through the lane
+setup at SS and hold at FF (sign-off of top-route-15, through the lane
 views, unless the row says flat).
 
 =============================== ============ ==================================
 Interface                       Setup at SS  Hold at FF
 =============================== ============ ==================================
-command                         +88.7 ps     +40.3 ps
-response and pwr_flush_done     +211.2 ps    +85.9 ps
-APB3                            +4435.8 ps   +59.0 ps
-lane rx                         +388.1 ps    +29.6 ps
-lane tx, flat                   +6.8 ps      +18.5 ps, and +6.9 ps at SS
-lane tx, through the lane views +2.5 ps      +16.2 ps, and +2.4 ps at SS
-scan in func                    +26.2 ps     +27.3 ps
-pwr_fail bound                  +679.3 ps
-reset bounds                    +216.8 ps
-scan in shift                   +5203.4 ps   +16.9 ps
-lane tx in shift                +5874.5 ps   +24.3 ps
+command                         +119.9 ps    +29.0 ps
+response and pwr_flush_done     +194.6 ps    +68.1 ps
+APB3                            +4535.4 ps   +30.5 ps
+lane rx                         +382.1 ps    +29.8 ps
+lane tx, flat                   +7.1 ps      +13.9 ps, and +5.5 ps at SS
+lane tx, through the lane views +3.0 ps      +11.6 ps, and +1.4 ps at SS
+scan in func                    +70.7 ps     +18.9 ps
+pwr_fail bound                  +655.1 ps
+reset bounds                    +235.7 ps
+scan in shift                   +5601.3 ps   +6.0 ps
+lane tx in shift                +5846.0 ps   +42.6 ps
 lane tx in shift, flat                       +1.2 ps
-lane tx in shift, delivered SDC              -12.9 ps, and -7.8 ps at SS
-                                             (miss, flat, section 7)
+lane tx in shift, delivered SDC              +1.4 ps, and +29.3 ps at SS
+                                             (flat, section 7)
 =============================== ============ ==================================
 
 
