@@ -970,8 +970,9 @@ same base and passed sign-off's slack, frozen and electrical items with
 10.1 Status
 -----------
 
-Both levels are signed off with the tx launch clock pin. The verdicts of
-the sign-off runs are listed below.
+The lane is signed off, and the top passes every sign-off check with the
+tx launch clock pin but the listed bus rate goal. The verdicts of the
+sign-off runs are listed below.
 
 ========= ============= ============ ======== =================================
 Level     Run           Verdict      Passed   Not applicable
@@ -997,12 +998,9 @@ The last column is the top of release 1.4, before the balancing stage of
 section 3.2. The sign-off clock check, which judges the skew
 at the top's own port registers, passes.
 
-The release run's ``make signoff`` nevertheless ends with an error. Its
-last step, the flat shift timing of the delivered views, finds the tx
-outputs 12.9 ps short of hold at FF against the delivered shift reference
-(section 7). Every other step of the run passes, the sign-offs, the
-project's checks, the scan shift and four-state simulations and the
-hand-off itself among them.
+The last step of the release run, the flat shift timing of the delivered
+views, finds the tx outputs 1.4 ps inside their hold at FF against the
+delivered shift reference (section 7).
 
 10.2 The top's slack through the lane views
 -------------------------------------------
