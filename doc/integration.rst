@@ -1070,11 +1070,10 @@ power                   activity without cell delays, so no glitch      both run
 10.5 Other open items
 ---------------------
 
-* The hand-off's flat shift timing with the delivered constraints misses
-  the hold of the tx outputs, by 7.8 ps at SS and 12.9 ps at FF
-  (section 7), so the release run's ``make signoff`` ends with an error.
-  Sign-off through the lane views and the project's own flat timing pass
-  on the same layout.
+* The project's own flat timing misses the hold at FF in shift by 2.5 ps
+  on two scan-in port paths, which sign-off through the lane views passes
+  by 6.0 ps. The hand-off's flat shift timing with the delivered
+  constraints passes on the same layout (section 7).
 * The bump map of section 2.2 is the project's own, since the
   specification gives none.
 * A burst moved earlier on one lane, into the due cycle of a write whose
