@@ -18,9 +18,8 @@ in the Ariege-PMR specification.
 
 Every figure below names its run. The figures are those of release 1.6,
 from its runs lane-route-15 for the lane and top-route-15 for the top, which
-the views are built from. A few tables also list top-route-12, the same
-top before the last change in its metal layers (section 9), and layouts
-of release 1.4. Top figures marked as flat timing come from the project's
+the views are built from. A few tables also list layouts of earlier
+releases, each named by its run. Top figures marked as flat timing come from the project's
 own timing of top-route-15, which times the top with every lane copy and
 its own extraction. Both copies in the chip use the same views. Both
 levels have balanced clock trees. The lane's tree gets delay buffers ahead
@@ -658,8 +657,7 @@ Chains     Partition Flops a chain      Inverted       Scan pins, north edge
 
 An inverted chain gives the complement of its scan_in data at scan_out.
 The lane chains' pins lie above their lane (section 1.2). Unused spare
-flops are outside the chains, 10 in each lane and 34 in the top. Chain 38
-ends with the 8 settled flags of the lane hold.
+flops are outside the chains, 10 in each lane and 34 in the top.
 Lockup latches join segments of different clocks. The longest chain takes
 985 shift cycles, and the simulation shifts 1,285 cycles through all 40
 chains and passes. scan_out is defined only while scan_mode is high. Only
@@ -833,17 +831,10 @@ against the delivered reference, by 29.3 ps at SS (tx_dq[10] of lane 0)
 and by 1.4 ps at FF (tx_dq[11] of lane 0), so the target passes all 19 of
 its rows.
 
-The reference is the mean over the top's own registers. The balancing
-step centres the top's window in the lanes' window (section 3.2), so the
-reference now arrives 53.9 ps later at SS and 33.1 ps later at FF than in
-release 1.4, at the midpoints of the ranges above. The lanes' core_clk_tx
-pins in shift moved by much less, from 310.1 to 323.2 ps at FF in release
-1.4 to 322.0 to 333.4 ps here. Sign-off, which times the same reference
-through the lane views, passes with +24.3 ps, and the project's flat
-timing, which takes the mean over every sink, passes with +1.2 ps. Only
-the delivered constraints read flat miss. A chip that times the block
-flat in shift with the delivered constraints will see these misses until
-they are resolved (section 10.5).
+The tx output hold at FF in shift is the thinnest row of this table. A
+later reference or an earlier tx launch in a future layout would make it
+miss, and a chip that times the block flat in shift with the delivered
+constraints should watch it.
 
 
 8 Lane windows
