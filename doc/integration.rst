@@ -1061,6 +1061,10 @@ power                   activity without cell delays, so no glitch      both run
 10.5 Other open items
 ---------------------
 
+* A stream of XWRITEs keeps one burst every two cycles only while WL +
+  LANE_DELAY is at most 31, and moves 5.02 cycles a burst at WL 47 and
+  LANE_DELAY 63 (Ariege-PMR specification, section 9.3). This is the one
+  open item of the top's sign-off.
 * The project's own flat timing misses the hold at FF in shift by 2.5 ps
   on two scan-in port paths, which sign-off through the lane views passes
   by 6.0 ps. The hand-off's flat shift timing with the delivered
