@@ -272,10 +272,23 @@ module pmr_lane_wpq
   assign rx_word0     = rx_valid & rx_first;
 
   // A measured push counts its delay beyond WL from -WL on, takes the first
-  // word 0 once the count is not negative, and gives up at 63. A FIFO loss
-  // ends it unpaired, because words after the loss may come late.
+  // word 0 that follows at least 8 words without a word 0 (the host's idle
+  // before the training write) once the count is not negative, and gives up
+  // at 63. A pattern burst still on its way through a slow lane follows no
+  // idle, so it is not taken. A FIFO loss ends it unpaired, because words
+  // after the loss may come late.
+  logic [3:0] idle_words;
+
+  always_ff @(posedge clk) begin
+    if (!link_rst_n || rx_word0) begin
+      idle_words <= 4'd0;
+    end else if (rx_valid && !idle_words[3]) begin
+      idle_words <= idle_words + 4'd1;
+    end
+  end
+
   assign measure_delay   = measure_count[5:0];
-  assign measure_arrival = rx_word0 & ~measure_count[6];
+  assign measure_arrival = rx_word0 & idle_words[3] & ~measure_count[6];
   assign measure_expired = measure_count == 7'd63;
 
   always_comb begin
