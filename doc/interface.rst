@@ -165,10 +165,12 @@ bursts do not overlap.
 
 In a stream of XWRITEs alone, the credit of an XWRITE with pin cycle c
 returns with a rsp_wcredit pulse from edge c + WL + D + 19, where D is the
-largest LANE_DELAY of the eight lanes. One XWRITE every two cycles can
-therefore be sustained only while WL + D is at most 31. Beyond that the
-host can send 26 XWRITEs in every WL + D + 21 cycles, which is 5.04 cycles
-a burst at WL 47 and LANE_DELAY 63.
+largest LANE_DELAY of the eight lanes. For a host that sends the next
+XWRITE at pin cycle e+2, one XWRITE every two cycles can therefore be
+sustained only while WL + D is at most 31. Beyond that such a host can
+send 26 XWRITEs in every WL + D + 21 cycles, which is 5.04 cycles a burst
+at WL 47 and LANE_DELAY 63. A host that sends it at pin cycle e+1 gains
+one cycle a loop.
 
 A write is dropped, with one rsp_alert pulse and its credit returned, when
 on any lane:
