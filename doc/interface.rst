@@ -255,7 +255,7 @@ its latency. Training runs in two steps.
 2. Latency. Software sets CTRL.MEASURE. The host sends idle (frame low)
    for at least 8 cycles, then one ordinary XWRITE, the training write,
    with its burst WL cycles later. Each locked lane pairs the first word 0
-   after that XWRITE with it, records the delay beyond WL (LANE_DELAY),
+   that follows the idle with it, records the delay beyond WL (LANE_DELAY),
    and sets TRAIN.TRAINED(i). When UI 0 of the training burst is captured
    by the first rx_clk edge after core edge c + WL, where c is the training
    write's pin cycle, LANE_DELAY is 6 at every rx clock phase, plus one for
@@ -608,8 +608,9 @@ report has wr_rpt_lane set. The three outcomes are exclusive. A word 0 that is n
 raises wr_extra for one cycle and is discarded.
 
 While tr_measure is high and the lane is locked but not trained, the first
-push is due at the first word 0 after it (at most 63 cycles), and D is set
-from that arrival; the lane is then trained.
+push is due at the first word 0 after it that follows at least 8 words
+without a word 0 (at most 63 cycles), and D is set from that arrival; the
+lane is then trained.
 
 3.2 Timing of the read and send paths
 -------------------------------------
