@@ -130,14 +130,14 @@ set clock_balance_rounds      2
 # netlist they are measured again with make clock-route-shift on a build
 # of that netlist and corrected once.
 set clock_balance_route_shift {
-  top   -22.1
-  lane0 -43.8  lane1 -41.3  lane2 -43.6  lane3 -43.8
-  lane4 -43.6  lane5 -41.8  lane6 -47.5  lane7 -46.7
+  top   -18.4
+  lane0 -52.5  lane1 -51.9  lane2 -54.9  lane3 -52.4
+  lane4 -32.6  lane5 -31.9  lane6 -35.5  lane7 -33.1
 }
 set clock_balance_route_shift_scan {
-  top   -52.7
-  lane0 -62.3  lane1 -59.7  lane2 -62.8  lane3 -67.7
-  lane4 -64.3  lane5 -80.3  lane6 -77.4  lane7 -80.5
+  top   -37.3
+  lane0 -59.8  lane1 -57.8  lane2 -58.2  lane3 -57.7
+  lane4 -48.1  lane5 -47.9  lane6 -70.3  lane7 -76.2
 }
 set clock_balance_scan_pin    B1
 set clock_balance_muxes       {u_core_clock_mux.u_select clone_*_u_core_clock_mux_u_select}
