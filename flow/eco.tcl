@@ -13,6 +13,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 
+# The tx ports' nets and buffers are dont_touch, so this repair cannot mend
+# their hold, which the deskew stage sets. Left in, one of them stays the
+# worst hold endpoint and each round is undone with every fix made elsewhere.
+set_false_path -hold -to [get_ports $tx_port_patterns]
+
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
