@@ -49,3 +49,4 @@ lane-route-15,2026-12-25,364b1ae,lane,signoff,8.0,0.0,7.3,,0,2409.7,11967
 top-route-13,2026-12-25,364b1ae,top,signoff (crossings FAIL; stopped),,,,,,,
 top-route-14,2026-12-25,3dc6a1b,top,signoff (electrical and clocks FAIL; stopped),,,,,,,
 top-route-15,2026-12-25,9190717,top,signoff OPEN (goal listed),3.0,0.0,1.4,,0,4613.4,31427
+lane-route-16,2026-12-25,a2de9f8,lane,signoff,6.9,0.0,7.1,,0,2422.5,11891

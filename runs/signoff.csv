@@ -3,20 +3,20 @@ pmr_lane,bench_flush_cycles,59
 pmr_lane,bench_read_burst_cycles,2
 pmr_lane,bench_send_cycles,6
 pmr_lane,bench_write_burst_cycles,2
-pmr_lane,cell_area_um2,2409.67
+pmr_lane,cell_area_um2,2422.45
 pmr_lane,core_area_um2,3904.7
 pmr_lane,die_area_um2,4195.48
 pmr_lane,excepted_endpoints,1266
 pmr_lane,exceptions,11
-pmr_lane,hold_slack_ns,0.00734
+pmr_lane,hold_slack_ns,0.007085
 pmr_lane,max_delays_ns,0.937
 pmr_lane,multicycles,-1
 pmr_lane,period_ns,0.937
-pmr_lane,power_mw,3.69398
-pmr_lane,setup_slack_ns,0.007991
-pmr_lane,synth_cells,10024
-pmr_lane,timed_endpoints,20071
-pmr_lane,wire_length_um,68921.7
+pmr_lane,power_mw,3.78313
+pmr_lane,setup_slack_ns,0.006895
+pmr_lane,synth_cells,10028
+pmr_lane,timed_endpoints,20091
+pmr_lane,wire_length_um,69613.5
 pmr_top,bench_flush_cycles,59
 pmr_top,bench_read_burst_cycles,2
 pmr_top,bench_send_cycles,6
