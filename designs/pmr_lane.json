@@ -71,7 +71,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=training",
+      "+test=training,measure_idle",
       "+test=errors",
       "+test=powerfail",
       "+test=reset_alone",

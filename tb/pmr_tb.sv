@@ -3801,6 +3801,140 @@ module pmr_tb;
   endtask
 
   // ===========================================================================
+  // Latency step after the shortest idle
+  // ===========================================================================
+
+  // LANE_DELAY of a lane without board delay, at every rx clock phase
+  localparam int BASE_DELAY = 6;
+
+  // Board delays of lanes 0 to 7 for the retraining by TRAIN.START. Each set
+  // gives lane 0 LANE_DELAY 63, the largest that the measurement accepts, and
+  // other lanes delays on both sides of WL + 10.
+  localparam int SHORT_WL       = 4;
+  localparam int SHORT_SKEWS[8] = '{57, 0, 6, 7, 8, 9, 24, 41};
+  localparam int LONG_SKEWS[8]  = '{57, 0, 34, 49, 50, 51, 54, 56};
+
+  // Slip search with the pattern on every lane, then the latency step. Each
+  // lane's pattern ends later by the lane's board delay, as the board delays
+  // the pattern with the bursts, so that every lane's last pattern burst ends
+  // 9 or 10 of its own rx cycles before the training write. The pin cycle is
+  // chosen so that tight_lane sees exactly the 8 idle cycles that the
+  // datasheet asks for.
+  task automatic measure_after_idle(input logic [7:0] mask, input int tight_lane, input string label);
+    logic [7:0] others;
+    int         pattern_start = 0;
+    int         pin = 0;
+    int         last = 0;
+    others = trained_lanes();
+    for (int lane = 0; lane < LANES; lane++) pattern_on[lane] = 1'b1;
+    pattern_start = cycle;
+    poll_train(0, mask, pattern_start + 140, pattern_start + 256, $sformatf("%s, slip search", label));
+    apb_write(CTRL_REG, 32'(wlat) | 32'h100);
+    step(1);
+
+    // Pattern words up to each lane's last whole burst. They are scheduled
+    // from the word before the one being driven, so that the pattern has no
+    // gap when pattern_on falls.
+    pin = cycle + 12;
+    if ((pin + lane_skew[tight_lane]) % 2 != 0) pin++;
+    for (int lane = 0; lane < LANES; lane++) begin
+      last = pin - 9 + lane_skew[lane];
+      if (last % 2 == 0) last--;
+      for (int index = cycle - 1; index <= last; index++) put_word(lane, index, host_word(lane, index));
+      pattern_on[lane] = 1'b0;
+    end
+
+    // Training write
+    queue_training_write(pin);
+    wait_queue(20);
+    poll_train(1, mask, pin + wlat + 30, pin + wlat + 100 + LONG_DELAY, $sformatf("%s, latency step", label));
+    for (int lane = 0; lane < LANES; lane++) if (mask[lane]) lane_trained[lane] = 1'b1;
+    model.lanes_trained(mask);
+    window_end = cycle + SETTLE_CYCLES;
+    close_window();
+
+    // Pattern bursts on the lanes that stayed trained
+    if (others != '0) begin
+      model.expect_alert(ALERT_EXTRA, 1'b0);
+      model.alert_max = model.alert_max + $countones(others) * ((cycle - pattern_start) / 2 + 2);
+    end
+  endtask
+
+  task automatic expect_board_delays(input string label);
+    logic [47:0] delays;
+    string       values;
+    read_delays(delays);
+    values = "";
+    for (int lane = 0; lane < LANES; lane++) begin
+      values = {values, $sformatf(" %0d", delays[6*lane +: 6])};
+      if (int'(delays[6*lane +: 6]) != BASE_DELAY + lane_skew[lane]) begin
+        fail($sformatf("%s: lane %0d reads LANE_DELAY %0d for a board delay of %0d cycles at WL %0d", label, lane,
+                       delays[6*lane +: 6], lane_skew[lane], wlat));
+      end
+    end
+    $display("%s: WL %0d, LANE_DELAY of lanes 0 to 7:%s", label, wlat, values);
+  endtask
+
+  // The training write raises nothing but its own ALERT.LANE, and later
+  // writes land on every lane
+  task automatic check_measured(input int first_line, input string label);
+    expect_board_delays(label);
+    expect_held('0, label);
+    checkpoint(label);
+    write_lines(first_line, 4);
+    read_back(first_line, 4);
+    checkpoint($sformatf("%s, writes after training", label));
+  endtask
+
+  task automatic retrain_skewed(input int latency, input int skews[8], input int first_line);
+    string label;
+    label = $sformatf("every lane after TRAIN.START at WL %0d", latency);
+    wlat = latency;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_skew[lane] = skews[lane];
+      lane_trained[lane] = 1'b0;
+    end
+    apb_write(TRAIN_REG, 32'h1);
+    model.lanes_untrained('1, cycle);
+    step(START_CYCLES);
+    measure_after_idle('1, 0, label);
+    check_measured(first_line, label);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // measure_idle
+  // ---------------------------------------------------------------------------
+
+  // Lanes 5 and 0 in turn take a board delay of 21 cycles at WL 16 and are
+  // retrained by their rx reset. Then every lane is retrained by TRAIN.START
+  // at WL 4 and 47 with delays up to the largest that the measurement
+  // accepts. The retrained lane, or lane 0, sees exactly 8 idle cycles
+  // before the training write, and every lane must read BASE_DELAY plus its
+  // board delay.
+  task automatic run_measure_idle();
+    int skew_kept[8];
+    int retrained[2] = '{5, 0};
+    string label;
+    setup(8);
+    for (int lane = 0; lane < LANES; lane++) skew_kept[lane] = lane_skew[lane];
+
+    // One lane after its rx reset
+    foreach (retrained[k]) begin
+      label = $sformatf("lane %0d after its rx reset", retrained[k]);
+      lane_skew[retrained[k]] = 21;
+      rx_reset(8'(1 << retrained[k]), 16);
+      step(2);
+      measure_after_idle(8'(1 << retrained[k]), retrained[k], label);
+      check_measured(4 * k, label);
+    end
+
+    // Every lane after TRAIN.START
+    retrain_skewed(SHORT_WL, SHORT_SKEWS, 8);
+    retrain_skewed(LONG_WL, LONG_SKEWS, 12);
+    for (int lane = 0; lane < LANES; lane++) lane_skew[lane] = skew_kept[lane];
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
 
@@ -3887,6 +4021,7 @@ module pmr_tb;
         "hold_pattern_delay": run_hold_pattern_delay();
         "apb_core_release": run_apb_core_release();
         "apb_core_assert": run_apb_core_assert();
+        "measure_idle": run_measure_idle();
         default:        fail($sformatf("unknown run %s", test_names[k]));
       endcase
     end
