@@ -21,20 +21,20 @@ pmr_top,bench_flush_cycles,59
 pmr_top,bench_read_burst_cycles,2
 pmr_top,bench_send_cycles,6
 pmr_top,bench_write_burst_cycles,2
-pmr_top,cell_area_um2,4613.36
+pmr_top,cell_area_um2,4645.06
 pmr_top,core_area_um2,154488
 pmr_top,die_area_um2,156675
 pmr_top,excepted_endpoints,1082
 pmr_top,exceptions,19
-pmr_top,hold_slack_ns,0.001384
+pmr_top,hold_slack_ns,0.001203
 pmr_top,max_delays_ns,10.937
 pmr_top,multicycles,-1
 pmr_top,period_ns,0.937
-pmr_top,power_mw,97.1015
-pmr_top,setup_slack_ns,0.003021
-pmr_top,synth_cells,23965
+pmr_top,power_mw,98.1129
+pmr_top,setup_slack_ns,0.001654
+pmr_top,synth_cells,24014
 pmr_top,timed_endpoints,33925
-pmr_top,wire_length_um,406800
+pmr_top,wire_length_um,409041
 pmr_top_eco1,bench_flush_cycles,59
 pmr_top_eco1,bench_read_burst_cycles,2
 pmr_top_eco1,bench_send_cycles,6
