@@ -10,6 +10,9 @@ SYNTH_CMD   = gatesyn
 PNR_CMD     = laypnr -threads $(THREADS) -exit
 EQCHECK_CMD = eqcheck
 
+# The layout tool's own commands, as procs that flow/load.tcl reads
+export LAYOUT_HOOKS := $(CURDIR)/tools/layout_hooks.tcl
+
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
