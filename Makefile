@@ -121,7 +121,7 @@ top_SPARE_WINDOW = 290,40,430,130
 # Layout repeats exactly only at a fixed thread count, so the count is part
 # of every layout stage's inputs
 LAYOUT_SETTINGS = $(VT_LIST) $(DONT_USE) threads=$(THREADS)
-FLOW_COMMON = flow/load.tcl flow/checks.tcl flow/reports.tcl tools/tools.mk Makefile
+FLOW_COMMON = flow/load.tcl flow/checks.tcl flow/reports.tcl tools/tools.mk tools/layout_hooks.tcl Makefile
 lane_FLOW_INPUTS = $(lane_SDC) flow/settings/lane.tcl $(FLOW_COMMON)
 top_FLOW_INPUTS  = $(top_SDC) flow/settings/top.tcl $(FLOW_COMMON)
 

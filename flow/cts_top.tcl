@@ -38,7 +38,7 @@ proc clock_trunk_layers {} {
       lappend trunk_nets [$net getName]
     }
   }
-  set_net_routing -layers $::trunk_layers [get_nets $trunk_nets]
+  route_on_layers $::trunk_layers [get_nets $trunk_nets]
   puts "trunk: [llength $trunk_nets] clock nets on $::trunk_layers"
 }
 

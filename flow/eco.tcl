@@ -22,7 +22,7 @@ set_false_path -hold -to [get_ports $tx_port_patterns]
 # Repair
 # ---------------------------------------------------------------------------
 
-repair_routed_timing -rounds $eco_rounds -hold_margin $eco_hold_margin -extract_args $extract_args
+routed_repair $eco_rounds $eco_hold_margin $extract_args
 
 # ---------------------------------------------------------------------------
 # Fill and database

@@ -20,7 +20,7 @@ set_false_path -hold -to [get_ports $tx_port_patterns]
 
 # Setup in shift has microseconds to spare, so this round is for hold
 remove_fillers
-repair_routed_timing -rounds $eco_rounds -hold_margin $eco_hold_margin \
-  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+routed_repair $eco_rounds $eco_hold_margin \
+  [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 
 write_db $::env(OUT)/eco_shift.odb

@@ -23,6 +23,9 @@ if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
 
 set_dont_use $::env(DONT_USE)
 
+# Steps that take the layout tool's own commands
+source $::env(LAYOUT_HOOKS)
+
 source $::env(FLOW_DIR)/settings/$::env(LEVEL).tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/reports.tcl
