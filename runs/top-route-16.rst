@@ -34,24 +34,20 @@ build of the new netlist with the tables of release 1.6. That build's
 scan_clk skew across the hierarchy read 86.9 ps at SS against 80 ps. With
 the new tables the routed late windows keep within 13 ps of the plan.
 
-The routed repair at the top undid every round in release 1.6. Its worst
-hold endpoint was a tx output, whose port net and buffer are dont_touch,
-so the round's worst hold did not move and the round was thrown away with
-the 359 hold buffers it had placed on other paths::
-
-  Iteration | Resized | Buffers | ... |   WNS   |   TNS   | Endpoint
-          0 |       0 |       0 | ... |  -2.272 | -28.891 | tx_dq[168]
-      final |      49 |     359 | ... |  -2.272 | -28.891 | tx_dq[168]
-  [INFO RCX-0912] Round 1 undone: what it won weighs less than what it lost ...
-
-This left the scan-in and command port paths at FF in shift without
-repair, which the project's flat timing showed (-6.0 ps on
-scan_in[34] to u_tracker.g_entry[30].timer_q[3] in the build with the
-old flow, -2.5 ps in top-route-15). The repair now leaves the tx ports
-out of its hold targets, which the deskew stage sets, and the shift round
-keeps its buffers::
-
-      final |      48 |     356 | ... |  10.279 |   0.000 | u_tracker.g_entry\[13\].timer_q\[1\]$_DFFE_PP_/SI
+In the build of commit ba80b8d the routed repair at the top undid every
+round of both modes. Its worst hold endpoint was a tx output, tx_dq[168]
+at -2.272 ps in the shift round, whose port net and buffer are dont_touch.
+The round's worst hold did not move, so the round was thrown away with the
+359 hold buffers it had placed on other paths. This left the scan-in and
+command port paths at FF in shift without repair, which the project's flat
+timing showed (-6.0 ps on scan_in[34] to
+u_tracker.g_entry[30].timer_q[3]). The same flow gave the -2.5 ps of
+top-route-15 on two scan-in paths, whose repair logs were not kept, so
+that this cause there is likely but not shown. The repair now leaves the
+tx ports out of its hold targets, which the deskew stage sets. The shift
+round keeps its 356 buffers, and its worst hold ends at +10.3 ps in the
+repair's own view. The repair's messages before and after are in
+``tools/logs/top_routed_repair.txt``.
 
 3 Result
 ========
