@@ -1,10 +1,109 @@
 .. ==========================================================================
-.. release_notes.rst : Ariege-PMR releases 1.6 to 1.0
+.. release_notes.rst : Ariege-PMR releases 1.7 to 1.0
 .. ==========================================================================
 
 ==========================
 Ariege-PMR release notes
 ==========================
+
+Release 1.7
+===========
+
+1 What changed and why
+----------------------
+
+Simulation of the delivered top of release 1.6 from its ports found that
+a lane whose delay is WL + 10 or more could be trained on a pattern burst,
+with a legal host sequence. Release 1.7 repairs it in the lane's RTL, with
+a test that fails on release 1.6 and passes on 1.7, and lays out both
+levels anew.
+
+* Latency measurement of a slow lane (interface datasheet, section 1.6;
+  test measure_idle). The measurement took the first word 0 once its
+  count from -WL was no longer negative. The last pattern bursts, sent
+  about 10 cycles before the training write's pin cycle, still leave the
+  FIFO of a lane whose delay is WL + 10 or more after that point, so such
+  a lane read LANE_DELAY 0 or 1 after the datasheet's idle of 8 cycles,
+  and every later write on it was held. The lane now takes only a word 0
+  that follows at least 8 words without a word 0, the idle that the host
+  sends before the training write. Every lane then reads 6 plus its board
+  delay up to LANE_DELAY 63, at WL 4, 16 and 47.
+* Routed repair of the top. The repair's worst hold endpoint was a tx
+  output, whose port net and buffer are dont_touch, so each round of the
+  repair was undone with the hold buffers it had placed elsewhere (seen in
+  a build of this release's netlist with the old flow). The
+  repair now leaves the tx ports, whose hold the deskew stage sets, out of
+  its targets. The project's flat hold at FF in shift, which missed by
+  2.5 ps in release 1.6, now passes with +7.1 ps.
+* Clock balance. The route shift tables were measured with make
+  clock-route-shift on a build of the new netlist, whose scan_clk skew
+  across the hierarchy read 86.9 ps at SS with the tables of release 1.6,
+  and applied once.
+* Documents. Interface datasheet 1.4 and specification 9.3 state the
+  write stream's bound of 31 and loop of WL + D + 21 for a host that sends
+  the next XWRITE at pin cycle e+2, and note the cycle that a host sending
+  at e+1 gains. Specification 9.3 gives the sustained read rate above a
+  read latency of 46, (L + 18) / 32 cycles a burst (2.44 at 60), from run
+  record top-rate-02, in place of the 2.33 of a run from an empty tracker.
+  The datasheet and the specification state the measurement's rule.
+* CI gives its two benches 90 minutes, and the lane's bench five twelfths
+  of the bench jobs.
+
+2 Sign-off result
+-----------------
+
+Both levels were built from nothing in clean checkouts. The lane was
+signed off from commit a2de9f8 (lane-route-16) and the top from commit
+9b41dc3 (top-route-16), with the lane of that commit the same file for
+file. The top's run took the steps of ``make signoff`` after the lane's
+sign-off in 74 minutes.
+
+======== ============================== ====================================
+Level    Verdict                        Figures
+======== ============================== ====================================
+pmr_lane SIGNOFF PASS (lane-route-16),  setup +6.9 ps (SS), hold +7.1 ps
+         27 passed                      (FF); mutants 96.7% / 95%; IR drop
+                                        0.29%, 3.78 mW
+pmr_top  SIGNOFF OPEN (top-route-16),   setup +1.7 ps, hold +1.2 ps at SS
+         29 passed, the bus rate goal   on the tx outputs; mutants 96.7% /
+         open and listed                85%; IR drop 1.65%, 98.1 mW
+======== ============================== ====================================
+
+Every project check of the top passes: flat timing (setup +5.9 ps and
+hold +5.6 ps at SS, shift hold +7.1 ps at FF), the clock report (core_clk
+across the hierarchy 62.7 ps and scan_clk 77.2 ps at SS), the lanes'
+clock conditions, the tx and rx windows, the targets, and the hand-off's
+flat timing in shift (+3.2 ps on the tx outputs at FF).
+
+3 Thin margins and weaknesses
+-----------------------------
+
+* The top's sign-off margins on the tx outputs are +1.7 ps setup and
+  +1.2 ps hold at SS, and the scan_clk skew across the hierarchy is
+  77.2 ps against 80 ps at SS.
+* The route shift tables move with every netlist. Those of this release
+  were measured on a build of the released netlist and applied once, and
+  the routed windows keep within 13 ps of the plan.
+* measure_idle holds the idle at exactly 8 cycles only on lanes whose
+  delay has the parity of the lane under test, so at WL 4 the boundary
+  lane sees 9 idle cycles, and the tight case is at WL 16 and 47. In the
+  rx reset cases the pattern on the trained lanes raises ALERT.EXTRA, so
+  that alert is allowed there, not forbidden. A truncated last pattern
+  burst is not tested.
+* In silicon an APB table write performed within one synchronizer's
+  settling time of a core reset could still end with pslverr, because the
+  APB side weighs the answer and its view of the reset through two
+  synchronizers.
+* Reads keep one burst every two cycles up to a read latency of 46 only,
+  which the testbench does not cover.
+
+4 Open items
+------------
+
+The pending list holds the bus rate goal at long write latency. Still open
+besides: the bump map (the project's own), W1 of the design review, and
+the TT corner, at which the project's flat timing and clock report are not
+measured.
 
 Release 1.6
 ===========
