@@ -16,16 +16,16 @@ on the west edge and APB3 on the north edge. Ports, registers and cycle
 relations are given in the Ariege-PMR interface datasheet, and the design
 in the Ariege-PMR specification.
 
-Every figure below names its run. The figures are those of release 1.6,
-from its runs lane-route-15 for the lane and top-route-15 for the top, which
+Every figure below names its run. The figures are those of release 1.7,
+from its runs lane-route-16 for the lane and top-route-16 for the top, which
 the views are built from. A few tables also list layouts of earlier
-releases, each named by its run. Top figures marked as flat timing come from the project's
-own timing of top-route-15, which times the top with every lane copy and
-its own extraction. Both copies in the chip use the same views. Both
-levels have balanced clock trees. The lane's tree gets delay buffers ahead
-of its early leaves, and a balancing stage at the end of the top's clock
-tree flow draws the lanes' sinks and the top's own sinks together
-(section 3.2).
+releases, each named by its run. Top figures marked as flat timing come
+from the project's own timing of top-route-16, which times the top with
+every lane copy and its own extraction. Both copies in the chip use the
+same views. Both levels have balanced clock trees. The lane's tree gets
+delay buffers ahead of its early leaves, and a balancing stage at the end
+of the top's clock tree flow draws the lanes' sinks and the top's own
+sinks together (section 3.2).
 
 Each lane's tx group (its 37 tx launch registers and its tx clock gate)
 is clocked from a lane pin of its own, core_clk_tx, which the top drives
@@ -44,7 +44,7 @@ times the top (section 10.2).
 1.1 Outline and orientation
 ---------------------------
 
-Each copy has the outline below (top-route-15).
+Each copy has the outline below (top-route-16).
 
 =================== ============================================================
 Item                Value
@@ -74,7 +74,7 @@ tracks.
 1.2 Pins
 --------
 
-The pins are counted from the routed top's DEF (top-route-15). The east
+The pins are counted from the routed top's DEF (top-route-16). The east
 edge has none.
 
 ====== ===== ==== ==== =========================================================
@@ -95,28 +95,28 @@ all          483  390  873 signal pins, and VDD and VSS on M9
 The south pins are 0.024 x 0.384 um and fixed under the lanes. The north
 pins are 0.024 x 0.084 um, except core_clk and scan_en, which are fixed
 pins of 0.024 x 0.384 um. The west pins are 0.084 x 0.024 um and lie
-between y = 59.1 and 104.0 um. On the north edge core_clk is at the centre
+between y = 58.2 and 93.2 um. On the north edge core_clk is at the centre
 (x = 412.140 um) with scan_en beside it (413.868 um), and the APB3 ports
-with apb_clk and apb_rst_n lie between x = 380.5 and 423.7 um. scan_clk is
-at 48.684 um, and core_rst_n and scan_mode are at 48.252 and 698.844 um.
+with apb_clk and apb_rst_n lie between x = 386.5 and 424.1 um. scan_clk is
+at 62.076 um, and core_rst_n and scan_mode are at 62.508 and 712.668 um.
 The supply pins are the M9 straps of section 2.1.
 
 Each lane's south pins lie straight under the lane pins that they feed, in
 an rx group and a tx group. rx_clk[i] is the westmost pin of its group with
 rx_rst_n[i] beside it, and tx_clk[i] is the westmost of its group. The x
-spans in R0 are listed below (top-route-15).
+spans in R0 are listed below (top-route-16).
 
 ==== ============ ================== ================== ==================
 Lane Lane origin  rx group, 46 pins  tx group, 38 pins  scan pins (north)
 ==== ============ ================== ================== ==================
-0    12.960 um    20.604 to 40.044   73.308 to 89.724   13.692 to 100.956
-1    114.144 um   121.788 to 141.228 174.492 to 190.908 114.780 to 202.044
-2    215.280 um   222.924 to 242.364 275.628 to 292.044 215.868 to 303.132
-3    316.416 um   324.060 to 343.500 376.764 to 393.180 316.956 to 388.236
-4    417.552 um   425.196 to 444.636 477.900 to 494.316 422.796 to 505.740
-5    518.688 um   526.332 to 545.772 579.036 to 595.452 519.564 to 606.828
-6    619.824 um   627.468 to 646.908 680.172 to 696.588 620.652 to 707.916
-7    720.960 um   728.604 to 748.044 781.308 to 797.724 721.740 to 809.004
+0    12.960 um    20.604 to 40.044   75.468 to 91.884   13.692 to 100.956
+1    114.144 um   121.788 to 141.228 176.652 to 193.068 114.780 to 202.044
+2    215.280 um   222.924 to 242.364 277.788 to 294.204 215.868 to 303.132
+3    316.416 um   324.060 to 343.500 378.924 to 395.340 316.956 to 387.804
+4    417.552 um   425.196 to 444.636 480.060 to 496.476 423.228 to 505.740
+5    518.688 um   526.332 to 545.772 581.196 to 597.612 519.564 to 606.828
+6    619.824 um   627.468 to 646.908 682.332 to 698.748 620.652 to 707.916
+7    720.960 um   728.604 to 748.044 783.468 to 799.884 721.740 to 809.004
 ==== ============ ================== ================== ==================
 
 1.3 Keep-outs and routing layers
@@ -128,7 +128,7 @@ buffer of every south port under its pin, and every port of the block meets
 a buffer inside it, so the chip drives and loads the pins directly. The
 specification sets no halo around the block in the chip.
 
-The layers inside the outline are used as below (top-route-15).
+The layers inside the outline are used as below (top-route-16).
 
 ========== ==============================================================
 Layers     Use inside the outline
@@ -149,8 +149,8 @@ the outline and connects its supply to the M9 straps from above.
 2.1 Grid
 --------
 
-The supply grids of both levels are listed below, in um (lane-route-15
-and top-route-15).
+The supply grids of both levels are listed below, in um (lane-route-16
+and top-route-16).
 
 ===== ========== ========== ===== ===== ======= ===================
 Level Layer      Direction  Width Pitch Spacing Joins
@@ -201,20 +201,20 @@ shares and the drops are listed below, with ideal supplies at 0.7 V.
 ====== ===== ================ ================ =============
 Level  Share VDD              VSS              Run
 ====== ===== ================ ================ =============
-lane   1.0%  0.43% (2.99 mV)  0.53% (3.67 mV)  lane-route-15
-top    2.0%  1.40% (9.8 mV)   1.20% (8.4 mV)   top-route-15
-both   3.0%  1.82%            1.73%            both runs
+lane   1.0%  0.29% (2.02 mV)  0.28% (1.93 mV)  lane-route-16
+top    2.0%  1.65% (11.5 mV)  1.41% (9.9 mV)   top-route-16
+both   3.0%  1.94%            1.68%            both runs
 ====== ===== ================ ================ =============
 
 The lane is fed at its nine M6 pin shapes of each net, and the top at the
 feed points of section 2.2. The worst point of the lane is a clock buffer
-at (15.0, 13.8) um. The worst point of the top is an SRAM at
-(199.5, 112.1) um.
+at (17.6, 14.9) um. The worst point of the top is a clock buffer at
+(586.7, 91.0) um, between two SRAMs of the east cluster.
 
 The two shares use the whole 3%, so the specification sets none aside for
 the chip. As measured, the chip's grid, bumps and package between its
-supply and the top's M9 straps may add 1.18% (8.2 mV) on VDD and 1.27%
-(8.9 mV) on VSS before a rail reaches 3%. The top's drops and the sums are
+supply and the top's M9 straps may add 1.06% (7.4 mV) on VDD and 1.32%
+(9.2 mV) on VSS before a rail reaches 3%. The top's drops and the sums are
 estimates, because the SRAM power rests on typical-only views.
 
 2.4 Power at the workload
@@ -223,7 +223,7 @@ estimates, because the SRAM power rests on typical-only views.
 Power is measured at TT with the activity of the testbench's workload run,
 which moves sustained writes and reads at bus rate for 3,687.5 ns at the
 top. Each lane copy counts with the power of the lane's own workload run
-(3,687.5 ns, lane-route-15). The specification counts each
+(3,687.5 ns, lane-route-16). The specification counts each
 fakeram_256x128 at 4 mW and the fakeram7_256x32 at 1.5 mW. The sign-off
 sum adds these figures to the 3.0 mW that each SRAM's typical Liberty
 view gives, which errs on the safe side. The parts are listed below.
@@ -231,12 +231,12 @@ view gives, which errs on the safe side. The parts are listed below.
 ================================== ======== =============
 Part                               Power    Run
 ================================== ======== =============
-top's own cells                    7.0 mW   top-route-15
-eight lanes at 3.69 mW             29.6 mW  lane-route-15
-nine SRAMs, from their views       27.0 mW  top-route-15
-nine SRAMs, counted power          33.5 mW  top-route-15
-one copy                           97.1 mW  top-route-15
-two copies                         194.2 mW top-route-15
+top's own cells                    7.3 mW   top-route-16
+eight lanes at 3.78 mW             30.3 mW  lane-route-16
+nine SRAMs, from their views       27.0 mW  top-route-16
+nine SRAMs, counted power          33.5 mW  top-route-16
+one copy                           98.1 mW  top-route-16
+two copies                         196.2 mW top-route-16
 ================================== ======== =============
 
 The IR analysis takes the same figures, so each fakeram_256x128 draws
