@@ -251,7 +251,7 @@ estimates.
 3.1 Clock inputs
 ----------------
 
-The clock inputs are listed below, with the pin positions of top-route-15.
+The clock inputs are listed below, with the pin positions of top-route-16.
 Setup uncertainty is 30 ps and hold uncertainty 10 ps on every clock, and
 they must cover each clock's jitter at the pin.
 
@@ -262,8 +262,8 @@ core_clk  north, x = 412.140 um     937 ps  instrument PLL                   fun
 rx_clk[i] south, lane i's rx group  937 ps  PHY, forwarded with lane i's     func
                                             data, mesochronous and timed as
                                             asynchronous to core_clk
-apb_clk   north, x = 388.668 um     10 ns   instrument fabric, asynchronous  func
-scan_clk  north, x = 48.684 um      10 ns   tester                           shift
+apb_clk   north, x = 401.196 um     10 ns   instrument fabric, asynchronous  func
+scan_clk  north, x = 62.076 um      10 ns   tester                           shift
 ========= ========================= ======= ================================ =====
 
 tx_clk[i] is an output, generated from core_clk, which reaches lane i's tx
@@ -275,15 +275,15 @@ low.
 The constraints drive every input, core_clk included, from a
 BUFx4_ASAP7_75t_R and load every output with 5 fF. They set no input
 transition of their own. With the routed top's load on the core_clk pin
-this gives the transitions below (sign-off timing of top-route-15), which
+this gives the transitions below (sign-off timing of top-route-16), which
 every clock figure of this section assumes.
 
 ====== =============== ========== ===================
 Corner Load at the pin Transition Driving cell delay
 ====== =============== ========== ===================
-SS     2.47 fF         19.4 ps    5.6 ps
+SS     2.48 fF         19.4 ps    5.6 ps
 TT     2.66 fF         13.1 ps    3.8 ps
-FF     2.93 fF         9.9 ps     3.0 ps
+FF     2.93 fF         9.9 ps     3.1 ps
 ====== =============== ========== ===================
 
 The pin drives a BUFx16f_ASAP7_75t_L at the root of the tree. The chip's
@@ -305,34 +305,34 @@ section 3.4 in functional mode, and within 25 ps in shift, where the top
 slows the branch of a lane whose scan_clk pin its tree reaches early. The
 tx group's mean arrival must lie within 46.9 ps (5% of the period) of the
 mean of the lane's other sinks. The figures as delivered are listed
-below in ps (clock report, flat timing of top-route-15).
+below in ps (clock report, flat timing of top-route-16).
 
 ========================================= ========= ================ ================
 Figure                                    Limit     SS               FF
 ========================================= ========= ================ ================
-core_clk pin to any sink                  595       494.1            302.3
-core_clk pin to each lane's core_clk pin  330       284.2 to 305.9   181.4 to 190.3
-lane core_clk pin to its other sinks      265       182.5 to 188.2   107.8 to 109.3
-core_clk pin to each lane's tx group      595       507.3 to 527.6   310.4 to 318.5
-lane core_clk_tx pin to its tx_clk pin    265       104.4 to 104.5   64.2 to 64.4
-core_clk_tx after core_clk, func          plan +-15 147.1 to 152.5   82.7 to 87.3
-core_clk_tx after scan_clk, shift         plan +-25 161.8 to 169.2   92.3 to 96.3
-tx group mean after the other sinks       +-46.9    +21.2 to +26.7   +11.5 to +16.4
-core_clk skew, whole hierarchy            100       61.3             33.4
-core_clk skew, the top's own sinks        80        50.0             29.6
-core_clk skew inside each lane            80        37.6 to 43.3     21.0 to 25.6
-rx_clk skew inside each lane              80        3.6              3.8
-apb_clk skew                              80        13.0             7.0
-scan_clk skew, the top's own sinks        80        50.0             41.2
-scan_clk skew inside each lane            80        49.8 to 55.3     29.8 to 34.8
-scan_clk skew, whole hierarchy            80        70.1             41.2
+core_clk pin to any sink                  595       509.7            312.9
+core_clk pin to each lane's core_clk pin  330       277.0 to 298.3   169.5 to 188.6
+lane core_clk pin to its other sinks      265       207.0 to 211.6   120.4 to 122.3
+core_clk pin to each lane's tx group      595       500.5 to 521.5   294.7 to 318.3
+lane core_clk_tx pin to its tx_clk pin    265       104.1 to 104.8   63.5 to 63.8
+core_clk_tx after core_clk, func          plan +-15 146.9 to 150.5   78.8 to 85.3
+core_clk_tx after scan_clk, shift         plan +-25 161.4 to 166.7   87.5 to 94.5
+tx group mean after the other sinks       +-46.9    -0.5 to +3.2     -5.9 to +0.6
+core_clk skew, whole hierarchy            100       62.7             45.0
+core_clk skew, the top's own sinks        80        47.7             27.4
+core_clk skew inside each lane            80        37.8 to 41.5     22.0 to 23.7
+rx_clk skew inside each lane              80        5.1              5.2
+apb_clk skew                              80        4.4              3.0
+scan_clk skew, the top's own sinks        80        47.7             29.7
+scan_clk skew inside each lane            80        45.0 to 52.7     27.6 to 29.3
+scan_clk skew, whole hierarchy            80        77.2             37.7
 ========================================= ========= ================ ================
 
 Both trees end in a balancing step (Ariege-PMR specification, section 7.5).
 In the lane, every leaf whose earliest register lies more than 30 ps before
 the latest register gets a delay buffer ahead of its leaf buffer, which
-holds the lane's own core_clk skew to 48.5 ps when the lane is timed alone
-at SS (lane-route-15). At the top, a stage after the functional trees reads
+holds the lane's own core_clk skew to 33.9 ps when the lane is timed alone
+at SS (lane-route-16). At the top, a stage after the functional trees reads
 the window of each group of sinks. The top's own registers behind the core
 clock mux form one group, and each lane forms another, whose window is its
 pin's arrival plus the least and greatest insertion of the lane's view.
@@ -342,31 +342,31 @@ centred in the lanes' window without moving the latest sink. A second pass
 does the same for scan_clk on the scan inputs of the clock muxes and on the
 lanes' scan_clk pins, where no functional arrival moves.
 
-The eight lane core_clk pins are reached within 21.7 ps of each other at
+The eight lane core_clk pins are reached within 21.3 ps of each other at
 SS, so the core_clk skew across the hierarchy is set by the lanes' own
-spread. It reads 61.3 ps for core_clk and 70.1 ps for scan_clk at SS,
-which meet their limits with 38.7 and 9.9 ps to spare. The top's own
-core_clk skew of 50.0 ps is the tree builder's spread inside the group of
+spread. It reads 62.7 ps for core_clk and 77.2 ps for scan_clk at SS,
+which meet their limits with 37.3 and 2.8 ps to spare. The top's own
+core_clk skew of 47.7 ps is the tree builder's spread inside the group of
 the top's registers, which the stage moves as one group.
 
 The latest pin of each tx group is its tx clock gate, which tx_clock_leaf
-clocks together with the launch registers. Clock gates are not counted as
+clocks through a delay buffer (section 3.4). Clock gates are not counted as
 sinks, so the first row covers the launch registers but not the gate. The
-highest shift offset is that of lane 3, 169.2 ps at SS (section 3.4). The
+highest shift offset is that of lane 2, 166.7 ps at SS (section 3.4). The
 clock report covers SS and FF only, so the offsets at TT are not measured.
 
 The command, response, APB and scan budgets of section 4, and every port
 budget in shift, count from the mean clock arrival at the port registers.
 Those arrivals are listed below in ps from the edge at the clock pin, with
 the largest distance of a port register from the mean (sign-off of
-top-route-15).
+top-route-16).
 
 ================ ======== ======== ======== ============================ =====
 Clock            SS       TT       FF       Distance, SS / TT / FF       Limit
 ================ ======== ======== ======== ============================ =====
-core_clk         441.6    335.5    276.1    26.8 / 20.1 / 17.5           46.85
-apb_clk          92.7     66.4     52.1     1.1 / 0.7 / 0.7              500
-scan_clk (shift) 612.7    464.4    380.0    26.6 / 22.2 / 24.8           500
+core_clk         449.8    342.3    282.4    21.9 / 16.6 / 13.7           46.85
+apb_clk          108.5    78.3     61.7     1.8 / 1.5 / 1.3              500
+scan_clk (shift) 544.5    419.0    348.3    17.0 / 12.8 / 10.5           500
 ================ ======== ======== ======== ============================ =====
 
 The distance grows with the top's own core_clk skew (section 3.2) and
@@ -380,17 +380,17 @@ balance with these arrivals.
 
 Each lane's rx clock enters at its own south pin and each tx clock leaves
 from one. The figures at the pins are listed below in ps (flat timing of
-top-route-15).
+top-route-16).
 
 ====================================== ===== ================ ================
 Figure                                 Limit SS               FF
 ====================================== ===== ================ ================
-rx_clk[i] pin to lane i's rx_clk pin         28.3 to 28.4     16.0
-lane rx_clk pin to its sinks           350   132.3 to 132.4   81.9 to 82.1
-core_clk pin to tx_clk[i] pin, late          571.0 to 591.3   347.8 to 355.9
-core_clk pin to tx_clk[i] pin, early         497.6 to 516.3   304.6 to 312.2
-tx_clk spread over the eight pins      100   20.3             8.1
-tx data to tx_clk at the pins          +-40  -14.4 to -7.9    -10.3 to -4.5
+rx_clk[i] pin to lane i's rx_clk pin         28.2 to 28.3     15.9 to 16.0
+lane rx_clk pin to its sinks           350   134.6 to 134.7   83.6 to 83.8
+core_clk pin to tx_clk[i] pin, late          563.9 to 584.9   331.4 to 355.1
+core_clk pin to tx_clk[i] pin, early         490.9 to 509.0   290.6 to 310.9
+tx_clk spread over the eight pins      100   21.0             23.6
+tx data to tx_clk at the pins          +-40  -14.4 to -6.3    -9.8 to -3.9
 ====================================== ===== ================ ================
 
 A negative skew means that the data change before the clock edge. The PHY
@@ -401,11 +401,11 @@ and it follows scan_clk in shift.
 The specification limits the tx clock spread across the eight lanes to 100
 ps, to match the PHY's byte-lane clock paths. The block's own spread
 follows the top's insertion to the lane pins (section 3.2) and leaves at
-least 79.7 ps of it for the chip's routes from the eight tx_clk pins to
+least 76.4 ps of it for the chip's routes from the eight tx_clk pins to
 the PHY. Within a lane, the tx window is specified at the block's pins.
-Flat timing meets it with +7.1 ps of setup and +5.5 ps of hold at SS, and
-+8.0 and +13.9 ps at FF, at the worst bits of all eight lanes
-(top-route-15). Little of the window is left, so the chip's routes of a
+Flat timing meets it with +5.9 ps of setup and +5.6 ps of hold at SS, and
++7.5 and +14.5 ps at FF, at the worst bits of all eight lanes
+(top-route-16). Little of the window is left, so the chip's routes of a
 lane's 32 data bits, 4 DBI bits and tx_valid must match that lane's tx_clk
 route. The rx window is also specified at the pins, against each lane's own
 rx_clk, so the same holds on the way in for a lane's 44 rx data pins and
@@ -418,36 +418,38 @@ The tx group of each lane contains its 37 tx launch registers (tx_dq,
 tx_dbi_n and tx_valid) and the tx clock gate that gives tx_clk. It takes
 its clock from a lane pin of its own, core_clk_tx, which clocks nothing
 else in the lane. The pin is on the lane's south edge in the middle of the
-tx pin group, between tx_dq[14] and tx_dq[13], on M5 at x = 68.556 um from
-the lane's origin (lane-route-15). Inside the lane it drives one
+tx pin group, between tx_dq[14] and tx_dq[13], on M5 at x = 70.716 um from
+the lane's origin (lane-route-16). Inside the lane it drives one
 BUFx16f_ASAP7_75t_SL (tx_clock_leaf), which clocks the launch registers
-and the tx clock gate directly. The buffer is needed because the port
+directly and the tx clock gate through one delay buffer
+(tx_clock_delay_0). The leaf buffer is needed because the port
 driver of the lane's constraints (BUFx4_ASAP7_75t_R) cannot give the
 group's load of about 32 fF at SS an edge within sign-off's slew limit.
 The lane has no clock mux on the pin.
 
-A stage after routing gives the tx clock gate and the tx_clk port buffer
-the flavours that leave the larger of the tx window's two smaller slacks
-at SS, without touching the routing. In lane-route-15 it chose SLVT for
-the clock gate and for the port buffer (ICGx1_ASAP7_75t_SL and
-BUFx4_ASAP7_75t_SL). The launch registers and the tx data port buffers
-are SLVT cells.
+A stage after routing gives the delay buffer, the tx clock gate and the
+tx_clk port buffer the flavours that leave the larger of the tx window's
+two smaller slacks at SS, without touching the routing. In lane-route-16
+it chose LVT for the delay buffer and SLVT for the clock gate and the port
+buffer (BUFx4_ASAP7_75t_L, ICGx1_ASAP7_75t_SL and BUFx5_ASAP7_75t_SL). The
+launch registers and the tx data port buffers are SLVT cells.
 
 The top drives each lane's core_clk_tx from a branch of its core_clk tree.
 The branch leaves the leaf buffer that drives the lane's core_clk pin,
 passes the lane's tx clock mux (u_tx_clock_mux0 to u_tx_clock_mux7), runs
-through five buffers (four in lanes 2 and 6) down the channel east of the
-lane and reaches the pin from the last of them in the south strip. In shift
-the mux gives the branch scan_clk through a buffer of its own
-(tx_branch_shift_0 to tx_branch_shift_7), which stands beside the leaf that
-drives the lane's scan_clk pin. Its size is the one that brings the lane's
-shift offset nearest the plan, a BUFx6f_ASAP7_75t_L in lanes 0 and 1 and
-a BUFx12f_ASAP7_75t_L in the others (top-route-15). A lane whose core_clk_tx pin would then lie more than 25 ps
-ahead of the median of the eight lanes in shift is given a slower buffer,
-so that its tx outputs keep their hold against the die's one shift
-reference (section 7). No lane needed it in top-route-15. Lane 0's pin is
-the earliest in shift at FF, about 3 ps ahead of the median (lane 5's at
-SS, about 7 ps ahead). The pin lies inside the block, so the chip never
+through five buffers down the channel east of the lane and reaches the pin
+from the last of them in the south strip. In shift the mux gives the
+branch scan_clk through a buffer of its own (tx_branch_shift_0 to
+tx_branch_shift_7), which stands beside the leaf that drives the lane's
+scan_clk pin. Its size is the one that brings the lane's shift offset
+nearest the plan. In top-route-16 it is a BUFx12f_ASAP7_75t_L in lanes 0
+and 7, a BUFx6f_ASAP7_75t_L in lane 3 and a BUFx3_ASAP7_75t_L in the
+others. A lane whose core_clk_tx pin would then lie more than 25 ps ahead
+of the median of the eight lanes in shift is given a slower buffer, so
+that its tx outputs keep their hold against the die's one shift reference
+(section 7). No lane needed it in top-route-16. Lane 5's pin is the
+earliest in shift at FF, about 7 ps ahead of the median (lane 7's at SS,
+about 5 ps ahead). The pin lies inside the block, so the chip never
 drives it. The conditions below are those under which the lane views hold,
 and a top timed through the views must meet them.
 
@@ -466,8 +468,8 @@ FF     91 ps                      95 ps
 
 The pin's load and transition are listed below, with the lane's other
 clock and tx pin conditions. The pin capacitance is that of the lane's
-Liberty view of the corner (lane-route-15). The other figures come from
-the lane conditions table of top-route-15, in which the load on the
+Liberty view of the corner (lane-route-16). The other figures come from
+the lane conditions table of top-route-16, in which the load on the
 core_clk_tx net counts the lane's pin and the top's wire from its last
 branch buffer, and a tx output pin's load is that of the top's port
 buffer and wire.
@@ -475,19 +477,19 @@ buffer and wire.
 =============================== ======== ================ ================
 Figure                          Limit    SS               FF
 =============================== ======== ================ ================
-pin capacitance, lane view               2.67 fF          3.16 fF
-load on the net at the pin               2.92 to 3.04 fF  3.41 to 3.53 fF
-transition at the pin           35 ps    9.1 to 9.4 ps    5.4 to 5.7 ps
-transition at the core_clk pin  35 ps    27.1 to 31.9 ps  20.4 to 23.6 ps
-load on a tx output pin, most   2.0 fF   1.20 fF          1.32 fF
+pin capacitance, lane view               2.53 fF          3.02 fF
+load on the net at the pin               2.79 to 2.88 fF  3.29 to 3.38 fF
+transition at the pin           35 ps    8.9 to 11.3 ps   5.3 to 6.4 ps
+transition at the core_clk pin  35 ps    29.1 to 33.5 ps  22.1 to 24.7 ps
+load on a tx output pin, most   2.0 fF   1.19 fF          1.31 fF
 =============================== ======== ================ ================
 
-By edge and state the SS view's capacitance ranges from 2.05 to 2.67 fF,
-and the TT view gives 2.86 fF. The 35 ps limit is the same on both clock
+By edge and state the SS view's capacitance ranges from 1.91 to 2.53 fF,
+and the TT view gives 2.72 fF. The 35 ps limit is the same on both clock
 pins. The project's timing of the lane alone drives both clock pins with
 a 35 ps transition and loads every tx output pin with 2.0 fF, and passes
-in both modes at SS and FF, with at least +8.9 ps of setup and +7.5 ps of
-hold (lane-route-15).
+in both modes at SS and FF, with at least +8.5 ps of setup and +7.1 ps of
+hold (lane-route-16).
 
 
 4 Port budgets
@@ -546,25 +548,26 @@ core_rst_n, apb_rst_n, rx_rst_n             held at 1
 
 The mean arrival in shift is that of scan_clk over the top's own
 registers (section 7). The worst slack at each interface is listed below,
-setup at SS and hold at FF (sign-off of top-route-15, through the lane
+setup at SS and hold at FF (sign-off of top-route-16, through the lane
 views, unless the row says flat).
 
 =============================== ============ ==================================
 Interface                       Setup at SS  Hold at FF
 =============================== ============ ==================================
-command                         +119.9 ps    +29.0 ps
-response and pwr_flush_done     +194.6 ps    +68.1 ps
-APB3                            +4535.4 ps   +30.5 ps
-lane rx                         +382.1 ps    +29.8 ps
-lane tx, flat                   +7.1 ps      +13.9 ps, and +5.5 ps at SS
-lane tx, through the lane views +3.0 ps      +11.6 ps, and +1.4 ps at SS
-scan in func                    +70.7 ps     +18.9 ps
-pwr_fail bound                  +655.1 ps
-reset bounds                    +235.7 ps
-scan in shift                   +5601.3 ps   +6.0 ps
-lane tx in shift                +5846.0 ps   +42.6 ps
-lane tx in shift, flat                       +1.2 ps
-lane tx in shift, delivered SDC              +1.4 ps, and +29.3 ps at SS
+command                         +145.4 ps    +15.8 ps
+response and pwr_flush_done     +170.6 ps    +97.8 ps
+APB3                            +4434.5 ps   +47.5 ps
+lane rx                         +382.3 ps    +29.7 ps
+lane tx, flat                   +5.9 ps      +14.5 ps, and +5.6 ps at SS
+lane tx, through the lane views +1.7 ps      +12.1 ps, and +1.2 ps at SS
+scan in func                    +88.1 ps     +15.7 ps
+pwr_fail bound                  +598.1 ps
+reset bounds                    +297.7 ps
+scan in shift                   +5622.8 ps   +7.0 ps
+lane tx in shift                +5832.4 ps   +41.2 ps
+lane tx in shift, flat                       +7.1 ps or more (every
+                                             endpoint of the mode)
+lane tx in shift, delivered SDC              +3.2 ps, and +39.0 ps at SS
                                              (flat, section 7)
 =============================== ============ ==================================
 
