@@ -646,23 +646,22 @@ shift 1         1       scan_clk replaces every clock through the clock muxes,
 
 The block has 40 chains, none of which leaves its partition. Their lengths
 come from the scan shift simulation through every chain of the routed
-netlists (lane-route-15 and top-route-15), and are listed below.
+netlists (lane-route-16 and top-route-16), and are listed below.
 
 ========== ========= ================== ============== =====================
 Chains     Partition Flops a chain      Inverted       Scan pins, north edge
 ========== ========= ================== ============== =====================
-4i to 4i+3 lane i    984, 985, 985, 985 4i+1 and 4i+3  above lane i
-32 to 39   top       717 in 32, 34,     32             x = 288.9 to 505.3 um
-                     37 and 38, 718 in
-                     33, 35 and 36, 719
-                     in 39
+4i to 4i+3 lane i    985, 986, 986, 986 4i             above lane i
+32 to 39   top       717 in 32, 34      32, 34 and 37  x = 288.9 to 505.3 um
+                     and 37, 718 in the
+                     others
 ========== ========= ================== ============== =====================
 
 An inverted chain gives the complement of its scan_in data at scan_out.
 The lane chains' pins lie above their lane (section 1.2). Unused spare
-flops are outside the chains, 10 in each lane and 34 in the top.
+flops are outside the chains, 10 in each lane and 42 in the top.
 Lockup latches join segments of different clocks. The longest chain takes
-985 shift cycles, and the simulation shifts 1,285 cycles through all 40
+986 shift cycles, and the simulation shifts 1,286 cycles through all 40
 chains and passes. scan_out is defined only while scan_mode is high. Only
 shift is constrained and verified, so a capture cycle (scan_mode high,
 scan_en low) is neither timed nor simulated. The two copies give the chip
@@ -774,21 +773,18 @@ That comparison was not repeated on a later layout.
 In shift the tx outputs count, like every port, from the mean arrival of
 scan_clk at the registers, with 40% of the period for the tester on each
 side and 0 ps of hold. The reference is the mean over the top's own
-registers. Sign-off takes it, and the delivered shift constraints carry
-it, resolved as a reference pin in the hand-off SDC
-(u_tracker.g_entry[29].mask_q[0]$_DFF_P_/CLK in the hand-off of
-top-route-15). A budget against each lane's forwarded tx_clk was tried and
-dropped, because the sign-off command accepts a port budget from a pin's
-edge only in the locked limits, and these give the tx window in
-functional mode alone.
+registers. Sign-off takes it, and the delivered shift constraints carry it,
+resolved as a reference pin in the hand-off SDC
+(u_tracker.state[20][0]$_DFFE_PP_/CLK in the hand-off of top-route-16). A
+budget against each lane's forwarded tx_clk was tried and dropped, because
+the sign-off command accepts a port budget from a pin's edge only in the
+locked limits, and these give the tx window in functional mode alone.
 
 Against this reference the tx outputs meet the budget through the lane
-views, with +42.6 ps of hold at FF, and every endpoint of the mode holds by
-at least +6.0 ps (top-route-15). They also meet it in the project's flat
-timing, whose mean covers the registers of the lanes too, with +1.2 ps at
-FF (top-eco2-03, tx_dq[169]). The closest output there is a tx bit of
-lane 5, whose core_clk_tx pin is the earliest in shift at FF (section
-3.4).
+views, with +41.2 ps of hold at FF, and every endpoint of the mode holds by
+at least +6.9 ps (top-route-16). They also meet it in the project's flat
+timing, whose mean covers the registers of the lanes too, in which every
+endpoint of the mode holds by at least +7.1 ps at FF (top-route-16).
 
 ``make handoff-flat-shift`` times the delivered views flat in shift, and
 ``make signoff`` runs it on the delivered views after the hand-off. It
@@ -807,32 +803,32 @@ or a report that it cannot read, and writes its table to
 ``build/handoff_work/flat_shift.txt``.
 
 The figures below come from the release run, which built the hand-off
-from top-route-15 and timed it with this target, and from the hand-offs of
+from top-route-16 and timed it with this target, and from the hand-offs of
 release 1.4 (top-route-11 and top-eco2-02). The delivered reference pin is
-reached at 560.3 to 647.4 ps at SS and 347.8 to 399.8 ps at FF in
-top-route-15, against 471.4 to 549.0 ps and 296.9 to 343.1 ps in release
+reached at 499.7 to 580.0 ps at SS and 319.1 to 368.0 ps at FF in
+top-route-16, against 471.4 to 549.0 ps and 296.9 to 343.1 ps in release
 1.4. The slacks are listed below in ps.
 
-============ ====== ======= ===== ==================================== ========= ==========
+============ ====== ======= ===== ==================================== ========= =============
 Run          Corner Setup   Hold  Hold endpoint                        Port hold Port
-============ ====== ======= ===== ==================================== ========= ==========
+============ ====== ======= ===== ==================================== ========= =============
 top-route-11 SS     +4600.6 +25.0 u_lane3/u_tx.launch_dq_n[8]$_DFF_P_   +46.7     tx_dq[156]
 top-route-11 FF     +4765.2 +7.1  u_lane1/u_tx.launch_dq_n[8]$_DFF_P_   +14.3     tx_dq[139]
 top-eco2-02  SS     +4600.4 +25.0 u_lane3/u_tx.launch_dq_n[8]$_DFF_P_   +46.0     tx_dq[156]
 top-eco2-02  FF     +4765.0 +7.1  u_lane1/u_tx.launch_dq_n[8]$_DFF_P_   +13.8     tx_dq[139]
-top-route-15 SS     +4549.5 +25.3 u_lane5/u_tx.launch_dbi[0]$_DFF_P_    +29.3     tx_dq[10]
-top-route-15 FF     +4749.0 +7.4  u_lane5/u_tx.launch_dq_n[10]$_DFF_P_  +1.4      tx_dq[11]
-============ ====== ======= ===== ==================================== ========= ==========
+top-route-16 SS     +4636.8 +25.0 u_lane5/u_tx.launch_dq_n[7]$_DFF_P_   +30.1     apb_pwdata[4]
+top-route-16 FF     +4768.4 +7.1  u_lane0/u_tx.launch_dq_n[7]$_DFF_P_   +3.2      tx_dq[169]
+============ ====== ======= ===== ==================================== ========= =============
 
-In top-route-15 every path between registers passes and agrees with the
+In top-route-16 every path between registers passes and agrees with the
 project's flat timing within 0.1 ps. The worst setup path at both corners
-runs from the lockup latch scan_lockup_7_0 to u_csr.down_count[2] in half
-a shift period, and the worst hold path is a shift step of a lane's tx
-launch chain, from launch_dbi[1] to launch_dbi[0] at SS and from
-launch_dq_n[11] to launch_dq_n[10] at FF. The tx outputs keep their hold
-against the delivered reference, by 29.3 ps at SS (tx_dq[10] of lane 0)
-and by 1.4 ps at FF (tx_dq[11] of lane 0), so the target passes all 19 of
-its rows.
+runs from the lockup latch scan_lockup_7_0 to u_csr.hold_addr[10] in half
+a shift period, and the worst hold path at both corners is a shift step of
+a lane's tx launch chain, from launch_dq_n[8] to launch_dq_n[7]. The tx
+outputs keep their hold against the delivered reference, by 39.0 ps at SS
+(tx_dq[226] of lane 7) and by 3.2 ps at FF (tx_dq[169] of lane 5, whose
+core_clk_tx pin is the earliest in shift at FF, section 3.4), so the
+target passes all 19 of its rows.
 
 The tx output hold at FF in shift is the thinnest row of this table. A
 later reference or an earlier tx launch in a future layout would make it
@@ -845,29 +841,29 @@ constraints should watch it.
 
 Every lane's rx capture slack, tx data-to-clock skew and tx setup and hold
 margin are listed below in ps at SS and FF, from flat timing of
-top-route-15. The tx margins include the clock uncertainty and the 5%
+top-route-16. The tx margins include the clock uncertainty and the 5%
 derates. ``make lane-report`` writes this table, and a lane that misses
 fails it.
 
 ==== ====== ======== ======= ============== ======== =======
 Lane Corner rx setup rx hold tx skew        tx setup tx hold
 ==== ====== ======== ======= ============== ======== =======
-0    SS     +404.5   +45.8   -14.3 to -8.0  +7.2     +5.6
-1    SS     +387.2   +46.6   -14.2 to -7.9  +7.1     +5.7
-2    SS     +404.5   +45.9   -14.2 to -8.0  +7.1     +5.6
-3    SS     +398.1   +46.9   -14.3 to -8.0  +7.1     +5.7
-4    SS     +391.9   +45.9   -14.4 to -7.9  +7.1     +5.5
-5    SS     +392.6   +52.3   -14.2 to -8.0  +7.2     +5.6
-6    SS     +393.5   +52.5   -14.3 to -8.0  +7.1     +5.6
-7    SS     +383.2   +63.2   -14.3 to -8.0  +7.2     +5.6
-0    FF     +468.3   +31.4   -10.2 to -4.5  +8.0     +14.0
-1    FF     +461.3   +31.7   -10.2 to -4.5  +8.0     +14.0
-2    FF     +468.2   +31.5   -10.2 to -4.5  +8.0     +14.0
-3    FF     +466.0   +33.1   -10.2 to -4.5  +8.0     +14.0
-4    FF     +462.7   +31.5   -10.3 to -4.5  +8.0     +13.9
-5    FF     +462.9   +35.7   -10.2 to -4.5  +8.1     +14.0
-6    FF     +463.7   +35.6   -10.2 to -4.5  +8.0     +14.0
-7    FF     +459.1   +40.7   -10.3 to -4.5  +8.1     +13.9
+0    SS     +383.4   +56.7   -14.4 to -6.4  +6.0     +5.6
+1    SS     +383.4   +56.7   -14.4 to -6.3  +5.9     +5.6
+2    SS     +385.4   +40.6   -14.4 to -6.3  +5.9     +5.6
+3    SS     +385.5   +40.6   -14.4 to -6.4  +6.0     +5.6
+4    SS     +385.5   +40.6   -13.9 to -6.3  +5.9     +5.8
+5    SS     +385.6   +40.5   -14.4 to -6.3  +5.9     +5.6
+6    SS     +385.5   +46.3   -13.9 to -6.3  +5.9     +5.9
+7    SS     +383.4   +55.2   -13.9 to -6.3  +5.9     +5.8
+0    FF     +459.6   +38.1   -9.8 to -4.0   +7.6     +14.5
+1    FF     +459.5   +38.1   -9.8 to -4.0   +7.6     +14.5
+2    FF     +459.5   +31.3   -9.8 to -4.0   +7.6     +14.5
+3    FF     +459.5   +31.4   -9.8 to -4.0   +7.6     +14.5
+4    FF     +459.5   +31.4   -9.1 to -4.0   +7.6     +15.0
+5    FF     +459.6   +31.3   -9.8 to -4.0   +7.6     +14.5
+6    FF     +459.5   +33.7   -9.1 to -3.9   +7.5     +15.0
+7    FF     +459.5   +37.8   -9.1 to -4.0   +7.6     +15.0
 ==== ====== ======== ======= ============== ======== =======
 
 With the worst slacks added to the budget, the lanes would still capture
