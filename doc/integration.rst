@@ -967,29 +967,29 @@ sign-off runs are listed below.
 ========= ============= ============ ======== =================================
 Level     Run           Verdict      Passed   Not applicable
 ========= ============= ============ ======== =================================
-lane      lane-route-15 SIGNOFF PASS 27       frozen, macros, antenna, rebuilt,
+lane      lane-route-16 SIGNOFF PASS 27       frozen, macros, antenna, rebuilt,
                                               levels, faults, record
-top       top-route-15  SIGNOFF OPEN 29       frozen, antenna, rebuilt, record
+top       top-route-16  SIGNOFF OPEN 29       frozen, antenna, rebuilt, record
 ========= ============= ============ ======== =================================
 
-The lane windows, lane conditions, clock report and timing of the lane
-alone pass at SS and FF (top-route-15 and lane-route-15), and so does the
-project's flat timing but for its hold at FF in shift, which misses by
-2.5 ps on two scan-in port paths. The two hierarchy skews meet their limits as below.
+The lane windows, lane conditions, clock report, timing of the lane alone
+and the project's flat timing pass every row at SS and FF, the timing in
+both modes (top-route-16 and lane-route-16). The flat hold at FF in shift
+keeps +7.1 ps. The two hierarchy skews of the clock report meet their
+limits as below.
 
-=================================== ===== ============ ============ ============
-Row of the clock report, SS         Limit top-route-15 top-route-12 top-eco2-02
-=================================== ===== ============ ============ ============
-core_clk skew, whole hierarchy      100   61.3 ps      64.9 ps      120.2 ps
-scan_clk skew, whole hierarchy      80    70.1 ps      64.4 ps      85.1 ps
-=================================== ===== ============ ============ ============
+=================================== ===== ============
+Row of the clock report, SS         Limit top-route-16
+=================================== ===== ============
+core_clk skew, whole hierarchy      100   62.7 ps
+scan_clk skew, whole hierarchy      80    77.2 ps
+=================================== ===== ============
 
-The last column is the top of release 1.4, before the balancing stage of
-section 3.2. The sign-off clock check, which judges the skew
-at the top's own port registers, passes.
+The sign-off clock check, which judges the skew at the top's own port
+registers, passes.
 
 The last step of the release run, the flat shift timing of the delivered
-views, finds the tx outputs 1.4 ps inside their hold at FF against the
+views, finds the tx outputs 3.2 ps inside their hold at FF against the
 delivered shift reference (section 7).
 
 10.2 The top's slack through the lane views
@@ -998,24 +998,23 @@ delivered shift reference (section 7).
 The sign-off command times the top through the lane's Liberty views. Each
 lane's tx group is clocked from its own pin, so the clock path that tx
 data and tx_clk share ahead of that pin is credited, and the tx window is
-met at every corner. The worst tx outputs are listed below (top-route-15).
+met at every corner. The worst tx outputs are listed below (top-route-16).
 
 ====== ============ ============ ==============================================
 Corner Output setup Output hold  Endpoints
 ====== ============ ============ ==============================================
-SS     +3.0 ps      +1.4 ps      tx_dq[159] (setup), tx_dq[139] (hold)
-TT     +5.1 ps      +8.0 ps      tx_dq[159] (setup), tx_dq[139] (hold)
-FF     +5.7 ps      +11.6 ps     tx_dq[159] (setup), tx_dq[235] (hold)
+SS     +1.7 ps      +1.2 ps      tx_dq[170] (setup), tx_dq[41] (hold)
+TT     +4.5 ps      +8.2 ps      tx_dq[137] (setup), tx_dq[41] (hold)
+FF     +5.1 ps      +12.1 ps     tx_dq[30] (setup), tx_dq[41] (hold)
 ====== ============ ============ ==============================================
 
 The views still cannot credit the lane's tx_clock_leaf, which data and
 tx_clk share inside the lane, so setup and hold read about 4.5 ps below
-flat timing at SS and 2.5 ps at FF (tx budget of top-route-15, section
+flat timing at SS and 2.5 ps at FF (tx budget of top-route-16, section
 3.3). The deskew of the top's tx port buffers takes this difference off
 the flat slacks before it picks a bit's buffer. Every other slack item of
-both modes passes, the closest being the hold in shift from
-scan_in[36] to u_media.bank_ce[1][3], +6.0 ps at FF. Flat timing
-was not run at TT.
+both modes passes, the closest being the hold in shift from rx_dq[22] to
+lane 0's rx_dq[22] pin, +6.9 ps at FF. Flat timing was not run at TT.
 
 10.3 Typical-only SRAM views
 ----------------------------
@@ -1026,8 +1025,8 @@ estimates:
 
 * setup and hold of every path to and from the nine SRAMs at SS and FF,
   in sign-off and in flat timing
-* the power of section 2.4, 97.1 mW a copy
-* the IR drops of section 2.3, 1.40% at the top and 1.82% in all
+* the power of section 2.4, 98.1 mW a copy
+* the IR drops of section 2.3, 1.65% at the top and 1.94% in all
 
 10.4 What sign-off samples or leaves out
 ----------------------------------------
@@ -1038,12 +1037,12 @@ as below. The notes are quoted from its reports.
 ======================= =============================================== ===============
 Check                   Scope                                           Run
 ======================= =============================================== ===============
-DRC of the top          "the deck ran on 332 of the die's 1660 windows" top-route-15
-DRC of the lane         "the deck ran on 36 of the die's 50 windows"    lane-route-15
-DRC markers             165,436 markers at the top in 16 rules          top-route-15,
-                        that stock blocks break too, and 14,887 in 13   lane-route-15
+DRC of the top          "the deck ran on 332 of the die's 1660 windows" top-route-16
+DRC of the lane         "the deck ran on 36 of the die's 50 windows"    lane-route-16
+DRC markers             167,548 markers at the top in 15 rules          top-route-16,
+                        that stock blocks break too, and 14,435 in 13   lane-route-16
                         rules in the lane, are not judged
-DRC and LVS of the      black boxes taken as their LEF pins             top-route-15
+DRC and LVS of the      black boxes taken as their LEF pins             top-route-16
 SRAMs
 LVS                     no device is extracted in ASAP7. Metal and      both runs
                         vias are traced to the cells' pins, and the
@@ -1064,10 +1063,6 @@ power                   activity without cell delays, so no glitch      both run
   LANE_DELAY is at most 31, and moves 5.02 cycles a burst at WL 47 and
   LANE_DELAY 63 (Ariege-PMR specification, section 9.3). This is the one
   open item of the top's sign-off.
-* The project's own flat timing misses the hold at FF in shift by 2.5 ps
-  on two scan-in port paths, which sign-off through the lane views passes
-  by 6.0 ps. The hand-off's flat shift timing with the delivered
-  constraints passes on the same layout (section 7).
 * The bump map of section 2.2 is the project's own, since the
   specification gives none.
 * A burst moved earlier on one lane, into the due cycle of a write whose
