@@ -71,14 +71,14 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=training,measure_idle",
+      "+test=training,measure_idle,slip_odd",
       "+test=errors",
       "+test=powerfail",
-      "+test=reset_alone",
+      "+test=reset_alone,reset_measure",
       "+test=reset_min",
       "+test=apb_table",
       "+test=ordering",
-      "+test=fifo_loss,scan_rx,measure_lost"
+      "+test=fifo_loss,scan_rx,measure_lost,restart_lock"
     ]
   },
   "spec": "doc/spec.rst",

@@ -110,7 +110,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=training,fifo_loss,measure_lost,measure_idle",
+      "+test=training,fifo_loss,measure_lost,measure_idle,slip_odd,restart_lock",
       "+test=errors,credit_stream",
       "+test=powerfail,workload_long",
       "+test=reset_alone,reset_held_entry,apb_core_release,apb_core_assert",

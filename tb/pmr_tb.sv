@@ -3800,6 +3800,162 @@ module pmr_tb;
     $display("table write cut by core reset: %0d of %0d reset times performed", performed, trials);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // slip_odd
+  // ---------------------------------------------------------------------------
+
+  // LANE_SLIP is read eight times, one to eight cycles apart, so that the
+  // reads fall on both parities of the core cycle
+  localparam int SLIP_READS = 8;
+
+  task automatic expect_slips(input string label);
+    logic [31:0] value;
+    logic [15:0] expected;
+    for (int lane = 0; lane < LANES; lane++) expected[2*lane +: 2] = 2'(lane_slip[lane]);
+    for (int read = 0; read < SLIP_READS; read++) begin
+      apb_read(SLIP_REG, value);
+      if (value[15:0] != expected) begin
+        fail($sformatf("%s: LANE_SLIP reads %h at edge %0d, expected %h", label, value[15:0], cycle, expected));
+      end
+      step(read + 1);
+    end
+  endtask
+
+  // Lane i's stream is late by (i + 1) mod 4 UI, then by (i + 2) mod 4 UI
+  // after TRAIN.START, so every lane shows one odd slip and lane 0 shows
+  // both values of both bits
+  task automatic run_slip_odd();
+    int slip_kept[8];
+    for (int lane = 0; lane < LANES; lane++) begin
+      slip_kept[lane] = lane_slip[lane];
+      lane_slip[lane] = (lane + 1) % 4;
+    end
+    setup(8);
+    expect_slips("first training");
+
+    for (int lane = 0; lane < LANES; lane++) lane_slip[lane] = (lane + 2) % 4;
+    train('1, 1'b1);
+    expect_slips("after TRAIN.START");
+    plain_traffic(100, "traffic at the new slips");
+    for (int lane = 0; lane < LANES; lane++) lane_slip[lane] = slip_kept[lane];
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reset_measure
+  // ---------------------------------------------------------------------------
+
+  // Core reset of the minimum length while the lanes measure their delay.
+  // The training write with pin cycle c is pushed in lane cycle c + 4, and
+  // its word 0 leaves the FIFO in lane cycle c + WL + 10 + skew, so a reset
+  // whose first edge is c + 6 to c + WL + 11 meets a measurement under way.
+  // At WL 16 the cuts fall on the first cycle of the measurement, its middle,
+  // the cycle before the earliest pairing and the pairing itself. Both
+  // training steps then give every lane its former delay, and writes land.
+  localparam int MEASURE_CUTS = 4;
+
+  task automatic run_reset_measure();
+    logic [47:0] delays;
+    logic [31:0] value;
+    int          offsets[MEASURE_CUTS] = '{6, 16, 26, 27};
+    int          offset = 0;
+    int          line = 0;
+    setup(8);
+    read_delays(delays);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (delays[6*lane +: 6] != 6'(6 + lane_skew[lane])) begin
+        fail($sformatf("lane %0d measures LANE_DELAY %0d for %0d cycles of skew", lane, delays[6*lane +: 6],
+                       lane_skew[lane]));
+      end
+    end
+
+    // train() asserts the reset two edges after the given count
+    for (int round = 0; round < MEASURE_CUTS; round++) begin
+      train('1, 1'b1, 0, offsets[round] - 2);
+      offset = core_reset_edge - (window_start - wlat);
+      if (offset != offsets[round]) begin
+        fail($sformatf("bench: core reset %0d cycles after the training write, planned %0d", offset,
+                       offsets[round]));
+      end
+      while (!first_credit_seen) step(1);
+      read_train($sformatf("core reset %0d cycles after the training write", offset), value);
+      if (value[23:8] != '0) begin
+        fail($sformatf("TRAIN reads %h after a core reset %0d cycles after the training write", value, offset));
+      end
+
+      train('1, 1'b0);
+      expect_delays(delays, '1, $sformatf("training after a core reset %0d cycles after the training write",
+                                          offset));
+      line = 4 * round;
+      write_lines(line, 4);
+      read_back(line, 4);
+      checkpoint($sformatf("core reset %0d cycles after the training write", offset));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // restart_lock
+  // ---------------------------------------------------------------------------
+
+  // TRAIN.START falls between the pushes of two training writes sent six
+  // cycles apart at WL 4, and every rx clock misses two edges just after the
+  // pulse, so the lanes take a little longer to drop the old lock. The first
+  // write's word 0 leaves the FIFO four cycles after the second write's push,
+  // while the old lock may still be synchronized. Each round moves both
+  // writes one cycle later against the access. No lane may train before the
+  // slip search and the latency step are repeated. Every lane has a skew of
+  // 0, so that all lanes meet the pulse alike.
+  localparam int RESTART_ROUNDS = 5;
+  localparam int RESTART_PIN    = 22;
+  localparam int RESTART_GAP    = 6;
+  localparam int RESTART_STOP   = 33;
+
+  task automatic run_restart_lock();
+    int pin = 0;
+    int access_edge = 0;
+    int skew_kept[8];
+    for (int lane = 0; lane < LANES; lane++) begin
+      skew_kept[lane] = lane_skew[lane];
+      lane_skew[lane] = 0;
+    end
+    setup(8);
+    wlat = 4;
+    apb_write(CTRL_REG, 32'(wlat));
+    apb_write(TRAIN_REG, 32'h1);
+    model.lanes_untrained('1, cycle);
+    for (int lane = 0; lane < LANES; lane++) lane_trained[lane] = 1'b0;
+    step(START_CYCLES);
+
+    // An rx reset primes each FIFO again, so that the missed edges do not add up
+    for (int round = 0; round < RESTART_ROUNDS; round++) begin
+      rx_reset('1, 16);
+      lock_for_measure($sformatf("slip search before restart round %0d", round));
+      @(negedge apb_clk);
+      access_edge = cycle;
+      pin = cycle + RESTART_PIN + round;
+      queue_training_write(pin);
+      queue_training_write(pin + RESTART_GAP);
+      fork
+        apb_write(TRAIN_REG, 32'h1);
+        begin
+          while (cycle < access_edge + RESTART_STOP) step(1);
+          rx_stopped = '{default: 1'b1};
+          step(2);
+          rx_stopped = '{default: 1'b0};
+        end
+      join
+      model.lanes_untrained('1, cycle);
+      step(START_CYCLES + 20);
+      expect_train(24'h000000, $sformatf("training writes at pins %0d and %0d, TRAIN.START access from edge %0d",
+                                         pin, pin + RESTART_GAP, access_edge));
+    end
+    apb_write(CTRL_REG, 32'(wlat));
+    checkpoint("TRAIN.START with the old lock still synchronized");
+
+    train('1, 1'b1);
+    plain_traffic(100, "traffic after the full retraining");
+    for (int lane = 0; lane < LANES; lane++) lane_skew[lane] = skew_kept[lane];
+  endtask
+
   // ===========================================================================
   // Latency step after the shortest idle
   // ===========================================================================
@@ -4022,6 +4178,9 @@ module pmr_tb;
         "apb_core_release": run_apb_core_release();
         "apb_core_assert": run_apb_core_assert();
         "measure_idle": run_measure_idle();
+        "slip_odd":     run_slip_odd();
+        "reset_measure": run_reset_measure();
+        "restart_lock": run_restart_lock();
         default:        fail($sformatf("unknown run %s", test_names[k]));
       endcase
     end
