@@ -46,6 +46,14 @@ levels anew.
   read latency of 46, (L + 18) / 32 cycles a burst (2.44 at 60), from run
   record top-rate-02, in place of the 2.33 of a run from an empty tracker.
   The datasheet and the specification state the measurement's rule.
+* Tests. slip_odd reads LANE_SLIP eight times after each of two
+  trainings at odd slips, and fails on lane mutant 13 (tr_slip[0]
+  inverted at its register), which toggles the bit every cycle.
+  restart_lock makes every rx clock miss two edges after TRAIN.START and
+  fails on a lane that drops its lock for one cycle only. reset_measure
+  asserts a core reset during the latency measurement at four points.
+  Lane mutant 104 passes every test and leaves every port unchanged in
+  reset_measure, and stays a survivor (specification, section 10.6).
 * CI gives its two benches 90 minutes, and the lane's bench five twelfths
   of the bench jobs.
 
@@ -90,6 +98,10 @@ flat timing in shift (+3.2 ps on the tx outputs at FF).
   rx reset cases the pattern on the trained lanes raises ALERT.EXTRA, so
   that alert is allowed there, not forbidden. A truncated last pattern
   burst is not tested.
+* restart_lock catches the one-cycle lock in one or two of its five
+  rounds only, and depends on the cycle in which TRAIN.START arrives after
+  the APB access. reset_measure covers core reset, not a lane's rx reset
+  during a measurement.
 * In silicon an APB table write performed within one synchronizer's
   settling time of a core reset could still end with pslverr, because the
   APB side weighs the answer and its view of the reset through two
