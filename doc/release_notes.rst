@@ -48,7 +48,9 @@ levels anew.
   The datasheet and the specification state the measurement's rule.
 * Tests. slip_odd reads LANE_SLIP eight times after each of two
   trainings at odd slips, and fails on lane mutant 13 (tr_slip[0]
-  inverted at its register), which toggles the bit every cycle.
+  inverted at its register), which toggles the bit every cycle. With it
+  the lane's mutation check catches 30 of 30 (CI trial on commit
+  9f13ef5).
   restart_lock makes every rx clock miss two edges after TRAIN.START and
   fails on a lane that drops its lock for one cycle only. reset_measure
   asserts a core reset during the latency measurement at four points.
