@@ -51,3 +51,4 @@ top-route-14,2026-12-25,3dc6a1b,top,signoff (electrical and clocks FAIL; stopped
 top-route-15,2026-12-25,9190717,top,signoff OPEN (goal listed),3.0,0.0,1.4,,0,4613.4,31427
 lane-route-16,2026-12-25,a2de9f8,lane,signoff,6.9,0.0,7.1,,0,2422.5,11891
 top-route-16,2026-12-26,9b41dc3,top,signoff OPEN (goal listed),1.7,0.0,1.2,,0,4645.1,31801
+lane-route-17,2026-12-26,afccb1d,lane,signoff,6.9,0.0,7.1,,0,2422.5,11891
