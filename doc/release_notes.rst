@@ -49,8 +49,7 @@ levels anew.
 * Tests. slip_odd reads LANE_SLIP eight times after each of two
   trainings at odd slips, and fails on lane mutant 13 (tr_slip[0]
   inverted at its register), which toggles the bit every cycle. With it
-  the lane's mutation check catches 30 of 30 (CI trial on commit
-  9f13ef5).
+  the lane's mutation check catches 30 of 30 (lane-route-17).
   restart_lock makes every rx clock miss two edges after TRAIN.START and
   fails on a lane that drops its lock for one cycle only. reset_measure
   asserts a core reset during the latency measurement at four points.
@@ -66,14 +65,18 @@ Both levels were built from nothing in clean checkouts. The lane was
 signed off from commit a2de9f8 (lane-route-16) and the top from commit
 9b41dc3 (top-route-16), with the lane of that commit the same file for
 file. The top's run took the steps of ``make signoff`` after the lane's
-sign-off in 74 minutes.
+sign-off in 74 minutes. The lane was signed off again on the release's
+testbench from commit afccb1d (lane-route-17), the same layout file for
+file, and the top's benches with the new tests ran in a CI trial of commit
+9f13ef5 (18 passed, 0 failed).
 
 ======== ============================== ====================================
 Level    Verdict                        Figures
 ======== ============================== ====================================
-pmr_lane SIGNOFF PASS (lane-route-16),  setup +6.9 ps (SS), hold +7.1 ps
-         27 passed                      (FF); mutants 96.7% / 95%; IR drop
-                                        0.29%, 3.78 mW
+pmr_lane SIGNOFF PASS (lane-route-16   setup +6.9 ps (SS), hold +7.1 ps
+         and lane-route-17), 27 passed  (FF); mutants 100% / 95%
+                                        (lane-route-17); IR drop 0.29%,
+                                        3.78 mW
 pmr_top  SIGNOFF OPEN (top-route-16),   setup +1.7 ps, hold +1.2 ps at SS
          29 passed, the bus rate goal   on the tx outputs; mutants 96.7% /
          open and listed                85%; IR drop 1.65%, 98.1 mW
