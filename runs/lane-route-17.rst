@@ -2,9 +2,9 @@
 .. lane-route-17.rst : lane signed off again on the release testbench
 .. ==========================================================================
 
-==============================================================
+================================================================
 lane-route-17: lane SIGNOFF PASS on the testbench of release 1.7
-==============================================================
+================================================================
 
 1 Run
 =====
