@@ -73,9 +73,9 @@ file, and the top's benches with the new tests ran in a CI trial of commit
 ======== ============================== ====================================
 Level    Verdict                        Figures
 ======== ============================== ====================================
-pmr_lane SIGNOFF PASS (lane-route-16   setup +6.9 ps (SS), hold +7.1 ps
-         and lane-route-17), 27 passed  (FF); mutants 100% / 95%
-                                        (lane-route-17); IR drop 0.29%,
+pmr_lane SIGNOFF PASS (lane-route-16    setup +6.9 ps (SS), hold +7.1 ps
+         and lane-route-17), 27         (FF); mutants 100% / 95%
+         passed                         (lane-route-17); IR drop 0.29%,
                                         3.78 mW
 pmr_top  SIGNOFF OPEN (top-route-16),   setup +1.7 ps, hold +1.2 ps at SS
          29 passed, the bus rate goal   on the tx outputs; mutants 96.7% /
